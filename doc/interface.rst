@@ -1,0 +1,705 @@
+Abraxas-ACQ interface
+=====================
+
+Abraxas-ACQ is seen by its neighbors through five port groups: four receive
+lanes on the west edge, the transmit outputs on the north edge, the result
+stream on the east edge, and the APB slave with the clock, reset and test pins
+on the south edge. This document gives what is seen at those ports and in the
+registers, fully enough to verify the block from. ``TAPS`` is the filter
+length, a parameter of the top (24 in the delivered design).
+
+Numbers in this document are decimal unless written as ``0x``. A bit range
+``[h:l]`` counts from the least significant bit. A cycle is a core_clk cycle
+unless another clock is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 128 MHz; 25 MHz test clock in scan shift
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``lane_clk0`` .. ``lane_clk3``
+     - in
+     - 1
+     -
+     - recovered lane clocks, 40 MHz
+   * - ``lane_rst_n0`` .. ``lane_rst_n3``
+     - in
+     - 1
+     - async
+     - lane resets, active low
+   * - ``lane_data0`` .. ``lane_data3``
+     - in
+     - 25
+     - lane_clkN
+     - lane words, one per lane clock cycle
+   * - ``tx_trigger``
+     - in
+     - 1
+     - core_clk
+     - firing trigger
+   * - ``tx_fire``
+     - out
+     - 16
+     - core_clk
+     - fire strobe per pulser, one cycle
+   * - ``tx_delay``
+     - out
+     - 96
+     - core_clk
+     - fine-delay code per pulser, 6 bits each
+   * - ``tx_mux_sel``
+     - out
+     - 48
+     - core_clk
+     - element group per pulser, 3 bits each
+   * - ``tx_mux_en``
+     - out
+     - 16
+     - core_clk
+     - multiplexer enable per pulser
+   * - ``tx_armed``
+     - out
+     - 1
+     - core_clk
+     - a slot is armed and a trigger will fire it
+   * - ``res_data``
+     - out
+     - 32
+     - core_clk
+     - result word
+   * - ``res_valid``
+     - out
+     - 1
+     - core_clk
+     - result word valid
+   * - ``res_last``
+     - out
+     - 1
+     - core_clk
+     - last word of a record
+   * - ``res_ready``
+     - in
+     - 1
+     - core_clk
+     - the DMA neighbor takes the word
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``paddr``
+     - in
+     - 14
+     - pclk
+     - byte address, bits [1:0] ignored
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB3 control
+   * - ``pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - pclk
+     - read data
+   * - ``pready``
+     - out
+     - 1
+     - pclk
+     - access complete
+   * - ``pslverr``
+     - out
+     - 1
+     - pclk
+     - access refused
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - interrupt, level, active high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode, 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 20
+     - core_clk
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - core_clk
+     - scan chain outputs
+
+Every output except ``irq`` comes straight from a register of its clock
+domain, or from such a register through the test-mode gate described under
+Test mode. ``irq`` is registered in the pclk domain.
+
+Reset values of the outputs: ``tx_fire``, ``tx_delay``, ``tx_mux_sel``,
+``tx_mux_en``, ``tx_armed``, ``res_valid``, ``res_last``, ``res_data``,
+``pready``, ``pslverr`` and ``irq`` are 0 while their domain is in reset.
+``prdata`` is not reset and is defined only while ``pready`` is 1 in the
+access phase.
+
+Receive lanes
+-------------
+
+Each lane delivers one 25-bit word on every rising edge of its lane clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [11:0]
+     - first sample, two's complement
+   * - [23:12]
+     - second sample, two's complement
+   * - [24]
+     - frame marker, set on the first word of a frame
+
+A lane carries four channels. Lane L channel c is global channel 4L + c. A
+frame is 128 sample indices of the four channels, in the order channel 0, 1,
+2, 3 of index 0, then of index 1 and so on, two samples per word. Word 2n
+holds channels 0 and 1 of index n in its first and second sample, and word
+2n + 1 holds channels 2 and 3. A frame is therefore 256 words, and its word 0
+carries the marker. Words after the 256th of a frame, up to the next marker,
+are idle and are discarded. The front end leaves at least one idle word
+between frames, so the frame period is at least 257 lane clock cycles.
+
+The four lanes are aligned on their markers. Up to 16 words of skew between
+lanes are absorbed. A frame is taken when all four lanes present a marker
+word at the head of their buffers within 64 cycles of each other. Each word
+then passes from all four lanes together.
+
+Lane errors
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - a word with the marker set at word 1 to 255 of a frame
+     - the frame is abandoned, the set in progress restarts, ``marker_errors``
+       and ``restarts`` count one; the marker word is kept and starts the next
+       alignment
+   * - a lane buffer overflows (32 words held and another arrives)
+     - the arriving word is lost, the lane is flushed and searches for a new
+       marker, ``overflows`` and ``restarts`` count one, and the frame and set
+       in progress are abandoned
+   * - marker words held on some lanes for 64 cycles without a marker on all
+       four
+     - the held markers are discarded, each lane searches for its next
+       marker, ``restarts`` counts one and the set in progress restarts
+   * - a lane leaves reset (``lane_rst_nN`` or ``core_rst_n``)
+     - the lane is rebased once its pointer has been stable for the
+       synchronizer depth, ``restarts`` counts one, and every lane realigns at
+       its next marker
+
+A restarted set discards the frames it had accumulated. The next frame taken
+after the restart is the first frame of a new set. No frame is ever added
+partly or out of step with the other lanes.
+
+Signal processing
+-----------------
+
+Every frame taken passes, sample by sample and channel by channel, through
+three stages in each filter lane.
+
+Time-gain compensation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gain memory holds for each global channel ch 32 segments k = 0 .. 31, one
+per four sample indices. Segment k covers indices 4k to 4k + 3. Each entry
+holds a gain ``G`` (unsigned, 4.12 fixed point) and a slope ``S`` (two's
+complement, same unit per sample). For sample index n = 4k + j the gain is
+
+``g = clamp(G + j * S, 0, 65535)``
+
+and the compensated sample is
+
+``t = clamp((x * g) >>> 12, -32768, 32767)``
+
+where x is the 12-bit sample, ``>>>`` is an arithmetic shift (rounding towards
+minus infinity), and clamp limits the value to the range given.
+
+Filter
+~~~~~~
+
+The band-pass filter is symmetric with ``TAPS`` taps. The coefficient
+registers ``COEF0`` .. ``COEF{M-1}``, M = (``TAPS`` + 1) / 2 rounded down, hold
+the two's-complement coefficients c\ :sub:`0` .. c\ :sub:`M-1` in 1.15 fixed
+point, and tap k uses h\ :sub:`k` = c\ :sub:`min(k, TAPS-1-k)`. The output for
+index n of a channel is
+
+``y[n] = (sum over k = 0 .. TAPS-1 of h[k] * t[n-k]) >>> 15``
+
+with t[m] = 0 for m < 0, so every output depends on its own frame only. The
+output index is the input index. The filter's group delay of (``TAPS`` - 1) / 2
+samples (11.5 at 24 taps) therefore shows in the gate indices. y fits in 21
+bits and is sign-extended to 32 bits.
+
+Averaging
+~~~~~~~~~
+
+An averaging set is ``avg_count`` consecutive frames taken without a restart.
+The first frame of a set writes y into the accumulator of address 4n + c of the
+lane's active buffer, and each later frame adds y to it (32-bit two's
+complement). A set is complete when the last write of its last frame has
+retired. Each lane has two buffers, used in turn. The averaged value is not
+divided; the host scales it by ``avg_count``.
+
+When a set completes and the compression unit is free, the set is compressed,
+and the next set accumulates in the other buffer. When the compression unit
+still holds the other buffer at the moment the last sample of the set enters
+the filter lanes, the set is dropped: it is counted in ``dropped_sets`` and
+the next set accumulates in the same buffer. Accumulation never stalls.
+
+Compression
+~~~~~~~~~~~
+
+A compressed set is read in the order index 0 to 127, channels 0 to 3 of each
+lane in parallel. For each global channel the value v read is taken as its
+magnitude ``m = |v|`` (32 bits unsigned, so -2\ :sup:`31` gives 2\ :sup:`31`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Rule
+   * - peak magnitude, peak index
+     - the largest m for n from ``peak_start`` to ``peak_end`` inclusive, and
+       the first index at which it occurs; 0 and 0 if the gate is empty
+   * - time of flight
+     - the first n from ``tof_start`` to ``tof_end`` inclusive with
+       m >= ``tof_threshold``; found flag 0 and index 0 if none
+   * - A-scan value of group g
+     - ``min(max(m over n = D*g .. D*g + D - 1) >> ascan_shift, 65535)``
+
+D is the decimation (1, 2, 4 or 8), so a channel has 128 / D A-scan values.
+
+Result records
+--------------
+
+Each compressed set gives one record on the result stream. The link moves a
+word when ``res_valid`` and ``res_ready`` are both 1 at a rising edge of
+core_clk. While ``res_valid`` is 1 and ``res_ready`` is 0, ``res_data`` and
+``res_last`` hold. ``res_valid`` may rise whenever a word is available and
+does not wait for ``res_ready``.
+
+A record is a header of 4 words, then 1024 / D A-scan words, then 32 gate
+words, so its length is 36 + 1024 / D words (1060, 548, 292 or 164).
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - [31:16]
+     - sync value 0xACA5
+   * -
+     - [15:0]
+     - record length in words, header included
+   * - 1
+     - [31:0]
+     - set number: sets completed since the run started, dropped ones
+       included, the first being 0
+   * - 2
+     - [7:0]
+     - ``restarts`` modulo 256 when the set completed
+   * -
+     - [15:8]
+     - ``dropped_sets`` modulo 256
+   * -
+     - [23:16]
+     - ``overflows`` modulo 256
+   * -
+     - [31:24]
+     - ``marker_errors`` modulo 256
+   * - 3
+     - [15:0]
+     - largest count, over the frames of the set, of cycles from the frame's
+       first sample to its last in which a filter lane's input was not ready
+   * -
+     - [17:16]
+     - decimation code of the record
+   * -
+     - [31:18]
+     - 0
+
+A-scan word w of group g holds global channels 2i and 2i + 1 for i = w mod 8,
+the even channel in bits [15:0]. The groups follow in order, 8 words each.
+
+Gate word 2ch holds the peak magnitude of global channel ch. Gate word 2ch + 1
+holds the peak index in bits [6:0], the time-of-flight index in bits [14:8]
+and the found flag in bit 15; bits [31:16] are 0. ``res_last`` is 1 on gate
+word 31 only.
+
+A record is written in full unless ``core_rst_n`` cuts it short, in which case
+it ends without ``res_last``, and the next record starts with its header. The
+result memory holds 512 words. Compression waits while it is full, so
+back-pressure never loses a word. The link moves at most one word a cycle, so
+a record must fit, on average, into ``avg_count`` frame periods (819 cycles
+each): decimation 1 needs ``avg_count`` of 2 or more.
+
+Firing sequencer
+----------------
+
+The firing table holds 512 slots of 128 bits.
+
+.. list-table:: Slot format
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [95:0]
+     - fine-delay code of pulser p in bits [6p+5:6p]
+   * - [111:96]
+     - pulser enables, pulser p in bit 96 + p
+   * - [118:112]
+     - aperture start element a, 0 to 127
+   * - [126:119]
+     - repeat count r, 0 counts as 1
+   * - [127]
+     - reserved, stored and read back
+
+Element e is wired to pulser e mod 16. The aperture of a slot is the 16
+elements a .. a + 15, taken modulo 128. Pulser p drives the element
+e\ :sub:`p` = (a + ((p - a) mod 16)) mod 128 of that aperture, so
+``tx_mux_sel`` bits [3p+2:3p] are e\ :sub:`p` / 16 rounded down.
+
+Setting ``seq_run`` starts the sequencer at ``start_slot``. Each slot is fired
+r times, then the next slot follows. After ``end_slot`` the sequencer starts
+again at ``start_slot`` when ``seq_loop`` is 1, or stops and clears
+``seq_active``. Clearing ``seq_run`` stops it after the firing in progress and
+its receive window.
+
+Before a slot is armed, each element that it enables must have its
+repetition counter and its crosstalk counter at 0. Both counters of every
+element count down by one each cycle to 0. A firing loads ``rep_holdoff`` into
+the repetition counter of each fired element, and ``xt_holdoff`` into the
+crosstalk counter of each element whose circular distance
+min(|e - f|, 128 - |e - f|) to a fired element f is at most ``xt_distance``.
+The fired elements themselves are included.
+
+When a slot is armed, ``tx_mux_sel``, ``tx_mux_en`` (the enables) and
+``tx_delay`` take its values and ``tx_armed`` rises, all at the same edge. A
+trigger is a rising edge of ``tx_trigger``: a 1 sampled at edge t after a 0 at
+edge t - 1. A trigger at edge t while ``tx_armed`` is 1 gives ``tx_fire`` equal
+to the enables from edge t + 2 to edge t + 3 and 0 otherwise. ``tx_armed``
+falls at edge t + 2. The hold-off counters are loaded at edge t + 2. After the
+firing, ``tx_mux_sel``, ``tx_mux_en`` and ``tx_delay`` hold, and no slot is
+armed, until ``rx_window`` cycles after edge t + 2. A trigger while
+``tx_armed`` is 0 is dropped and counted in ``missed_triggers``.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Reserved bits read 0 and
+ignore writes. Writes to read-only registers are ignored without an error.
+The address space is 16 KB.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - Offset
+     - Size
+     - Content
+   * - 0x0000 .. 0x00FF
+     - 256 B
+     - control and status registers
+   * - 0x0100 .. 0x013F
+     - 64 B
+     - filter coefficients ``COEF0`` .. ``COEF15``
+   * - 0x0800 .. 0x0FFF
+     - 2 KB
+     - gain memory, word 32 ch + k is segment k of global channel ch, with
+       ``G`` in bits [15:0] and ``S`` in bits [31:16]
+   * - 0x2000 .. 0x3FFF
+     - 8 KB
+     - firing table, word 4s + i is bits [32i+31:32i] of slot s
+
+Any other address, and a coefficient beyond M - 1, is refused with
+``pslverr``.
+
+.. list-table:: Control and status registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - [0] ``acq_run``, [1] ``seq_run``, [2] ``seq_loop``
+     - 0
+   * - 0x004
+     - ``STATUS``
+     - RO, W1C
+     - [0] ``acq_active``, [1] ``seq_active``, both read-only; sticky, cleared
+       by writing 1: [8] overflow, [9] marker error, [10] restart, [11] set
+       dropped, [12] record written, [13] missed trigger, [14] firing
+     - 0
+   * - 0x008
+     - ``IRQ_EN``
+     - RW
+     - [14:8] enable of the sticky bit of the same position
+     - 0
+   * - 0x00C
+     - ``AVG``
+     - RW
+     - [7:0] ``avg_count``, 0 counts as 1; [9:8] decimation code, D = 2 to
+       the power of the code
+     - 0x204 (``avg_count`` 4, D 4)
+   * - 0x010
+     - ``ASCAN``
+     - RW
+     - [4:0] ``ascan_shift``
+     - 0
+   * - 0x014
+     - ``PEAK_GATE``
+     - RW
+     - [6:0] ``peak_start``, [22:16] ``peak_end``
+     - 0x7F0000
+   * - 0x018
+     - ``TOF_GATE``
+     - RW
+     - [6:0] ``tof_start``, [22:16] ``tof_end``
+     - 0x7F0000
+   * - 0x01C
+     - ``TOF_THRESHOLD``
+     - RW
+     - [31:0] ``tof_threshold``
+     - 0
+   * - 0x020
+     - ``SLOTS``
+     - RW
+     - [8:0] ``start_slot``, [24:16] ``end_slot``
+     - 0
+   * - 0x024
+     - ``RX_WINDOW``
+     - RW
+     - [15:0] ``rx_window`` in cycles
+     - 0
+   * - 0x028
+     - ``REP_HOLDOFF``
+     - RW
+     - [15:0] ``rep_holdoff`` in cycles
+     - 0
+   * - 0x02C
+     - ``XT_HOLDOFF``
+     - RW
+     - [15:0] ``xt_holdoff`` in cycles
+     - 0
+   * - 0x030
+     - ``XT_DISTANCE``
+     - RW
+     - [3:0] ``xt_distance`` in elements
+     - 0
+   * - 0x040
+     - ``SET_COUNT``
+     - RO
+     - [31:0] sets completed, dropped ones included
+     - 0
+   * - 0x044
+     - ``DROPPED_SETS``
+     - RO
+     - [15:0] ``dropped_sets``
+     - 0
+   * - 0x048
+     - ``RESTARTS``
+     - RO
+     - [15:0] ``restarts``
+     - 0
+   * - 0x04C
+     - ``OVERFLOWS``
+     - RO
+     - [15:0] ``overflows``, all lanes
+     - 0
+   * - 0x050
+     - ``MARKER_ERRORS``
+     - RO
+     - [15:0] ``marker_errors``
+     - 0
+   * - 0x054
+     - ``MISSED_TRIGGERS``
+     - RO
+     - [15:0] ``missed_triggers``
+     - 0
+   * - 0x058
+     - ``FIRINGS``
+     - RO
+     - [31:0] firings since ``seq_run`` was set
+     - 0
+   * - 0x05C
+     - ``SEQ_SLOT``
+     - RO
+     - [8:0] slot armed or last fired
+     - 0
+   * - 0x060
+     - ``RECORDS``
+     - RO
+     - [31:0] records written to the result memory
+     - 0
+   * - 0x0FC
+     - ``ID``
+     - RO
+     - [31:16] 0xACA5, [15:8] ``TAPS``, [7:0] 1 (version)
+     - constant
+
+The counters ``SET_COUNT`` to ``MARKER_ERRORS`` and ``RECORDS`` clear when
+``acq_run`` changes from 0 to 1; ``MISSED_TRIGGERS`` and ``FIRINGS`` clear
+when ``seq_run`` changes from 0 to 1. The 16-bit counters stop at 65535.
+
+``irq`` is 1 while any sticky bit of ``STATUS`` is 1 with its enable in
+``IRQ_EN``. It follows a change within four pclk cycles plus four core cycles.
+
+Run control and settings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setting ``acq_run`` starts a run: the counters clear, the gain fetch preloads
+segment 0 of every channel, and the lanes search for markers. Clearing it
+stops the run at the next frame boundary: a frame in progress completes, the
+set in progress is discarded, and a completed set is still compressed and
+written. ``acq_active`` stays 1 until then.
+
+Settings read by the data path while running are shadowed.
+``avg_count`` takes effect at the first frame of the next set. Decimation,
+``ascan_shift``, both gates and ``tof_threshold`` take effect at the start of
+the next compression. ``start_slot``, ``end_slot`` and ``seq_loop`` are taken
+when ``seq_run`` is set and each time the sequencer returns to ``start_slot``.
+``rx_window``, ``rep_holdoff``, ``xt_holdoff`` and ``xt_distance`` are read at
+each firing. Counts are compared with greater-or-equal, so a limit written
+below the current count ends that count at once.
+
+Access outcomes
+~~~~~~~~~~~~~~~
+
+Where requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - host access to the gain memory while ``acq_run`` or ``acq_active``
+       is 1
+     - refused with ``pslverr``; a write changes nothing, a read returns 0
+   * - host write to a coefficient while ``acq_run`` or ``acq_active`` is 1
+     - refused with ``pslverr``, nothing changes; reads are always allowed
+   * - host access to the firing table in the same cycle as a sequencer read
+     - the sequencer reads first; the host access waits, with ``pready`` low,
+       and completes within 8 cycles
+   * - host write to the slot that is armed
+     - the armed outputs do not change; the new contents are fired the next
+       time the slot is read
+   * - a set completes while compression holds the other buffer
+     - the set is dropped and counted; the next set reuses its buffer
+   * - ``res_ready`` low for a long time
+     - compression waits; accumulation goes on, and later sets are dropped
+       while compression waits
+   * - a trigger while not armed, or inside the receive window
+     - dropped, counted in ``missed_triggers``
+   * - settings written while running
+     - taken at the points given above
+   * - any access while the core domain is in reset
+     - refused with ``pslverr``
+
+APB bridge
+~~~~~~~~~~
+
+An APB3 access is passed from pclk to core_clk by a four-phase handshake and
+completes in the access phase with ``pready`` 1 for one pclk cycle, at the
+earliest two pclk cycles after the setup phase. A read returns ``prdata``
+with ``pready``. ``pslverr`` is valid with ``pready``.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a synchronizer in
+its own domain. Each must be held low at least as long as the table gives, so
+that every domain that it reaches sees it through its synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Alone, it does
+   * - ``core_rst_n``
+     - 100 ns (4 lane clock cycles)
+     - clears the core domain and, through each lane's reset synchronizer,
+       the write side of every lane buffer. Outputs go to their reset values.
+       Registers, counters and the sequencer state clear; the memories keep
+       their contents. The bridge refuses every APB access with ``pslverr``
+       from the synchronizer delay after assertion until the synchronizer
+       delay after release.
+   * - ``lane_rst_nN``
+     - 100 ns (4 lane clock cycles)
+     - clears lane N's write side. The core side holds that lane until the
+       reset has ended and its pointer has been stable for two cycles, then
+       rebases and realigns all lanes, as in Lane errors.
+   * - ``presetn``
+     - 80 ns (4 pclk cycles)
+     - clears the APB side of the bridge and ``irq``. A request already
+       passed to the core completes there unseen, and the bridge returns to
+       idle before it takes the next access.
+
+After a reset ends, the first access or transfer is accepted in the first
+cycle that the port's protocol allows: the first APB access after
+``presetn`` rises, the first result word after ``core_rst_n`` once a record
+has been written, and the first lane word once the lane is rebased.
+
+Test mode
+---------
+
+``test_mode`` and ``scan_en`` are 0 in functional operation. In scan shift
+both are 1, core_clk carries the 25 MHz test clock, and clock multiplexers at
+the roots of the lane clocks and of pclk select core_clk, so that one clock
+shifts all 20 chains. While ``test_mode`` is 1:
+
+- ``tx_fire``, ``tx_mux_en``, ``res_valid`` and ``irq`` are held at 0 after
+  their output registers;
+- every domain's reset comes from ``core_rst_n``, and ``lane_rst_n0`` ..
+  ``lane_rst_n3`` and ``presetn`` have no effect.
+
+Chains 0 to 14 hold the core domain, chains 15 to 18 lanes 0 to 3, and chain
+19 the pclk domain. ``scan_out`` is 0 in functional operation.
