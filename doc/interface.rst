@@ -230,6 +230,11 @@ Lane errors
        synchronizer depth, ``restarts`` counts one, and every lane realigns at
        its next marker
 
+With more than about six words of skew, a lost marker also overflows the
+leading lane while the held markers wait for the timeout. The outcome is the
+same, since the frame is lost either way, but ``overflows`` and ``restarts``
+count the overflow too.
+
 A restarted set discards the frames it had accumulated. The next frame taken
 after the restart is the first frame of a new set. No frame is ever added
 partly or out of step with the other lanes.
@@ -674,9 +679,9 @@ that every domain that it reaches sees it through its synchronizers.
        delay after release.
    * - ``lane_rst_nN``
      - 100 ns (4 lane clock cycles)
-     - clears lane N's write side. The core side holds that lane until the
-       reset has ended and its pointer has been stable for two cycles, then
-       rebases and realigns all lanes, as in Lane errors.
+     - clears lane N's write side. The core side holds that lane until its
+       synchronized reset state has shown the release for four core cycles,
+       then rebases and realigns all lanes, as in Lane errors.
    * - ``presetn``
      - 80 ns (4 pclk cycles)
      - clears the APB side of the bridge and ``irq``. A request already
