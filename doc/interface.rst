@@ -683,7 +683,7 @@ that every domain that it reaches sees it through its synchronizers.
        synchronized reset state has shown the release for four core cycles,
        then rebases and realigns all lanes, as in Lane errors.
    * - ``presetn``
-     - 80 ns (4 pclk cycles)
+     - 100 ns (5 pclk cycles)
      - clears the APB side of the bridge and ``irq``. A request already
        passed to the core completes there unseen, and the bridge returns to
        idle before it takes the next access.
@@ -707,4 +707,5 @@ shifts all 20 chains. While ``test_mode`` is 1:
   ``lane_rst_n3`` and ``presetn`` have no effect.
 
 Chains 0 to 14 hold the core domain, chains 15 to 18 lanes 0 to 3, and chain
-19 the pclk domain. ``scan_out`` is 0 in functional operation.
+19 the pclk domain. ``scan_out`` carries the chain ends, and its value in
+functional operation has no meaning.

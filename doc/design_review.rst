@@ -1,0 +1,170 @@
+Abraxas-ACQ design review
+=========================
+
+The plan was reviewed against the requirements, and the revised plan once more
+(SR-1 to SR-4), and this table keeps every finding with its fix and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - Stages that advance only on input steps hold the last samples of a frame
+       until more input comes. With sparse triggers, or after the last slot,
+       the last addresses of a set are written late or never, so the set does
+       not complete or compression reads stale accumulators.
+     - high
+     - Only the delay line and the sample index advance on steps. Every later
+       stage has its own valid bit, which also enables its clock gate, so the
+       pipeline drains. A set is complete when its last write has retired.
+     - bench run sparse
+   * - DR-02
+     - With the gate results ahead of the A-scan, the gates are final only
+       after the last read while the A-scan cannot wait in the 512-word result
+       memory, so compression deadlocks at ``avg_count`` 1 and decimation 2. At
+       decimation 1 two words per cycle meet one write port.
+     - high
+     - The record is the header, the A-scan in read order, then the gate
+       results with ``res_last``. Record has a merge buffer and stalls for the
+       write port and for a full memory. Decimation 1 needs ``avg_count`` 2 or
+       more.
+     - bench run decimation
+   * - DR-03
+     - When one lane loses a marker, the other lanes can overflow, drop their
+       next marker and pair theirs with that lane's following marker, so a
+       shifted frame with swapped channels is averaged without an error. A
+       realignment inside the skew window can do the same.
+     - high
+     - An overflowing lane is flushed and searches again. Held markers are
+       dropped after 64 cycles without all four. Every realignment restarts the
+       set.
+     - bench run lane_errors
+   * - DR-04
+     - In scan shift the reset synchronizers' flip-flops are in the chains, so
+       a shifted 0 resets a whole domain and clears the chain being shifted.
+       Neighbor resets can also arrive during a shift.
+     - high
+     - While ``test_mode`` is 1 every domain's reset comes from ``core_rst_n``,
+       which the tester holds inactive, and the lane and APB resets are
+       blocked. The shift constraints set this by case analysis.
+     - bench run test_mode, scan shift simulation
+   * - DR-05
+     - A core reset just after the read acknowledge cleared the held read data
+       before the APB side sampled it, so the read returned 0 without an error.
+       An APB reset before the core sampled a request turned a write into a
+       read of address 0.
+     - medium
+     - The held address, write data, direction, read data and error take no
+       reset and change only when their own side starts a new phase. Only the
+       request, the acknowledge and the state machines are reset.
+     - bench runs apb, resets and reset_lengths
+   * - DR-06
+     - The filter's delay line was never cleared, so the first 23 outputs of
+       every frame (at 24 taps) mixed in the previous frame's tail, often from
+       another aperture.
+     - medium
+     - The delay line is cleared at every frame start. The group delay of
+       (``TAPS`` - 1)/2 samples is stated for the gate indices.
+     - bench run workload, records against the model with frame tails unlike
+       the next frame's head
+   * - DR-07
+     - The throughput figure counted only refused samples. Samples arrive
+       every 3 or 4 cycles, so a lane needing 3 cycles per word would still
+       have reported 512.
+     - medium
+     - The header counts the cycles in which a filter lane's input was not
+       ready, whatever arrives. A capacity run at a core clock of 80 MHz
+       delivers one sample per cycle and must take every frame whole.
+     - bench runs workload (``FIGURE frame_cycles``) and capacity
+   * - DR-08
+     - The next slot armed about 4 cycles after a firing and switched
+       ``tx_mux_sel`` while the echo of that firing was still being received
+       through the same multiplexer.
+     - medium
+     - After a firing the transmit outputs hold and no slot arms until
+       ``rx_window`` cycles have passed. A trigger inside the window is dropped
+       and counted.
+     - bench run sequencer
+   * - DR-09
+     - The filter regions of 610 x 512 um had to hold 0.24 to 0.28 mm2 of cells
+       (78 to 90%), and the gain memory among them took one over 100%, while
+       the rows under the macros stayed about 20% full.
+     - high
+     - The filter lanes continue under their macros, and the gain memory left
+       the filter regions (see SR-4). The specification gives every region's
+       cell area against its free area, and the floorplan check holds the
+       placement to it.
+     - placement run with the floorplan check's region figures
+   * - DR-10
+     - Sixteen scan ports cannot hold about 18,000 core flip-flops in chains
+       of 1,300 to 1,400 plus one chain per lane and one for pclk, if no chain
+       crosses trees.
+     - high
+     - 20 scan ports: 15 core chains, one chain per lane domain, one for pclk.
+     - scan stitching report, scan shift simulation
+   * - DR-11
+     - The macro read leaves about 0.3 ns at equal clocks after the 5% derate,
+       and a macro clock 0.25 ns late fails it. Macro input hold (0.3 to 1.0 ns
+       at the slow corner) exceeds a flip-flop's clock-to-output of about
+       0.4 ns.
+     - medium
+     - Macro clock pins are fed one tree level above their registers and
+       arrive 0.2 to 0.4 ns early, within the 0.6 ns skew limit. The read
+       registers sit at the pins with no logic in front.
+     - clock tree run with the clock report (macro offset)
+   * - DR-12
+     - A tree from the core centre put the root, a branch point and half of
+       the 16 taps on macros or in keep-outs, and a trunk from the south edge
+       had to cross two macro rows.
+     - medium
+     - The root, branch points and taps are derived from placeable area, the
+       trunk rises in a macro-free column, and the floorplan check confirms
+       every planned buffer site.
+     - placement run with the floorplan check, clock tree run with the clock
+       report
+   * - DR-13
+     - On the upright firing-table and result macros the Metal4 supply stripes
+       run parallel to the Metal5 straps, so the planned grid never connected
+       them.
+     - medium
+     - Each upright macro gets Metal5 straps over its stripes, joined to
+       TopMetal1 at a pitch of 60 um or less.
+     - power grid stage with the grid and IR checks
+   * - SR-1
+     - After a realignment an averaging set can mix echoes of different firing
+       slots, because the sequencer is not told of the restart and the record
+       header carries no slot.
+     - medium
+     - Open, not fixed in this milestone. The record header does not identify
+       the slot.
+     - nothing yet
+   * - SR-2
+     - An asynchronous core reset could move a macro input inside the macro's
+       hold window and damage a stored word.
+     - high
+     - Every register that drives a macro input is reset synchronously or not
+       at all, so an asynchronous assertion never moves a macro input.
+     - netlist check that no register with an asynchronous reset drives a
+       macro pin (script not yet written), bench run resets (table contents
+       intact after ``core_rst_n``)
+   * - SR-3
+     - After a realignment in mid-frame the first frame used the late gain
+       segments of the abandoned frame.
+     - medium
+     - The gain fetch preloads segment 0 of every channel after every restart,
+       and the deskew starts no frame until the preload is done.
+     - bench run gain_realign (gain curve not flat, realignment in mid-frame)
+   * - SR-4
+     - A gain memory on the south edge under lane 3's macros leaves about 8 um
+       between the two pin keep-outs at 62% utilization, too little for about
+       120 registers.
+     - high
+     - The gain memory stands in the south-east beside the register file, and
+       its registered outputs run to the filter lanes.
+     - placement run with the floorplan check's region figures

@@ -1,0 +1,263 @@
+Abraxas-ACQ integration notes
+=============================
+
+Abraxas-ACQ is delivered as one flat hard block, ``abraxas_acq``, in IHP
+SG13G2. Its outline is a rectangle 1.5 wide to 1 high with the core 25 um
+inside the die. Until RTL freeze the die is 3,150 x 2,100 um. The placement run
+at RTL freeze sizes the final outline for 62% utilization, and the LEF view
+then carries it. Signals use Metal1 to Metal5, the block's supply pins are
+TopMetal1 straps, and TopMetal2 is left entirely to the chip.
+
+The ports, formats, registers and reset behaviour are specified in the
+Abraxas-ACQ interface. The block's internal budgets, trees and floorplan are in
+the Abraxas-ACQ specification.
+
+Ports
+-----
+
+The table gives each group's edge and the neighbor's share of the cycle. For a
+core-clock input the share is the time after the clock edge at which the value
+reaches the port. For a core-clock output it is the time the neighbor needs
+from the port to its own register. Core-clock shares count from the mean clock
+arrival at the block's registers, which the neighbors match with their own
+trees. Lane shares count from the lane clock at the port. Every port is timed
+with an ``sg13g2_buf_4`` driving it and a 20 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Clock
+     - Neighbor's share
+   * - west
+     - ``lane_clk0`` .. ``lane_clk3``, ``lane_rst_n0`` .. ``lane_rst_n3``,
+       ``lane_data0`` .. ``lane_data3``
+     - 108
+     - own lane clock
+     - data valid 2 ns min and 10 ns max after the lane clock at the port
+   * - north
+     - ``tx_trigger``, ``tx_fire``, ``tx_delay``, ``tx_mux_sel``,
+       ``tx_mux_en``, ``tx_armed``
+     - 178
+     - core_clk
+     - 3.5 ns in and out
+   * - east
+     - ``res_data``, ``res_valid``, ``res_last``, ``res_ready``
+     - 35
+     - core_clk
+     - 4.3 ns in and out
+   * - south
+     - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``,
+       ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - 86
+     - pclk
+     - 8 ns in and out
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 44
+     - test clock on ``core_clk`` in scan shift
+     - ``scan_in`` and ``scan_out`` 10 ns in and out on the test clock.
+       ``test_mode`` and ``scan_en`` are static.
+
+In scan shift the tester drives and strobes every other port with the same
+10 ns budget as the scan ports.
+
+Each lane's pins lie on the west edge within the height of that lane's band,
+lane 0 northmost. The transmit pins lie on the north edge between the two
+firing-table memories, the result pins on the east edge beside the result
+memory, the APB pins on the south edge at the east end, and the clock and test
+pins on the south edge at the west end, ``core_clk`` among them.
+
+Every output comes from a register, except that ``tx_fire``, ``tx_mux_en``,
+``res_valid``, ``irq`` and ``scan_out`` pass a gate with ``test_mode`` after it.
+``irq`` is registered in the pclk domain.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Insertion delay, slow corner
+     - Skew
+   * - ``core_clk``
+     - 128 MHz in functional operation, 25 MHz test clock in scan shift
+     - at most 3.0 ns, target 2.6 ns
+     - at most 0.6 ns, memory clock pins included
+   * - ``lane_clk0`` .. ``lane_clk3``
+     - 40 MHz, within 200 ppm of each other, asynchronous to core_clk
+     - at most 2.7 ns, target 1.2 ns
+     - at most 0.5 ns
+   * - ``pclk``
+     - 50 MHz, asynchronous
+     - local tree
+     -
+
+The pulser and DMA neighbors time their core-clock interfaces against the
+block's core tree latency. They balance their own trees to the mean insertion
+delay of the block's core tree, which the clock report of the last clock tree
+run gives together with its spread. The memory clock pins arrive 0.2 to 0.4 ns
+before the registers around them by design. This is inside the block and
+within its skew.
+
+The lane clocks come from the deserializer neighbor with the lane data, and the
+lane timing is referenced to each lane clock at its port, so the lane trees'
+latency does not enter the neighbor's budget. In scan shift the block ignores
+``lane_clkN`` and ``pclk``, and the test clock on ``core_clk`` drives every
+chain.
+
+Resets
+------
+
+Every reset is active low, may assert at any time without a clock, and is
+released through a synchronizer inside the block. The resets may assert and
+release in any order and may overlap. The minimum length of each is given in
+the Resets table of the Abraxas-ACQ interface and derived in the
+Abraxas-ACQ specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Notes for the chip
+   * - ``core_rst_n``
+     - core_clk
+     - Also resets the write side of every lane buffer. A record in transfer
+       ends without ``res_last``. The memories keep their contents. During
+       scan shift it is the reset of every domain and must be held inactive.
+   * - ``lane_rst_n0`` .. ``lane_rst_n3``
+     - lane_clkN
+     - May be asserted while the recovered clock is not yet stable. The block
+       realigns all lanes after it. Ignored while ``test_mode`` is 1.
+   * - ``presetn``
+     - pclk
+     - An access in progress is lost on the APB side. Ignored while
+       ``test_mode`` is 1.
+
+While the core is in reset the block refuses every APB access with
+``pslverr``, offers no result word and arms no slot.
+
+Test mode and scan
+------------------
+
+``test_mode`` and ``scan_en`` are 0 in functional operation and both 1 in scan
+shift, with the 25 MHz test clock on ``core_clk``. While ``test_mode`` is 1
+the block holds ``tx_fire``, ``tx_mux_en``, ``res_valid`` and ``irq`` at 0 and
+ignores ``res_ready``, so shifting never fires a pulser or offers a word to the
+DMA neighbor. ``scan_out`` is 0 in functional operation.
+
+There are 20 chains: ``scan_in[0]`` to ``scan_in[14]`` and the matching
+outputs hold the core domain, chains 15 to 18 lanes 0 to 3, and chain 19 the
+pclk domain. The longest chain has at most 1,300 flip-flops. The scan
+stitching report of the delivered layout lists every chain with its length and
+order.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
+memories' array supply is joined to ``VDD`` inside the block. The supply pins
+are upright TopMetal1 straps across the block, which the chip connects from its
+own grid on TopMetal2. The block has no shape on TopMetal2, so the chip's
+TopMetal2 straps and rings over it keep the kit's TM2.bR spacing (5 um between
+lines where one is wider than 5 um and they run side by side for over 50 um)
+on their own.
+
+The block's static IR drop is at most 3% per rail, measured from its
+TopMetal1 pins at the slow corner with the activity of the bench's workload
+run. The chip's drop down to those pins adds to it and needs its own share of
+the chip's limit.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database into
+``build/views``. None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - layout
+     - ``abraxas_acq.gds``
+     - merged layout with the kit's cells and memories
+   * - abstract
+     - ``abraxas_acq.lef``
+     - outline, pins, TopMetal1 supply pins and obstructions on Metal1 to
+       Metal5
+   * - timing
+     - ``abraxas_acq_slow.lib``, ``abraxas_acq_fast.lib``
+     - the block at the slow corner (1.08 V, 125 C) and the fast corner
+       (1.32 V, -40 C), functional mode
+   * - netlist
+     - ``abraxas_acq.v``
+     - routed netlist with the scan chains stitched
+   * - parasitics
+     - ``abraxas_acq_slow.spef``, ``abraxas_acq_fast.spef``
+     - extracted at each corner
+   * - constraints
+     - ``abraxas_acq_func.sdc``, ``abraxas_acq_shift.sdc``
+     - the block's constraints by mode
+   * - reports
+     - ``abraxas_acq_clocks.rpt``, ``abraxas_acq_gray.rpt``
+     - insertion delay and skew of each clock, and the Gray pointer spread
+       and delay
+
+The memories' fast views are characterized at -55 C rather than -40 C. The
+fast corner uses them as they are.
+
+Result stream
+-------------
+
+The DMA neighbor takes a word at every rising edge of core_clk at which
+``res_valid`` and ``res_ready`` are both 1, and can take one word per cycle,
+which is 512 MB/s at 128 MHz. Records follow the Result records section of the
+interface. A record must on average fit into ``avg_count`` frame periods of
+819 cycles, so the neighbor has to sustain the following average load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decimation
+     - Record (words)
+     - Smallest ``avg_count``
+     - Average load at that ``avg_count`` (words per cycle)
+     - MB/s at 128 MHz
+   * - 1
+     - 1,060
+     - 2
+     - 0.65
+     - 331
+   * - 2
+     - 548
+     - 1
+     - 0.67
+     - 343
+   * - 4
+     - 292
+     - 1
+     - 0.36
+     - 183
+   * - 8
+     - 164
+     - 1
+     - 0.20
+     - 103
+
+A larger ``avg_count`` divides the load. The bench's workload setting
+(``avg_count`` 4, decimation 4, with the front end's idle word between frames)
+is 292 words in 4 x 822.4 cycles, 0.089 words per cycle or 45 MB/s.
+
+The result memory holds 512 words, so the neighbor may hold ``res_ready`` low
+for as long as that absorbs. A longer stall holds compression without losing a
+word, and sets that complete meanwhile are dropped and counted in
+``dropped_sets``. A record cut short by ``core_rst_n`` ends without
+``res_last``, and the neighbor finds the next record by its header.

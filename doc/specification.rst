@@ -1,0 +1,1251 @@
+Abraxas-ACQ specification
+=========================
+
+Abraxas-ACQ is the pulser-receiver sequencer and acquisition core of an
+ultrasonic tube-inspection ASIC. It fires 128 transducer elements through 16
+pulsers and a high-voltage multiplexer, receives 16 channels at 20 MSPS on four
+serial lanes, aligns the lanes on their frame markers, and passes every sample
+through time-gain compensation, a linear-phase band-pass filter and averaging.
+Each averaged set is compressed to peak, time-of-flight and A-scan results and
+streamed as one record to the host DMA neighbor. An APB3 slave holds the
+settings, the filter coefficients, the gain curves and the firing table.
+
+The block is built flat in IHP SG13G2 as ``abraxas_acq``, which is also the
+name of its sign-off configuration. It has no hardened partitions and two
+modes, ``func`` and ``shift``. Port behaviour, record and slot formats and the
+register map are those of the Abraxas-ACQ interface, which is cited here by
+section and not repeated.
+
+Design
+------
+
+Each lane delivers one 25-bit word per lane clock cycle at 40 MHz. A frame is
+256 words per lane and lasts 6.4 us, which is 819.2 core cycles at 128 MHz.
+The lane buffers carry the words into the core clock domain. The deskew aligns
+the four lanes on the frame marker and turns every word into two steps. A step
+is one sample of each lane, and the steps of a frame follow the order channel 0
+to 3 of one sample index, then the next index, so a frame is 512 steps. Every
+step goes to the four filter lanes together with one gain per lane from the
+gain fetch. Each filter lane compensates, filters and accumulates its four
+channels into the active one of its two averaging buffers.
+
+When a set of ``avg_count`` frames is complete the buffers swap. The record
+unit then reads the completed buffers of all four lanes at one address per
+cycle, the four compression slices reduce the values, and the record is
+assembled into the result memory, from which the link takes it. The firing
+sequencer works from the firing table and the trigger input, independently of
+the receive path.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Clock
+   * - lane buffer
+     - ``lane_buffer``
+     - ``g_lane_buffer[0..3].u_lane_buffer``
+     - lane_clkN on the write side, core_clk on the read side
+   * - deskew and set control
+     - ``deskew``
+     - ``u_deskew``
+     - core_clk
+   * - gain fetch
+     - ``gain_fetch``
+     - ``u_gain_fetch``
+     - core_clk
+   * - filter-and-accumulate lane
+     - ``filter_lane``
+     - ``g_filter_lane[0..3].u_filter_lane``
+     - core_clk
+   * - compression slice
+     - ``compress_slice``
+     - ``g_compress_slice[0..3].u_compress_slice``
+     - core_clk
+   * - record assembly and result memory
+     - ``record``
+     - ``u_record``
+     - core_clk
+   * - firing sequencer
+     - ``sequencer``
+     - ``u_sequencer``
+     - core_clk
+   * - register file
+     - ``regfile``
+     - ``u_regfile``
+     - core_clk
+   * - APB bridge
+     - ``apb_bridge``
+     - ``u_apb_bridge``
+     - pclk on the APB side, core_clk on the host side
+   * - clock roots and resets
+     - ``clock_mux``, ``reset_sync``
+     - ``g_lane_clock[0..3].u_lane_clock_mux``, ``u_apb_clock_mux``,
+       ``u_core_reset_sync``, ``g_lane_reset[0..3].u_lane_reset_sync``,
+       ``u_apb_reset_sync``
+     - own domain
+
+All registers use the rising edge. Memories, clock gates, clock multiplexers
+and synchronizers are instantiated only through their wrappers (``sram_sp512x64``, ``sram_sp512x32``, ``sram_tp512x32``,
+``clock_gate``, ``clock_mux``, ``synchronizer``).
+
+Lane buffers and deskew
+-----------------------
+
+Lane buffer
+~~~~~~~~~~~
+
+Each lane buffer is a 32-word FIFO of 25-bit words in flip-flops. The write
+side runs on the lane clock and writes the arriving word in every cycle unless
+the buffer is full. The read side runs on core_clk and presents the word at the
+read pointer as ``head_data`` with ``head_valid``. Both pointers are 6-bit Gray
+counts (five address bits and a wrap bit) and each crosses through a two-stage
+synchronizer. A word is qualified by the write pointer, which moves in the same
+edge that writes the word, so the read side never sees a pointer ahead of its
+data.
+
+The depth covers the skew and the pointer round trip. The earliest lane holds
+its marker while up to 16 more words arrive on the latest lane. The write
+pointer reaches the core after at most 5.0 ns plus three core cycles (one word),
+and the read pointer returns after at most 5.0 ns plus three lane cycles
+(three words). With the marker itself this is at most 21 words, which leaves 11
+words of the 32 before an overflow.
+
+A word that arrives while the write side sees 32 words held is dropped, and an
+overflow toggle in the lane domain changes state, once per episode of
+fullness. The toggle crosses through a synchronizer. On its change the read
+side flushes (the read pointer takes the synchronized write pointer) and pulses
+``overflow_event``. A pop and a flush in the same cycle give the flush.
+
+A lane reset must not let the read side act on the write pointer while it
+jumps back to zero, because a Gray pointer that jumps by more than one step can
+be captured as any mixture of its old and new bits. The read side therefore
+holds a lane-in-reset flag whose flip-flops are cleared asynchronously by the
+lane's synchronized reset (which asserts asynchronously) and released through
+two core-clock stages. While the flag is set, ``head_valid`` is 0 and the
+pointer and the overflow toggle are ignored. Four core cycles after the flag
+clears, the read side rebases: the read pointer takes the synchronized write
+pointer, the toggle's synchronized value becomes the new reference, and
+``rebase_event`` pulses once.
+
+Synchronizing the lane's reset state like data and giving the pointer one more
+register is not enough. The two paths may differ by up to 5.0 ns and the
+state's first stage may go metastable. Each can cost the state one edge, so the
+pointer's jump could be used a cycle before the state shows the reset.
+
+After its own reset the write side's synchronized read pointer still shows the
+read side's old position until the rebase comes back, so the fill it computes
+is meaningless for a while. The write side therefore enables its full check
+only after three lane cycles and once the fill it sees has been below 16. The
+fill grows by at most one word per lane cycle, so a stale pointer cannot carry
+it from below 16 to 32 before the rebase arrives, which is at most 147.5 ns
+(5.9 lane cycles) after the lane reset ends:
+
+- the release reaches the read side through the flag: 5.0 ns + 3 x 7.8125 ns
+  = 28.4 ns;
+- the rebase follows four core cycles later and the new read pointer is
+  registered one cycle after that: 28.4 + 5 x 7.8125 = 67.5 ns;
+- the read pointer crosses into the lane domain: 67.5 + 5.0 + 3 x 25 = 147.5 ns,
+  or 5.9 lane cycles.
+
+Deskew
+~~~~~~
+
+The deskew implements the receive, alignment and lane-error rules of the
+Abraxas-ACQ interface (Receive lanes, Lane errors) and the run control of its
+section Run control and settings.
+
+Alignment runs per lane. A lane discards head words until a marker word is at
+its head, and then holds it. A timer starts when the first lane holds a marker.
+When all four lanes hold markers, ``gain_ready`` is 1 and the run is on, a frame
+starts. The timer limit of 64 cycles covers 16 words of skew (16 x 25 ns =
+400 ns, 51.2 cycles), the latest lane's pointer synchronization (5.0 ns plus
+three cycles, 3.6 cycles) and one cycle of decision, which is 56 cycles, with 8
+cycles to spare. If the timer runs out first, the held markers are popped and
+discarded, a restart is counted, and every lane searches again.
+
+During a frame all four lanes are popped together, only when all four show
+``head_valid``, at most one word every two cycles. A word gives two steps.
+Channels 0 and 1 of index n come from word 2n (bits [11:0], then [23:12]) and
+channels 2 and 3 from word 2n + 1. ``step_sample[L]`` carries lane L's sample.
+``step_frame_first`` marks index 0 channel 0. ``step_set_first``,
+``step_set_last`` and ``step_buffer`` are constant over a frame. All step
+outputs are registered. Because words arrive every 3.2 cycles, a frame's steps
+are spread over its 819 cycles and the filter lanes take at most one step per
+cycle.
+
+Every realignment (marker error, overflow, timer, rebase) abandons the frame in
+progress and restarts the set in progress, and ``restart_event`` pulses once.
+The alignment at the start of a run is not a restart.
+
+Set control counts frames in the set against ``avg_count``, which is shadowed
+at the first frame of each set (0 counts as 1, compared with greater-or-equal).
+When the last step (index 127, channel 3) of a set's last frame is issued, the
+set is claimed if ``compress_busy`` is 0: ``claim`` pulses with
+``claim_buffer`` and ``set_number``, and the next set uses the other buffer.
+Otherwise ``drop_event`` pulses, ``dropped_sets`` counts, and the next set
+reuses the buffer. ``set_number`` counts completed sets from 0 at the run
+start, dropped ones included. The counters are 16 bits and saturate, and all
+clear when ``acq_run`` rises.
+
+For each frame the deskew counts the cycles from the frame's first step to its
+last in which ``gain_ready`` was 0, and keeps the largest count of the set.
+``not_ready_max`` gives it for the set being claimed. This is the count of
+header word 3.
+
+When ``acq_run`` falls, a frame in progress completes, no new frame starts and
+the set in progress is discarded. ``acq_active`` is 1 while ``acq_run`` is 1, a
+frame is in progress, or a step was issued in the last 32 cycles, so that it
+covers the filter pipelines draining. While not running, the deskew pops and
+discards every head word so that the lanes never overflow, and counts nothing.
+
+The sequencer is not told of a restart and the record header has no slot
+field, so after a realignment a set can average echoes of different firing
+slots. This is open finding SR-1 of the Abraxas-ACQ design review.
+
+Filter-and-accumulate lanes and gain fetch
+------------------------------------------
+
+Gain fetch
+~~~~~~~~~~
+
+The gain fetch owns the gain memory (``u_gain_ram``, a ``sram_sp512x32``)
+with the word layout of the interface's address map. For the step at cycle t
+(channel c, index n = 4k + j), ``lane_gain[L]`` during cycle t + 1 is
+clamp(G + j x S, 0, 65535) of segment k of global channel 4L + c, as in Time-gain
+compensation of the interface.
+
+It holds a current and a next segment register for each of the 16 channels
+(1,024 bits). A segment covers 4 indices of 4 channels, which is 16 steps, and
+the next segment of all 16 channels needs 16 reads, so one read per step keeps
+the prefetch in step. Segment 0 of the next frame is fetched during
+segment 31. A read takes two cycles (see Memories), which the prefetch absorbs
+because every read is issued 16 steps ahead of use.
+
+When ``acq_run`` rises and after every ``restart_event`` the gain fetch drops
+whatever it was fetching and preloads segment 0 of all 16 channels, which takes
+18 cycles. ``gain_ready`` is 0 during the preload, and the deskew starts no
+frame while it is 0. A restart can come in mid-frame, and without this preload
+the first frame after it would use the late segments of the abandoned frame
+(finding SR-3).
+
+The host reaches the gain memory through ``host_req`` only while acquisition is
+stopped. The register file refuses the access otherwise, so a host access never
+meets a fetch. The gain memory sits in the south-east (see Floorplan), far from
+the filter lanes, so ``lane_gain`` leaves the gain fetch from registers and each
+filter lane captures it in a register with no logic in front. The path between
+them is wire and repeaters only.
+
+Filter lane
+~~~~~~~~~~~
+
+Each filter lane implements Time-gain compensation, Filter and Averaging of
+the interface bit-true, for its four channels, at one step per cycle sustained.
+The stages are:
+
+1. Gain and sample capture, then the product x times g (12 by 16 bits), the
+   arithmetic shift by 12 and the clamp to 16 bits.
+2. The delay line of 4 x ``TAPS`` 16-bit entries, which advances only on steps.
+   Tap k of a channel is 4k entries back, since the four channels interleave.
+   ``step_frame_first`` clears the line, so taps older than the frame read 0.
+3. The symmetric pre-add of tap pairs (17 bits), ``NCOEF`` = ``TAPS``/2 +
+   ``TAPS`` mod 2 multipliers of 17 by 16 bits, each split into a
+   partial-product stage and a compression stage.
+4. The adder tree, at most three 32-bit adder levels per stage, the
+   arithmetic shift by 15 and the sign extension of the 21-bit result.
+5. Accumulation into the active averaging buffer.
+
+Every stage after the delay line carries its own valid bit, which is also the
+enable of that stage's clock gate (``clock_gate``, with ``test_enable`` on
+``scan_en``). The pipeline therefore drains after the last step of a frame with
+no further input (finding DR-01). The buffer select, the set-first flag and the
+set-last flag travel with each step.
+
+Each lane has two ``sram_tp512x32`` buffers, ``u_avg_ping`` (buffer 0) and
+``u_avg_pong`` (buffer 1), at address 4n + c. The first frame of a set writes y.
+A later frame reads the accumulator on port A, adds y, and writes the sum on
+port B. Two accesses to one address are at least 512 steps apart (one per
+frame), so the read-modify-write needs no forwarding.
+``set_done`` pulses when the write of index 127 channel 3 of a frame with
+``step_set_last`` has been issued to the macro. All four lanes run in lockstep,
+and the record unit uses lane 0's ``set_done``.
+
+Port A of each buffer serves the accumulate read while the buffer is active
+and the compression read otherwise. The deskew never lets the compression read
+the buffer being accumulated, because a set is claimed only when the other
+buffer is free.
+
+Compression and record
+----------------------
+
+On ``claim`` the record unit latches the claimed buffer and the header fields
+(set number, the low 8 bits of the four event counters, ``not_ready_max``) and
+raises ``compress_busy``. On ``set_done`` it starts the pass. It shadows
+decimation, ``ascan_shift``, the two gates and ``tof_threshold``, writes the
+4 header words into the result memory, and reads addresses 4n + c in order,
+one per cycle, from the claimed buffer of all four lanes. The slice control
+signals are delayed two cycles to line up with the read data.
+
+Each slice takes the four channels of its lane in read order. A first stage
+forms m = \|v\|. The peak tracker of each channel compares m with its held
+magnitude and updates in the same cycle, which is a one-cycle loop by
+architecture and cannot be pipelined. The time-of-flight tracker keeps the
+first index at or above the threshold inside its gate. The A-scan tracker keeps
+the group maximum, shifts it by ``ascan_shift`` and saturates it to 16 bits.
+``ascan_valid`` pulses one cycle after the input with ``group_last`` and channel
+3. The gate results are final one cycle after index 127 channel 3 and hold until
+the next pass.
+
+Record writes the A-scan words of each group in the order of Result records in
+the interface, through a merge buffer of at least 8 words (one group). The pass
+stalls (``read_en`` low) when the next group could not be taken and when the
+result memory is full, so no word is ever lost. At decimation 1 a group of 4
+reads gives 8 words and the single write port takes one per cycle, so the pass
+stalls every other cycle and takes 1,024 cycles. At decimation 2 it takes 512.
+After the last read the 32 gate words follow. ``compress_busy`` falls and
+``record_event`` pulses when the last word is in the result memory.
+
+The result memory (``u_result_ram``, a ``sram_tp512x32``) is a 512-word FIFO
+written on port B and read on port A. Because a read takes two cycles, the read
+side keeps a prefetch of at least two words in registers, so that the link can
+move a word in every cycle that ``res_ready`` is 1. ``res_last`` comes from
+counting the words of a record against the length field of its header. A core
+reset empties the FIFO.
+
+Firing sequencer
+----------------
+
+The sequencer implements Firing sequencer of the interface. The firing table is
+two ``sram_sp512x64`` instances, ``u_table_low`` (slot bits
+[63:0], host words 0 and 1) and ``u_table_high`` (bits [127:64], words 2 and 3),
+read together at one slot address. A host write uses the write mask for its
+32-bit half.
+
+A slot is read into a slot register. From the aperture start and the enables
+the sequencer forms the element of each pulser and two 128-bit masks: the
+elements that will fire, and the elements within ``xt_distance`` of them. The
+slot is armed when every enabled element has both hold-off counters at 0 and
+no receive window runs. The 256 hold-off counters (128 elements, 16 bits each,
+repetition and crosstalk) count down every cycle.
+
+The trigger path has three registers. The input register samples
+``tx_trigger`` at edge t, the decision register takes trigger-and-armed at
+t + 1, and the output register drives ``tx_fire`` from t + 2 to t + 3. The
+hold-off counters load at t + 2 from the masks formed while the slot was armed,
+so the load has no logic beyond a multiplexer. The trigger-to-strobe latency is
+two cycles, inside the five-cycle limit of the Abraxas-ACQ requirements. ``fire_event``
+pulses at t + 2, ``missed_trigger_event`` on a dropped trigger, and ``seq_slot``
+shows the slot armed or last fired.
+
+Sequencer reads of the table have priority. A host access waits for a read in
+flight and then takes the macros. The sequencer answers a host request within
+6 cycles, so that the register file can answer within its bound (see Register
+file and APB bridge).
+
+Register file and APB bridge
+----------------------------
+
+The register file implements the address map, the registers and the access
+outcomes of the interface (Registers, Access outcomes). It takes one
+``host_req`` pulse at a time and answers with one ``host_done`` pulse, with
+``host_rdata`` and ``host_error`` valid with it, within 8 cycles of
+``host_req``, the firing table's wait included. Gain memory accesses go to
+``gain_host_*`` and are refused while ``acq_run`` or ``acq_active`` is 1.
+Firing-table accesses go to ``table_host_*``. The register file also counts
+``RECORDS``, ``MISSED_TRIGGERS`` and ``FIRINGS``, sets the sticky status bits
+from the event pulses, and drives ``irq_core`` from a register.
+
+The bridge passes each APB access to the core by a four-phase handshake. On the
+APB side, the access's address, write data and direction are held in registers
+that take no reset, and ``req`` rises. The core side synchronizes ``req`` and
+pulses ``host_req`` at its rising edge. When ``host_done`` comes it holds the
+read data and error in registers that take no reset and raises ``ack``. The APB
+side completes the access (``pready``, with ``pslverr`` from the held error)
+and drops ``req``, and the core side drops ``ack`` when it sees ``req`` low.
+Only ``req``, ``ack`` and the two state machines take a reset. Each held
+register changes only when its own side starts a new phase, so a reset of one
+side never corrupts what the other side is about to sample (finding DR-05).
+
+The core's reset state crosses into the pclk domain through a synchronizer.
+While it shows reset, an access completes at once with ``pslverr``. An access in
+flight when it appears also completes with ``pslverr``, and ``req`` is withdrawn
+at once. After ``presetn`` the APB side starts idle and raises no request until
+its synchronized ``ack`` is 0. ``irq_core`` crosses through a synchronizer and
+is registered in the pclk domain.
+
+Memories
+--------
+
+The twelve memories are the kit's macros behind one wrapper per type. The
+wrappers tie the BIST inputs low and ``A_DLY`` and ``B_DLY`` high, and register
+the read data in flip-flops beside the pins with no logic in front.
+
+.. list-table:: Memory instances
+   :header-rows: 1
+
+   * - Instance (below the wrapper's ``u_macro``)
+     - Macro
+     - Size (um)
+     - Area (mm2)
+   * - ``u_sequencer.u_table_low``, ``u_sequencer.u_table_high``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 0.1501 each
+   * - ``u_gain_fetch.u_gain_ram``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 0.0797
+   * - ``g_filter_lane[L].u_filter_lane.u_avg_ping`` and ``u_avg_pong``,
+       L = 0 to 3
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 0.1507 each
+   * - ``u_record.u_result_ram``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 0.1507
+
+The macros cover 2 x 0.1501 + 0.0797 + 9 x 0.1507 = 1.736 mm2. All signal
+pins of a macro lie on one long edge, on Metal2, and its supply pins are
+stripes on Metal4. The macros block Metal1 to Metal4.
+
+A read is registered at both ends. The caller's registers drive address and
+enable at edge t, the macro samples them at edge t + 1, its output settles 6.4
+to 6.9 ns later at the slow corner, and the wrapper's read register takes it at
+edge t + 2. The data is used during cycle t + 2. The read register loads only
+when the previous cycle's read enable was 1, and holds otherwise.
+
+Every register that drives a macro input (address, enable, write data, write
+mask) is reset synchronously or not at all, never asynchronously. An
+asynchronous reset can assert at any time, and a macro input that moves inside
+the macro's hold window can damage the addressed word (finding SR-2). With this
+rule an access already set up when the reset asserts completes at the next
+edge with stable inputs, and the synchronous reset clears the enables at that
+same edge. A script on the synthesized netlist checks that no flip-flop with an
+asynchronous clear or set drives a macro pin.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode
+     - Period
+     - Uncertainty, setup and hold
+     - Sinks
+   * - core_clk
+     - ``core_clk``
+     - func
+     - 7.8125 ns (128 MHz)
+     - 250 ps, 50 ps
+     - about 18,200 flip-flops and 21 macro clock pins
+   * - lane_clk0 to lane_clk3
+     - ``lane_clk0`` to ``lane_clk3``
+     - func
+     - 25 ns (40 MHz)
+     - 750 ps, 50 ps
+     - write side of one lane buffer each, about 800 flip-flops
+   * - pclk
+     - ``pclk``
+     - func
+     - 20 ns (50 MHz)
+     - 600 ps, 50 ps
+     - APB side of the bridge, about 90 flip-flops
+   * - scan_clk
+     - ``core_clk``
+     - shift
+     - 40 ns (25 MHz)
+     - 250 ps, 50 ps
+     - every flip-flop
+
+The functional clocks are asynchronous to each other, and the lane clocks
+differ by up to 200 ppm. There are no clock groups. Every crossing is
+constrained as given under Clock-domain crossings.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Resets
+   * - func
+     - 0
+     - 0
+     - each tree from its own port
+     - each domain from its own port through its synchronizer
+   * - shift
+     - 1
+     - 1
+     - ``clock_mux`` at the root of each lane tree and of the pclk tree selects
+       core_clk, so one test clock shifts every chain
+     - every domain from ``core_rst_n``, held inactive by the tester
+
+``test_mode`` and ``scan_en`` are constant within a mode and are set by case
+analysis in each mode's constraints.
+
+Resets
+------
+
+Each domain has one ``reset_sync``: two flip-flops cleared asynchronously, the
+first loading 1, so that the reset asserts at once and releases on the second
+clock edge after the port rises. A lane's synchronizer is cleared by its
+``lane_rst_nN`` and by ``core_rst_n``. With ``test_mode`` at 1 the clear of every
+synchronizer and its output both come from ``core_rst_n``, so the synchronizer
+flip-flops can sit in the scan chains without a shifted 0 resetting a domain,
+and ``lane_rst_nN`` and ``presetn`` have no effect (finding DR-04).
+
+Control registers take the asynchronous reset. Registers that drive macro
+inputs are reset synchronously or not at all (see Memories). Wide data
+registers take no reset where their valid bit is reset. A synchronously reset
+register always sees at least one edge in reset, because the synchronizer
+holds its output low through the first edge after release.
+
+What each reset does alone is given in the Resets table of the interface. Inside
+the block:
+
+- ``core_rst_n`` clears the core domain, every lane's write side through its
+  synchronizer, the record's FIFO pointers and the bridge's core side. The
+  memories keep their contents. The APB side learns of it through its
+  synchronizer and refuses accesses.
+- ``lane_rst_nN`` clears lane N's write side. The read side holds the lane
+  through its lane-in-reset flag and rebases it afterwards, which realigns all
+  lanes and restarts the set.
+- ``presetn`` clears the APB side of the bridge and ``irq``. A request already
+  taken by the core completes there and its acknowledge returns to 0 unseen.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- a lane in reset takes no word (its write pointer stays at 0), and its read
+  side shows ``head_valid`` 0;
+- ``res_valid`` and ``tx_armed`` are 0 while the core is in reset;
+- the APB side answers every access with ``pslverr`` while the core is in
+  reset, and ``pready`` is 0 while the APB side itself is in reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must last until every domain it reaches has seen it and every
+handshake it interrupts has been cleared. The figures below use the
+longest delay of a crossing (5.0 ns), the fact that a level is shown by a
+two-stage synchronizer at most three destination cycles after it reaches the
+first stage (one cycle to the first edge, one if that edge goes metastable, one
+for the second stage), and the fact that a domain leaving reset first acts at
+the third edge after its port rises.
+
+``core_rst_n`` must last until the APB side has seen it and withdrawn a request
+in flight. Otherwise the core, leaving reset, would take the same request again,
+which the APB side has already refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after ``core_rst_n`` falls
+     - Time (ns)
+   * - core reset state shown by the APB side's synchronizer: 5.0 + 3 x 20
+     - 65.0
+   * - access completed with ``pslverr`` and ``req`` dropped: + 20
+     - 85.0
+   * - ``req`` low at the core's first synchronizer stage: + 5.0
+     - 90.0
+   * - first core edge that samples ``req`` after the core leaves reset:
+       L + 2 x 7.8125
+     - L + 15.6
+
+So L > 90.0 - 15.6 = 74.4 ns. The lane write sides clear asynchronously and
+add nothing.
+
+``lane_rst_nN`` only has to clear the lane's write side and set the read side's
+lane-in-reset flag, both asynchronously. The lane's synchronizer stretches even
+the shortest pulse to at least one lane cycle (25 ns) before release, which the
+read side's two stages (7.8 ns per cycle) cannot miss. The length is bound only
+by the minimum pulse width of the asynchronous clear in the library, well below
+1 ns.
+
+``presetn`` must last until a request that the core had already taken is
+complete and its acknowledge is back to 0. Otherwise the APB side, whose
+``ack`` synchronizer restarts from 0, could raise a new request while the core
+still finishes the old one and take the old acknowledge for the new access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after ``presetn`` falls
+     - Time (ns)
+   * - ``req`` that rose just before shown by the core's synchronizer:
+       5.0 + 3 x 7.8125
+     - 28.4
+   * - ``host_req`` taken by the register file: + 7.8
+     - 36.3
+   * - longest access, ``host_done`` taken by the bridge: + 8 x 7.8125
+     - 98.8
+   * - ``ack`` dropped, since ``req`` is already low: + 7.8
+     - 106.6
+   * - ``ack`` low at the APB side's first stage: + 5.0
+     - 111.6
+   * - first pclk edge that can raise ``req`` or sample ``ack`` after the APB
+       side leaves reset: L + 2 x 20
+     - L + 40
+
+So L > 111.6 - 40 = 71.6 ns while the register file answers within 8
+cycles. Forwarding to the firing table adds about two cycles to the
+sequencer's own 8-cycle bound, which needs 87.2 ns, so the interface sets
+``presetn`` to 100 ns (5 pclk cycles).
+
+The minimum lengths in the Resets table of the interface cover these figures,
+with 25.6 ns to spare for ``core_rst_n``, 12.8 ns for ``presetn``, and far
+more for a lane reset.
+
+Clock-domain crossings
+----------------------
+
+Every crossing goes through a ``synchronizer`` (two flip-flops, ``stage1_q``
+and ``stage2_q``, nothing but the second stage reading the first) or is a data
+path qualified by such a synchronized signal. Each crossing path is limited by
+a set_max_delay of 5.0 ns with its hold check cut. There are no clock groups
+and no blanket false paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Bits
+     - Scheme
+   * - write pointer of each lane buffer
+     - lane_clkN, core_clk
+     - 6
+     - Gray count, two-stage synchronizer
+   * - read pointer of each lane buffer
+     - core_clk, lane_clkN
+     - 6
+     - Gray count, two-stage synchronizer
+   * - lane buffer words
+     - lane_clkN, core_clk
+     - 32 x 25
+     - qualified by the synchronized write pointer
+   * - overflow toggle of each lane
+     - lane_clkN, core_clk
+     - 1
+     - toggle, two-stage synchronizer, change detected on the read side
+   * - reset state of each lane
+     - lane_clkN, core_clk
+     - 1
+     - asynchronous assertion, release through two core-clock stages
+   * - core reset state
+     - core_clk, pclk
+     - 1
+     - two-stage synchronizer
+   * - interrupt
+     - core_clk, pclk
+     - 1
+     - level, two-stage synchronizer, then a pclk register
+   * - bridge request
+     - pclk, core_clk
+     - 1
+     - four-phase handshake, two-stage synchronizer
+   * - bridge acknowledge
+     - core_clk, pclk
+     - 1
+     - four-phase handshake, two-stage synchronizer
+   * - held address, write data and direction
+     - pclk, core_clk
+     - 12 + 32 + 1
+     - stable from before ``req`` rises until ``ack`` is seen
+   * - held read data and error
+     - core_clk, pclk
+     - 32 + 1
+     - stable from before ``ack`` rises until ``req`` falls
+
+The Gray pointer bits of one pointer must reach their first synchronizer stage
+within 1.0 ns of each other and within 5.0 ns of their launch, at both
+corners, so that a sampling edge sees at most the one bit that changed. The
+project's Gray pointer report measures both figures.
+
+The lane buffer words need no tighter bound. A word changes at the same lane
+edge as the pointer that covers it, and the read side uses it no earlier than
+two core cycles after the first synchronizer stage has sampled that pointer,
+which is at least 15.6 ns against the 5.0 ns limit. A word is not written again
+until the read pointer has passed it.
+
+The reset ports are asynchronous inputs to the clear of the reset
+synchronizers and are not timed as data. The crossing constraints apply in
+``func``. In ``shift`` every flip-flop runs on the test clock and takes its
+scan input, so the functional crossings carry nothing.
+
+Test mode and scan
+------------------
+
+The scan flip-flops replace the functional ones after the floorplan, and 20
+chains are stitched by location after a first global placement. No chain
+crosses from one clock tree to another, so no lock-up latches are needed.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flip-flops (estimate)
+   * - 0 to 14
+     - core_clk
+     - about 1,210 each, at most 1,300
+   * - 15 to 18
+     - lane_clk0 to lane_clk3
+     - about 800 each
+   * - 19
+     - pclk
+     - about 90
+
+The longest chain sets the shift: 1,300 cycles at 40 ns is 52 us per load at
+most. No chain ends on a synchronizer's first stage. The memories' outputs are
+not scanned, and their read registers are. The clock gates take ``scan_en`` as
+their test enable, so every gated flip-flop shifts. ``scan_en`` is driven
+through its own buffer tree.
+
+While ``test_mode`` is 1, ``tx_fire``, ``tx_mux_en``, ``res_valid`` and ``irq``
+are held at 0 after their output registers, so shifting never fires a pulser or
+offers a word to the DMA neighbor, and ``res_ready`` is forced to 0 inside the
+block. Each ``scan_out`` passes through a gate with ``test_mode``, so it is 0 in
+functional operation as the interface requires. The scan shift simulation
+shifts random data through every chain and compares what comes out.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is 1.5 wide to 1 high with the core 25 um inside the die, and at
+RTL freeze it is sized for 62% utilization, counting cells and macros over the
+core. Until then the first die is used.
+
+The first estimate of the cell area counts every flip-flop as the scan
+flip-flop with reset (16.8 x 3.78 um, 63.5 um2) and every other cell as a
+three-input cell (9.07 um2):
+
+- flip-flops: 21,500 x 63.5 um2 = 1.365 mm2;
+- other cells: 88,500 x 9.07 um2 = 0.803 mm2;
+- cells in all: 2.168 mm2, against about 2.0 mm2 in the requirements.
+
+At 62% the core must be (2.168 + 1.736) / 0.62 = 6.30 mm2. With the die at
+1.5 to 1 this gives a die of 3,136 x 2,090 um and a core of 3,086 x 2,040 um.
+The first die is 3,150 x 2,100 um with a core of 3,100 x 2,050 um (6.355 mm2),
+which is 61.4% for this estimate and reaches 62% at 2.204 mm2 of cells. With
+the requirements' 2.0 mm2 the die would be 3,069 x 2,046 um. These figures
+are estimates. The first synthesis run replaces the cell area, and the
+placement run at RTL freeze fixes the final outline.
+
+The floorplan scripts derive every position from the core size and the
+macros' own sizes, so a new outline needs no edited coordinates. The positions
+below are those of the first die, in microns from the core's south-west corner.
+
+Macros
+~~~~~~
+
+.. list-table:: Macro placement on the first die
+   :header-rows: 1
+
+   * - Macros
+     - Position
+     - Pins face
+   * - ping and pong of lane L
+     - side by side, 40 um apart, tops at the top edge of band L, east end at
+       the east column's west keep-out (pong x 1,535.5 to 2,221.0, ping
+       x 809.8 to 1,495.3). Lane 0's pair is flush with the north edge.
+     - south (R0)
+   * - firing table, low half
+     - upright at the top of the east column, x 2,261.3 to 2,452.6, y 1,265.5
+       to 2,050
+     - east (R90)
+   * - firing table, high half
+     - upright against the north-east corner, x 2,908.7 to 3,100
+     - west (R270)
+   * - result memory
+     - upright against the east edge, 40 um below the firing table, y 540.0
+       to 1,225.5
+     - west (R270)
+   * - gain memory
+     - flush with the south edge at the west end of the east column, x 2,261.3
+       to 2,677.9
+     - north (MX)
+
+The east column is as wide as the two upright firing-table macros plus a
+channel of 14.7% of the core width (455.7 um between the macros, 375.7 um of it
+outside their pin keep-outs), which holds the sequencer.
+
+Every macro has a keep-out of 20 um on three sides and 40 um on its pin side.
+Cells and clock buffers stay out of the keep-outs. Signals route on
+Metal1 to Metal5 and cross the macros on Metal5 only.
+
+The gain memory stands beside the register file in the south-east and not
+under lane 3's macros. Under lane 3's pair it would leave, between the two pin
+keep-outs, a band height less 219.77 + 40 um above and 191.34 + 40 um below:
+21 um on the first die and 8 um at the 62% outline for 2.0 mm2 of cells,
+which is two placement rows for the memory's 120 or so pipeline registers and
+both macros' pin escapes (finding SR-4). In the south-east its registered
+outputs run to the filter lanes as described under Gain fetch.
+
+Regions
+~~~~~~~
+
+.. list-table:: Regions on the first die
+   :header-rows: 1
+
+   * - Region
+     - Extent (x, y)
+     - Units
+     - Free area (mm2)
+     - Cell area, estimate (mm2)
+     - Share
+   * - west strip
+     - 0 to 200, full height
+     - lane buffers, lane trees, deskew, reset synchronizers
+     - 0.410
+     - 0.278
+     - 68%
+   * - lane bands 0 to 2
+     - 200 to 2,241.3, a quarter of the height each, lane 0 north
+     - filter lane L, compression slice L
+     - 0.640 each
+     - 0.295 each
+     - 46%
+   * - lane band 3
+     - 200 to 2,241.3, 0 to 512.5
+     - filter lane 3, compression slice 3
+     - 0.669
+     - 0.295
+     - 44%
+   * - north-east
+     - 2,241.3 to 3,100, 860 to 2,050
+     - sequencer
+     - 0.533
+     - 0.370
+     - 69%
+   * - east
+     - 2,241.3 to 3,100, 620 to 860
+     - record
+     - 0.144
+     - 0.069
+     - 48%
+   * - south-east
+     - 2,241.3 to 3,100, 0 to 620
+     - register file, bridge, gain fetch
+     - 0.401
+     - 0.272
+     - 68%
+   * - core
+     -
+     -
+     - 4.078
+     - 2.168
+     - 53%
+
+Free area is the region less the macros and their keep-outs. A lane band is
+1.046 mm2 less its macro pair with keep-outs (0.377 mm2) and, for bands 0 to 2,
+the 20 um top keep-out of the pair below. Each filter lane has its west part
+(x 200 to 790) for the front of its pipeline, and continues under its macros
+below their pin keep-out, where the accumulate stage and the compression slice
+sit next to the pins. Its west part alone is 0.302 mm2, too small for its 0.263
+mm2 of cells (finding DR-09).
+
+The floorplan check fails when the placed cell area of a region exceeds 70% of
+its free area, which keeps routing room for the buses that cross the regions
+on Metal1 to Metal5. The west strip, the north-east and the south-east are
+within two points of that limit on the estimate. If the first synthesis puts
+one of them over, the lane bands give up area: the west strip widens, or the
+east column's channel does.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - west
+     - ``lane_clkN``, ``lane_rst_nN``, ``lane_dataN``
+     - 108
+     - each lane inside its own band's height
+   * - north
+     - ``tx_*``
+     - 178
+     - between the two firing-table macros, 2.1 um apart on average
+   * - east
+     - ``res_*``
+     - 35
+     - beside the result memory
+   * - south
+     - APB ports
+     - 86
+     - east of the gain memory, below the register file
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 44
+     - between the west strip and the lane macros, ``core_clk`` at the foot
+       of the filter column
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 rails, horizontal Metal5 straps that also cross the
+Metal4 supply stripes of each flat macro, and upright TopMetal1 straps, which
+are the block's supply pins. The three upright macros have their Metal4
+stripes running east to west, parallel to Metal5, so each gets a grid of Metal5
+straps over its stripes, ``VDDARRAY!`` included, joined to TopMetal1 straps at
+a pitch of 60 um or less (finding DR-13). The static IR drop is at most 3% per
+rail, measured from the TopMetal1 pins. TopMetal2 is left to the chip.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+The floorplan check reads the placed design and the flow's settings and fails
+on any of the following:
+
+- an outline other than 1.5 to 1, or a utilization more than 3 points away
+  from 62%;
+- a macro away from its planned place, orientation or pin side, or a cell in a
+  keep-out;
+- a region over its share;
+- a port on the wrong edge or outside its span;
+- a routing layer above Metal5;
+- a planned clock buffer site on a macro or in a keep-out;
+- a scan chain that crosses trees or ends on a synchronizer's first stage.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion limit
+     - Skew limit
+     - Insertion target
+     - Skew target
+   * - core_clk
+     - 3.0 ns
+     - 0.6 ns, macro clock pins included
+     - 2.6 ns
+     - 0.45 ns
+   * - lane_clk0 to lane_clk3
+     - 2.7 ns
+     - 0.5 ns
+     - 1.2 ns
+     - 0.3 ns
+   * - pclk
+     -
+     -
+     - local to the bridge
+     -
+
+All figures are at the slow corner, and the limits are those of the
+requirements. The core tree's insertion limit matters beyond the block, because
+the pulser and DMA neighbors time their core-clock interfaces against the same
+latency.
+
+Core tree
+~~~~~~~~~
+
+core_clk enters on the south edge at the foot of the filter column and rises
+on a non-default-rule trunk (double width and spacing on Metal4 and Metal5).
+Metal4 runs north to south and is blocked over the macros, so the trunk rises
+in the macro-free filter column and turns east on Metal5. The flip-flops'
+centre is at about (1,700, 1,030), on band 2's pong macro, so the root is
+placed at the nearest placeable site, in band 1's under-macro row. From the
+root a balanced tree of pre-placed buffers reaches about 16 taps of about 1,140
+sinks each, with their sites derived from placeable area and checked by the
+floorplan check. Branches run east and west on Metal5 in the under-macro rows. Below each tap the tree
+builder forms clusters of at most 8, the library's fanout limit.
+
+The insertion target follows from the stage count. A buffer stage costs about
+0.2 ns at the slow corner (``sg13g2_buf_8`` at 0.1 ns input slew and 0.1 pF),
+and a repeated double-width Metal5 wire about 0.25 ns per mm.
+
+.. list-table:: Core tree insertion, estimate
+   :header-rows: 1
+
+   * - Part
+     - Delay (ns)
+   * - port buffer driving the trunk
+     - 0.15
+   * - trunk, 1.2 mm up the filter column and 1.2 mm east to the root
+     - 0.60
+   * - root to the farthest tap, about 2.3 mm and two branch levels
+     - 0.58
+   * - tap to flip-flop, four levels of clusters of 8 (1,140 sinks)
+     - 0.88
+   * - clock gate in place of a leaf buffer
+     - 0.10
+   * - total
+     - 2.31
+
+The target of 2.6 ns keeps 0.3 ns for the balancing of near taps to far ones
+and for detours around macros, and the limit another 0.4 ns for extraction.
+
+Macro clock pins join the tree one level above the leaves that clock the
+registers talking to that macro, so they arrive 0.2 to 0.4 ns early (one leaf
+level). This gives the macro read its margin and cuts the hold padding on the
+macro inputs (finding DR-11). The skew target is a register spread of 0.15 ns
+plus a macro offset of at most 0.30 ns, 0.45 ns in all, which leaves 0.15 ns
+to the limit. The clock report gives the offset of every macro clock pin.
+
+The test clock for the lane and pclk trees reaches their ``clock_mux``
+instances on a separate buffered branch from the port, so that it does not
+load the balanced tree.
+
+Lane and pclk trees
+~~~~~~~~~~~~~~~~~~~
+
+Each lane tree stays in the west strip at its band's height. Its insertion is
+the port buffer (0.15 ns), the clock multiplexer (0.30 ns), three levels for
+about 800 sinks (0.66 ns) and up to 0.5 mm of wire (0.1 ns), 1.2 ns in all. The
+target is short because the lane data is valid only 2 ns after the clock at the
+port: every 0.1 ns of insertion beyond about 1.8 ns would cost hold padding on
+all 100 data inputs (see Timing at the slow corner). The pclk tree serves about
+90 flip-flops next to the APB ports through its multiplexer and two levels.
+
+Timing at the slow corner
+-------------------------
+
+.. list-table:: Flip-flop to flip-flop budget, core_clk
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period
+     - 7.8125
+   * - setup uncertainty
+     - -0.25
+   * - 5% derate, taken on the whole period
+     - -0.39
+   * - scan multiplexer of the capture flip-flop
+     - -0.18
+   * - setup of the capture flip-flop (0.1 to 0.3 ns slews)
+     - -0.25
+   * - register spread of the tree
+     - -0.15
+   * - left for clock-to-output, logic and wire
+     - 6.59
+   * - clock-to-output of a scan flip-flop with 20 fF
+     - -0.43
+   * - left for logic and wire
+     - 6.16
+
+Every unit is pipelined for about 6 ns of logic and wire per stage.
+Multipliers take two stages, and an adder tree at most three 32-bit adder
+levels per stage. The paths that cannot be pipelined are the peak-hold loop,
+the trigger-to-strobe path and the macro reads, and each is kept short by
+placement. Up to the end of milestone 1 the placed design, with scan
+flip-flops, clock gates, derates and uncertainty, must be within 5% of the
+period (WNS no worse than -0.39 ns).
+
+Macro read
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period less setup uncertainty
+     - 7.5625
+   * - macro clock-to-output, 0.19 ns clock slew, 5 fF: 6.62, with 5% derate
+     - -6.95
+   * - wire to the read register beside the pins
+     - -0.02
+   * - setup of the read register, scan flip-flop at 0.07 ns data slew
+     - -0.33
+   * - slack with equal clocks
+     - 0.26
+
+The uncommon clock path between a macro and its read register is one or two
+levels, so its derate is below 0.03 ns. A macro clock 0.26 ns later than its
+register fails the read, which is why the macro clocks arrive 0.2 to 0.4 ns
+early, giving 0.46 to 0.66 ns of slack. The same offset helps the macro input
+hold (0.3 to 1.0 ns at the slow corner): with a clock-to-output of about
+0.33 ns the worst pins need at most 0.4 ns of padding instead of 0.7 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+The neighbors' shares are given in the Abraxas-ACQ integration notes, section
+Ports. Core-clock port budgets count from the mean clock arrival at the
+registers, since the neighbors balance their trees to the same latency. Lane
+budgets count from the lane clock at the port. The block's shares are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Block's share
+     - Arithmetic (ns)
+   * - ``tx_*`` outputs
+     - 4.06 ns from register clock to port
+     - 7.8125 - 0.25 - 3.5
+   * - ``tx_trigger``
+     - 3.63 ns from port to register
+     - 7.8125 - 0.25 - 3.5 - 0.43
+   * - ``res_data``, ``res_valid``, ``res_last``
+     - 3.26 ns from register clock to port
+     - 7.8125 - 0.25 - 4.3
+   * - ``res_ready``
+     - 2.83 ns from port to register
+     - 7.8125 - 0.25 - 4.3 - 0.43
+   * - APB outputs and ``irq``
+     - 11.40 ns
+     - 20 - 0.6 - 8
+   * - APB inputs
+     - 10.97 ns
+     - 20 - 0.6 - 8 - 0.43
+   * - ``lane_dataN``, setup
+     - 15.02 ns from port to register
+     - 25 + 1.2 - 0.75 - 10 - 0.43
+   * - ``lane_dataN``, hold
+     - met with 0.6 ns to spare and no padding
+     - 2.0 - (1.2 + 0.05 + 0.15)
+   * - ``scan_in`` in ``shift``
+     - 29.32 ns
+     - 40 - 0.25 - 10 - 0.43
+   * - ``scan_out`` in ``shift``
+     - 29.75 ns
+     - 40 - 0.25 - 10
+
+The transmit and result output registers stand within a few hundred microns
+of their pins. ``res_valid`` keeps its test-mode gate inside its share.
+
+Throughput
+----------
+
+A frame takes the filter lanes 512 core cycles (128 indices of four channels,
+one step per cycle), and arrives in 819.2 cycles (256 words at 25 ns). With the
+idle word that the front end leaves between frames, the frame period is at
+least 257 x 25 ns = 6.425 us, or 822.4 cycles.
+
+.. list-table:: Records
+   :header-rows: 1
+
+   * - Decimation
+     - Record (words)
+     - Smallest ``avg_count``
+     - Compression pass (cycles)
+   * - 1
+     - 1,060
+     - 2
+     - 1,024 reads and stalls, 36 header and gate words
+   * - 2
+     - 548
+     - 1
+     - 512 reads, 36 header and gate words
+   * - 4
+     - 292
+     - 1
+     - 512 reads, 36 header and gate words
+   * - 8
+     - 164
+     - 1
+     - 512 reads, 36 header and gate words
+
+The link moves one word per cycle, so on average a record must fit into
+``avg_count`` x 819 cycles (interface, Result records). At decimation 1 a record of 1,060 words needs
+``avg_count`` of 2 or more (1,638 cycles). A pass must also end before the next
+set completes, which the same figures give (a pass of about 1,065 cycles at
+decimation 1 against 1,638, and about 555 against 819 otherwise). A set that
+completes while the pass still holds the other buffer is dropped and counted,
+so accumulation never stalls.
+
+The bench's workload run drives all four lanes at 40 MHz with one idle word
+between frames, ``avg_count`` 4 and decimation 4, takes results with
+``res_ready`` high and fires slots on a periodic trigger. It prints
+``FIGURE frame_cycles N``, where N is 512 plus the largest not-ready count of
+any record, and the locked goal is N at most 512. It also prints
+``FIGURE frame_period_cycles`` (about 822), which has no bound. The capacity
+run clocks the core at 80 MHz, so that the lanes deliver one sample per core
+cycle, and every frame must be taken whole with records equal to the model.
+
+Size
+----
+
+``TAPS`` (8 to 32, planned 24) is the sizing parameter. It is set at the first
+synthesis to come nearest to 110,000 cells. Each tap adds, per lane, about 64
+flip-flops (a 16-bit delay line entry for each of four channels) and about 530
+other cells (half a multiplier and its pre-adder), so the total is about 72,000
+cells at 8 taps and 129,000 at 32. The final counts come from the first
+synthesis run and are recorded in the runs record. Until then the columns
+marked "from synthesis run" are open.
+
+.. list-table:: Size at 24 taps
+   :header-rows: 1
+
+   * - Unit
+     - Cells, estimate
+     - Flip-flops, estimate
+     - Cell area, estimate (mm2)
+     - Cells
+     - Cell area (mm2)
+   * - filter lanes, 4
+     - 62,000
+     - 9,000
+     - 1.052
+     - from synthesis run
+     - from synthesis run
+   * - gain fetch
+     - 3,000
+     - 1,100
+     - 0.087
+     - from synthesis run
+     - from synthesis run
+   * - lane buffers and deskew
+     - 8,000
+     - 3,500
+     - 0.263
+     - from synthesis run
+     - from synthesis run
+   * - sequencer
+     - 15,000
+     - 4,300
+     - 0.370
+     - from synthesis run
+     - from synthesis run
+   * - compression slices, 4
+     - 8,000
+     - 1,000
+     - 0.127
+     - from synthesis run
+     - from synthesis run
+   * - record
+     - 4,000
+     - 600
+     - 0.069
+     - from synthesis run
+     - from synthesis run
+   * - register file and bridge
+     - 8,000
+     - 1,800
+     - 0.171
+     - from synthesis run
+     - from synthesis run
+   * - clock, reset, wrappers
+     - 2,000
+     - 200
+     - 0.029
+     - from synthesis run
+     - from synthesis run
+   * - total
+     - 110,000
+     - 21,500
+     - 2.168
+     - from synthesis run
+     - from synthesis run
+
+The cell areas count a flip-flop as 63.5 um2 and another cell as 9.07 um2, as
+under Floorplan. The memories add 1.736 mm2. Clock tree, hold and repair
+buffers are not in the estimate.
