@@ -1,0 +1,38 @@
+module sram_sp512x32 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] macro_read_data;
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (en & write),
+    .A_REN       (en & ~write),
+    .A_ADDR      (addr),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_read_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+  // The macro holds its output between reads, so the capture register loads
+  // every cycle and has no logic in front of it.
+  always_ff @(posedge clk) begin
+    read_data <= macro_read_data;
+  end
+
+endmodule
