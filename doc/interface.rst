@@ -275,7 +275,7 @@ index n of a channel is
 
 with t[m] = 0 for m < 0, so every output depends on its own frame only. The
 output index is the input index. The filter's group delay of (``TAPS`` - 1) / 2
-samples (11.5 at 24 taps) therefore shows in the gate indices. y fits in 21
+samples (11.5 at 24 taps) therefore shows in the gate indices. y fits in 22
 bits and is sign-extended to 32 bits.
 
 Averaging

@@ -216,8 +216,9 @@ with the word layout of the interface's address map. For the step at cycle t
 clamp(G + j x S, 0, 65535) of segment k of global channel 4L + c, as in Time-gain
 compensation of the interface.
 
-It holds a current and a next segment register for each of the 16 channels
-(1,024 bits). A segment covers 4 indices of 4 channels, which is 16 steps, and
+It holds two banks of segment registers for the 16 channels (1,024 bits),
+selected by the parity of the segment, so the bank in use is read while the
+other is filled and no copy is needed. A segment covers 4 indices of 4 channels, which is 16 steps, and
 the next segment of all 16 channels needs 16 reads, so one read per step keeps
 the prefetch in step. Segment 0 of the next frame is fetched during
 segment 31. A read takes two cycles (see Memories), which the prefetch absorbs
@@ -244,17 +245,19 @@ Each filter lane implements Time-gain compensation, Filter and Averaging of
 the interface bit-true, for its four channels, at one step per cycle sustained.
 The stages are:
 
-1. Gain and sample capture, then the product x times g (12 by 16 bits), the
-   arithmetic shift by 12 and the clamp to 16 bits.
-2. The delay line of 4 x ``TAPS`` 16-bit entries, which advances only on steps.
-   Tap k of a channel is 4k entries back, since the four channels interleave.
-   ``step_frame_first`` clears the line, so taps older than the frame read 0.
-3. The symmetric pre-add of tap pairs (17 bits), ``NCOEF`` = ``TAPS``/2 +
-   ``TAPS`` mod 2 multipliers of 17 by 16 bits, each split into a
-   partial-product stage and a compression stage.
-4. The adder tree, at most three 32-bit adder levels per stage, the
-   arithmetic shift by 15 and the sign extension of the 21-bit result.
-5. Accumulation into the active averaging buffer.
+1. Step capture, then gain capture and the product x times g (12 by 16
+   bits) with the arithmetic shift by 12. The clamp to 16 bits can never act
+   for a 12-bit sample and a 16-bit gain, so it is not built.
+2. The delay line of 4 (``TAPS`` - 1) + 1 16-bit entries, which advances only
+   on steps. Tap k of a channel is 4k entries back, since the four channels
+   interleave. Tap k reads 0 while k is greater than the step's sample index,
+   so taps older than the frame never reach the sum.
+3. The symmetric pre-add of tap pairs (17 bits).
+4. The products of ``NCOEF`` = ``TAPS``/2 + ``TAPS`` mod 2 coefficients,
+   summed in pairs.
+5. The final sum, the shift by 15 and the accumulate in one adder: the
+   written word is bits [46:15] of (accumulator << 15) + sum. At 32 taps y
+   reaches 2 to the power of 20 and needs 22 bits.
 
 Every stage after the delay line carries its own valid bit, which is also the
 enable of that stage's clock gate (``clock_gate``, with ``test_enable`` on

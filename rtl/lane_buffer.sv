@@ -114,10 +114,12 @@ module lane_buffer (
     .data_out (write_gray_core)
   );
 
-  // the first settle bit is the lane's own reset state, taken from a register
+  // The lane's own reset clears this synchronizer at once, so the core stops
+  // using the pointer before its reset jump can arrive. The release still
+  // comes through both stages from the first settle bit.
   synchronizer u_lane_state_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (lane_rst_n),
     .data_in  (settle_q[0]),
     .data_out (lane_ready)
   );
