@@ -178,6 +178,21 @@ module apb_bridge (
     end
   end
 
+  // The request is copied into core registers at the edge that raises
+  // host_req, so the crossing ends at a register and the decode starts in
+  // the core domain.
+  logic        core_write_q;
+  logic [13:0] core_addr_q;
+  logic [31:0] core_wdata_q;
+
+  always_ff @(posedge clk) begin
+    if (req_sync && !busy_q && !ack_q) begin
+      core_write_q <= held_write_q;
+      core_addr_q <= held_addr_q;
+      core_wdata_q <= held_wdata_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (busy_q && host_done) begin
       held_rdata_q <= host_rdata;
@@ -185,8 +200,8 @@ module apb_bridge (
     end
   end
 
-  assign host_write = held_write_q;
-  assign host_addr = held_addr_q;
-  assign host_wdata = held_wdata_q;
+  assign host_write = core_write_q;
+  assign host_addr = core_addr_q;
+  assign host_wdata = core_wdata_q;
 
 endmodule
