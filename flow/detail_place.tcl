@@ -1,0 +1,34 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+foreach lef $lef_files {
+  read_lef $lef
+}
+foreach lib $slow_lib_files {
+  read_liberty $lib
+}
+read_db $results_dir/place.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# electrical repair, then legal sites
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+# slow corner timing and utilization
+estimate_parasitics -placement
+set report $results_dir/detail_place.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $report
+report_worst_slack -max
+report_tns
+
+write_db $results_dir/detail_place.odb
+write_def $results_dir/detail_place.def

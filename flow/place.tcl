@@ -1,0 +1,23 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+foreach lef $lef_files {
+  read_lef $lef
+}
+foreach lib $slow_lib_files {
+  read_liberty $lib
+}
+read_db $results_dir/scan_swap.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $results_dir/place.odb
+write_def $results_dir/place.def

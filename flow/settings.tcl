@@ -1,0 +1,59 @@
+set design abraxas_acq
+set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set results_dir $::env(FLOW_DIR)
+
+# libraries
+set macro_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set tech_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set lef_files [list $pdk_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+set slow_lib_files [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  lappend lef_files $pdk_dir/sg13g2_sram/lef/$master.lef
+  lappend slow_lib_files $pdk_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# floorplan
+# the die is given as {width height}, or sized from the netlist (auto) for the target utilization,
+# with the cells grown by what scan and repair added in the first full placement
+set die_size auto
+set die_aspect 1.5
+set core_margin 25
+set target_utilization 0.62
+set cell_growth 1.2
+set site CoreSite
+set row_height 3.78
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal1 Metal5}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set macro_halo 20
+set macro_pin_halo 40
+set west_strip_width 175
+set sequencer_channel_share 0.147
+
+# power grid
+set rail_width 0.44
+set macro_grid_halo 5
+set strap_m5_width 2.0
+set strap_m5_pitch 30.0
+set strap_tm1_width 4.0
+set strap_tm1_pitch 50.0
+
+# scan
+set scan_flop_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+
+# placement
+set place_density 0.70
