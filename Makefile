@@ -4,6 +4,8 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/flow.mk
 
+.DEFAULT_GOAL := place
+
 RTL_FILES := $(shell cat rtl/files.f)
 STAGE ?= detail_place
 
