@@ -6,6 +6,9 @@ include tools/flow.mk
 
 .DEFAULT_GOAL := place
 
+-include flow/scan.mk
+-include flow/checks.mk
+
 RTL_FILES := $(shell cat rtl/files.f)
 STAGE ?= detail_place
 
