@@ -253,11 +253,18 @@ The stages are:
    interleave. Tap k reads 0 while k is greater than the step's sample index,
    so taps older than the frame never reach the sum.
 3. The symmetric pre-add of tap pairs (17 bits).
-4. The products of ``NCOEF`` = ``TAPS``/2 + ``TAPS`` mod 2 coefficients,
-   summed in pairs.
-5. The final sum, the shift by 15 and the accumulate in one adder: the
+4. The products of the pairs with the two bytes of each of the ``NCOEF`` =
+   ``TAPS``/2 + ``TAPS`` mod 2 coefficients, the low byte unsigned and the
+   high byte signed.
+5. The two halves joined and the products summed in pairs.
+6. The final sum, the shift by 15 and the accumulate in one adder: the
    written word is bits [46:15] of (accumulator << 15) + sum. At 32 taps y
    reaches 2 to the power of 20 and needs 22 bits.
+
+Each lane registers its own copy of the coefficients at its input, so the
+wire from the register file has a whole cycle. The copy lags by one cycle,
+which does no harm because coefficients change only while acquisition is
+stopped.
 
 Every stage after the delay line carries its own valid bit, which is also the
 enable of that stage's clock gate (``clock_gate``, with ``test_enable`` on

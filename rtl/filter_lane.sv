@@ -33,6 +33,17 @@ module filter_lane #(
   localparam int GROUPS = (NCOEF + GROUP - 1) / GROUP;
   localparam int GROUP_WIDTH = 33 + $clog2(GROUP);
 
+  // coefficient copy
+  // Each lane registers its own copy so that the long wire from the register
+  // file has a whole cycle. The copy lags by one cycle, which does no harm
+  // because the register file takes coefficient writes only while acquisition
+  // is stopped.
+  logic [NCOEF*16-1:0] coef_q;
+
+  always_ff @(posedge clk) begin
+    coef_q <= coef;
+  end
+
   // step capture
   logic        input_clk;
   logic        input_valid_q;
@@ -151,23 +162,6 @@ module filter_lane #(
     line_buffer_q    <= capture_buffer_q;
   end
 
-  // accumulator read, issued so that its data meet the filter sum
-  // An address is read again only a whole frame (512 steps) after its write
-  // was issued, so the read-modify-write needs no forwarding.
-  logic [1:0] accumulate_read_q;
-  logic [8:0] accumulate_addr;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accumulate_read_q <= 2'b00;
-    end else begin
-      accumulate_read_q[0] <= capture_valid_q & ~capture_set_first_q & ~capture_buffer_q;
-      accumulate_read_q[1] <= capture_valid_q & ~capture_set_first_q & capture_buffer_q;
-    end
-  end
-
-  assign accumulate_addr = {line_index_q, line_channel_q};
-
   // symmetric pre-add, taps before sample 0 of the frame read 0
   logic signed [16:0] pair_sum [NCOEF];
 
@@ -212,20 +206,81 @@ module filter_lane #(
 
   always_ff @(posedge pair_clk) begin
     pair_q           <= pair_sum;
-    pair_addr_q      <= accumulate_addr;
+    pair_addr_q      <= {line_index_q, line_channel_q};
     pair_set_first_q <= line_set_first_q;
     pair_last_q      <= line_last_q;
     pair_buffer_q    <= line_buffer_q;
   end
 
-  // coefficient products, summed in pairs
+  // accumulator read, issued so that its data meet the filter sum
+  // An address is read again only a whole frame (512 steps) after its write
+  // was issued, so the read-modify-write needs no forwarding.
+  logic [1:0] accumulate_read_q;
+  logic [8:0] accumulate_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulate_read_q <= 2'b00;
+    end else begin
+      accumulate_read_q[0] <= line_valid_q & ~line_set_first_q & ~line_buffer_q;
+      accumulate_read_q[1] <= line_valid_q & ~line_set_first_q & line_buffer_q;
+    end
+  end
+
+  assign accumulate_addr = pair_addr_q;
+
+  // coefficient products
+  // A whole 17 x 16 product does not fit in one stage, so each coefficient is
+  // multiplied in its two bytes and the halves are joined in the next stage.
+  logic signed [24:0] low_product [NCOEF];
+  logic signed [24:0] high_product [NCOEF];
+
+  for (genvar k = 0; k < NCOEF; k++) begin : g_product
+    assign low_product[k]  = pair_q[k] * $signed({1'b0, coef_q[16*k +: 8]});
+    assign high_product[k] = pair_q[k] * $signed(coef_q[16*k+8 +: 8]);
+  end
+
+  logic               product_clk;
+  logic               product_valid_q;
+  logic signed [24:0] low_product_q [NCOEF];
+  logic signed [24:0] high_product_q [NCOEF];
+  logic [8:0]         product_addr_q;
+  logic               product_set_first_q;
+  logic               product_last_q;
+  logic               product_buffer_q;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (pair_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid_q <= 1'b0;
+    end else begin
+      product_valid_q <= pair_valid_q;
+    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    low_product_q       <= low_product;
+    high_product_q      <= high_product;
+    product_addr_q      <= pair_addr_q;
+    product_set_first_q <= pair_set_first_q;
+    product_last_q      <= pair_last_q;
+    product_buffer_q    <= pair_buffer_q;
+  end
+
+  // products summed in pairs
   logic signed [GROUP_WIDTH-1:0] group_sum [GROUPS];
 
   always_comb begin
     for (int j = 0; j < GROUPS; j++) begin
       group_sum[j] = '0;
       for (int k = j * GROUP; k < NCOEF && k < (j + 1) * GROUP; k++) begin
-        group_sum[j] = group_sum[j] + pair_q[k] * $signed(coef[16*k +: 16]);
+        group_sum[j] = group_sum[j] + (GROUP_WIDTH'(high_product_q[k]) <<< 8) + GROUP_WIDTH'(low_product_q[k]);
       end
     end
   end
@@ -240,7 +295,7 @@ module filter_lane #(
 
   clock_gate u_group_gate (
     .clk         (clk),
-    .enable      (pair_valid_q),
+    .enable      (product_valid_q),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
   );
@@ -249,16 +304,16 @@ module filter_lane #(
     if (!rst_n) begin
       group_valid_q <= 1'b0;
     end else begin
-      group_valid_q <= pair_valid_q;
+      group_valid_q <= product_valid_q;
     end
   end
 
   always_ff @(posedge group_clk) begin
     group_q           <= group_sum;
-    group_addr_q      <= pair_addr_q;
-    group_set_first_q <= pair_set_first_q;
-    group_last_q      <= pair_last_q;
-    group_buffer_q    <= pair_buffer_q;
+    group_addr_q      <= product_addr_q;
+    group_set_first_q <= product_set_first_q;
+    group_last_q      <= product_last_q;
+    group_buffer_q    <= product_buffer_q;
   end
 
   // accumulate

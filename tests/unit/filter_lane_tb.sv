@@ -6,7 +6,7 @@ module filter_lane_tb;
   parameter int SETS = 6;
 
   localparam int NCOEF = TAPS / 2 + TAPS % 2;
-  localparam int DONE_LATENCY = 6;
+  localparam int DONE_LATENCY = 7;
   localparam int PRELOAD_LIMIT = 40;
 
   logic clk = 1'b0;
