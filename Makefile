@@ -11,14 +11,25 @@ include tools/flow.mk
 
 RTL_FILES := $(shell cat rtl/files.f)
 STAGE ?= detail_place
+SHIFT_SDC = constraints/shift.sdc
+KLAYOUT = klayout
 
-.PHONY: synth floorplan pdn scan_swap place detail_place picture check_floorplan FORCE
+run_merge = $(KLAYOUT) -zz -r scripts/merge_gds.py -rd input_def=$(1) -rd output_gds=$(2) 2>&1 | tee $(FLOW_DIR)/gds.log
+run_report = $(FLOW_ENV) MODE=$(2) MODE_SDC=$(3) $(PNR) -exit scripts/$(1).tcl 2>&1 | tee $(FLOW_DIR)/$(1)_$(2).log
+
+.PHONY: synth floorplan pdn scan_swap place detail_place cts global_route detail_route final gds \
+  clock_report gray_report picture check_floorplan FORCE
 
 synth: build/synth/$(DESIGN).v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan_swap: $(FLOW_DIR)/scan_swap.odb
 place detail_place: $(FLOW_DIR)/detail_place.odb
+cts: $(FLOW_DIR)/cts.odb
+global_route: $(FLOW_DIR)/global_route.odb
+detail_route: $(FLOW_DIR)/detail_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # a step runs only when the checksum of its input files and settings differs from the one kept from its
 # last good run, and dates are not compared, because the build folder outlives checkouts
@@ -52,7 +63,30 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan_swap.odb FORCE
 	$(call step,place,flow/place.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/scan_swap.odb.sum,$(call run_stage,place))
 
 $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/place.odb FORCE
-	$(call step,detail_place,flow/detail_place.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/place.odb.sum,$(call run_stage,detail_place))
+	$(call step,detail_place,flow/detail_place.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/place.odb.sum,$(call run_stage,detail_place))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/detail_place.odb FORCE
+	$(call step,cts,flow/cts.tcl flow/macros.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_place.odb.sum,$(call run_stage,cts))
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb FORCE
+	$(call step,global_route,flow/global_route.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/cts.odb.sum,$(call run_stage,global_route))
+
+$(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb FORCE
+	$(call step,detail_route,flow/detail_route.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/global_route.odb.sum,$(call run_stage,detail_route))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/detail_route.odb FORCE
+	$(call step,final,flow/final.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_route.odb.sum,$(call run_stage,final))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
+	$(call step,gds,scripts/merge_gds.py $(FLOW_DIR)/final.odb.sum,$(call run_merge,$(FLOW_DIR)/final.def,$@))
+
+# the reports read the routed design, and fail when a figure is over its limit
+clock_report: $(FLOW_DIR)/final.odb
+	$(call run_report,clock_report,func,$(SDC))
+	$(call run_report,clock_report,shift,$(SHIFT_SDC))
+
+gray_report: $(FLOW_DIR)/final.odb
+	$(call run_report,gray_report,func,$(SDC))
 
 picture: $(FLOW_DIR)/$(STAGE).odb
 	$(call run_picture,$(FLOW_DIR)/$(STAGE).def,$(FLOW_DIR)/$(STAGE).png)

@@ -10,6 +10,7 @@ foreach lib $slow_lib_files {
 }
 read_db $results_dir/place.odb
 read_sdc $::env(SDC)
+source [file dirname [info script]]/scan_stitch.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 

@@ -54,6 +54,45 @@ set scan_flop_map {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_domain_chains {
+  core_clk   {0 14}
+  lane_clk0  15
+  lane_clk1  16
+  lane_clk2  17
+  lane_clk3  18
+  pclk       19
+}
+set scan_chain_limit 1300
+set scan_tail_exclude *stage1_q*
+set scan_buffer_master sg13g2_buf_1
+set scan_hop_limit 100
 
 # placement
 set place_density 0.70
+
+# clock tree
+set fast_lib_files [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_lib_files $pdk_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_root_buffer sg13g2_buf_16
+# the library's fanout limit of 8 binds the clock nets too
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set hold_margin 0.1
+
+# global route
+set route_layers {Metal2 Metal5}
+set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+set route_time_limit 1500
+
+# final
+# decap cells break Metal1 spacing (M1.b) beside some cells, so the rows take fill cells alone
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -400,24 +400,113 @@ foreach inst $cells {
 report [expr {$plain == 0 && $scan_flops > 0}] scan_flops "$scan_flops scan flops, $plain flops without scan"
 report [expr {$unlinked == 0}] scan_enable "$unlinked scan flops whose SCE is not on the scan enable tree"
 
-set stitched 0
-foreach bterm [port_bits scan_in] {
-  set net [[$block findBTerm $bterm] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      incr stitched
+# clock port behind a clock pin, through buffers, clock gates and the functional input of clock muxes
+proc clock_port {net} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    switch -regexp [[$driver getMaster] getName] {
+      {^sg13g2_(buf|inv)_} { set net [[$driver findITerm A] getNet] }
+      {^sg13g2_s?lgcp_} { set net [[$driver findITerm CLK] getNet] }
+      {^sg13g2_mux2_} { set net [[$driver findITerm A0] getNet] }
+      default { return "" }
     }
   }
+  return ""
 }
-if {$stitched == 0} {
-  puts "NOT RUN scan_chains: no scan input reaches a flop yet, so the chains are not stitched in this database"
-} else {
-  report [expr {$stitched == [llength [port_bits scan_in]]}] scan_chains \
-    "$stitched of [llength [port_bits scan_in]] scan inputs start a chain"
+
+# the net behind a chain of buffers
+proc scan_source {net} {
+  for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
 }
+
+# each chain walked back from its scan output to its scan input
+set scan_masters [dict values $scan_flop_map]
+set planned_domain [dict create]
+dict for {domain chain_range} $scan_domain_chains {
+  lassign $chain_range first last
+  for {set chain $first} {$chain <= ($last eq "" ? $first : $last)} {incr chain} {
+    dict set planned_domain $chain $domain
+  }
+}
+set on_chain [dict create]
+set broken {}
+set crossing {}
+set too_long {}
+set bad_tails {}
+set lengths {}
+for {set chain 0} {$chain < [llength [port_bits $scan_in_port]]} {incr chain} {
+  set net [scan_source [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]]
+  set length 0
+  set domains {}
+  set tail ""
+  while {$net ne "NULL"} {
+    set flop ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"
+          && [[[$iterm getInst] getMaster] getName] in $scan_masters} {
+        set flop [$iterm getInst]
+      }
+    }
+    if {$flop eq "" || [dict exists $on_chain [$flop getName]]} {
+      break
+    }
+    dict set on_chain [$flop getName] $chain
+    if {$tail eq ""} {
+      set tail [$flop getName]
+    }
+    incr length
+    dict set domains [clock_port [[$flop findITerm CLK] getNet]] 1
+    set net [scan_source [[$flop findITerm SCD] getNet]]
+  }
+  lappend lengths $length
+  if {$net eq "NULL" || [llength [$net getBTerms]] == 0
+      || [[lindex [$net getBTerms] 0] getName] ne "$scan_in_port\[$chain\]" || $length == 0} {
+    lappend broken $chain
+    continue
+  }
+  if {[dict keys $domains] ne [list [dict get $planned_domain $chain]]} {
+    lappend crossing "$chain ([dict keys $domains])"
+  }
+  if {[dict get $planned_domain $chain] eq "core_clk" && $length > $scan_chain_limit} {
+    lappend too_long $chain
+  }
+  if {[string match $scan_tail_exclude $tail]} {
+    lappend bad_tails $chain
+  }
+}
+report [expr {$broken eq {}}] scan_chains \
+  "[expr {[llength $lengths] - [llength $broken]}] of [llength $lengths] chains run from scan_in to scan_out, broken: [expr {$broken eq {} ? "none" : $broken}]"
+report [expr {[dict size $on_chain] == $scan_flops}] scan_coverage \
+  "[dict size $on_chain] of $scan_flops scan flops on a chain"
+report [expr {$crossing eq {}}] scan_domains \
+  "chains with flops of another clock than planned: [expr {$crossing eq {} ? "none" : $crossing}]"
+report [expr {$too_long eq {}}] scan_lengths \
+  "core chains of [tcl::mathfunc::min {*}[lrange $lengths 0 14]] to [tcl::mathfunc::max {*}[lrange $lengths 0 14]] flops ($scan_chain_limit at most), lane and pclk chains [lrange $lengths 15 end]"
+report [expr {$bad_tails eq {}}] scan_tails \
+  "chains ending on a synchronizer's first stage: [expr {$bad_tails eq {} ? "none" : $bad_tails}]"
 
 puts "floorplan check: $failures failed"
 if {$failures > 0} {
