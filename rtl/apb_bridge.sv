@@ -55,8 +55,12 @@ module apb_bridge (
     .data_out (ack_sync)
   );
 
+  // Taken as ready after an APB reset, so an access in the first cycles after
+  // presetn is not refused while the core is running. If the core is in
+  // reset after all, the request waits until this shows it and then fails.
   synchronizer #(
-    .WIDTH (1)
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
   ) u_core_reset_sync (
     .clk      (pclk),
     .rst_n    (presetn),
@@ -76,7 +80,7 @@ module apb_bridge (
   // held request and data take no reset, so a reset on one side never
   // changes what the other side is about to sample
   always_ff @(posedge pclk) begin
-    if (state_q == IDLE && psel && !penable) begin
+    if (state_q == IDLE && psel) begin
       held_write_q <= pwrite;
       held_addr_q <= paddr;
       held_wdata_q <= pwdata;
@@ -91,8 +95,10 @@ module apb_bridge (
       pslverr <= 1'b0;
     end else begin
       case (state_q)
+        // an access whose setup phase fell inside the APB reset is taken up
+        // in its access phase
         IDLE: begin
-          if (psel && !penable) begin
+          if (psel) begin
             if (!core_ready) begin
               state_q <= REFUSE;
             end else if (ack_sync) begin
