@@ -81,12 +81,20 @@ set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer sg13g2_buf_16
 # the library's fanout limit of 8 binds the clock nets too
 set cts_cluster_size 8
-set cts_max_skew 0.3
+set cts_max_skew 0.15
+set macro_clock_levels 2
+set macro_clock_buffer sg13g2_buf_4
+set setup_margin 0.1
 set hold_margin 0.1
+# routing took up to 0.11 ns of the hold slack into the SRAMs, so their clock pins get more
+set macro_hold_uncertainty 0.15
 
 # global route
 set route_layers {Metal2 Metal5}
-set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_layer_adjustment {Metal2 0.1 Metal3 0.05 Metal4 0 Metal5 0}
+# the routes lose some of the slack that the estimates show
+set route_setup_margin 0.2
+set route_congestion_iterations 100
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 

@@ -1,0 +1,31 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+foreach lef $lef_files {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $slow_lib_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_lib_files {
+  read_liberty -corner fast $lib
+}
+read_db $results_dir/global_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# fill before the route, so that the router sees the finished rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+lassign $route_layers bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_time_limit $route_time_limit -output_drc $results_dir/detail_route_drc.rpt -verbose 1
+check_antennas -report_file $results_dir/antenna.rpt
+
+write_db $results_dir/detail_route.odb

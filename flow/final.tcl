@@ -1,0 +1,41 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+foreach lef $lef_files {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $slow_lib_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_lib_files {
+  read_liberty -corner fast $lib
+}
+read_db $results_dir/detail_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+write_db $results_dir/final.odb
+write_def $results_dir/final.def
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/final.spef
+read_spef -corner slow $results_dir/final.spef
+read_spef -corner fast $results_dir/final.spef
+set report $results_dir/final.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min

@@ -1,0 +1,61 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+foreach lef $lef_files {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $slow_lib_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_lib_files {
+  read_liberty -corner fast $lib
+}
+read_db $results_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+# more hold margin into the SRAMs
+set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins -hierarchical {*/A_CLK */B_CLK}]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# signals keep off Metal1, which stays inside the cells
+set_routing_layers -signal [join $route_layers -]
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $results_dir/congestion.rpt -verbose
+
+# timing on the routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin
+detailed_placement
+
+# the whole route again, which leaves less overflow than an incremental one
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $results_dir/congestion.rpt -verbose
+
+# antennas
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set report $results_dir/global_route.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+write_db $results_dir/global_route.odb

@@ -1,0 +1,204 @@
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set mode $::env(MODE)
+
+# limits: insertion and skew, at every corner
+# A variable of the same name in the environment replaces a limit.
+set limits {
+  core_insertion_limit 3.0
+  core_skew_limit 0.6
+  lane_insertion_limit 2.7
+  lane_skew_limit 0.5
+}
+foreach {name value} $limits {
+  set $name [expr {[info exists ::env($name)] ? $::env($name) : $value}]
+}
+
+read_lef $tech_lef
+foreach lef $lef_files {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $slow_lib_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_lib_files {
+  read_liberty -corner fast $lib
+}
+read_db $results_dir/$stage.odb
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+if {$stage eq "final"} {
+  read_spef -corner slow $results_dir/final.spef
+  read_spef -corner fast $results_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# trees
+# Each sink is traced back through buffers, inverters and clock gates to a clock port or to a clock
+# multiplexer, which names its tree in both modes.
+proc tree_of_net {net} {
+  global tree_by_net
+  # a pin left without a net gives no name
+  if {![llength $net] || [catch {get_full_name $net} name]} {
+    return none
+  }
+  if {[info exists tree_by_net($name)]} {
+    return $tree_by_net($name)
+  }
+  set port [get_ports -quiet -of_objects $net]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $port]} {
+    set tree [get_name [lindex $port 0]]
+  } elseif {![llength $driver]} {
+    set tree none
+  } else {
+    set inst [get_property [lindex $driver 0] instance]
+    set cell [get_property $inst ref_name]
+    set inst_name [get_full_name $inst]
+    if {[regexp {g_lane_clock\[(\d)\]\.u_lane_clock_mux} $inst_name -> lane]} {
+      set tree lane_clk$lane
+    } elseif {[string match *u_apb_clock_mux* $inst_name]} {
+      set tree pclk
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+      set tree [tree_of_net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == input"]]]
+    } elseif {[string match *lgcp* $cell]} {
+      set tree [tree_of_net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]]]
+    } else {
+      set tree none
+    }
+  }
+  set tree_by_net($name) $tree
+  return $tree
+}
+
+set trees {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 pclk}
+foreach tree $trees {
+  set registers($tree) {}
+  set macro_pins($tree) {}
+}
+set orphans {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {[string match *lgcp* $cell] || ![get_property $pin is_register_clock]} continue
+  set tree [tree_of_net [get_nets -quiet -of_objects $pin]]
+  if {$tree in $trees} {
+    lappend registers($tree) $pin
+  } else {
+    lappend orphans $pin
+  }
+}
+foreach pin [get_pins -hierarchical -quiet {*/A_CLK */B_CLK}] {
+  set tree [tree_of_net [get_nets -quiet -of_objects $pin]]
+  if {$tree in $trees} {
+    lappend macro_pins($tree) $pin
+  } else {
+    lappend orphans $pin
+  }
+}
+
+# late arrival of the rising edge at a pin, from the clock edge
+proc late_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 5 $pin}
+  if {[regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    return $late
+  }
+  return ""
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set failed 0
+# skew is taken over all sinks, macro clock pins included, and spread over the registers alone
+puts [format "clock report, mode %s, stage %s (late arrivals of the rising edge, ns)" $mode $stage]
+foreach corner {slow fast} {
+  puts ""
+  puts [format "%-6s %-10s %6s %6s %9s %7s %7s %7s %8s %10s  %s" corner tree sinks macros insertion mean skew spread offset limits result]
+  foreach tree $trees {
+    set register_times {}
+    set macro_times {}
+    set unclocked 0
+    foreach pin $registers($tree) {
+      set time [late_arrival $pin $corner]
+      if {$time eq ""} {
+        incr unclocked
+      } else {
+        lappend register_times $time
+      }
+    }
+    foreach pin $macro_pins($tree) {
+      set time [late_arrival $pin $corner]
+      if {$time eq ""} {
+        incr unclocked
+      } else {
+        lappend macro_times [list [get_full_name $pin] $time]
+      }
+    }
+    if {![llength $register_times]} {
+      puts [format "%-6s %-10s no clocked sinks" $corner $tree]
+      set failed 1
+      continue
+    }
+    set all_times [concat $register_times [lmap item $macro_times {lindex $item 1}]]
+    set insertion [tcl::mathfunc::max {*}$all_times]
+    set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_times]}]
+    set register_mean [mean $register_times]
+    set spread [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
+    set offset ""
+    if {[llength $macro_times]} {
+      set offset [format %.3f [expr {[mean [lmap item $macro_times {lindex $item 1}]] - $register_mean}]]
+    }
+
+    # the lane limits bind the lane trees in operation only, where the lane data is timed against them
+    set bound ""
+    if {$tree eq "core_clk"} {
+      set bound [list $core_insertion_limit $core_skew_limit]
+    } elseif {[string match lane_clk* $tree] && $mode eq "func"} {
+      set bound [list $lane_insertion_limit $lane_skew_limit]
+    }
+    set result shown
+    set limit_text -
+    if {[llength $bound]} {
+      lassign $bound insertion_limit skew_limit
+      set limit_text [format %.2f/%.2f $insertion_limit $skew_limit]
+      set misses {}
+      if {$insertion > $insertion_limit} {
+        lappend misses insertion
+      }
+      if {$skew > $skew_limit} {
+        lappend misses skew
+      }
+      set result [expr {[llength $misses] ? "FAIL [join $misses {, }]" : "ok"}]
+    }
+    if {$unclocked} {
+      set result "FAIL $unclocked sinks unclocked"
+    }
+    if {[string match FAIL* $result]} {
+      set failed 1
+    }
+    puts [format "%-6s %-10s %6d %6d %9.3f %7.3f %7.3f %7.3f %8s %10s  %s" $corner $tree [llength $register_times] \
+      [llength $macro_times] $insertion $register_mean $skew $spread $offset $limit_text $result]
+    foreach item [lsort -index 0 $macro_times] {
+      lassign $item name time
+      puts [format "         macro %-62s %7.3f  offset %7.3f" $name $time [expr {$time - $register_mean}]]
+    }
+  }
+}
+
+puts ""
+if {[llength $orphans]} {
+  puts "[llength $orphans] clock pins reach no clock port: [lrange [lmap pin $orphans {get_full_name $pin}] 0 9]"
+  set failed 1
+}
+if {$failed} {
+  puts "clock report: FAIL"
+  exit 1
+}
+puts "clock report: PASS"
