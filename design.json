@@ -38,11 +38,24 @@
   ],
   "bench": {
     "top": "abraxas_acq_tb",
-    "files": ["model/abraxas_model.sv", "tb/abraxas_acq_tb.sv"],
+    "files": ["model/abraxas_model.sv", "tb/abraxas_tb_pkg.sv", "tb/abraxas_acq_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +verilator+error+limit+100000",
+      "+test=capacity +verilator+error+limit+100000",
+      "+test=resets +verilator+error+limit+100000",
+      "+test=reset_lengths +verilator+error+limit+100000 +verilator+rand+reset+2",
+      "+test=lane_errors +verilator+error+limit+100000",
+      "+test=sparse +verilator+error+limit+100000",
+      "+test=decimation +verilator+error+limit+100000",
+      "+test=sequencer +verilator+error+limit+100000",
+      "+test=apb +verilator+error+limit+100000",
+      "+test=test_mode +verilator+error+limit+100000",
+      "+test=gain +verilator+error+limit+100000"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/abraxas_model.sv",

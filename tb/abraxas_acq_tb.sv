@@ -1,0 +1,2235 @@
+`timescale 1ns/1ps
+
+module abraxas_acq_tb;
+  import abraxas_model_pkg::*;
+  import abraxas_tb_pkg::*;
+
+  // register map
+  localparam bit [13:0] CTRL            = 14'h000;
+  localparam bit [13:0] STATUS          = 14'h004;
+  localparam bit [13:0] IRQ_EN          = 14'h008;
+  localparam bit [13:0] AVG             = 14'h00C;
+  localparam bit [13:0] ASCAN           = 14'h010;
+  localparam bit [13:0] PEAK_GATE       = 14'h014;
+  localparam bit [13:0] TOF_GATE        = 14'h018;
+  localparam bit [13:0] TOF_THRESHOLD   = 14'h01C;
+  localparam bit [13:0] SLOTS           = 14'h020;
+  localparam bit [13:0] RX_WINDOW       = 14'h024;
+  localparam bit [13:0] REP_HOLDOFF     = 14'h028;
+  localparam bit [13:0] XT_HOLDOFF      = 14'h02C;
+  localparam bit [13:0] XT_DISTANCE     = 14'h030;
+  localparam bit [13:0] SET_COUNT       = 14'h040;
+  localparam bit [13:0] DROPPED_SETS    = 14'h044;
+  localparam bit [13:0] RESTARTS        = 14'h048;
+  localparam bit [13:0] OVERFLOWS       = 14'h04C;
+  localparam bit [13:0] MARKER_ERRORS   = 14'h050;
+  localparam bit [13:0] MISSED_TRIGGERS = 14'h054;
+  localparam bit [13:0] FIRINGS         = 14'h058;
+  localparam bit [13:0] SEQ_SLOT        = 14'h05C;
+  localparam bit [13:0] RECORDS         = 14'h060;
+  localparam bit [13:0] ID              = 14'h0FC;
+  localparam bit [13:0] COEF            = 14'h100;
+  localparam bit [13:0] GAIN            = 14'h800;
+  localparam bit [13:0] TABLE           = 14'h2000;
+
+  // sticky status bits
+  localparam int ST_OVERFLOW = 8;
+  localparam int ST_MARKER   = 9;
+  localparam int ST_RESTART  = 10;
+  localparam int ST_DROPPED  = 11;
+  localparam int ST_RECORD   = 12;
+  localparam int ST_MISSED   = 13;
+  localparam int ST_FIRING   = 14;
+
+  // a slot must arm this many cycles after its hold-offs and window allow it
+  localparam int ARM_LIMIT = 32;
+
+  // ports
+  logic        core_clk = 0;
+  logic        core_rst_n = 0;
+  logic [3:0]  lane_clk = 0;
+  logic [3:0]  lane_rst_n = 0;
+  logic [24:0] lane_data [4];
+  logic        tx_trigger = 0;
+  logic [15:0] tx_fire;
+  logic [95:0] tx_delay;
+  logic [47:0] tx_mux_sel;
+  logic [15:0] tx_mux_en;
+  logic        tx_armed;
+  logic [31:0] res_data;
+  logic        res_valid;
+  logic        res_last;
+  logic        res_ready = 0;
+  logic        pclk = 0;
+  logic        presetn = 0;
+  logic [13:0] paddr = 0;
+  logic        psel = 0;
+  logic        penable = 0;
+  logic        pwrite = 0;
+  logic [31:0] pwdata = 0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        irq;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [19:0] scan_in = 0;
+  logic [19:0] scan_out;
+
+  abraxas_acq dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .lane_clk0   (lane_clk[0]),
+    .lane_clk1   (lane_clk[1]),
+    .lane_clk2   (lane_clk[2]),
+    .lane_clk3   (lane_clk[3]),
+    .lane_rst_n0 (lane_rst_n[0]),
+    .lane_rst_n1 (lane_rst_n[1]),
+    .lane_rst_n2 (lane_rst_n[2]),
+    .lane_rst_n3 (lane_rst_n[3]),
+    .lane_data0  (lane_data[0]),
+    .lane_data1  (lane_data[1]),
+    .lane_data2  (lane_data[2]),
+    .lane_data3  (lane_data[3]),
+    .tx_trigger  (tx_trigger),
+    .tx_fire     (tx_fire),
+    .tx_delay    (tx_delay),
+    .tx_mux_sel  (tx_mux_sel),
+    .tx_mux_en   (tx_mux_en),
+    .tx_armed    (tx_armed),
+    .res_data    (res_data),
+    .res_valid   (res_valid),
+    .res_last    (res_last),
+    .res_ready   (res_ready),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .paddr       (paddr),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .pwdata      (pwdata),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .irq         (irq),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // run settings
+  string     test_name = "workload";
+  int        seed = 1;
+  rng        random = new(1);
+  real       core_period = 7.8125;
+  real       lane_period [4] = '{25.0, 25.0, 25.0, 25.0};
+  real       lane_phase [4] = '{0.0, 0.0, 0.0, 0.0};
+  real       pclk_period = 20.0;
+  bit        clocks_ready = 0;
+  int        errors = 0;
+  real       watchdog_us = 2000.0;
+  bit        finished = 0;
+
+  // figures
+  int        max_not_ready = 0;
+  bit        header_seen = 0;
+  realtime   first_header_time = 0;
+  realtime   last_header_time = 0;
+  longint    first_header_set = 0;
+  longint    last_header_set = 0;
+
+  function automatic void fail(string message);
+    if (finished) return;
+    errors++;
+    $error("%s", message);
+    if (errors == 60) begin
+      finished = 1;
+      $display("too many errors, run stopped");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic longint max2(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // clocks
+  int lane_burst_left [4] = '{0, 0, 0, 0};
+  real burst_period = 20.0;
+
+  initial begin : core_clock
+    realtime edge_time;
+    wait (clocks_ready);
+    edge_time = $realtime;
+    forever begin
+      edge_time = edge_time + core_period / 2.0;
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : apb_clock
+    realtime edge_time;
+    wait (clocks_ready);
+    edge_time = $realtime + 3.3;
+    forever begin
+      edge_time = edge_time + pclk_period / 2.0;
+      #(edge_time - $realtime);
+      pclk = ~pclk;
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    initial begin : clock
+      realtime edge_time;
+      real period;
+      wait (clocks_ready);
+      edge_time = $realtime + lane_phase[l];
+      forever begin
+        period = (lane_burst_left[l] > 0) ? burst_period : lane_period[l];
+        edge_time = edge_time + period / 2.0;
+        #(edge_time - $realtime);
+        lane_clk[l] = ~lane_clk[l];
+      end
+    end
+
+    always @(negedge lane_clk[l]) lane_step(l);
+  end
+
+  wire apb_clk_used = test_mode ? core_clk : pclk;
+
+  // model state
+  acq_model      model;
+  int            taps = 24;
+  acq_settings_t cfg;
+
+  // lanes: each sends its queue, then idle words; a frame is started once
+  // its start time plus the lane's own skew has passed
+  frame_plan plans [$];
+  bit [24:0] lane_words [4][$];
+  int        lane_tags [4][$];
+  int        lane_next [4] = '{0, 0, 0, 0};
+  int        lane_skew [4] = '{0, 0, 0, 0};
+  real       lane_reset_ns = 100.0;
+  realtime   event_time = 0;
+  int        event_count = 0;
+
+  task automatic lane_step(int l);
+    bit [24:0] word;
+    int tag;
+    if (lane_words[l].size() == 0) lane_refill(l);
+    word = lane_words[l].pop_front();
+    tag = lane_tags[l].pop_front();
+    lane_data[l] = word;
+    if (lane_burst_left[l] > 0) lane_burst_left[l]--;
+    if (tag >= 0) lane_word_event(l, tag / 1024, tag % 1024);
+  endtask
+
+  function automatic void lane_refill(int l);
+    frame_plan p;
+    bit [24:0] word;
+    if (lane_next[l] < plans.size()) begin
+      p = plans[lane_next[l]];
+      if (p.start_time == 0 || $realtime >= p.start_time + lane_skew[l] * 25.0) begin
+        for (int w = 0; w < p.words; w++) begin
+          word = {1'b0, p.data.lane_word(l, w)};
+          if (w == 0 && l != p.drop_marker_lane) word[24] = 1'b1;
+          if (l == p.extra_marker_lane && w == p.extra_marker_word) word[24] = 1'b1;
+          lane_words[l].push_back(word);
+          lane_tags[l].push_back(p.data.id * 1024 + w);
+        end
+        for (int i = 0; i < p.idle_after; i++) begin
+          lane_words[l].push_back({1'b0, 24'(random.next())});
+          lane_tags[l].push_back(-1);
+        end
+        lane_next[l]++;
+        return;
+      end
+    end
+    lane_words[l].push_back({1'b0, 24'(random.next())});
+    lane_tags[l].push_back(-1);
+  endfunction
+
+  task automatic lane_word_event(int l, int id, int word);
+    frame_plan p;
+    p = plans[id];
+    if (word == 0) begin
+      if (p.lanes_started == 0) p.first_time = $realtime;
+      p.lanes_started++;
+    end
+    if (word == p.words - 1) begin
+      p.lanes_done++;
+      p.last_time = $realtime;
+    end
+    if (l == p.burst_lane && word == p.burst_word) lane_burst_left[l] = 200;
+    if (l == p.event_lane && word == p.event_word && p.reset_lane >= 0) begin
+      event_time = $realtime;
+      event_count++;
+      fork
+        lane_reset_pulse(p.reset_lane, lane_reset_ns);
+      join_none
+    end
+  endtask
+
+  task automatic lane_reset_pulse(int l, real length_ns);
+    lane_rst_n[l] = 1'b0;
+    #(length_ns);
+    lane_rst_n[l] = 1'b1;
+  endtask
+
+  function automatic bit lanes_idle();
+    for (int l = 0; l < 4; l++) begin
+      if (lane_next[l] != plans.size()) return 0;
+      if (lane_words[l].size() > 1) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_lanes_idle();
+    int guard;
+    guard = 0;
+    while (!lanes_idle()) begin
+      #(25.0);
+      guard++;
+      if (guard > 200000) begin
+        fail("lanes never finished their frames");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_frame_sent(int id);
+    int guard;
+    guard = 0;
+    while (plans[id].lanes_done < 4) begin
+      #(25.0);
+      guard++;
+      if (guard > 200000) begin
+        fail($sformatf("frame %0d was never sent", id));
+        return;
+      end
+    end
+  endtask
+
+  // frames
+  function automatic frame_plan make_frame(int shape);
+    frame_data f;
+    frame_plan p;
+    int amplitude;
+    int value;
+    f = new(plans.size());
+    for (int ch = 0; ch < 16; ch++) begin
+      amplitude = random.range(100, 2047);
+      for (int n = 0; n < 128; n++) begin
+        if (shape == 1) amplitude = (n < 12) ? 24 : ((n * 24 > 2047) ? 2047 : n * 24);
+        value = random.range(-amplitude, amplitude);
+        if (random.chance(1)) value = random.chance(50) ? 2047 : -2048;
+        if (value > 2047) value = 2047;
+        if (value < -2048) value = -2048;
+        f.sample[ch][n] = value;
+      end
+    end
+    model.filter_frame(f);
+    p = new(f);
+    return p;
+  endfunction
+
+  // expected sets, built from the frames in the order they are committed
+  int         build_avg = 1;
+  int         build_sets = 0;
+  int         build_partial [$];
+  int         build_restarts = 0;
+  int         build_overflows = 0;
+  int         build_markers = 0;
+  int         expected_first [int];
+  bit [31:0]  expected_counts [int];
+  acq_settings_t expected_cfg [int];
+
+  function automatic void commit(frame_plan p);
+    if (p.start_time == 0 && lanes_idle()) p.start_time = $realtime + 100.0;
+    plans.push_back(p);
+    build_restarts += p.restarts;
+    build_overflows += p.overflows;
+    build_markers += p.marker_errors;
+    if (p.restarts > 0) build_partial.delete();
+    if (p.taken == 1) begin
+      build_partial.push_back(p.data.id);
+      if (build_partial.size() == build_avg) begin
+        expected_first[build_sets] = build_partial[0];
+        expected_counts[build_sets] = {8'(build_markers), 8'(build_overflows), 8'h00, 8'(build_restarts)};
+        expected_cfg[build_sets] = cfg;
+        expected_cfg[build_sets].avg_count = build_avg;
+        build_sets++;
+        build_partial.delete();
+      end
+    end
+  endfunction
+
+  // commit count clean frames; the first starts after a short gap on idle lanes
+  task automatic send_frames(int count, int shape);
+    frame_plan p;
+    wait_lanes_idle();
+    for (int i = 0; i < count; i++) begin
+      p = make_frame(shape);
+      commit(p);
+    end
+  endtask
+
+  // result stream
+  bit [31:0] record_words [$];
+  int        record_length = 0;
+  bit        record_skip = 0;
+  bit        stall_pending = 0;
+  bit [31:0] stall_data = 0;
+  bit        stall_last = 0;
+  int        ready_mode = 0;
+  int        ready_low_left = 0;
+  longint    last_valid_cycle = 0;
+  bit        run_open = 0;
+  bit        tolerant = 0;
+  bit        allow_drops = 0;
+  int        run_records = 0;
+  longint    last_set = -1;
+  int        tolerant_next = 0;
+  int        matched_last_frame = -1;
+  int        tolerant_restarts = 0;
+  int        records_cut = 0;
+  int        records_total = 0;
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      0: return 1'b1;
+      1: begin
+        if (ready_low_left > 0) begin
+          ready_low_left--;
+          return 1'b0;
+        end
+        if (random.range(0, 1499) == 0) begin
+          ready_low_left = random.range(300, 3000);
+          return 1'b0;
+        end
+        return random.chance(70);
+      end
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void expected_record(int first, int count, bit [31:0] set_number, bit [31:0] counts,
+                                          acq_settings_t settings, output bit [31:0] words [$]);
+    frame_data frames [$];
+    set_data s;
+    for (int i = 0; i < count; i++) frames.push_back(plans[first + i].data);
+    s = model.accumulate(frames);
+    model.compress(s, settings, set_number, counts, 16'd0, words);
+  endfunction
+
+  function automatic int count_mismatches(bit [31:0] got [$], bit [31:0] expected [$], bit report, int skip);
+    int mismatches;
+    mismatches = 0;
+    if (got.size() != expected.size()) begin
+      if (report) fail($sformatf("record of %0d words, expected %0d", got.size(), expected.size()));
+      return 1 + got.size();
+    end
+    foreach (got[i]) begin
+      if (i == skip) continue;
+      if (got[i] != expected[i]) begin
+        mismatches++;
+        if (report && mismatches <= 4)
+          fail($sformatf("record set %0d word %0d: got %08h, expected %08h", got[1], i, got[i], expected[i]));
+      end
+    end
+    if (report && mismatches > 4) fail($sformatf("record set %0d: %0d words differ in all", got[1], mismatches));
+    return mismatches;
+  endfunction
+
+  function automatic void check_record(bit [31:0] words [$]);
+    bit [31:0] expected [$];
+    bit [31:0] counts;
+    longint set_number;
+    int dropped;
+    int first;
+    int found;
+    bit [15:0] not_ready;
+
+    records_total++;
+    set_number = words[1];
+    not_ready = words[3][15:0];
+    if (int'(not_ready) > max_not_ready) max_not_ready = not_ready;
+    if (!header_seen) begin
+      header_seen = 1;
+      first_header_time = $realtime;
+      first_header_set = set_number;
+    end
+    last_header_time = $realtime;
+    last_header_set = set_number;
+
+    if (!run_open) begin
+      fail($sformatf("record of set %0d outside a run", set_number));
+      return;
+    end
+    if (last_set >= 0 && set_number <= last_set) fail($sformatf("set number %0d after %0d", set_number, last_set));
+    dropped = int'(set_number) - run_records;
+    if (!allow_drops && dropped != 0) fail($sformatf("set %0d arrived with %0d sets missing", set_number, dropped));
+
+    if (!tolerant) begin
+      if (!expected_first.exists(int'(set_number))) begin
+        fail($sformatf("record of set %0d, which the frames sent do not make", set_number));
+      end else begin
+        first = expected_first[int'(set_number)];
+        counts = expected_counts[int'(set_number)];
+        counts[15:8] = 8'(dropped);
+        expected_record(first, expected_cfg[int'(set_number)].avg_count, 32'(set_number), counts,
+                        expected_cfg[int'(set_number)], expected);
+        void'(count_mismatches(words, expected, 1, -1));
+      end
+    end else begin
+      // after a realignment the first frame taken may be either of two
+      found = -1;
+      for (int f = tolerant_next; f < plans.size() && f < tolerant_next + 4; f++) begin
+        if (plans[f].taken == 0 || plans[f].lanes_done < 4) continue;
+        expected_record(f, 1, 32'(set_number), words[2], cfg, expected);
+        if (count_mismatches(words, expected, 0, 2) == 0) begin
+          found = f;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("record of set %0d equals no whole frame from frame %0d on", set_number, tolerant_next));
+      end else begin
+        tolerant_next = found + 1;
+        matched_last_frame = found;
+        if (words[2][31:24] != 0 || words[2][15:8] != 8'(dropped))
+          fail($sformatf("set %0d counts %08h, expected no marker error and %0d dropped", set_number, words[2], dropped));
+        if (int'(words[2][7:0]) < (tolerant_restarts % 256))
+          fail($sformatf("set %0d restarts %0d, at least %0d expected", set_number, words[2][7:0], tolerant_restarts));
+      end
+    end
+    if (not_ready != 0) fail($sformatf("set %0d: %0d not-ready cycles, model has 0", set_number, not_ready));
+    run_records++;
+    last_set = set_number;
+  endfunction
+
+  function automatic void accept_word(bit [31:0] data, bit last);
+    if (record_skip) begin
+      if (last) record_skip = 0;
+      return;
+    end
+    if (record_words.size() == 0) begin
+      if (data[31:16] != 16'hACA5 || !(data[15:0] inside {16'd1060, 16'd548, 16'd292, 16'd164})) begin
+        fail($sformatf("record starts with %08h, not a header", data));
+        record_skip = !last;
+        return;
+      end
+      record_length = data[15:0];
+    end
+    record_words.push_back(data);
+    if (record_words.size() == record_length) begin
+      if (!last) fail($sformatf("res_last missing on word %0d of set %0d", record_length - 1, record_words[1]));
+      check_record(record_words);
+      record_words.delete();
+    end else if (last) begin
+      fail($sformatf("res_last on word %0d of a %0d-word record", record_words.size() - 1, record_length));
+      record_words.delete();
+    end
+  endfunction
+
+  // sequencer state
+  longint       cycle = 0;
+  bit           checks_on = 0;
+  bit           trigger_request = 0;
+  bit           trigger_before = 0;
+  bit           fire_pending = 0;
+  longint       fire_edge = 0;
+  bit [15:0]    fire_enables = 0;
+  bit [127:0]   fire_slot = 0;
+  bit [127:0]   armed_slot = 0;
+  int           armed_index = 0;
+  bit           armed_before = 0;
+  bit [159:0]   tx_before = 0;
+  longint       window_end = 0;
+  longint       seq_start_cycle = 0;
+  bit           seq_run_model = 0;
+  int           missed_model = 0;
+  int           firings_model = 0;
+  int           firings_total = 0;
+  int           slot_model = 0;
+  bit           arm_late_reported = 0;
+  longint       last_fire_cycle = -1;
+  longint       last_missed_cycle = -1;
+  longint       last_arm_cycle = -1;
+  holdoff_model holdoff = new();
+  sequence_model slot_order = new();
+  bit [127:0]   table_copy [512];
+  int           reg_rx_window = 0;
+  int           reg_rep = 0;
+  int           reg_xt = 0;
+  int           reg_xt_distance = 0;
+  int           reg_start = 0;
+  int           reg_end = 0;
+  bit           reg_loop = 0;
+  bit [31:0]    reg_ctrl = 0;
+
+  // a reset is judged from half a nanosecond after it asserts; a monitor that
+  // runs before the fall is recorded skips that sample
+  realtime core_reset_time = 0;
+  realtime apb_reset_time = 0;
+  realtime core_high_seen = 0;
+  realtime apb_high_seen = 0;
+  always @(negedge core_rst_n) core_reset_time = $realtime;
+  always @(negedge presetn) apb_reset_time = $realtime;
+
+  function automatic bit core_reset_settled();
+    return core_reset_time >= core_high_seen && $realtime > core_reset_time + 0.5;
+  endfunction
+
+  function automatic bit apb_reset_settled();
+    return apb_reset_time >= apb_high_seen && $realtime > apb_reset_time + 0.5;
+  endfunction
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // core-clock outputs are sampled mid-cycle, after the edge counted in cycle,
+  // and the core-clock inputs for the next edge are applied here as well
+  always @(negedge core_clk) begin : core_monitor
+    bit ready;
+    bit [15:0] expected_fire;
+    bit [127:0] due_slot;
+    longint earliest;
+    bit rising;
+
+    if (core_rst_n) core_high_seen = $realtime;
+    if (!checks_on) begin
+      tx_trigger = trigger_request;
+      trigger_before = trigger_request;
+      res_ready = 1'b0;
+    end else if (!core_rst_n) begin
+      if ((tx_fire != 0 || tx_delay != 0 || tx_mux_sel != 0 || tx_mux_en != 0 || tx_armed || res_valid || res_last ||
+           res_data != 0) && core_reset_settled())
+        fail("core outputs not at their reset values while core_rst_n is low");
+      if (record_words.size() > 0) records_cut++;
+      record_words.delete();
+      record_skip = 0;
+      stall_pending = 0;
+      fire_pending = 0;
+      seq_run_model = 0;
+      armed_before = 0;
+      window_end = 0;
+      holdoff = new();
+      tx_before = 0;
+      res_ready = next_ready();
+      tx_trigger = trigger_request;
+      trigger_before = trigger_request;
+    end else if (test_mode) begin
+      if (tx_fire != 0 || tx_mux_en != 0 || res_valid) fail("tx_fire, tx_mux_en or res_valid not held low in test mode");
+      stall_pending = 0;
+      fire_pending = 0;
+      res_ready = next_ready();
+      tx_trigger = trigger_request;
+      trigger_before = trigger_request;
+      armed_before = tx_armed;
+      tx_before = {tx_delay, tx_mux_sel, tx_mux_en};
+    end else begin
+      // firing
+      expected_fire = (fire_pending && cycle == fire_edge) ? fire_enables : 16'h0000;
+      if (tx_fire != expected_fire)
+        fail($sformatf("tx_fire %04h at edge %0d, expected %04h", tx_fire, cycle, expected_fire));
+      if (fire_pending && cycle < fire_edge && !tx_armed) fail($sformatf("tx_armed fell at edge %0d, count_before t+2", cycle));
+      if (fire_pending && cycle == fire_edge) begin
+        if (tx_armed) fail($sformatf("tx_armed still 1 at edge %0d, t+2 of a firing", cycle));
+        holdoff.fire(fire_slot, cycle, reg_rep, reg_xt, reg_xt_distance);
+        window_end = cycle + reg_rx_window;
+        slot_order.after_firing(slot_repeat(fire_slot), reg_start, reg_end, reg_loop);
+        firings_model++;
+        firings_total++;
+        slot_model = armed_index;
+        last_fire_cycle = cycle;
+        arm_late_reported = 0;
+        fire_pending = 0;
+      end
+
+      // arming
+      rising = tx_armed && !armed_before;
+      if (rising) begin
+        last_arm_cycle = cycle;
+        if (!seq_run_model || !slot_order.active) begin
+          fail($sformatf("tx_armed rose at edge %0d with no slot due", cycle));
+        end else begin
+          due_slot = table_copy[slot_order.slot];
+          if (tx_mux_en != slot_enables(due_slot) || tx_mux_sel != slot_mux_sel(due_slot) || tx_delay != due_slot[95:0])
+            fail($sformatf("slot %0d armed at edge %0d with en %04h sel %012h delay %024h, expected %04h %012h %024h",
+                           slot_order.slot, cycle, tx_mux_en, tx_mux_sel, tx_delay, slot_enables(due_slot),
+                           slot_mux_sel(due_slot), due_slot[95:0]));
+          earliest = max2(window_end, holdoff.earliest_arm(due_slot));
+          if (cycle < earliest)
+            fail($sformatf("slot %0d armed at edge %0d, count_before edge %0d that its window and hold-offs allow",
+                           slot_order.slot, cycle, earliest));
+          armed_slot = due_slot;
+          armed_index = slot_order.slot;
+          slot_model = slot_order.slot;
+        end
+      end else if ({tx_delay, tx_mux_sel, tx_mux_en} != tx_before) begin
+        fail($sformatf("tx_delay, tx_mux_sel or tx_mux_en changed at edge %0d without a slot being armed", cycle));
+      end
+
+      // a due slot must arm soon after it is allowed
+      if (seq_run_model && slot_order.active && !tx_armed && !fire_pending && !arm_late_reported) begin
+        earliest = max2(max2(window_end, holdoff.earliest_arm(table_copy[slot_order.slot])), seq_start_cycle);
+        if (cycle > earliest + ARM_LIMIT) begin
+          fail($sformatf("slot %0d allowed from edge %0d is still not armed at edge %0d", slot_order.slot, earliest, cycle));
+          arm_late_reported = 1;
+        end
+      end
+
+      // result stream
+      if (res_valid) last_valid_cycle = cycle;
+      if (stall_pending) begin
+        if (!res_valid) fail($sformatf("res_valid fell at edge %0d without a transfer", cycle));
+        else if (res_data != stall_data || res_last != stall_last)
+          fail($sformatf("res_data or res_last changed at edge %0d while stalled", cycle));
+      end
+      ready = next_ready();
+      res_ready = ready;
+      if (res_valid && ready) accept_word(res_data, res_last);
+      stall_pending = res_valid && !ready;
+      stall_data = res_data;
+      stall_last = res_last;
+
+      // trigger for the next edge; tx_armed now is what that edge samples
+      tx_trigger = trigger_request;
+      if (trigger_request && !trigger_before) begin
+        if (tx_armed && !fire_pending) begin
+          fire_pending = 1;
+          fire_edge = cycle + 3;
+          fire_enables = tx_mux_en;
+          fire_slot = armed_slot;
+        end else begin
+          missed_model++;
+          last_missed_cycle = cycle + 1;
+        end
+      end
+      trigger_before = trigger_request;
+      armed_before = tx_armed;
+      tx_before = {tx_delay, tx_mux_sel, tx_mux_en};
+    end
+  end
+
+  // APB side: outputs idle outside a transfer, reset values, test-mode gate
+  bit apb_busy = 0;
+
+  always @(negedge apb_clk_used) begin
+    if (presetn) apb_high_seen = $realtime;
+    if (checks_on) begin
+      if (test_mode) begin
+        if (irq) fail("irq not held low in test mode");
+      end else if (!presetn) begin
+        if ((pready || pslverr || irq) && apb_reset_settled())
+          fail($sformatf("pready %0d, pslverr %0d, irq %0d, %0.1f ns after presetn fell", pready, pslverr, irq,
+                         $realtime - apb_reset_time));
+      end else if (!apb_busy) begin
+        if (pready || pslverr) fail("pready or pslverr outside an access phase");
+      end
+    end
+  end
+
+  // APB master: one process does every access, so that callers stay small
+  localparam int APB_RAW = 0;
+  localparam int APB_WRITE = 1;
+  localparam int APB_READ = 2;
+  localparam int APB_CHECK = 3;
+  localparam int APB_REFUSED = 4;
+
+  bit        apb_request = 0;
+  int        apb_kind = 0;
+  bit        apb_write_bit = 0;
+  bit [13:0] apb_address = 0;
+  bit [31:0] apb_wdata = 0;
+  bit [31:0] apb_expected = 0;
+  bit [31:0] apb_mask = 0;
+  bit        apb_zero = 0;
+  string     apb_what = "";
+  bit [31:0] apb_rdata = 0;
+  bit        apb_error = 0;
+  bit        apb_done = 0;
+
+  function automatic bit apb_reset_free();
+    return presetn || test_mode;
+  endfunction
+
+  task automatic apb_idle();
+    psel = 0;
+    penable = 0;
+    apb_busy = 0;
+  endtask
+
+  // bench copies of what a completed write changes
+  task automatic note_write(bit [13:0] address, bit [31:0] data);
+    int word;
+    if (address == CTRL) reg_ctrl = data & 32'h7;
+    if (address == SLOTS) begin
+      reg_start = data[8:0];
+      reg_end = data[24:16];
+    end
+    if (address == RX_WINDOW) reg_rx_window = data[15:0];
+    if (address == REP_HOLDOFF) reg_rep = data[15:0];
+    if (address == XT_HOLDOFF) reg_xt = data[15:0];
+    if (address == XT_DISTANCE) reg_xt_distance = data[3:0];
+    if (address >= COEF && address < COEF + 14'h40) model.coef[(address - COEF) / 4] = int'($signed(data[15:0]));
+    if (address >= GAIN && address < GAIN + 14'h800) model.gain[(address - GAIN) / 4] = data;
+    if (address >= TABLE) begin
+      word = (address - TABLE) / 4;
+      table_copy[word / 4][32 * (word % 4) +: 32] = data;
+    end
+  endtask
+
+  initial begin : apb_master
+    int waits;
+    bit abort;
+    bit seq_rises;
+    bit seq_falls;
+    forever begin
+      wait (apb_request);
+      apb_rdata = 0;
+      apb_error = 0;
+      apb_done = 0;
+      seq_rises = 0;
+      seq_falls = 0;
+      if (apb_kind == APB_WRITE && apb_address == CTRL) begin
+        seq_rises = apb_wdata[1] && !reg_ctrl[1];
+        seq_falls = !apb_wdata[1] && reg_ctrl[1];
+        reg_loop = apb_wdata[2];
+        if (seq_rises) begin
+          slot_order.start(reg_start, reg_end, apb_wdata[2]);
+          seq_run_model = 1;
+          missed_model = 0;
+          firings_model = 0;
+          arm_late_reported = 0;
+          seq_start_cycle = cycle + 100000;
+        end
+      end
+
+      @(negedge apb_clk_used);
+      if (apb_reset_free()) begin
+        apb_busy = 1;
+        psel = 1;
+        penable = 0;
+        pwrite = apb_write_bit;
+        paddr = apb_address;
+        pwdata = apb_wdata;
+        if (pready || pslverr) fail($sformatf("pready or pslverr in the setup phase of an access to %04h", apb_address));
+        @(negedge apb_clk_used);
+        if (!apb_reset_free()) begin
+          apb_idle();
+        end else begin
+          penable = 1;
+          if (pready) fail($sformatf("pready in the first cycle of the access phase, access to %04h", apb_address));
+          waits = 0;
+          abort = 0;
+          while (!pready && !abort) begin
+            @(negedge apb_clk_used);
+            if (!apb_reset_free()) begin
+              abort = 1;
+            end else begin
+              waits++;
+              if (waits > 1000) begin
+                fail($sformatf("APB access to %04h never completed", apb_address));
+                abort = 1;
+              end
+            end
+          end
+          if (abort) begin
+            apb_idle();
+          end else begin
+            apb_rdata = prdata;
+            apb_error = pslverr;
+            apb_done = 1;
+            @(negedge apb_clk_used);
+            psel = 0;
+            penable = 0;
+            if (pready) fail($sformatf("pready longer than one cycle, access to %04h", apb_address));
+            apb_busy = 0;
+          end
+        end
+      end
+
+      case (apb_kind)
+        APB_WRITE: begin
+          if (!apb_done || apb_error) begin
+            fail($sformatf("write of %08h to %04h: %s", apb_wdata, apb_address, apb_done ? "refused" : "not completed"));
+          end else begin
+            note_write(apb_address, apb_wdata);
+            if (seq_rises) seq_start_cycle = cycle;
+            if (seq_falls) seq_run_model = 0;
+          end
+        end
+        APB_READ, APB_CHECK: begin
+          if (!apb_done || apb_error)
+            fail($sformatf("read of %04h: %s", apb_address, apb_done ? "refused" : "not completed"));
+          else if (apb_kind == APB_CHECK && (apb_rdata & apb_mask) != (apb_expected & apb_mask))
+            fail($sformatf("%s: %04h reads %08h, expected %08h under mask %08h", apb_what, apb_address, apb_rdata,
+                           apb_expected, apb_mask));
+        end
+        APB_REFUSED: begin
+          if (!apb_done) fail($sformatf("%s: access to %04h not completed", apb_what, apb_address));
+          else if (!apb_error) fail($sformatf("%s: access to %04h not refused", apb_what, apb_address));
+          else if (apb_zero && !apb_write_bit && apb_rdata != 0)
+            fail($sformatf("%s: refused read of %04h returned %08h", apb_what, apb_address, apb_rdata));
+        end
+        default: ;
+      endcase
+      apb_request = 0;
+    end
+  end
+
+  task automatic apb_run(int kind, bit write, bit [13:0] address, bit [31:0] wdata, bit [31:0] expected,
+                         bit [31:0] mask, bit zero, string what);
+    apb_kind = kind;
+    apb_write_bit = write;
+    apb_address = address;
+    apb_wdata = wdata;
+    apb_expected = expected;
+    apb_mask = mask;
+    apb_zero = zero;
+    apb_what = what;
+    apb_request = 1;
+    wait (!apb_request);
+  endtask
+
+  task automatic apb_access(input bit write, input bit [13:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output bit done);
+    apb_run(APB_RAW, write, address, wdata, 0, 0, 0, "");
+    rdata = apb_rdata;
+    error = apb_error;
+    done = apb_done;
+  endtask
+
+  task automatic apb_write(bit [13:0] address, bit [31:0] data);
+    apb_run(APB_WRITE, 1, address, data, 0, 0, 0, "");
+  endtask
+
+  task automatic apb_read(bit [13:0] address, output bit [31:0] data);
+    apb_run(APB_READ, 0, address, 0, 0, 0, 0, "");
+    data = apb_rdata;
+  endtask
+
+  task automatic apb_check(bit [13:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+    apb_run(APB_CHECK, 0, address, 0, expected, mask, 0, what);
+  endtask
+
+  task automatic apb_refused(bit write, bit [13:0] address, bit [31:0] wdata, bit zero_data, string what);
+    apb_run(APB_REFUSED, write, address, wdata, 0, 0, zero_data, what);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_status_clear(int bit_index, int limit);
+    bit [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      apb_read(STATUS, data);
+      if (!data[bit_index]) return;
+      wait_cycles(50);
+    end
+    fail($sformatf("STATUS bit %0d stays 1", bit_index));
+  endtask
+
+  // set-up
+  task automatic power_on_reset(real core_ns, real lane_ns, real apb_ns);
+    core_rst_n = 0;
+    lane_rst_n = 4'h0;
+    presetn = 0;
+    fork
+      begin
+        #(core_ns);
+        core_rst_n = 1;
+      end
+      begin
+        #(lane_ns);
+        lane_rst_n = 4'hF;
+      end
+      begin
+        #(apb_ns);
+        presetn = 1;
+      end
+    join
+    checks_on = 1;
+    repeat (8) @(posedge pclk);
+    wait_cycles(16);
+  endtask
+
+  task automatic read_id();
+    bit [31:0] id;
+    apb_read(ID, id);
+    if (id[31:16] != 16'hACA5 || id[7:0] != 8'd1) fail($sformatf("ID reads %08h", id));
+    taps = id[15:8];
+    if (taps < 8 || taps > 32) begin
+      fail($sformatf("ID gives %0d taps, outside 8 to 32", taps));
+      taps = 24;
+    end
+    model = new(taps);
+  endtask
+
+  task automatic program_coefs();
+    int value;
+    for (int i = 0; i < model.coef_count(); i++) begin
+      value = random.range(-9000, 9000);
+      if (i == model.coef_count() - 1) value = random.range(12000, 32767);
+      apb_write(COEF + 14'(4 * i), {16'h0000, 16'(value)});
+    end
+  endtask
+
+  // kind 0 flat unity gain, 1 random curve with slopes and clamping,
+  // 2 like 1 with segment 0 far from its neighbours
+  task automatic program_gain(int kind);
+    bit [15:0] g;
+    bit [15:0] s;
+    for (int ch = 0; ch < 16; ch++) begin
+      for (int k = 0; k < 32; k++) begin
+        if (kind == 0) begin
+          g = 16'h1000;
+          s = 0;
+        end else begin
+          g = 16'(random.range(512, 12000));
+          s = 16'(random.range(-600, 600));
+          if (random.chance(4)) begin
+            g = 16'hFF00;
+            s = 16'h0400;
+          end
+          if (random.chance(4)) begin
+            g = 16'h0100;
+            s = 16'hFC00;
+          end
+          if (kind == 2 && k == 0) begin
+            g = 16'h0400;
+            s = 16'h0000;
+          end
+          if (kind == 2 && k > 0 && k < 4) begin
+            g = 16'h6000;
+            s = 16'h0000;
+          end
+        end
+        apb_write(GAIN + 14'(4 * (32 * ch + k)), {s, g});
+      end
+    end
+  endtask
+
+  function automatic bit [127:0] random_slot(int aperture, int repeat_count);
+    bit [127:0] slot;
+    for (int i = 0; i < 4; i++) slot[32 * i +: 32] = random.next();
+    slot[111:96] = 16'(random.next()) | 16'h0001;
+    slot[118:112] = 7'(aperture);
+    slot[126:119] = 8'(repeat_count);
+    return slot;
+  endfunction
+
+  task automatic write_slot(int index, bit [127:0] slot);
+    for (int i = 0; i < 4; i++) apb_write(TABLE + 14'(16 * index + 4 * i), slot[32 * i +: 32]);
+  endtask
+
+  function automatic acq_settings_t make_settings(int avg_count, int dec_code);
+    acq_settings_t c;
+    c.avg_count = (avg_count == 0) ? 1 : avg_count;
+    c.dec_code = dec_code;
+    c.ascan_shift = random.range(4, 9);
+    c.peak_start = random.range(0, 40);
+    c.peak_end = random.range(60, 127);
+    c.tof_start = random.range(0, 30);
+    c.tof_end = random.range(40, 127);
+    c.tof_threshold = 32'(random.range(1000, 60000) * c.avg_count);
+    return c;
+  endfunction
+
+  task automatic start_run(acq_settings_t c, bit tolerant_mode, bit drops);
+    wait_lanes_idle();
+    apb_write(AVG, {22'd0, 2'(c.dec_code), 8'(c.avg_count)});
+    apb_write(ASCAN, c.ascan_shift);
+    apb_write(PEAK_GATE, {9'd0, 7'(c.peak_end), 9'd0, 7'(c.peak_start)});
+    apb_write(TOF_GATE, {9'd0, 7'(c.tof_end), 9'd0, 7'(c.tof_start)});
+    apb_write(TOF_THRESHOLD, c.tof_threshold);
+    cfg = c;
+    build_avg = c.avg_count;
+    build_sets = 0;
+    build_partial.delete();
+    build_restarts = 0;
+    build_overflows = 0;
+    build_markers = 0;
+    expected_first.delete();
+    expected_counts.delete();
+    expected_cfg.delete();
+    tolerant = tolerant_mode;
+    allow_drops = drops;
+    run_records = 0;
+    last_set = -1;
+    tolerant_next = plans.size();
+    tolerant_restarts = 0;
+    run_open = 1;
+    apb_write(CTRL, reg_ctrl | 32'h1);
+    wait_cycles(60);
+  endtask
+
+  task automatic wait_records(int count, int limit_cycles);
+    longint start;
+    start = cycle;
+    while (run_records < count) begin
+      @(posedge core_clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%0d of %0d records after %0d cycles", run_records, count, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_result_idle(int idle_cycles, int limit_cycles);
+    longint start;
+    start = cycle;
+    while (cycle - last_valid_cycle < idle_cycles || record_words.size() > 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit_cycles) begin
+        fail("result stream never fell idle");
+        return;
+      end
+    end
+  endtask
+
+  // stop a run whose frames are all sent, and hold the counters to the frames
+  task automatic stop_run(bit check_counts);
+    bit [31:0] data;
+    wait_lanes_idle();
+    if (!allow_drops && !tolerant) wait_records(build_sets, 20000);
+    ready_mode = 0;
+    wait_result_idle(1500, 100000);
+    apb_write(CTRL, reg_ctrl & ~32'h1);
+    wait_status_clear(0, 100);
+    wait_result_idle(200, 20000);
+    run_open = 0;
+    if (check_counts) begin
+      apb_read(SET_COUNT, data);
+      if (!tolerant && data != build_sets) fail($sformatf("SET_COUNT %0d, expected %0d", data, build_sets));
+      if (tolerant && data != run_records) fail($sformatf("SET_COUNT %0d with %0d records", data, run_records));
+      apb_check(RECORDS, run_records, 32'hFFFF_FFFF, "records written");
+      apb_check(DROPPED_SETS, tolerant ? 0 : build_sets - run_records, 32'hFFFF, "dropped sets");
+      if (!tolerant) begin
+        apb_check(RESTARTS, build_restarts, 32'hFFFF, "restarts");
+        apb_check(OVERFLOWS, build_overflows, 32'hFFFF, "overflows");
+        apb_check(MARKER_ERRORS, build_markers, 32'hFFFF, "marker errors");
+      end
+    end
+  endtask
+
+  task automatic basic_setup(int gain_kind);
+    program_coefs();
+    program_gain(gain_kind);
+  endtask
+
+  // triggers
+  bit trigger_stop = 0;
+
+  task automatic trigger_pulse();
+    @(posedge core_clk);
+    trigger_request = 1;
+    wait_cycles(2);
+    trigger_request = 0;
+    wait_cycles(2);
+  endtask
+
+  task automatic periodic_trigger(int period);
+    while (!trigger_stop) begin
+      trigger_pulse();
+      wait_cycles(period - 4);
+    end
+  endtask
+
+  task automatic wait_armed(int limit);
+    longint start;
+    start = cycle;
+    while (!tx_armed) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail("no slot armed");
+        return;
+      end
+    end
+  endtask
+
+  // fire the armed slot and return once the strobe is out
+  task automatic fire_armed(int limit);
+    int count_before;
+    wait_armed(limit);
+    count_before = firings_model;
+    trigger_pulse();
+    wait_cycles(2);
+    if (firings_model != count_before + 1) fail("armed slot did not fire");
+  endtask
+
+  task automatic check_sequencer_counts(string what);
+    apb_check(FIRINGS, firings_model, 32'hFFFF_FFFF, {what, ": firings"});
+    apb_check(MISSED_TRIGGERS, missed_model, 32'hFFFF, {what, ": missed triggers"});
+    apb_check(SEQ_SLOT, slot_model, 32'h1FF, {what, ": slot"});
+  endtask
+
+  task automatic check_status(int bit_index, bit expected, string what);
+    bit [31:0] data;
+    apb_read(STATUS, data);
+    if (data[bit_index] != expected) fail($sformatf("%s: STATUS bit %0d is %0d", what, bit_index, data[bit_index]));
+  endtask
+
+  // waits for irq to reach a level within the bound of four pclk plus four core cycles, plus slack
+  task automatic expect_irq(bit level, realtime since, int extra_core, string what);
+    realtime bound;
+    bound = since + 4 * pclk_period + (4 + extra_core) * core_period + pclk_period;
+    while (irq !== level) begin
+      @(negedge pclk);
+      if ($realtime > bound) begin
+        fail($sformatf("%s: irq not %0d within the bound", what, level));
+        return;
+      end
+    end
+  endtask
+
+  // a set sticky bit raises irq through its own enable; once it is cleared by
+  // W1C, the other bits, still set but not enabled, keep irq low
+  task automatic check_sticky_irq(int bit_index, string what);
+    apb_write(IRQ_EN, 32'h1 << bit_index);
+    expect_irq(1, $realtime, 0, what);
+    apb_write(STATUS, 32'h1 << bit_index);
+    expect_irq(0, $realtime, 0, what);
+    check_status(bit_index, 0, what);
+    apb_write(IRQ_EN, 0);
+  endtask
+
+  task automatic test_workload();
+    acq_settings_t c;
+    real period;
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    basic_setup(1);
+    for (int s = 0; s < 8; s++) write_slot(s, random_slot((s * 37 + 100) % 128, 1));
+    apb_write(RX_WINDOW, 600);
+    apb_write(REP_HOLDOFF, 700);
+    apb_write(XT_HOLDOFF, 300);
+    apb_write(XT_DISTANCE, 3);
+    apb_write(SLOTS, {7'd0, 9'd7, 7'd0, 9'd0});
+    lane_skew = '{0, 2, 5, 3};
+    c = make_settings(4, 2);
+    start_run(c, 0, 0);
+    apb_write(CTRL, 32'h7);
+    trigger_stop = 0;
+    fork
+      periodic_trigger(823);
+    join_none
+    send_frames(20, 0);
+    stop_run(1);
+    trigger_stop = 1;
+    wait_cycles(900);
+    check_sequencer_counts("workload");
+    if (missed_model != 0) fail($sformatf("%0d triggers missed on a period longer than the window", missed_model));
+    check_status(ST_RECORD, 1, "workload");
+    check_status(ST_FIRING, 1, "workload");
+    if (run_records < 5) fail($sformatf("only %0d records", run_records));
+    $display("FIGURE frame_cycles %0d", 512 + max_not_ready);
+    if (last_header_set > first_header_set) begin
+      period = (last_header_time - first_header_time) / core_period / real'((last_header_set - first_header_set) * cfg.avg_count);
+      $display("FIGURE frame_period_cycles %0d", int'(period));
+    end else begin
+      fail("too few records to measure the frame period");
+    end
+  endtask
+
+  task automatic test_capacity();
+    acq_settings_t c;
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    basic_setup(1);
+    lane_skew = '{0, 3, 1, 2};
+    c = make_settings(2, 2);
+    start_run(c, 0, 0);
+    send_frames(12, 0);
+    stop_run(1);
+    if (run_records != 6) fail($sformatf("%0d records of 6 at one sample per core cycle", run_records));
+  endtask
+
+  // an APB write that presetn interrupts, then an access in the first cycle after presetn ends
+  task automatic presetn_in_transfer(real assert_ns, real length_ns, bit [13:0] address, bit [31:0] old_value,
+                                     bit [31:0] new_value);
+    bit [31:0] data;
+    bit error;
+    bit done;
+    realtime released;
+    fork
+      apb_access(1, address, new_value, data, error, done);
+      begin
+        #(assert_ns);
+        presetn = 0;
+        #(length_ns);
+        presetn = 1;
+      end
+    join
+    released = $realtime;
+    apb_access(0, address, 0, data, error, done);
+    if (!done || error)
+      fail($sformatf("first access after presetn rose at %0.1f ns: %s", released, done ? "refused" : "not completed"));
+    else if (data != old_value && data != new_value)
+      fail($sformatf("after presetn %04h reads %08h, neither %08h nor %08h", address, data, old_value, new_value));
+    apb_write(address, old_value);
+    apb_check(address, old_value, 32'hFFFF_FFFF, "write after presetn");
+  endtask
+
+  task automatic check_reset_values(string what);
+    apb_check(CTRL, 0, 32'hFFFF_FFFF, what);
+    apb_check(STATUS, 0, 32'hFFFF_FFFF, what);
+    apb_check(IRQ_EN, 0, 32'hFFFF_FFFF, what);
+    apb_check(AVG, 32'h204, 32'hFFFF_FFFF, what);
+    apb_check(ASCAN, 0, 32'hFFFF_FFFF, what);
+    apb_check(PEAK_GATE, 32'h7F0000, 32'hFFFF_FFFF, what);
+    apb_check(TOF_GATE, 32'h7F0000, 32'hFFFF_FFFF, what);
+    apb_check(TOF_THRESHOLD, 0, 32'hFFFF_FFFF, what);
+    apb_check(SLOTS, 0, 32'hFFFF_FFFF, what);
+    apb_check(RX_WINDOW, 0, 32'hFFFF_FFFF, what);
+    apb_check(REP_HOLDOFF, 0, 32'hFFFF_FFFF, what);
+    apb_check(XT_HOLDOFF, 0, 32'hFFFF_FFFF, what);
+    apb_check(XT_DISTANCE, 0, 32'hFFFF_FFFF, what);
+    apb_check(SET_COUNT, 0, 32'hFFFF_FFFF, what);
+    apb_check(DROPPED_SETS, 0, 32'hFFFF_FFFF, what);
+    apb_check(RESTARTS, 0, 32'hFFFF_FFFF, what);
+    apb_check(OVERFLOWS, 0, 32'hFFFF_FFFF, what);
+    apb_check(MARKER_ERRORS, 0, 32'hFFFF_FFFF, what);
+    apb_check(MISSED_TRIGGERS, 0, 32'hFFFF_FFFF, what);
+    apb_check(FIRINGS, 0, 32'hFFFF_FFFF, what);
+    apb_check(SEQ_SLOT, 0, 32'hFFFF_FFFF, what);
+    apb_check(RECORDS, 0, 32'hFFFF_FFFF, what);
+    reg_ctrl = 0;
+    reg_rx_window = 0;
+    reg_rep = 0;
+    reg_xt = 0;
+    reg_xt_distance = 0;
+    reg_start = 0;
+    reg_end = 0;
+    reg_loop = 0;
+  endtask
+
+  // memories keep their contents through core_rst_n
+  task automatic check_memories(string what);
+    int word;
+    for (int i = 0; i < 12; i++) begin
+      word = random.range(0, 511);
+      apb_check(GAIN + 14'(4 * word), model.gain[word], 32'hFFFF_FFFF, what);
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 4; i++) apb_check(TABLE + 14'(16 * s + 4 * i), table_copy[s][32 * i +: 32], 32'hFFFF_FFFF, what);
+    end
+  endtask
+
+  task automatic wait_mid_record(int limit);
+    longint start;
+    start = cycle;
+    while (record_words.size() <= 40) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail("no record in progress to cut");
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    core_rst_n = 0;
+    #(length_ns);
+    core_rst_n = 1;
+  endtask
+
+  // a clean frame whose lane l is reset at word w; the frame is lost and a restart counted
+  function automatic frame_plan lane_reset_frame(int l, int w);
+    frame_plan p;
+    p = make_frame(0);
+    p.event_lane = l;
+    p.event_word = w;
+    p.reset_lane = l;
+    p.taken = 0;
+    p.restarts = 1;
+    return p;
+  endfunction
+
+  task automatic test_resets();
+    acq_settings_t c;
+    frame_plan p;
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    basic_setup(1);
+    for (int s = 0; s < 4; s++) write_slot(s, random_slot(s * 32, 1));
+    lane_skew = '{0, 4, 9, 2};
+    c = make_settings(2, 2);
+    apb_write(IRQ_EN, 32'h1000);
+    start_run(c, 0, 0);
+
+    // presetn alone, in mid-traffic and inside an APB transfer
+    send_frames(4, 0);
+    wait_records(1, 5000);
+    expect_irq(1, $realtime, 40, "record written");
+    wait_cycles(300);
+    presetn_in_transfer(2.5 * pclk_period + 3.0, 100.0, REP_HOLDOFF, 0, 32'h0000_0BAD);
+    expect_irq(1, $realtime, 0, "irq after presetn");
+    wait_records(2, 20000);
+
+    // each lane reset alone, near the end of a frame so that the next marker follows it closely
+    for (int l = 0; l < 4; l++) begin
+      wait_lanes_idle();
+      commit(lane_reset_frame(l, 240));
+      p = make_frame(0);
+      commit(p);
+      p = make_frame(0);
+      commit(p);
+      wait_records(build_sets, 20000);
+    end
+    wait_lanes_idle();
+    apb_check(RESTARTS, 4, 32'hFFFF, "lane resets");
+    check_status(ST_RESTART, 1, "lane resets");
+
+    // core_rst_n alone, in the middle of a record
+    ready_mode = 1;
+    send_frames(2, 0);
+    wait_mid_record(20000);
+    fork
+      core_reset_pulse(150.0);
+    join_none
+    #(20.0);
+    run_open = 0;
+    ready_mode = 0;
+    wait (core_rst_n);
+    repeat (6) @(posedge pclk);
+    wait_cycles(10);
+    if (records_cut == 0) fail("core_rst_n did not cut the record in progress");
+    check_reset_values("after core_rst_n");
+    check_memories("after core_rst_n");
+    program_coefs();
+    wait_lanes_idle();
+    start_run(c, 0, 0);
+    send_frames(4, 0);
+    stop_run(1);
+  endtask
+
+  // DR-05: each reset asserted at every point of an APB transfer
+  bit [31:0] gain_allowed [512][$];
+
+  function automatic bit allowed(int word, bit [31:0] value);
+    for (int i = 0; i < gain_allowed[word].size(); i++) if (gain_allowed[word][i] == value) return 1;
+    return 0;
+  endfunction
+
+  task automatic sweep_reset_in_transfer(int iterations, real step_ns);
+    bit [31:0] data;
+    bit [31:0] wdata;
+    bit error;
+    bit done;
+    bit write;
+    bit core_side;
+    int word;
+    real offset;
+    bit [13:0] address;
+
+    foreach (model.gain[i]) begin
+      gain_allowed[i].delete();
+      gain_allowed[i].push_back(model.gain[i]);
+    end
+    for (int i = 0; i < iterations; i++) begin
+      write = i[0];
+      core_side = i[1];
+      offset = (i / 4) * step_ns;
+      word = (i * 7) % 512;
+      address = GAIN + 14'(4 * word);
+      wdata = {16'(i), 16'(random.next())};
+      if (!write && i % 8 == 0) address = ID;
+      fork
+        apb_access(write, address, wdata, data, error, done);
+        begin
+          #(offset);
+          if (core_side) begin
+            core_rst_n = 0;
+            #(100.0);
+            core_rst_n = 1;
+          end else begin
+            presetn = 0;
+            #(100.0);
+            presetn = 1;
+          end
+        end
+      join
+      if (write) begin
+        if (done && !error) begin
+          gain_allowed[word].delete();
+          gain_allowed[word].push_back(wdata);
+        end else if (!allowed(word, wdata)) begin
+          gain_allowed[word].push_back(wdata);
+        end
+      end else if (done && !error) begin
+        if (address == ID) begin
+          if (data[31:16] != 16'hACA5 || data[15:8] != 8'(taps) || data[7:0] != 8'd1)
+            fail($sformatf("read of ID with %s reset at %0.1f ns returned %08h without pslverr",
+                           core_side ? "core" : "APB", offset, data));
+        end else if (!allowed(word, data)) begin
+          fail($sformatf("read of gain word %0d with %s reset at %0.1f ns returned %08h without pslverr",
+                         word, core_side ? "core" : "APB", offset, data));
+        end else begin
+          gain_allowed[word].delete();
+          gain_allowed[word].push_back(data);
+        end
+      end
+      repeat (8) @(posedge pclk);
+      apb_check(CTRL, 0, 32'hFFFF_FFFF, "no stray write into CTRL");
+    end
+
+    // nothing landed at a wrong address
+    for (int w = 0; w < 512; w++) begin
+      apb_read(GAIN + 14'(4 * w), data);
+      if (!allowed(w, data)) fail($sformatf("gain word %0d reads %08h, which no write to it gave", w, data));
+      model.gain[w] = data;
+    end
+  endtask
+
+  task automatic test_reset_lengths();
+    acq_settings_t c;
+    frame_plan p;
+    bit [31:0] data;
+    bit error;
+    bit done;
+    real start_ns;
+    real lane_offset;
+    real apb_offset;
+
+    // all resets together at their minimum length, from power-up
+    start_ns = random.range(0, 5000) / 1000.0;
+    #(start_ns);
+    power_on_reset(100.0, 100.0, 100.0);
+    read_id();
+    basic_setup(1);
+    lane_skew = '{random.range(0, 8), random.range(0, 8), random.range(0, 8), random.range(0, 8)};
+    c = make_settings(1, 3);
+    start_run(c, 0, 0);
+    send_frames(2, 0);
+    wait_records(2, 5000);
+
+    // core_rst_n alone at its minimum length, in mid-frame
+    send_frames(3, 0);
+    wait_cycles(400);
+    run_open = 0;
+    core_reset_pulse(100.0);
+    repeat (6) @(posedge pclk);
+    check_reset_values("after a minimum core_rst_n");
+    program_coefs();
+    start_run(c, 0, 0);
+    send_frames(2, 0);
+    wait_records(2, 5000);
+
+    // lane_rst_n alone at its minimum length, in mid-frame
+    wait_lanes_idle();
+    commit(lane_reset_frame(2, 120));
+    commit(make_frame(0));
+    wait_records(3, 5000);
+
+    // presetn alone at its minimum length, in a transfer
+    presetn_in_transfer(1.5 * pclk_period + 5.0, 100.0, REP_HOLDOFF, 0, 32'h0000_AAAA);
+
+    // all together at their minimum lengths, in mid-frame and in a transfer
+    send_frames(2, 0);
+    wait_cycles(300);
+    run_open = 0;
+    lane_offset = random.range(0, 4000) / 1000.0;
+    apb_offset = random.range(0, 4000) / 1000.0;
+    fork
+      apb_access(1, TOF_THRESHOLD, 32'h1234_5678, data, error, done);
+      core_reset_pulse(100.0);
+      begin
+        #(lane_offset);
+        lane_rst_n = 4'h0;
+        #(100.0);
+        lane_rst_n = 4'hF;
+      end
+      begin
+        #(apb_offset);
+        presetn = 0;
+        #(100.0);
+        presetn = 1;
+      end
+    join
+    repeat (6) @(posedge pclk);
+    check_reset_values("after all resets together");
+    program_coefs();
+    wait_lanes_idle();
+    start_run(c, 0, 0);
+    send_frames(2, 0);
+    wait_records(2, 5000);
+    stop_run(1);
+
+    sweep_reset_in_transfer(4 * 80, 3.3);
+
+    // the block still acquires correctly after the sweep
+    check_reset_values("after the sweep");
+    program_coefs();
+    start_run(c, 0, 0);
+    send_frames(2, 0);
+    stop_run(1);
+  endtask
+
+  task automatic test_lane_errors();
+    acq_settings_t c;
+    frame_plan p;
+    int count_before;
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    basic_setup(1);
+    c = make_settings(2, 3);
+
+    // 16 words of skew, both ways
+    lane_skew = '{0, 5, 11, 16};
+    start_run(c, 0, 0);
+    send_frames(4, 0);
+    wait_records(2, 10000);
+    lane_skew = '{16, 0, 9, 4};
+    send_frames(2, 0);
+    wait_records(3, 10000);
+
+    // lost marker on lane 2 in the second frame of a set, with little skew
+    lane_skew = '{0, 2, 3, 1};
+    send_frames(1, 0);
+    p = make_frame(0);
+    p.drop_marker_lane = 2;
+    p.taken = 0;
+    p.restarts = 1;
+    commit(p);
+    send_frames(2, 0);
+    wait_records(4, 10000);
+
+    // the same with lane 0 leading by 16 words: lane 0 overflows before the timeout
+    lane_skew = '{0, 16, 16, 16};
+    send_frames(1, 0);
+    p = make_frame(0);
+    p.drop_marker_lane = 2;
+    p.taken = 0;
+    p.overflows = 1;
+    p.restarts = 2;
+    commit(p);
+    send_frames(2, 0);
+    wait_records(5, 10000);
+    lane_skew = '{0, 5, 11, 16};
+
+    // a new frame cuts the previous one short on every lane
+    send_frames(1, 0);
+    p = make_frame(0);
+    p.words = 100;
+    p.idle_after = 0;
+    p.taken = 0;
+    p.marker_errors = 1;
+    p.restarts = 1;
+    commit(p);
+    commit(make_frame(0));
+    commit(make_frame(0));
+    wait_records(6, 10000);
+
+    // a stray marker on the latest lane; its hold times out and counts a second restart
+    send_frames(1, 0);
+    p = make_frame(0);
+    p.extra_marker_lane = 3;
+    p.extra_marker_word = 60;
+    p.taken = 0;
+    p.marker_errors = 1;
+    p.restarts = 2;
+    commit(p);
+    send_frames(2, 0);
+    wait_records(7, 10000);
+
+    // lane 3 runs at 50 MHz for a while and overflows; a lane faster than the
+    // 64 MHz at which the block can pop words is outside the interface
+    send_frames(1, 0);
+    p = make_frame(0);
+    p.burst_lane = 3;
+    p.burst_word = 40;
+    p.taken = 0;
+    p.overflows = 1;
+    p.restarts = 1;
+    commit(p);
+    send_frames(2, 0);
+    wait_records(8, 10000);
+    check_status(ST_OVERFLOW, 1, "lane errors");
+    check_status(ST_MARKER, 1, "lane errors");
+    check_status(ST_RESTART, 1, "lane errors");
+    check_sticky_irq(ST_OVERFLOW, "overflow bit");
+    check_sticky_irq(ST_MARKER, "marker error bit");
+    check_sticky_irq(ST_RESTART, "restart bit");
+    stop_run(1);
+
+    // a lane reset at every word of the skew window; the frame after it must be taken
+    c = make_settings(1, 3);
+    lane_skew = '{0, 6, 11, 16};
+    start_run(c, 1, 0);
+    for (int offset = 0; offset <= 16; offset++) begin
+      wait_lanes_idle();
+      p = make_frame(0);
+      p.start_time = $realtime + 100.0;
+      p.event_lane = 0;
+      p.event_word = offset;
+      p.reset_lane = offset % 4;
+      p.taken = 2;
+      commit(p);
+      commit(make_frame(0));
+      tolerant_restarts++;
+      count_before = p.data.id;
+      wait_frame_sent(count_before + 1);
+      wait_cycles(1200);
+      if (matched_last_frame != count_before + 1)
+        fail($sformatf("lane %0d reset at word %0d of the skew window: frame after it not taken", offset % 4, offset));
+    end
+    stop_run(1);
+    apb_read(RESTARTS, count_before);
+    if (count_before < 17) fail($sformatf("RESTARTS %0d after 17 lane resets", count_before));
+  endtask
+
+  task automatic test_gain();
+    acq_settings_t c;
+    frame_plan p;
+    int first;
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    program_coefs();
+    program_gain(2);
+    lane_skew = '{0, 3, 7, 1};
+    c = make_settings(1, 1);
+    start_run(c, 0, 0);
+    send_frames(1, 0);
+    commit(lane_reset_frame(1, 100));
+    commit(make_frame(0));
+    p = make_frame(0);
+    p.words = 60;
+    p.idle_after = 0;
+    p.taken = 0;
+    p.marker_errors = 1;
+    p.restarts = 1;
+    commit(p);
+    commit(make_frame(0));
+    commit(make_frame(0));
+    stop_run(1);
+    if (run_records != 4) fail($sformatf("%0d records of 4", run_records));
+
+    // acq_run cleared in the first frame of a set, while the set before it is
+    // compressed: that record is still written and the set in progress is lost
+    c = make_settings(2, 3);
+    start_run(c, 0, 0);
+    send_frames(3, 0);
+    first = plans.size() - 1;
+    while (plans[first].lanes_started < 4) wait_cycles(10);
+    wait_cycles(100);
+    apb_write(CTRL, reg_ctrl & ~32'h1);
+    check_status(0, 1, "acq_active while the last frame is in progress");
+    wait_status_clear(0, 100);
+    wait_records(1, 5000);
+    wait_result_idle(1500, 20000);
+    run_open = 0;
+    apb_check(SET_COUNT, 1, 32'hFFFF_FFFF, "sets after acq_run cleared");
+    apb_check(RECORDS, 1, 32'hFFFF_FFFF, "records after acq_run cleared");
+    apb_check(RESTARTS, 0, 32'hFFFF, "restarts after acq_run cleared");
+  endtask
+
+  // DR-01 and DR-06: a frame some time after each firing, then nothing after the last slot
+  task automatic test_sparse();
+    acq_settings_t c;
+    frame_plan p;
+    int seen;
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    basic_setup(1);
+    for (int s = 0; s < 6; s++) write_slot(s, random_slot((s % 2) ? 64 + s : 120 + s, 1));
+    apb_write(RX_WINDOW, 1500);
+    apb_write(REP_HOLDOFF, 2000);
+    apb_write(XT_HOLDOFF, 1000);
+    apb_write(XT_DISTANCE, 4);
+    apb_write(SLOTS, {7'd0, 9'd5, 7'd0, 9'd0});
+    lane_skew = '{2, 0, 7, 4};
+    c = make_settings(2, 2);
+    start_run(c, 0, 0);
+    apb_write(CTRL, 32'h3);
+    seen = 0;
+    for (int i = 0; i < 8; i++) begin
+      trigger_pulse();
+      wait_cycles(4);
+      if (firings_model > seen) begin
+        seen = firings_model;
+        p = make_frame(1);
+        p.start_time = $realtime + 1500.0;
+        commit(p);
+      end
+      wait_cycles(500);
+      trigger_pulse();
+      wait_cycles(3000);
+    end
+    if (firings_model != 6) fail($sformatf("%0d firings of 6 slots", firings_model));
+    if (missed_model != 10) fail($sformatf("%0d missed triggers, expected 10", missed_model));
+    check_sequencer_counts("sparse");
+    wait_status_clear(1, 50);
+    stop_run(1);
+    if (run_records != 3) fail($sformatf("%0d records of 3", run_records));
+  endtask
+
+  task automatic test_decimation();
+    acq_settings_t c;
+    acq_settings_t changed;
+    int first;
+    int settings [5][2] = '{'{1, 1}, '{1, 2}, '{1, 3}, '{2, 0}, '{2, 1}};
+    int dropped;
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    basic_setup(1);
+    lane_skew = '{1, 0, 3, 2};
+    dropped = 0;
+    foreach (settings[i]) begin
+      c = make_settings(settings[i][0], settings[i][1]);
+
+      // gate and scale corners: empty and single-index gates, thresholds 0
+      // and all ones, no shift and a shift past every value
+      if (i == 1) begin
+        c.peak_start = 100;
+        c.peak_end = 20;
+        c.tof_start = 0;
+        c.tof_end = 127;
+        c.tof_threshold = 0;
+        c.ascan_shift = 31;
+      end
+      if (i == 2) begin
+        c.peak_start = 64;
+        c.peak_end = 64;
+        c.tof_start = 90;
+        c.tof_end = 10;
+        c.ascan_shift = 0;
+      end
+      if (i == 3) begin
+        c.peak_start = 0;
+        c.peak_end = 127;
+        c.tof_start = 127;
+        c.tof_end = 127;
+        c.tof_threshold = 32'hFFFF_FFFF;
+      end
+      start_run(c, 0, 1);
+      ready_mode = (i == 0) ? 2 : 1;
+      send_frames(settings[i][0] == 1 ? 5 : 6, 0);
+      stop_run(1);
+      dropped += build_sets - run_records;
+    end
+    if (dropped == 0) fail("no set was dropped, so dropping went untested");
+    else check_status(ST_DROPPED, 1, "decimation");
+    check_sticky_irq(ST_DROPPED, "set dropped bit");
+    check_sticky_irq(ST_RECORD, "record written bit");
+
+    // settings written while running: the compression of set 0 has started and
+    // keeps its settings, set 1 takes the new ones but keeps avg_count 2, and
+    // the sets after it are single frames
+    c = make_settings(2, 2);
+    start_run(c, 0, 0);
+    ready_mode = 0;
+    send_frames(4, 0);
+    first = plans.size() - 2;
+    while (plans[first].lanes_started < 4) wait_cycles(10);
+    wait_cycles(150);
+    changed = make_settings(1, 3);
+    apb_write(AVG, {22'd0, 2'(changed.dec_code), 8'(changed.avg_count)});
+    apb_write(ASCAN, changed.ascan_shift);
+    apb_write(PEAK_GATE, {9'd0, 7'(changed.peak_end), 9'd0, 7'(changed.peak_start)});
+    apb_write(TOF_GATE, {9'd0, 7'(changed.tof_end), 9'd0, 7'(changed.tof_start)});
+    apb_write(TOF_THRESHOLD, changed.tof_threshold);
+    if (plans[first].lanes_done == 4) fail("settings written too late in the set to test their shadowing");
+    expected_cfg[1] = changed;
+    expected_cfg[1].avg_count = 2;
+    cfg = changed;
+    build_avg = 1;
+    commit(make_frame(0));
+    commit(make_frame(0));
+    stop_run(1);
+    if (run_records != 4) fail($sformatf("%0d records of 4 with settings changed while running", run_records));
+  endtask
+
+  task automatic test_sequencer();
+    bit [127:0] slot;
+    bit [31:0] data;
+    int apertures [8] = '{0, 64, 120, 8, 127, 40, 72, 100};
+    int repeats [8] = '{1, 2, 1, 3, 1, 1, 2, 1};
+    int gap;
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    for (int s = 0; s < 8; s++) write_slot(s, random_slot(apertures[s], repeats[s]));
+    apb_write(RX_WINDOW, 200);
+    apb_write(REP_HOLDOFF, 500);
+    apb_write(XT_HOLDOFF, 300);
+    apb_write(XT_DISTANCE, 5);
+    apb_write(SLOTS, {7'd0, 9'd7, 7'd0, 9'd0});
+    apb_write(CTRL, 32'h6);
+
+    // random triggers, inside and after the window
+    for (int i = 0; i < 50; i++) begin
+      trigger_pulse();
+      gap = random.chance(30) ? random.range(10, 150) : random.range(200, 900);
+      wait_cycles(gap);
+      if (i == 20) begin
+        for (int k = 0; k < 6; k++) begin
+          apb_read(TABLE + 14'(random.range(0, 31) * 4), data);
+        end
+      end
+      if (i == 30 || i == 40) begin
+        wait_armed(2000);
+        if (slot_repeat(table_copy[armed_index]) == 1 && slot_order.fired == 0)
+          write_slot(armed_index, random_slot(random.range(0, 127), 1));
+      end
+    end
+    wait_cycles(1200);
+    check_sequencer_counts("random triggers");
+    check_status(ST_MISSED, 1, "random triggers");
+    check_status(ST_FIRING, 1, "random triggers");
+
+    // every table word reads back while the sequencer reads it too
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 4; i++) apb_check(TABLE + 14'(16 * s + 4 * i), table_copy[s][32 * i +: 32], 32'hFFFF_FFFF, "table");
+
+    // stop inside a receive window; nothing arms after it
+    fire_armed(2000);
+    apb_write(CTRL, 32'h0);
+    wait_cycles(400);
+    wait_status_clear(1, 20);
+
+    // hold-offs and window at their limits
+    slot = random_slot(0, 1);
+    slot[111:96] = 16'hFFFF;
+    write_slot(10, slot);
+    write_slot(11, slot);
+    slot = random_slot(16, 1);
+    slot[111:96] = 16'hFFFF;
+    write_slot(12, slot);
+    slot = random_slot(32, 1);
+    slot[111:96] = 16'h7F00;
+    write_slot(13, slot);
+    slot = random_slot(64, 1);
+    write_slot(14, slot);
+    slot = random_slot(96, 1);
+    write_slot(15, slot);
+    apb_write(RX_WINDOW, 10);
+    apb_write(REP_HOLDOFF, 65535);
+    apb_write(XT_HOLDOFF, 0);
+    apb_write(XT_DISTANCE, 0);
+    apb_write(SLOTS, {7'd0, 9'd15, 7'd0, 9'd10});
+    apb_write(CTRL, 32'h2);
+    fire_armed(200);
+    fire_armed(70000);
+    apb_write(REP_HOLDOFF, 0);
+    apb_write(XT_HOLDOFF, 65535);
+    apb_write(XT_DISTANCE, 15);
+    fire_armed(200);
+    fire_armed(70000);
+    apb_write(XT_HOLDOFF, 0);
+    apb_write(XT_DISTANCE, 0);
+    apb_write(RX_WINDOW, 65535);
+    fire_armed(200);
+    apb_write(RX_WINDOW, 30);
+    fire_armed(70000);
+    wait_cycles(200);
+    if (slot_order.active) fail("slot_order model still active after the last slot");
+    check_sequencer_counts("limits");
+
+    // loop flag and range are taken on the return to start_slot
+    apb_write(REP_HOLDOFF, 0);
+    apb_write(SLOTS, {7'd0, 9'd2, 7'd0, 9'd0});
+    apb_write(CTRL, 32'h0);
+    wait_status_clear(1, 20);
+    apb_write(CTRL, 32'h6);
+    fire_armed(300);
+    apb_write(SLOTS, {7'd0, 9'd6, 7'd0, 9'd5});
+    for (int i = 0; i < 8; i++) fire_armed(300);
+    apb_write(CTRL, 32'h2);
+    for (int i = 0; i < 12 && slot_order.active; i++) fire_armed(300);
+    wait_cycles(300);
+    if (tx_armed) fail("slot armed after the last pass");
+    check_sequencer_counts("loop end");
+    wait_status_clear(1, 20);
+  endtask
+
+  task automatic test_apb();
+    bit [31:0] data;
+    bit [13:0] address;
+    bit [13:0] rw [12] = '{IRQ_EN, AVG, ASCAN, PEAK_GATE, TOF_GATE, TOF_THRESHOLD, SLOTS, RX_WINDOW, REP_HOLDOFF,
+                           XT_HOLDOFF, XT_DISTANCE, CTRL};
+    bit [31:0] masks [12] = '{32'h7F00, 32'h3FF, 32'h1F, 32'h7F007F, 32'h7F007F, 32'hFFFF_FFFF, 32'h01FF01FF, 32'hFFFF,
+                              32'hFFFF, 32'hFFFF, 32'hF, 32'h7};
+    bit [13:0] read_only [10] = '{SET_COUNT, DROPPED_SETS, RESTARTS, OVERFLOWS, MARKER_ERRORS, MISSED_TRIGGERS, FIRINGS,
+                                  SEQ_SLOT, RECORDS, ID};
+    bit [13:0] undefined [10] = '{14'h034, 14'h038, 14'h03C, 14'h064, 14'h0F8, 14'h140, 14'h7FC, 14'h1000, 14'h1FFC,
+                                  14'h0200};
+    int word;
+    bit [31:0] value;
+    realtime since;
+
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    check_reset_values("reset values");
+
+    // read and write, reserved bits read 0
+    for (int i = 0; i < 11; i++) begin
+      apb_write(rw[i], 32'hFFFF_FFFF);
+      apb_check(rw[i], masks[i], 32'hFFFF_FFFF, "all ones");
+      value = random.next();
+      apb_write(rw[i], value);
+      apb_check(rw[i], value & masks[i], 32'hFFFF_FFFF, "random value");
+    end
+    apb_write(IRQ_EN, 0);
+    word = random.range(0, 511);
+    apb_read(GAIN + 14'(4 * word), value);
+    model.gain[word] = value;
+    apb_write(CTRL, 32'h4);
+    apb_check(CTRL, 32'h4, 32'hFFFF_FFFF, "seq_loop");
+    apb_write(CTRL, 32'h1);
+    apb_check(CTRL, 32'h1, 32'hFFFF_FFFF, "acq_run");
+    check_status(0, 1, "acq_active");
+
+    // refused while running; coefficients still read
+    apb_refused(0, GAIN + 14'(4 * word), 0, 1, "gain read while running");
+    apb_refused(1, GAIN + 14'(4 * word), 32'hDEAD_BEEF, 0, "gain write while running");
+    apb_refused(1, COEF, 32'h1111, 0, "coefficient write while running");
+    apb_check(COEF, 0, 32'h0, "coefficient read while running");
+    apb_write(CTRL, 32'h0);
+    wait_status_clear(0, 40);
+    apb_check(GAIN + 14'(4 * word), model.gain[word], 32'hFFFF_FFFF, "refused gain write changed nothing");
+
+    // coefficients
+    for (int i = 0; i < model.coef_count(); i++) begin
+      value = random.next();
+      apb_write(COEF + 14'(4 * i), value);
+      apb_check(COEF + 14'(4 * i), {16'h0000, value[15:0]}, 32'hFFFF_FFFF, "coefficient");
+    end
+    for (int i = model.coef_count(); i < 16; i++) begin
+      apb_refused(0, COEF + 14'(4 * i), 0, 0, "coefficient beyond M - 1");
+      apb_refused(1, COEF + 14'(4 * i), 32'h1234, 0, "coefficient beyond M - 1");
+    end
+    apb_check(COEF, {16'h0000, 16'(model.coef[0])}, 32'hFFFF_FFFF, "refused coefficient write changed nothing");
+
+    // gain memory and firing table, every word of a few channels and slots
+    for (int i = 0; i < 64; i++) begin
+      word = (i < 32) ? i : random.range(32, 511);
+      apb_write(GAIN + 14'(4 * word), random.next());
+      apb_check(GAIN + 14'(4 * word), model.gain[word], 32'hFFFF_FFFF, "gain memory");
+    end
+    for (int s = 0; s < 16; s++) begin
+      write_slot(s * 31 % 512, random_slot(random.range(0, 127), random.range(0, 255)));
+      for (int i = 0; i < 4; i++)
+        apb_check(TABLE + 14'(16 * (s * 31 % 512) + 4 * i), table_copy[s * 31 % 512][32 * i +: 32], 32'hFFFF_FFFF, "table");
+    end
+
+    // read-only registers ignore writes without an error
+    foreach (read_only[i]) begin
+      apb_read(read_only[i], value);
+      apb_write(read_only[i], ~value);
+      apb_check(read_only[i], value, 32'hFFFF_FFFF, "read-only");
+    end
+
+    // undefined addresses
+    foreach (undefined[i]) begin
+      apb_refused(0, undefined[i], 0, 0, "undefined address");
+      apb_refused(1, undefined[i], 32'hFFFF_FFFF, 0, "undefined address");
+    end
+    apb_check(CTRL, 0, 32'hFFFF_FFFF, "refused writes changed nothing");
+
+    // firing table access while the sequencer runs; a write to the armed slot
+    write_slot(0, random_slot(10, 1));
+    write_slot(1, random_slot(90, 1));
+    apb_write(RX_WINDOW, 300);
+    apb_write(REP_HOLDOFF, 0);
+    apb_write(XT_HOLDOFF, 0);
+    apb_write(XT_DISTANCE, 0);
+    apb_write(SLOTS, {7'd0, 9'd1, 7'd0, 9'd0});
+    apb_write(CTRL, 32'h6);
+    wait_armed(200);
+    write_slot(armed_index, random_slot(50, 1));
+    for (int i = 0; i < 8; i++) begin
+      word = random.range(0, 7);
+      apb_check(TABLE + 14'(4 * word), table_copy[word / 4][32 * (word % 4) +: 32], 32'hFFFF_FFFF, "table while running");
+    end
+    for (int i = 0; i < 4; i++) fire_armed(500);
+    check_status(1, 1, "seq_active");
+
+    // missed trigger, sticky bits, irq and W1C
+    apb_write(IRQ_EN, 32'h2000);
+    fire_armed(500);
+    apb_write(CTRL, 32'h0);
+    wait_status_clear(1, 20);
+    since = $realtime;
+    trigger_pulse();
+    expect_irq(1, since, 4, "missed trigger");
+    check_status(ST_MISSED, 1, "missed trigger");
+    check_status(ST_FIRING, 1, "firing");
+    check_sequencer_counts("after missed trigger");
+    apb_write(STATUS, 32'h0000_0000);
+    check_status(ST_MISSED, 1, "W1C with 0");
+    apb_write(STATUS, 32'h0000_2000);
+    since = $realtime;
+    expect_irq(0, since, 0, "W1C");
+    check_status(ST_MISSED, 0, "W1C");
+    check_status(ST_FIRING, 1, "W1C of another bit");
+    apb_write(STATUS, 32'h0000_4000);
+    check_status(ST_FIRING, 0, "W1C");
+    apb_write(IRQ_EN, 32'h4000);
+    trigger_pulse();
+    wait_cycles(40);
+    if (irq) fail("irq from a sticky bit whose enable is 0");
+
+    // counters clear when seq_run rises
+    apb_write(CTRL, 32'h2);
+    check_sequencer_counts("seq_run rises");
+
+    // presetn alone: the APB side and irq clear, the enables stay
+    fire_armed(500);
+    apb_write(CTRL, 32'h0);
+    expect_irq(1, $realtime, 0, "firing");
+    presetn = 0;
+    #(1000.0);
+    presetn = 1;
+    since = $realtime;
+    expect_irq(1, since, 0, "irq after presetn");
+    apb_write(STATUS, 32'h7F00);
+    expect_irq(0, $realtime, 0, "W1C of all");
+
+    // presetn while the bus is idle, then an access in the first cycle after it
+    @(negedge pclk);
+    #(3.0);
+    presetn = 0;
+    #(100.0);
+    presetn = 1;
+    apb_check(ID, {16'hACA5, 8'(taps), 8'h01}, 32'hFFFF_FFFF, "first access after presetn on an idle bus");
+
+    // any access while the core domain is in reset is refused
+    core_rst_n = 0;
+    #(500.0);
+    apb_refused(0, ID, 0, 0, "read during core_rst_n");
+    apb_refused(1, TOF_THRESHOLD, 32'h1234_5678, 0, "write during core_rst_n");
+    apb_refused(0, GAIN, 0, 0, "gain read during core_rst_n");
+    core_rst_n = 1;
+    repeat (6) @(posedge pclk);
+    check_reset_values("after core_rst_n");
+  endtask
+
+  task automatic test_test_mode();
+    acq_settings_t c;
+    bit [31:0] data;
+    bit [31:0] restarts [3];
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    basic_setup(0);
+    write_slot(0, random_slot(20, 1));
+    apb_write(RX_WINDOW, 100);
+    apb_write(SLOTS, 0);
+    apb_write(IRQ_EN, 32'h1000);
+    c = make_settings(1, 3);
+    start_run(c, 0, 0);
+    apb_write(CTRL, 32'h7);
+    ready_mode = 2;
+    send_frames(1, 0);
+    for (int i = 0; i < 20000 && !(res_valid && irq && tx_armed && tx_mux_en != 0); i++) @(posedge core_clk);
+    if (!(res_valid && irq && tx_armed && tx_mux_en != 0)) fail("no offered word, irq and armed slot count_before test mode");
+    run_open = 0;
+
+    // outputs held low at once, with scan_en 0
+    @(posedge core_clk);
+    #(1.0);
+    test_mode = 1;
+    wait_cycles(20);
+    trigger_pulse();
+    wait_cycles(20);
+
+    // presetn has no effect: accesses on the test clock still complete
+    presetn = 0;
+    apb_check(ID, {16'hACA5, 8'(taps), 8'h01}, 32'hFFFF_FFFF, "ID with presetn low in test mode");
+    apb_read(RESTARTS, restarts[0]);
+    presetn = 1;
+
+    // lane resets have no effect
+    wait_cycles(2000);
+    apb_read(RESTARTS, restarts[1]);
+    if (restarts[1] != restarts[0]) fail("RESTARTS moves in test mode without lane resets, so the lane reset block can't be checked");
+    lane_rst_n = 4'h0;
+    wait_cycles(30);
+    lane_rst_n = 4'hF;
+    wait_cycles(2000);
+    apb_read(RESTARTS, restarts[2]);
+    if (restarts[2] != restarts[1]) fail("a lane reset counted a restart in test mode");
+
+    // scan shift
+    scan_en = 1;
+    for (int i = 0; i < 400; i++) begin
+      @(negedge core_clk);
+      scan_in = 20'(random.next());
+      if (i % 50 == 10) trigger_request = 1;
+      if (i % 50 == 12) trigger_request = 0;
+    end
+    scan_en = 0;
+    wait_cycles(10);
+
+    // back to functional operation through core_rst_n
+    core_rst_n = 0;
+    wait_cycles(10);
+    test_mode = 0;
+    scan_in = 0;
+    ready_mode = 0;
+    power_on_reset(500.0, 500.0, 500.0);
+    check_reset_values("after test mode");
+  endtask
+
+  task automatic finish_run();
+    $display("run %s: %0d records checked, %0d cut by reset, %0d firings, %0d missed triggers, %0d errors", test_name,
+             records_total, records_cut, firings_total, missed_model, errors);
+    finished = 1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    wait (clocks_ready);
+    #(watchdog_us * 1000.0);
+    if (!finished) begin
+      fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+      finish_run();
+    end
+  end
+
+  initial begin : main
+    real period;
+    for (int l = 0; l < 4; l++) lane_data[l] = 0;
+    foreach (table_copy[i]) table_copy[i] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+    for (int l = 0; l < 4; l++) begin
+      lane_period[l] = 25.0 * (1.0 + 0.0002 * l / 3.0);
+      lane_phase[l] = random.range(0, 24000) / 1000.0;
+    end
+    case (test_name)
+      "workload": watchdog_us = 400.0;
+      "capacity": begin
+        core_period = 12.5;
+        watchdog_us = 300.0;
+      end
+      "sequencer": watchdog_us = 2500.0;
+      default: watchdog_us = 1200.0;
+    endcase
+    clocks_ready = 1;
+    case (test_name)
+      "workload": test_workload();
+      "capacity": test_capacity();
+      "resets": test_resets();
+      "reset_lengths": test_reset_lengths();
+      "lane_errors": test_lane_errors();
+      "sparse": test_sparse();
+      "decimation": test_decimation();
+      "sequencer": test_sequencer();
+      "apb": test_apb();
+      "test_mode": test_test_mode();
+      "gain": test_gain();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
