@@ -1,5 +1,5 @@
 module abraxas_acq #(
-  parameter int TAPS = 24
+  parameter int TAPS = 13
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
