@@ -6,7 +6,7 @@ lanes on the west edge, the transmit outputs on the north edge, the result
 stream on the east edge, and the APB slave with the clock, reset and test pins
 on the south edge. This document gives what is seen at those ports and in the
 registers, fully enough to verify the block from. ``TAPS`` is the filter
-length, a parameter of the top (24 in the delivered design).
+length, a parameter of the top (13 in the delivered design).
 
 Numbers in this document are decimal unless written as ``0x``. A bit range
 ``[h:l]`` counts from the least significant bit. A cycle is a core_clk cycle

@@ -184,6 +184,9 @@ set buffers 0
 
 proc scan_link {inst {load NULL}} {
   set output [$inst findITerm Q]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm X]
+  }
   set net [$output getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
@@ -207,6 +210,9 @@ proc scan_link {inst {load NULL}} {
   return $buffered
 }
 
+set scan_gate [[ord::get_db] findMaster $scan_gate_master]
+set test_mode_net [port_net $test_mode_port]
+
 dict for {chain entry} $chains {
   lassign $entry domain flops
   set previous [port_net "$scan_in_port\[$chain\]"]
@@ -226,7 +232,15 @@ dict for {chain entry} $chains {
     $out disconnect
     remove_dead_driver $old
   }
-  set net [scan_link $previous_inst]
+  # scan_out is held at 0 while test_mode is low, then buffered to the port
+  set gate [odb::dbInst_create $block $scan_gate "scan_out_gate_$chain"]
+  $gate setLocation {*}[$previous_inst getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect [[$previous_inst findITerm Q] getNet]
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $block "scan_out_gate_${chain}_net"]
+  [$gate findITerm X] connect $gated
+  set net [scan_link $gate]
   if {[$block findNet [$out getName]] eq "NULL"} {
     $net rename [$out getName]
   }

@@ -9,8 +9,10 @@ set macro_masters {
   RM_IHPSG13_1P_512x32_c2_bm_bist
   RM_IHPSG13_2P_512x32_c2_bm_bist
 }
-set tech_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set lef_files [list $pdk_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+# the flow platform's technology and cell views, which sign-off reads too, so that
+# the DEF's generated vias exist in both
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set lef_files [list $platform_dir/lef/sg13g2_stdcell.lef]
 set slow_lib_files [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
   lappend lef_files $pdk_dir/sg13g2_sram/lef/$master.lef
@@ -67,6 +69,8 @@ set scan_domain_chains {
 set scan_chain_limit 1300
 set scan_tail_exclude *stage1_q*
 set scan_buffer_master sg13g2_buf_1
+set scan_gate_master sg13g2_and2_1
+set test_mode_port test_mode
 set scan_hop_limit 100
 
 # placement

@@ -1,0 +1,107 @@
+include = "signoff/abraxas_acq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/abraxas_acq.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["lane_data*", "tx_*", "res_*", "paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers sit at word addresses, so the byte offset of paddr is ignored"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane_buffer[*].u_lane_buffer.lane_write_gray_q", "g_lane_buffer[*].u_lane_buffer.release_gray_q"]
+reason = "Gray write and release pointers of the lane buffers, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane_buffer[*].u_lane_buffer.overflow_toggle_q"]
+reason = "overflow toggle of each lane, which changes once per overflow"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane_buffer[*].u_lane_buffer.settle_q", "u_core_reset_sync.u_sync.stage2_q"]
+reason = "reset state of each lane into the core, and of the core into the APB side of the bridge"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_lane_reset[*].u_lane_reset_sync.u_sync.stage2_q"]
+modes = ["func"]
+reason = "each lane reset clears the core-side synchronizer of the lane's reset state at once, and its release passes both stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane_buffer[*].u_lane_buffer.storage"]
+to = ["g_lane_buffer[*].u_lane_buffer.head_data_q"]
+reason = "a lane word is taken only after the synchronized write pointer has passed it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_q", "u_apb_bridge.ack_q"]
+reason = "four-phase request and acknowledge of the APB bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_addr_q", "u_apb_bridge.held_wdata_q", "u_apb_bridge.held_write_q"]
+reason = "held request of the bridge, stable from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_rdata_q", "u_apb_bridge.held_error_q"]
+to = ["u_apb_bridge.prdata", "u_apb_bridge.pslverr"]
+reason = "held reply of the bridge, stable from before the acknowledge rises until the next request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.irq"]
+reason = "interrupt level of the core status into the pclk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane_rst_n*", "presetn"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through the reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in test mode core_rst_n resets every domain directly, so that a shifted 0 never resets one; the tester holds it inactive while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; scan_en low selects the functional path"
