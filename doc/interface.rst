@@ -707,5 +707,5 @@ shifts all 20 chains. While ``test_mode`` is 1:
   ``lane_rst_n3`` and ``presetn`` have no effect.
 
 Chains 0 to 14 hold the core domain, chains 15 to 18 lanes 0 to 3, and chain
-19 the pclk domain. ``scan_out`` carries the chain ends, and its value in
-functional operation has no meaning.
+19 the pclk domain. ``scan_out`` carries the chain ends while ``test_mode`` is
+1, and is 0 otherwise.
