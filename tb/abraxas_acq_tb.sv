@@ -551,6 +551,7 @@ module abraxas_acq_tb;
   longint       window_end = 0;
   longint       seq_start_cycle = 0;
   bit           seq_run_model = 0;
+  bit           seq_stopping = 0;
   int           missed_model = 0;
   int           firings_model = 0;
   int           firings_total = 0;
@@ -629,13 +630,13 @@ module abraxas_acq_tb;
       tx_trigger = trigger_request;
       trigger_before = trigger_request;
       armed_before = tx_armed;
-      tx_before = {tx_delay, tx_mux_sel, tx_mux_en};
+      tx_before = {tx_delay, tx_mux_sel, tx_before[15:0]};
     end else begin
       // firing
       expected_fire = (fire_pending && cycle == fire_edge) ? fire_enables : 16'h0000;
       if (tx_fire != expected_fire)
         fail($sformatf("tx_fire %04h at edge %0d, expected %04h", tx_fire, cycle, expected_fire));
-      if (fire_pending && cycle < fire_edge && !tx_armed) fail($sformatf("tx_armed fell at edge %0d, count_before t+2", cycle));
+      if (fire_pending && cycle < fire_edge && !tx_armed) fail($sformatf("tx_armed fell at edge %0d, before t+2", cycle));
       if (fire_pending && cycle == fire_edge) begin
         if (tx_armed) fail($sformatf("tx_armed still 1 at edge %0d, t+2 of a firing", cycle));
         holdoff.fire(fire_slot, cycle, reg_rep, reg_xt, reg_xt_distance);
@@ -663,7 +664,7 @@ module abraxas_acq_tb;
                            slot_mux_sel(due_slot), due_slot[95:0]));
           earliest = max2(window_end, holdoff.earliest_arm(due_slot));
           if (cycle < earliest)
-            fail($sformatf("slot %0d armed at edge %0d, count_before edge %0d that its window and hold-offs allow",
+            fail($sformatf("slot %0d armed at edge %0d, before edge %0d that its window and hold-offs allow",
                            slot_order.slot, cycle, earliest));
           armed_slot = due_slot;
           armed_index = slot_order.slot;
@@ -674,7 +675,7 @@ module abraxas_acq_tb;
       end
 
       // a due slot must arm soon after it is allowed
-      if (seq_run_model && slot_order.active && !tx_armed && !fire_pending && !arm_late_reported) begin
+      if (seq_run_model && slot_order.active && !tx_armed && !fire_pending && !arm_late_reported && !seq_stopping) begin
         earliest = max2(max2(window_end, holdoff.earliest_arm(table_copy[slot_order.slot])), seq_start_cycle);
         if (cycle > earliest + ARM_LIMIT) begin
           fail($sformatf("slot %0d allowed from edge %0d is still not armed at edge %0d", slot_order.slot, earliest, cycle));
@@ -723,6 +724,8 @@ module abraxas_acq_tb;
     if (checks_on) begin
       if (test_mode) begin
         if (irq) fail("irq not held low in test mode");
+        if (!core_rst_n && core_reset_settled() && (pready || pslverr))
+          fail($sformatf("pready %0d, pslverr %0d while core_rst_n is low in test mode", pready, pslverr));
       end else if (!presetn) begin
         if ((pready || pslverr || irq) && apb_reset_settled())
           fail($sformatf("pready %0d, pslverr %0d, irq %0d, %0.1f ns after presetn fell", pready, pslverr, irq,
@@ -798,6 +801,7 @@ module abraxas_acq_tb;
       if (apb_kind == APB_WRITE && apb_address == CTRL) begin
         seq_rises = apb_wdata[1] && !reg_ctrl[1];
         seq_falls = !apb_wdata[1] && reg_ctrl[1];
+        seq_stopping = seq_falls;
         reg_loop = apb_wdata[2];
         if (seq_rises) begin
           slot_order.start(reg_start, reg_end, apb_wdata[2]);
@@ -862,6 +866,7 @@ module abraxas_acq_tb;
             if (seq_rises) seq_start_cycle = cycle;
             if (seq_falls) seq_run_model = 0;
           end
+          seq_stopping = 0;
         end
         APB_READ, APB_CHECK: begin
           if (!apb_done || apb_error)
@@ -1079,6 +1084,16 @@ module abraxas_acq_tb;
         return;
       end
     end
+  endtask
+
+  task automatic wait_records_written(int count);
+    bit [31:0] data;
+    for (int i = 0; i < 200; i++) begin
+      apb_read(RECORDS, data);
+      if (data >= count) return;
+      wait_cycles(20);
+    end
+    fail($sformatf("RECORDS never reached %0d", count));
   endtask
 
   task automatic wait_result_idle(int idle_cycles, int limit_cycles);
@@ -1571,6 +1586,18 @@ module abraxas_acq_tb;
     stop_run(1);
   endtask
 
+  // a frame whose lane l runs at 50 MHz from word 40 on, long enough to overflow
+  function automatic frame_plan burst_frame(int l);
+    frame_plan p;
+    p = make_frame(0);
+    p.burst_lane = l;
+    p.burst_word = 40;
+    p.taken = 0;
+    p.overflows = 1;
+    p.restarts = 1;
+    return p;
+  endfunction
+
   task automatic test_lane_errors();
     acq_settings_t c;
     frame_plan p;
@@ -1641,15 +1668,24 @@ module abraxas_acq_tb;
     // lane 3 runs at 50 MHz for a while and overflows; a lane faster than the
     // 64 MHz at which the block can pop words is outside the interface
     send_frames(1, 0);
-    p = make_frame(0);
-    p.burst_lane = 3;
-    p.burst_word = 40;
-    p.taken = 0;
-    p.overflows = 1;
-    p.restarts = 1;
-    commit(p);
+    commit(burst_frame(3));
     send_frames(2, 0);
     wait_records(8, 10000);
+
+    // the same on the other lanes, twice in a row on lanes 1 and 2 so that
+    // each is armed again after its first overflow
+    for (int l = 0; l < 3; l++) begin
+      send_frames(1, 0);
+      commit(burst_frame(l));
+      if (l > 0) begin
+        wait_lanes_idle();
+        commit(burst_frame(l));
+      end
+      send_frames(2, 0);
+      wait_records(9 + l, 10000);
+      apb_check(OVERFLOWS, build_overflows, 32'hFFFF, $sformatf("overflows after lane %0d", l));
+      apb_check(RESTARTS, build_restarts, 32'hFFFF, $sformatf("restarts after lane %0d", l));
+    end
     check_status(ST_OVERFLOW, 1, "lane errors");
     check_status(ST_MARKER, 1, "lane errors");
     check_status(ST_RESTART, 1, "lane errors");
@@ -1945,6 +1981,80 @@ module abraxas_acq_tb;
     if (tx_armed) fail("slot armed after the last pass");
     check_sequencer_counts("loop end");
     wait_status_clear(1, 20);
+
+    sweep_holdoffs();
+  endtask
+
+  // a slot that enables element e alone, from a random aperture that holds it
+  function automatic bit [127:0] element_slot(int element, int repeat_count);
+    bit [127:0] slot;
+    slot = random_slot((element + 128 - random.range(0, 15)) % 128, repeat_count);
+    slot[111:96] = 16'h0001 << (element % 16);
+    return slot;
+  endfunction
+
+  task automatic sweep_holdoffs();
+    int element;
+    int step;
+    apb_write(CTRL, 32'h0);
+    wait_status_clear(1, 20);
+    apb_write(RX_WINDOW, 4);
+
+    // every element alone and twice, after a firing too far away to hold it:
+    // the first firing must arm at once and the second wait for the
+    // repetition hold-off, longer than the crosstalk one
+    for (int k = 0; k < 128; k++) write_slot(k, element_slot((37 * k) % 128, 2));
+    apb_write(REP_HOLDOFF, 150);
+    apb_write(XT_HOLDOFF, 70);
+    apb_write(XT_DISTANCE, 15);
+    apb_write(SLOTS, {7'd0, 9'd127, 7'd0, 9'd0});
+    apb_write(CTRL, 32'h2);
+    for (int k = 0; k < 256; k++) fire_armed(400);
+    wait_cycles(100);
+    if (slot_order.active) fail("sequencer model still active after slot 127");
+    check_sequencer_counts("every element");
+
+    // a slot armed and stopped before any trigger loads no hold-off, so a
+    // neighbour of its element arms at once after a restart
+    apb_write(XT_HOLDOFF, 3000);
+    write_slot(300, element_slot(45, 1));
+    write_slot(301, element_slot(46, 1));
+    apb_write(SLOTS, {7'd0, 9'd300, 7'd0, 9'd300});
+    apb_write(CTRL, 32'h0);
+    apb_write(CTRL, 32'h2);
+    wait_armed(400);
+    wait_cycles(300);
+    apb_write(CTRL, 32'h0);
+    wait_status_clear(1, 20);
+    if (tx_armed) fail("tx_armed still 1 after seq_run was cleared");
+    apb_write(SLOTS, {7'd0, 9'd301, 7'd0, 9'd301});
+    apb_write(CTRL, 32'h2);
+    fire_armed(100);
+    wait_cycles(20);
+    apb_write(CTRL, 32'h0);
+    wait_status_clear(1, 20);
+
+    // a neighbour at exactly the crosstalk distance and one beyond it, for
+    // every distance from 0 to 15, walking round the ring
+    apb_write(REP_HOLDOFF, 0);
+    apb_write(XT_HOLDOFF, 70);
+    element = random.range(0, 127);
+    for (int k = 0; k < 128; k++) begin
+      write_slot(128 + k, element_slot(element, 1));
+      step = (k % 16) + ((k / 16) % 2);
+      element = (k % 4 == 3) ? (element + 128 - step) % 128 : (element + step) % 128;
+    end
+    apb_write(XT_DISTANCE, 0);
+    apb_write(SLOTS, {7'd0, 9'd255, 7'd0, 9'd128});
+    apb_write(CTRL, 32'h2);
+    for (int k = 0; k < 128; k++) begin
+      apb_write(XT_DISTANCE, k % 16);
+      fire_armed(400);
+    end
+    wait_cycles(100);
+    check_sequencer_counts("crosstalk distances");
+    check_status(ST_FIRING, 1, "hold-offs");
+    if (missed_model != 0) fail($sformatf("%0d triggers missed on armed slots", missed_model));
   endtask
 
   task automatic test_apb();
@@ -2126,7 +2236,25 @@ module abraxas_acq_tb;
     ready_mode = 2;
     send_frames(1, 0);
     for (int i = 0; i < 20000 && !(res_valid && irq && tx_armed && tx_mux_en != 0); i++) @(posedge core_clk);
-    if (!(res_valid && irq && tx_armed && tx_mux_en != 0)) fail("no offered word, irq and armed slot count_before test mode");
+    if (!(res_valid && irq && tx_armed && tx_mux_en != 0)) fail("no offered word, irq and armed slot before test mode");
+
+    // a record held in the result memory crosses test mode whole: res_ready
+    // is high there while res_valid is held low, so no word may leave
+    wait_records_written(1);
+    @(posedge core_clk);
+    #(1.0);
+    test_mode = 1;
+    ready_mode = 0;
+    wait_cycles(1500);
+    @(posedge core_clk);
+    #(1.0);
+    test_mode = 0;
+    wait_records(1, 3000);
+
+    ready_mode = 2;
+    send_frames(1, 0);
+    for (int i = 0; i < 20000 && !(res_valid && irq && tx_armed && tx_mux_en != 0); i++) @(posedge core_clk);
+    if (!(res_valid && irq && tx_armed && tx_mux_en != 0)) fail("no offered word, irq and armed slot after test mode");
     run_open = 0;
 
     // outputs held low at once, with scan_en 0
@@ -2165,14 +2293,44 @@ module abraxas_acq_tb;
     scan_en = 0;
     wait_cycles(10);
 
-    // back to functional operation through core_rst_n
+    // core_rst_n alone resets every domain in test mode, the APB side
+    // included, so an access while it is low gets no pready
     core_rst_n = 0;
-    wait_cycles(10);
+    wait_cycles(2);
+    @(negedge core_clk);
+    psel = 1;
+    pwrite = 0;
+    paddr = ID;
+    @(negedge core_clk);
+    penable = 1;
+    wait_cycles(24);
+    @(negedge core_clk);
+    psel = 0;
+    penable = 0;
+    wait_cycles(4);
+    core_rst_n = 1;
+    wait_cycles(20);
+
+    // back to functional operation with no other reset
     test_mode = 0;
     scan_in = 0;
     ready_mode = 0;
-    power_on_reset(500.0, 500.0, 500.0);
+    repeat (8) @(posedge pclk);
+    wait_cycles(16);
     check_reset_values("after test mode");
+    program_coefs();
+    write_slot(1, random_slot(70, 1));
+    apb_write(SLOTS, {7'd0, 9'd1, 7'd0, 9'd0});
+    apb_write(CTRL, 32'h2);
+    fire_armed(400);
+    fire_armed(400);
+    apb_write(CTRL, 32'h0);
+    wait_status_clear(1, 20);
+    c = make_settings(1, 2);
+    start_run(c, 0, 0);
+    send_frames(3, 0);
+    stop_run(1);
+    if (run_records != 3) fail($sformatf("%0d records of 3 after test mode", run_records));
   endtask
 
   task automatic finish_run();
@@ -2211,7 +2369,7 @@ module abraxas_acq_tb;
         core_period = 12.5;
         watchdog_us = 300.0;
       end
-      "sequencer": watchdog_us = 2500.0;
+      "sequencer": watchdog_us = 3500.0;
       default: watchdog_us = 1200.0;
     endcase
     clocks_ready = 1;
