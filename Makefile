@@ -8,6 +8,9 @@ include tools/flow.mk
 
 -include flow/scan.mk
 -include flow/checks.mk
+-include flow/signoff.mk
+-include flow/ci.mk
+-include flow/views.mk
 
 RTL_FILES := $(shell cat rtl/files.f)
 STAGE ?= detail_place

@@ -1,5 +1,6 @@
 include = "signoff/abraxas_acq.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/synth/abraxas_acq.v"
@@ -39,6 +40,11 @@ output_ns = [0.0, 10.0]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "registers sit at word addresses, so the byte offset of paddr is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the bridge starts an access on psel alone, so that an access whose setup phase fell inside the APB reset is still taken; pready comes two pclk cycles after psel at the earliest, which is always in the access phase"
 
 [[crossing]]
 scheme = "synchroniser"
