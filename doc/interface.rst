@@ -706,6 +706,11 @@ shifts all 20 chains. While ``test_mode`` is 1:
 - every domain's reset comes from ``core_rst_n``, and ``lane_rst_n0`` ..
   ``lane_rst_n3`` and ``presetn`` have no effect.
 
+A shift changes every register, and through them the memories' enables and
+addresses, so the contents of the gain memory and the firing table are
+undefined after it. The host resets the core and loads both memories again
+before functional operation.
+
 Chains 0 to 14 hold the core domain, chains 15 to 18 lanes 0 to 3, and chain
 19 the pclk domain. ``scan_out`` carries the chain ends while ``test_mode`` is
 1, and is 0 otherwise.

@@ -2318,6 +2318,11 @@ module abraxas_acq_tb;
     repeat (8) @(posedge pclk);
     wait_cycles(16);
     check_reset_values("after test mode");
+
+    // a shift moves every register, and the memory enables with them, so the
+    // memories are loaded again before anything is compared
+    program_gain(0);
+    write_slot(0, random_slot(20, 1));
     program_coefs();
     write_slot(1, random_slot(70, 1));
     apb_write(SLOTS, {7'd0, 9'd1, 7'd0, 9'd0});
