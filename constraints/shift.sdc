@@ -46,10 +46,10 @@ set_output_delay {*}$tester -max 10.0 $functional_outputs
 set_output_delay {*}$tester -min 0.0 $functional_outputs
 
 # reset
-# In test mode core_rst_n resets every domain directly and is held inactive
-# while the chains shift, so it is bounded like an asynchronous input.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# In test mode core_rst_n resets every domain directly, and the tester holds
+# it inactive for the whole shift, so it is a constant here. The reset
+# itself is timed in func.
+set_case_analysis 1 [get_ports core_rst_n]
 
 # crossings
 set synchronizers [get_pins -hierarchical *stage1_q*/D]
@@ -62,6 +62,8 @@ set functional_data [get_pins -of_objects [all_registers -cells] -filter "lib_pi
 # inputs of the synchronizers, and of the registers that read held or
 # pointer-qualified values from another domain, are not sampled. Their hold
 # checks between the lane, pclk and core trees are cut; the scan paths keep theirs.
+# The floorplan check proves the premise on the placed design: every flop is a
+# scan flop (scan_flops) and its scan enable is on the scan_en tree (scan_enable).
 set_false_path -hold -to $synchronizers
 set_false_path -hold -from $lane_words -to $lane_heads
 set_false_path -hold -from $held_values -to $functional_data

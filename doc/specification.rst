@@ -750,6 +750,11 @@ the requirements' 2.0 mm2 the die would be 3,069 x 2,046 um. These figures
 are estimates. The first synthesis run replaces the cell area, and the
 placement run at RTL freeze fixes the final outline.
 
+At RTL freeze the placed design (run 06) holds 2.207 mm2 of cells, with scan
+flip-flops, port buffers and repair buffers, and the memories 1.736 mm2. The
+outline at 62% is a die of 3,154.56 x 2,101.68 um (6.630 mm2) with a core of
+3,104.6 x 2,048.8 um (542 rows, 6.361 mm2), and the placed utilization is 62.0%.
+
 The floorplan scripts derive every position from the core size and the
 macros' own sizes, so a new outline needs no edited coordinates. The positions
 below are those of the first die, in microns from the core's south-west corner.
@@ -1184,77 +1189,61 @@ cycle, and every frame must be taken whole with records equal to the model.
 Size
 ----
 
-``TAPS`` (8 to 32, planned 24) is the sizing parameter. It is set at the first
-synthesis to come nearest to 110,000 cells. Each tap adds, per lane, about 64
-flip-flops (a 16-bit delay line entry for each of four channels) and about 530
-other cells (half a multiplier and its pre-adder), so the total is about 72,000
-cells at 8 taps and 129,000 at 32. The final counts come from the first
-synthesis run and are recorded in the runs record. Until then the columns
-marked "from synthesis run" are open.
+``TAPS`` (8 to 32, planned 24) is the sizing parameter. Synthesis at every
+value from 8 to 32 (run 01 of the runs record) gave 106,423 cells at 12 taps,
+112,444 at 13 and 113,644 at 14, so the delivered length is 13 taps, the
+nearest to 110,000. The planned 24 taps gave 147,615 cells. The table
+compares the first estimate at 24 taps with the synthesized counts at 13
+taps, taken on the RTL at freeze.
 
-.. list-table:: Size at 24 taps
+.. list-table:: Size
    :header-rows: 1
 
    * - Unit
-     - Cells, estimate
-     - Flip-flops, estimate
-     - Cell area, estimate (mm2)
-     - Cells
-     - Cell area (mm2)
+     - Cells, estimate at 24 taps
+     - Flip-flops, estimate at 24 taps
+     - Cells, synthesis at 13 taps
    * - filter lanes, 4
      - 62,000
      - 9,000
-     - 1.052
-     - from synthesis run
-     - from synthesis run
+     - 51,548
    * - gain fetch
      - 3,000
      - 1,100
-     - 0.087
-     - from synthesis run
-     - from synthesis run
+     - 3,148
    * - lane buffers and deskew
      - 8,000
      - 3,500
-     - 0.263
-     - from synthesis run
-     - from synthesis run
+     - 17,427
    * - sequencer
      - 15,000
      - 4,300
-     - 0.370
-     - from synthesis run
-     - from synthesis run
+     - 27,712
    * - compression slices, 4
      - 8,000
      - 1,000
-     - 0.127
-     - from synthesis run
-     - from synthesis run
+     - 6,360
    * - record
      - 4,000
      - 600
-     - 0.069
-     - from synthesis run
-     - from synthesis run
+     - 3,000
    * - register file and bridge
      - 8,000
      - 1,800
-     - 0.171
-     - from synthesis run
-     - from synthesis run
-   * - clock, reset, wrappers
+     - 2,828
+   * - clock, reset, wrappers and top
      - 2,000
      - 200
-     - 0.029
-     - from synthesis run
-     - from synthesis run
+     - 225
    * - total
      - 110,000
      - 21,500
-     - 2.168
-     - from synthesis run
-     - from synthesis run
+     - 112,266 (19,554 flip-flops)
+
+The lane buffers are twice their estimate because each of the 3,200 storage
+flip-flops needs an enable multiplexer in a library without enable
+flip-flops. The sequencer is nearly twice its estimate for the same reason,
+on its 4,096 bits of hold-off state.
 
 The cell areas count a flip-flop as 63.5 um2 and another cell as 9.07 um2, as
 under Floorplan. The memories add 1.736 mm2. Clock tree, hold and repair

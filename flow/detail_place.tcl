@@ -14,7 +14,8 @@ source [file dirname [info script]]/scan_stitch.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# electrical repair, then legal sites
+# port buffers, electrical repair, then legal sites
+buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

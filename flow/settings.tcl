@@ -68,7 +68,7 @@ set scan_domain_chains {
 }
 set scan_chain_limit 1300
 set scan_tail_exclude *stage1_q*
-set scan_buffer_master sg13g2_buf_1
+set scan_buffer_master sg13g2_buf_4
 set scan_gate_master sg13g2_and2_1
 set test_mode_port test_mode
 set scan_hop_limit 100
