@@ -14,6 +14,7 @@ foreach lib $fast_lib_files {
   read_liberty -corner fast $lib
 }
 read_db $results_dir/detail_place.odb
+set_opt_config {*}$optimization_settings
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

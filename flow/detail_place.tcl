@@ -9,6 +9,7 @@ foreach lib $slow_lib_files {
   read_liberty $lib
 }
 read_db $results_dir/place.odb
+set_opt_config {*}$optimization_settings
 read_sdc $::env(SDC)
 source [file dirname [info script]]/scan_stitch.tcl
 source $platform_dir/setRC.tcl

@@ -13,6 +13,7 @@ foreach lib $fast_lib_files {
   read_liberty -corner fast $lib
 }
 read_db $results_dir/cts.odb
+set_opt_config {*}$optimization_settings
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -9,6 +9,7 @@ foreach lib $slow_lib_files {
   read_liberty $lib
 }
 read_db $results_dir/scan_swap.odb
+set_opt_config {*}$optimization_settings
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

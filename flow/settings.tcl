@@ -73,6 +73,11 @@ set scan_gate_master sg13g2_and2_1
 set test_mode_port test_mode
 set scan_hop_limit 100
 
+# optimization
+# Repair may size and buffer but rebuilds no logic and copies no register,
+# so that the routed netlist stays provable against the RTL.
+set optimization_settings {-keep_logic 1 -copy_registers off}
+
 # placement
 set place_density 0.70
 
