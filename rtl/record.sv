@@ -308,6 +308,10 @@ module record (
   end
 
   // result memory read port and output queue
+  // Both counters take a read one cycle late, from its registered enable, so
+  // that res_ready reaches only the read decision. The fill count is then
+  // one word high for a cycle, which only delays compression, and the words
+  // available are the count less a read still to be taken off.
   // A read lands in the wrapper's register two cycles after it is issued and
   // moves into the three-word queue from there. Reads are issued only while
   // fewer than four words are queued, landed or on their way, so a landed
@@ -324,6 +328,7 @@ module record (
   logic        pop;
   logic [1:0]  queued_after_pop;
   logic        accept;
+  logic        more_available;
 
   logic [2:1]        queue_valid_q;
   logic [2:1][31:0]  queue_data_q;
@@ -337,7 +342,8 @@ module record (
   assign pop              = res_valid & res_ready;
   assign queued_after_pop = queued - {1'b0, pop};
   assign accept           = landed_q & (queued_after_pop != 2'd3);
-  assign result_read      = (available_q != 10'd0) & (owned < 3'd4 + {2'd0, pop});
+  assign more_available   = available_q > {9'd0, result_read_en_q};
+  assign result_read      = more_available & (owned < 3'd4 + {2'd0, pop});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -356,8 +362,8 @@ module record (
       pending_q   <= 1'b0;
       landed_q    <= 1'b0;
     end else begin
-      fill_q      <= fill_q + (group_start ? 10'd8 : 10'd0) + {9'd0, word_write} - {9'd0, result_read};
-      available_q <= available_q + {9'd0, write_en_q} - {9'd0, result_read};
+      fill_q      <= fill_q + (group_start ? 10'd8 : 10'd0) + {9'd0, word_write} - {9'd0, result_read_en_q};
+      available_q <= available_q + {9'd0, write_en_q} - {9'd0, result_read_en_q};
       pending_q   <= result_read_en_q;
       landed_q    <= pending_q | (landed_q & ~accept);
     end
