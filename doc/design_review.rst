@@ -141,25 +141,28 @@ run that covers it.
        slots, because the sequencer is not told of the restart and the record
        header carries no slot.
      - medium
-     - Open, not fixed in this milestone. The record header does not identify
-       the slot.
-     - nothing yet
+     - Open. Frames carry no slot tag on the lanes, so the block cannot tell
+       which firing a frame belongs to. The fix needs the sequencer and the
+       averaging control to agree on set boundaries (a set starts only at a
+       slot's first firing and a restart repeats the slot) and the slot in the
+       record header; it is not built.
+     - nothing yet; listed as open in the README
    * - SR-2
      - An asynchronous core reset could move a macro input inside the macro's
        hold window and damage a stored word.
      - high
      - Every register that drives a macro input is reset synchronously or not
        at all, so an asynchronous assertion never moves a macro input.
-     - netlist check that no register with an asynchronous reset drives a
-       macro pin (script not yet written), bench run resets (table contents
-       intact after ``core_rst_n``)
+     - the macro-input check (``make check_macro_inputs``) on the
+       synthesized netlist, and bench run resets (table contents intact after
+       ``core_rst_n``)
    * - SR-3
      - After a realignment in mid-frame the first frame used the late gain
        segments of the abandoned frame.
      - medium
      - The gain fetch preloads segment 0 of every channel after every restart,
        and the deskew starts no frame until the preload is done.
-     - bench run gain_realign (gain curve not flat, realignment in mid-frame)
+     - bench run gain (gain curve not flat, realignment in mid-frame)
    * - SR-4
      - A gain memory on the south edge under lane 3's macros leaves about 8 um
        between the two pin keep-outs at 62% utilization, too little for about

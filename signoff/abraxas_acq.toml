@@ -2,10 +2,13 @@ include = "signoff/abraxas_acq.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/abraxas_acq.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -115,3 +118,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; scan_en low selects the functional path"
+
+# The kit's extra DRC rules run on one core for over an hour at this size, and
+# a release leaves them out above 10,000 cells; the main rules still run.
+[decks]
+extra_rules = false
