@@ -75,8 +75,9 @@ set scan_hop_limit 100
 
 # optimization
 # Repair may size and buffer but rebuilds no logic and copies no register,
-# so that the routed netlist stays provable against the RTL.
-set optimization_settings {-keep_logic 1 -copy_registers off}
+# so that the routed netlist stays provable against the RTL, and it keeps
+# the port buffers, which setup repair otherwise takes out again.
+set optimization_settings {-keep_logic 1 -copy_registers off -keep_port_buffers 1}
 
 # placement
 set place_density 0.70

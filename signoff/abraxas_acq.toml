@@ -103,12 +103,6 @@ from = ["core_rst_n", "lane_rst_n*", "presetn"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through the reset synchronizer of its domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in test mode core_rst_n resets every domain directly, so that a shifted 0 never resets one; the tester holds it inactive while the chains shift"
-
 [[retimed]]
 registers = ["g_filter_lane[*].u_filter_lane.pair_q", "g_filter_lane[*].u_filter_lane.low_product_q", "g_filter_lane[*].u_filter_lane.high_product_q", "g_filter_lane[*].u_filter_lane.group_q"]
 reason = "the sign-off reader takes these unpacked pipeline arrays of the filter lane as memories and renames their bits, so they find no partner by name; the equivalence check of the synthesized and final netlists against the RTL proves them (make eqcheck)"
