@@ -34,8 +34,13 @@ foreach inst [all_macros] {
 }
 
 # trees
+set tree_nets {}
+if {$core_trunk} {
+  source [file dirname [info script]]/clock_trunk.tcl
+  set tree_nets [list -clk_nets $trunk_clock_nets]
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew {*}$tree_nets
 
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
@@ -82,6 +87,10 @@ proc parent_net {net} {
     return NULL
   }
   [[$driver getInst] findITerm A] getNet
+}
+
+if {$core_trunk} {
+  balance_trunk
 }
 
 # nets that drive register clock pins through buffers alone, and above them, level by level, the

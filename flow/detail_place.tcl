@@ -17,6 +17,9 @@ set_dont_use $dont_use_cells
 
 # port buffers, electrical repair, then legal sites
 buffer_ports
+
+source [file dirname [info script]]/ports.tcl
+buffer_bare_ports
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -22,6 +22,11 @@ set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins -hierarchical {*/A
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# ports whose buffers the tree stage's repair took out get them back
+source [file dirname [info script]]/ports.tcl
+buffer_bare_ports
+detailed_placement
+
 # signals keep off Metal1, which stays inside the cells
 set_routing_layers -signal [join $route_layers -]
 foreach {layer adjustment} $route_layer_adjustment {
@@ -34,7 +39,7 @@ global_route -congestion_iterations $route_congestion_iterations \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -skip_buffer_removal -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 
 # the whole route again, which leaves less overflow than an incremental one

@@ -211,12 +211,22 @@ proc scan_link {inst {load NULL}} {
 }
 
 set scan_gate [[ord::get_db] findMaster $scan_gate_master]
+set scan_delay [[ord::get_db] findMaster $scan_delay_master]
 set test_mode_net [port_net $test_mode_port]
 
 dict for {chain entry} $chains {
   lassign $entry domain flops
   set previous [port_net "$scan_in_port\[$chain\]"]
   set previous_inst NULL
+
+  # The tester may change a scan input right after the clock edge, so each
+  # chain starts behind a delay cell that covers the first flop's hold time.
+  set delay [odb::dbInst_create $block $scan_delay "scan_in_delay_$chain"]
+  $delay setLocation {*}[[lindex $flops 0] getLocation]
+  $delay setPlacementStatus PLACED
+  [$delay findITerm A] connect $previous
+  set previous [odb::dbNet_create $block "scan_in_delay_${chain}_net"]
+  [$delay findITerm X] connect $previous
   foreach inst $flops {
     if {$previous_inst ne "NULL"} {
       set previous [scan_link $previous_inst $inst]

@@ -70,14 +70,18 @@ set scan_chain_limit 1300
 set scan_tail_exclude *stage1_q*
 set scan_buffer_master sg13g2_buf_4
 set scan_gate_master sg13g2_and2_1
+set scan_delay_master sg13g2_dlygate4sd3_1
 set test_mode_port test_mode
 set scan_hop_limit 100
 
 # optimization
 # Repair may size and buffer but rebuilds no logic and copies no register,
-# so that the routed netlist stays provable against the RTL, and it keeps
-# the port buffers, which setup repair otherwise takes out again.
+# so that the routed netlist stays provable against the RTL. Port buffers
+# that the tree stage's repair removes despite the setting come back before
+# global routing, where repair then takes out no buffer.
 set optimization_settings {-keep_logic 1 -copy_registers off -keep_port_buffers 1}
+set port_buffer_cell sg13g2_buf_1
+set clock_ports {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 pclk}
 
 # placement
 set place_density 0.70
@@ -94,6 +98,16 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set macro_clock_levels 2
 set macro_clock_buffer sg13g2_buf_4
+# core clock on a trunk of placed buffers to taps, with the tree builder below each tap
+set core_trunk [expr {[info exists ::env(CORE_TRUNK)] ? $::env(CORE_TRUNK) : 0}]
+set trunk_buffer sg13g2_buf_16
+set trunk_bands 4
+set trunk_taps_per_band 4
+set trunk_repeater_distance 600
+set trunk_feeder_delay 0.15
+set trunk_feeder_span 600
+set trunk_feeder_loads 6
+set trunk_delay_step 0.12
 set setup_margin 0.1
 set hold_margin 0.1
 # routing took up to 0.11 ns of the hold slack into the SRAMs, so their clock pins get more

@@ -425,7 +425,8 @@ proc clock_port {net} {
   return ""
 }
 
-# the net behind a chain of buffers and the test-mode gate of a scan output
+# the net behind a chain of buffers, the test-mode gate of a scan output and
+# the delay cell of a scan input
 proc scan_source {net} {
   for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
     set driver ""
@@ -434,7 +435,7 @@ proc scan_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|and2)_} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|and2|dlygate4sd3)_} [[$driver getMaster] getName]]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]
