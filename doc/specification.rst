@@ -750,7 +750,7 @@ the requirements' 2.0 mm2 the die would be 3,069 x 2,046 um. These figures
 are estimates. The first synthesis run replaces the cell area, and the
 placement run at RTL freeze fixes the final outline.
 
-At RTL freeze the placed design (run 06) holds 2.216 mm2 of cells, with scan
+At RTL freeze the placed design (run 09) holds 2.216 mm2 of cells, with scan
 flip-flops, port buffers and repair buffers, and the memories 1.736 mm2. The
 outline at 62% is a die of 3,154.08 x 2,101.68 um (6.629 mm2) with a core of
 6.360 mm2 (542 rows of 3.78 um), and the placed utilization is 62.1%.

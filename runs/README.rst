@@ -1,0 +1,122 @@
+Runs
+====
+
+Every run that reached a stage worth recording, newest last. Timing is at the
+slow corner for setup and the fast corner for hold, with 5% derates and the
+specification's uncertainty; area is the design area that the flow reports
+(cells and macros), and cells are the synthesized count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Cells
+   * - 01
+     - 24 taps, first RTL
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 142,734
+   * - 02
+     - 24 taps, first RTL
+     - detailed placement
+     - -0.96
+     - -17.18
+     - 
+     - 
+     - 
+     - 4.28
+     - 142,734
+   * - 02b
+     - 24 taps, after the fixes of run 02
+     - detailed placement, chains stitched
+     - -0.01
+     - -0.03
+     - 
+     - 
+     - 
+     - 4.55
+     - 147,615
+   * - 03
+     - 13 taps, 10:35 RTL
+     - GDS
+     - +0.09
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 4.02
+     - 112,444
+   * - 05
+     - 13 taps, 11:12 RTL
+     - GDS and sign-off (stopped in DRC)
+     - +0.20
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 4.01
+     - 112,266
+   * - 06
+     - 13 taps, frozen RTL
+     - GDS and sign-off (stopped after timing)
+     - +0.20
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 4.02
+     - 112,266
+   * - 07
+     - 13 taps, frozen RTL
+     - GDS and sign-off (stopped in DRC)
+     - +0.13
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 4.03
+     - 112,266
+   * - 08
+     - 13 taps, frozen RTL, core clock trunk
+     - GDS
+     - -0.29
+     - 
+     - +0.09
+     - 0
+     - 0
+     - 
+     - 112,266
+   * - 09
+     - 13 taps, frozen RTL
+     - GDS and the whole sign-off
+     - +0.13
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 4.05
+     - 112,266
+
+Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
+03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
+05_first_signoff.rst, 06_second_signoff.rst, 07_third_signoff.rst,
+08_core_trunk.rst and 09_frozen_signoff.rst.
+
+The WNS, TNS and hold of runs 03 to 09 are the flow's own figures after
+routing, with the platform's single extraction rule set. Sign-off's figures,
+extracted at maximum and minimum RC, are in the records. Run 09's sign-off
+figures are kept in signoff.csv, which the sign-off command's record check
+compares with later runs.
