@@ -1,0 +1,103 @@
+# Abraxas-ACQ
+
+Abraxas-ACQ is the pulser-receiver sequencer and acquisition core of an
+ultrasonic tube-inspection ASIC, built flat in IHP SG13G2. It fires 128
+transducer elements through 16 pulsers, receives 16 channels at 20 MSPS on
+four recovered-clock lanes, aligns them, applies time-gain compensation, a
+linear-phase band-pass filter and averaging, and streams compressed records
+(peak and time-of-flight gates and a peak-decimated A-scan) to the host DMA
+neighbor. The core clock is 128 MHz. The block holds 12 SRAM macros and
+112,266 synthesized cells at the delivered filter length of 13 taps.
+
+![Routed layout](doc/images/layout_routed.png)
+
+The routed block, 3,154 x 2,102 um (run 09). The averaging buffers stand in pairs at
+the top of each lane band, the firing table upright in the north-east, the
+result memory on the east edge and the gain memory in the south-east. The
+picture is made by `make layout_picture`.
+
+## Status
+
+Run 09 gave SIGNOFF PASS on the layout built from commit `df81111`, in both
+modes, and the project's own scripts passed on the same layout (runs/
+has the records). The flow rebuilds that layout from a clean clone with the
+same figures. `make signoff` was not run as one command from a clean
+checkout: the flow, the own checks and the sign-off were run one after the
+other on the same build. The RTL is frozen at commit `bfed268`: a later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| setup slack, slow corner | >= 0 | +0.133 ns func, +26.3 ns shift | run 09, sign-off |
+| hold slack | >= 0 | +0.104 ns func, +0.026 ns shift (fast corner) | run 09, sign-off |
+| core_clk insertion delay, slow corner | 3.0 ns | 2.28 ns | run 09, clock report |
+| core_clk skew, SRAM clock pins included | 0.6 ns | 0.40 ns | run 09, clock report |
+| lane clock insertion delay | 2.7 ns | 1.17 to 1.31 ns | run 09, clock report |
+| lane clock skew | 0.5 ns | 0.05 to 0.06 ns | run 09, clock report |
+| Gray pointer arrival spread | 1.0 ns | 0.08 ns at most | run 09, Gray pointer report |
+| Gray pointer delay | 5.0 ns | 0.44 ns at most | run 09, Gray pointer report |
+| utilization | 62% | 62.1% placed | run 09, floorplan check |
+| static IR drop per rail | 3% | 0.05% (fed at every TopMetal1 pin) | run 09, sign-off |
+| frame cycles (bench_frame_cycles) | 512 | 512 | bench, workload run |
+| macro area | 1,700,000 um2 at least | 1,735,776 um2 | floorplan check |
+| TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 09, check_tm2 |
+
+Closed: every unit's RTL, the bench (11 runs), coverage (99% of lines),
+mutants (28 of 30, and 19 of 20 in control logic), placement on the designed
+floorplan, 20 scan chains shifted in simulation, clock trees, routing, DRC
+and LVS, equivalence of the routed netlist with the RTL, and the project's
+own checks. Open:
+
+- The plan's pre-placed core_clk trunk and tap tree. It is in the flow as
+  `CORE_TRUNK=1` but misses the skew limit (0.673 ns) and setup after
+  routing, so the delivered tree is built by the tree builder alone
+  (runs/08_core_trunk.rst).
+- A set can still mix echoes of two firing slots after a realignment (second
+  review, case 1): frames carry no slot tag, and the fix is not built.
+- The macro clocks arrive 0.17 ns before their registers on average, short of
+  the plan's 0.2 to 0.4 ns; the macro reads meet setup all the same.
+- Three mutants survive: a gain-fetch clock-gate clock inverted and a lane
+  buffer's release pointer without reset, which no bench run shows at the
+  ports yet, and bit 14 of the not-ready count, which no frame can reach.
+- The kit's extra DRC rules and the density rules were not run; no metal fill
+  is drawn.
+- The locked limits plan 220,000 cells where the requirements plan 110,000;
+  `signoff/pending` lists it.
+
+## Building
+
+The flow needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow
+platform under `$FLOW_HOME`, OpenROAD, KLayout, Yosys, Verilator, the
+sign-off command `signoff`, and the team's synthesis, layout, simulation and
+equivalence tools, which tools/README.rst names with their versions and the
+steps each runs.
+
+    make THREADS=8 gds      # synthesis to the merged GDS, about 4 minutes
+    make views              # hand-off views in build/views
+    make own_checks         # clock and Gray pointer reports, floorplan, scan, four-state, macro inputs, TopMetal2
+    make signoff            # the whole sign-off, about 45 minutes
+
+Every stage keeps its database and DEF in build/flow and reruns only when
+the content of its inputs changes.
+
+## Test
+
+    bash .ci/run
+
+It runs the sign-off command's lock, design, bench, coverage and mutation
+checks, the flow at full size to the merged GDS, a check of the routed
+design (constraints, macros, supplies, routes, router DRC, slack), the
+equivalence of the routed netlist with the RTL, the clock and Gray pointer
+reports, the scan shift simulation, the four-state check, the macro-input
+check, the TopMetal2 check, the early sign-off of the placed design and the
+floorplan check, and ends with a line `ci: N passed, N failed`.
+
+## Documents
+
+- doc/specification.rst: the specification, with floorplan, clocking and sizes
+- doc/interface.rst: ports, formats, registers and reset behaviour
+- doc/integration.rst: notes for chip integration
+- doc/design_review.rst: the review findings and what covers each
+- runs/: the table of runs and a record of each run that decided something
+- tools/: the tools, their versions and which step each runs
