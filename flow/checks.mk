@@ -2,6 +2,7 @@ CHECK_DIR = build/checks
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 -include tools/fourstate.mk
+include tools/unit.mk
 
 .PHONY: fourstate check_tm2 check_macro_inputs
 
