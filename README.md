@@ -89,9 +89,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutation
 checks, the flow at full size to the merged GDS, a check of the routed
 design (constraints, macros, supplies, routes, router DRC, slack), the
 equivalence of the routed netlist with the RTL, the clock and Gray pointer
-reports, the scan shift simulation, the four-state check, the macro-input
-check, the TopMetal2 check, the early sign-off of the placed design and the
-floorplan check, and ends with a line `ci: N passed, N failed`.
+reports, the scan shift simulation, the four-state check, the unit
+testbenches, the macro-input check, the TopMetal2 check, the early sign-off of the placed design and the
+floorplan check, and ends with a line `ci: N passed, N failed`. In a clean
+clone of commit `42400da` it took about 10 minutes and passed all 15 steps.
 
 ## Documents
 
