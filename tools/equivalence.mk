@@ -17,4 +17,4 @@ make_job = sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|^budget_wall_s:.*|budget_wa
   -e 's|^threads:.*|threads: $(THREADS)|' tools/equivalence.yaml > $(1)
 
 # run in the work folder, which must be a real path with the inputs one folder below; only exit 0 passes
-run_eqcheck = cd $(1) && timeout $$(( $(EQ_WALL) + 300 )) $(EQ) --config job.yaml 2>&1 | tee eqcheck.out
+run_equivalence = cd $(1) && timeout $$(( $(EQ_WALL) + 300 )) $(EQ) --config job.yaml 2>&1 | tee eqcheck.out
