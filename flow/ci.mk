@@ -1,6 +1,6 @@
 include tools/equivalence.mk
 
-.PHONY: check_flow eqcheck
+.PHONY: check_flow equivalence
 
 # the routed design against its constraints, supplies, routes, router violations and slack,
 # with the misses that signoff/pending lists reported but not failed
@@ -8,11 +8,11 @@ check_flow: $(FLOW_DIR)/final.odb
 	$(FLOW_ENV) $(PNR) -exit scripts/check_flow.tcl 2>&1 | tee $(FLOW_DIR)/check_flow.log
 
 # the last netlist of the flow against the RTL
-EQ_DIR ?= $(FLOW_DIR)/eqcheck
+EQ_DIR ?= $(FLOW_DIR)/equivalence
 FINAL_NETLIST = $(FLOW_DIR)/final.v
 SCAN_OUT_PORT = scan_out
 
-eqcheck: $(FLOW_DIR)/final.odb
+equivalence: $(FLOW_DIR)/final.odb
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 
@@ -27,7 +27,7 @@ eqcheck: $(FLOW_DIR)/final.odb
 	  $(FINAL_NETLIST) > $(EQ_DIR)/in/netlist.v
 	@if sed -n '/^module/,/);/p' $(EQ_DIR)/in/netlist.v | grep -qw $(SCAN_OUT_PORT) \
 	  || ! grep -q '^ *wire .* $(SCAN_OUT_PORT);' $(EQ_DIR)/in/netlist.v; then \
-	  echo "eqcheck: $(SCAN_OUT_PORT) is still a port of $(EQ_DIR)/in/netlist.v"; exit 1; \
+	  echo "equivalence: $(SCAN_OUT_PORT) is still a port of $(EQ_DIR)/in/netlist.v"; exit 1; \
 	fi
 	$(call run_reference,$(EQ_DIR)/in/reference.v,$(EQ_DIR)/reference.log)
 
@@ -38,4 +38,4 @@ eqcheck: $(FLOW_DIR)/final.odb
 	$(call add_hint_step,$(EQ_DIR)/in/stages,synthesized,synthesized.v)
 
 	$(call make_job,$(EQ_DIR)/job.yaml)
-	$(call run_eqcheck,$$(readlink -f $(EQ_DIR)))
+	$(call run_equivalence,$$(readlink -f $(EQ_DIR)))

@@ -105,7 +105,7 @@ reason = "each reset asserts asynchronously and is released through the reset sy
 
 [[retimed]]
 registers = ["g_filter_lane[*].u_filter_lane.pair_q", "g_filter_lane[*].u_filter_lane.low_product_q", "g_filter_lane[*].u_filter_lane.high_product_q", "g_filter_lane[*].u_filter_lane.group_q"]
-reason = "the sign-off reader takes these unpacked pipeline arrays of the filter lane as memories and renames their bits, so they find no partner by name; the equivalence check of the synthesized and final netlists against the RTL proves them (make eqcheck)"
+reason = "the sign-off reader takes these unpacked pipeline arrays of the filter lane as memories and renames their bits, so they find no partner by name; the equivalence check of the synthesized and final netlists against the RTL proves them (make equivalence)"
 
 [[inserted]]
 hold = { scan_en = 0 }
