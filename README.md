@@ -92,7 +92,7 @@ equivalence of the routed netlist with the RTL, the clock and Gray pointer
 reports, the scan shift simulation, the four-state check, the unit
 testbenches, the macro-input check, the TopMetal2 check, the early sign-off of the placed design and the
 floorplan check, and ends with a line `ci: N passed, N failed`. In a clean
-clone of commit `42400da` it took about 10 minutes and passed all 15 steps.
+clone of commit `af19b84` it took about 10 minutes and passed all 15 steps.
 
 ## Documents
 
