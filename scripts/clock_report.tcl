@@ -40,7 +40,7 @@ if {$stage eq "final"} {
 }
 
 # trees
-# Each sink is traced back through buffers, inverters and clock gates to a clock port or to a clock
+# Each sink is traced back through buffers, inverters, delay cells and clock gates to a clock port or to a clock
 # multiplexer, which names its tree in both modes.
 proc tree_of_net {net} {
   global tree_by_net
@@ -65,7 +65,7 @@ proc tree_of_net {net} {
       set tree lane_clk$lane
     } elseif {[string match *u_apb_clock_mux* $inst_name]} {
       set tree pclk
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
       set tree [tree_of_net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == input"]]]
     } elseif {[string match *lgcp* $cell]} {
       set tree [tree_of_net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]]]
