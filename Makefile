@@ -21,7 +21,7 @@ run_merge = $(KLAYOUT) -zz -r scripts/merge_gds.py -rd input_def=$(1) -rd output
 run_report = $(FLOW_ENV) MODE=$(2) MODE_SDC=$(3) $(PNR) -exit scripts/$(1).tcl 2>&1 | tee $(FLOW_DIR)/$(1)_$(2).log
 
 .PHONY: synth floorplan pdn scan_swap place detail_place cts global_route detail_route final gds \
-  clock_report gray_report picture check_floorplan FORCE
+  clock_report gray_report picture check_floorplan check_trunk FORCE
 
 synth: build/synth/$(DESIGN).v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -96,5 +96,9 @@ picture: $(FLOW_DIR)/$(STAGE).odb
 
 check_floorplan: $(FLOW_DIR)/detail_place.odb
 	$(call run_check,$(FLOW_DIR)/detail_place.odb,$(FLOW_DIR)/check_floorplan.log)
+
+# the core clock trunk's buffers, sites and rule on the routed design
+check_trunk: $(FLOW_DIR)/final.odb
+	$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/final.odb $(PNR) -exit scripts/check_trunk.tcl 2>&1 | tee $(FLOW_DIR)/check_trunk.log
 
 FORCE:

@@ -1,3 +1,10 @@
+# Core clock trunk (plan, core tree; design review DR-12)
+# core_clk runs from its port on pre-placed buffers, each on a free site clear of the macros and their
+# keep-outs: up the port's column and along a clear row to the root, from the root to four branch
+# points with two drivers each, and on to 16 taps, one for each cell of a 4 x 4 grid over the sinks.
+# The tree builder builds below the taps. Sourced by the tree stage, which then calls, in this order:
+# the trees behind the clock gates and multiplexers, feed_slow_gates, the trees on the taps and the
+# other clock ports, and balance_leaves.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_y0 [to_microns [$core yMin]]
@@ -76,10 +83,11 @@ proc legal_site {x y} {
   return $best
 }
 
-proc trunk_buffer {name site input} {
+proc trunk_buffer {name site input {master {}}} {
   global block trunk_master trunk_buffers
   lassign $site site_x site_y
-  set inst [odb::dbInst_create $block $trunk_master $name]
+  set cell [expr {$master eq {} ? $trunk_master : [[ord::get_db] findMaster $master]}]
+  set inst [odb::dbInst_create $block $cell $name]
   $inst setLocation [to_dbu $site_x] [to_dbu $site_y]
   $inst setPlacementStatus PLACED
   connect_held [$inst findITerm A] $input
@@ -122,8 +130,49 @@ proc centre {points} {
   list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
 }
 
-# sinks of the core clock, in bands of equal count from south to north, each cut from west to east
-# so that the taps share both the sinks and the band's width, to keep sparse taps from spreading
+# clock gates to the middle of their registers
+# The placer leaves a gate at one end of its registers, near its enable logic, so that the gate's own
+# tree spans a whole filter lane (1,500 um, 1.3 ns behind the gate). Each gate with more registers
+# than a cluster goes to the median point of its registers before the sinks are shared among the taps.
+proc gated_registers {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+      lappend found $inst
+    } elseif {[$master findMTerm GCLK] ne "NULL"} {
+      lappend found {*}[gated_registers [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $found
+}
+proc median {values} {
+  set values [lsort -real $values]
+  lindex $values [expr {[llength $values] / 2}]
+}
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || [$inst isFixed]} continue
+  set registers [gated_registers [[$inst findITerm GCLK] getNet]]
+  if {[llength $registers] <= $cts_cluster_size} continue
+  set xs {}
+  set ys {}
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $inst setLocation [median $xs] [median $ys]
+  incr moved_gates
+}
+puts "clock trunk: $moved_gates clock gates moved to the middle of their registers"
+
+# sinks of the core clock, shared among the taps by a grid of equal cells over the sinks' extent, bands
+# from south to north and taps from west to east, so that no tap's tree spans more than its cell; a
+# share by count gave the sparse western taps cells 1,200 um wide and trees 0.5 ns slower
 set port_net [[$block findBTerm core_clk] getNet]
 set sinks {}
 foreach iterm [$port_net getITerms] {
@@ -131,30 +180,25 @@ foreach iterm [$port_net getITerms] {
   lassign [$iterm getAvgXY] found x y
   lappend sinks [list [to_microns $x] [to_microns $y] $iterm]
 }
-set sinks [lsort -real -index 1 $sinks]
-set groups {}
+set xs [lmap sink $sinks {lindex $sink 0}]
+set ys [lmap sink $sinks {lindex $sink 1}]
+set grid_x0 [tcl::mathfunc::min {*}$xs]
+set grid_y0 [tcl::mathfunc::min {*}$ys]
+set cell_width [expr {([tcl::mathfunc::max {*}$xs] - $grid_x0) / $trunk_taps_per_band + 1e-3}]
+set cell_height [expr {([tcl::mathfunc::max {*}$ys] - $grid_y0) / $trunk_bands + 1e-3}]
+set groups [lrepeat $trunk_bands [lrepeat $trunk_taps_per_band {}]]
+foreach sink $sinks {
+  lassign $sink x y
+  set band [expr {int(($y - $grid_y0) / $cell_height)}]
+  set tap [expr {int(($x - $grid_x0) / $cell_width)}]
+  lset groups $band $tap end+1 $sink
+}
 for {set band 0} {$band < $trunk_bands} {incr band} {
-  set first [expr {$band * [llength $sinks] / $trunk_bands}]
-  set last [expr {($band + 1) * [llength $sinks] / $trunk_bands - 1}]
-  set band_sinks [lsort -real -index 0 [lrange $sinks $first $last]]
-  set band_x0 [lindex $band_sinks 0 0]
-  set width [expr {max([lindex $band_sinks end 0] - $band_x0, 1.0)}]
-  set count [llength $band_sinks]
-  set band_groups {}
-  set group {}
-  set index 0
-  foreach sink $band_sinks {
-    incr index
-    set share [expr {($index / double($count) + ([lindex $sink 0] - $band_x0) / $width) / 2}]
-    lappend group $sink
-    if {$share >= ([llength $band_groups] + 1.0) / $trunk_taps_per_band
-        && [llength $band_groups] < $trunk_taps_per_band - 1} {
-      lappend band_groups $group
-      set group {}
+  for {set tap 0} {$tap < $trunk_taps_per_band} {incr tap} {
+    if {[lindex $groups $band $tap] eq {}} {
+      error "clock trunk: the grid cell of tap ${band}_$tap holds no sink"
     }
   }
-  lappend band_groups $group
-  lappend groups $band_groups
 }
 
 # tap, branch and root points
@@ -221,16 +265,27 @@ lappend trunk_nets [$root_net getName]
 # branches and taps
 set tap_nets {}
 for {set band 0} {$band < $trunk_bands} {incr band} {
+  # two drivers at each branch point, one for the western taps and one for the eastern, since one
+  # buffer driving the band's whole width gave slow edges (0.4 ns) at the taps
   set branch_net [trunk_buffer core_trunk_branch_$band [lindex $branch_points $band] $root_net]
-  lappend trunk_nets [$branch_net getName]
+  set east_net [trunk_buffer core_trunk_branch_${band}_east [lindex $branch_points $band] $root_net]
+  lappend trunk_nets [$branch_net getName] [$east_net getName]
+  set west_net $branch_net
   for {set tap 0} {$tap < $trunk_taps_per_band} {incr tap} {
+    set branch_net [expr {$tap < $trunk_taps_per_band / 2 ? $west_net : $east_net}]
     set tap_net [trunk_buffer core_trunk_tap_${band}_$tap [lindex $tap_points $band $tap] $branch_net]
     lappend tap_nets $tap_net
-    foreach sink [lindex $groups $band $tap] {
+    set group [lindex $groups $band $tap]
+    foreach sink $group {
       set iterm [lindex $sink 2]
       $iterm disconnect
       $iterm connect $tap_net
     }
+    set xs [lmap sink $group {lindex $sink 0}]
+    set ys [lmap sink $group {lindex $sink 1}]
+    puts [format "clock trunk: tap %d_%d, %d sinks over x %.0f to %.0f, y %.0f to %.0f um" $band $tap \
+      [llength $group] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+      [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
   }
 }
 foreach inst $trunk_buffers {
@@ -254,10 +309,11 @@ foreach inst $trunk_buffers {
 # nets that get a tree: the taps, the other clock ports, and every net behind a gate or clock
 # multiplexer below them
 set trunk_clock_nets {}
-set pending $tap_nets
+set other_clock_nets {}
 foreach clock {lane_clk0 lane_clk1 lane_clk2 lane_clk3 pclk} {
-  lappend pending [[$block findBTerm $clock] getNet]
+  lappend other_clock_nets [[[$block findBTerm $clock] getNet] getName]
 }
+set pending [concat $tap_nets [lmap name $other_clock_nets {$block findNet $name}]]
 while {$pending ne {}} {
   set pending [lassign $pending net]
   if {[lsearch -exact $trunk_clock_nets [$net getName]] >= 0} continue
@@ -276,243 +332,250 @@ while {$pending ne {}} {
 puts "clock trunk: [llength $trunk_buffers] buffers, [llength $tap_nets] taps,\
   trees on [llength $trunk_clock_nets] nets"
 
-# balance after the trees
-# The tree builder balances nothing across the tap nets, so the taps' trees differ and a register
-# behind a gate comes later by the gate and the gate's own tree, often by over a nanosecond. After
-# the trees are built, early taps get delay buffers, and each gate moves up its tap's tree to the
-# net whose arrival best makes up for its lateness, where fanout allows. A gate that even the tap's
-# own net leaves late goes on a feeder buffer hung from the trunk above the taps.
-proc register_pins {net} {
+# registers clocked from a net, through buffers, gates and their trees, short of the clock
+# multiplexers, whose registers belong to the lane clocks in the functional mode
+proc tap_register_pins {net} {
   set pins {}
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} continue
     set inst [$load getInst]
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    if {[is_buffer $inst]} {
-      lappend pins {*}[register_pins [[$inst findITerm X] getNet]]
-    } elseif {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+    if {[$master isBlock] || [string match *clock_mux* [$inst getName]]} continue
+    if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
       lappend pins [$inst getName]/[[$load getMTerm] getName]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pins {*}[tap_register_pins [$output getNet]]
+      }
     }
   }
   return $pins
 }
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  expr {$sum / [llength $pins]}
+# earliest, mean and latest late arrival over pins
+proc arrival_range {pins} {
+  set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+  list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::max {*}$arrivals]
 }
 
-proc output_arrival {net} {
-  set driver [driver_iterm $net]
-  get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
+proc pin_arrival {inst pin} {
+  get_property [get_pins [$inst getName]/$pin] arrival_max_rise
 }
 
-# moves a clock pin to another net, and removes buffers that are left without loads
-proc move_clock_pin {iterm net} {
-  set old [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  while {[load_count $old] == 0} {
-    set driver [driver_iterm $old]
-    set above [[[$driver getInst] findITerm A] getNet]
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $old
-    set old $above
-  }
+proc location_microns {inst} {
+  lassign [$inst getLocation] x y
+  list [to_microns $x] [to_microns $y]
 }
 
-proc balance_trunk {} {
-  global tap_nets trunk_nets trunk_buffers trunk_master cts_cluster_size block
-  global trunk_feeder_delay trunk_feeder_span trunk_delay_step
-  # taps evened out
-  # The taps' own trees differ by up to half a nanosecond, so a tap that comes early gets a buffer
-  # ahead of it, round by round, until it is within one buffer's delay of the latest.
-  set tap_buffers {}
-  foreach net $tap_nets {
-    lappend tap_buffers [[driver_iterm $net] getInst]
-  }
-  for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set means {}
-    foreach net $tap_nets {
-      lappend means [mean_arrival [register_pins $net]]
+# buffers from a trunk net's driver to a point: one beside the driver, repeaters at most the
+# repeater distance apart along the way, x first, and the last at the point; returns the last
+proc trunk_path {name source to} {
+  global trunk_repeater_distance
+  lassign [location_microns [[driver_iterm $source] getInst]] from_x from_y
+  lassign $to to_x to_y
+  set run [expr {abs($to_x - $from_x)}]
+  set length [expr {$run + abs($to_y - $from_y)}]
+  set steps [expr {max(1, int(ceil($length / $trunk_repeater_distance)))}]
+  set net $source
+  for {set index 0} {$index <= $steps} {incr index} {
+    set along [expr {$index * $length / $steps}]
+    if {$along <= $run} {
+      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $along}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $run)}]
     }
-    set latest [tcl::mathfunc::max {*}$means]
-    set added 0
-    foreach net $tap_nets inst $tap_buffers mean $means {
-      if {$latest - $mean < $trunk_delay_step} continue
-      set input [$inst findITerm A]
-      lassign [$inst getLocation] x y
-      set name [$inst getName]_delay_$round
-      set delayed [trunk_buffer $name [legal_site [to_microns $x] [to_microns $y]] [$input getNet]]
-      connect_held $input $delayed
-      incr added
-    }
-    puts [format "clock taps: %.3f to %.3f ns, %d delayed" [tcl::mathfunc::min {*}$means] $latest $added]
-    if {!$added} break
+    set net [trunk_buffer ${name}_$index [legal_site $x $y] $net]
   }
+  return [[driver_iterm $net] getInst]
+}
 
+# slow gates on feeders
+# A gate whose own tree takes longer than a tap's would hold back its whole tap, since the tap's tree
+# is balanced to its latest register. Such gates leave the taps: nearby ones share a feeder, a path
+# of buffers from the trunk net whose arrival, with the path's estimated delay, reaches them first.
+proc feed_slow_gates {} {
+  global tap_nets trunk_nets block trunk_feeder_latency trunk_feeder_span trunk_feeder_loads
+  global trunk_repeater_distance trunk_stage_delay cts_cluster_size leaves
   estimate_parasitics -placement
-  set tap_pins {}
+  set slow {}
   foreach net $tap_nets {
-    lappend tap_pins {*}[register_pins $net]
-  }
-  set target [mean_arrival $tap_pins]
-  puts [format "clock gates: registers off the gates arrive at %.3f ns on average" $target]
-
-  # gates in the tap trees
-  set gates {}
-  foreach net $tap_nets {
-    set pending [list $net]
-    while {$pending ne {}} {
-      set pending [lassign $pending net]
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        if {[is_buffer $inst]} {
-          lappend pending [[$inst findITerm X] getNet]
-        } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-          lappend gates $load
-        }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set clock_pin [[$load getMTerm] getName]
+      # a clock multiplexer's time behind it is read from its functional clock input, since the
+      # constraints of the functional mode pass only that one
+      if {[string match *clock_mux* [$inst getName]]} {
+        set reference A0
+      } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        set reference $clock_pin
+      } else {
+        continue
+      }
+      set pins [tap_register_pins [leaf_output $inst]]
+      if {$pins eq {}} continue
+      set behind [expr {[lindex [arrival_range $pins] 1] - [pin_arrival $inst $reference]}]
+      if {$behind > $trunk_feeder_latency} {
+        lappend slow [list $load {*}[location_microns $inst] $behind $reference]
       }
     }
   }
-
-  # the arrival that each gate needs, and the best net for it in its tap's tree
-  set feeds {}
-  foreach clock_iterm $gates {
-    set inst [$clock_iterm getInst]
-    set pins [register_pins [[$inst findITerm GCLK] getNet]]
-    if {$pins eq {}} continue
-    set net [$clock_iterm getNet]
-    set clock_pin [$inst getName]/[[$clock_iterm getMTerm] getName]
-    set late [expr {[mean_arrival $pins] - $target}]
-    set wanted [expr {[get_property [get_pins $clock_pin] arrival_max_rise] - $late}]
-    set chosen $net
-    set best Inf
-    set candidate $net
-    while {$candidate ne "NULL"} {
-      set arrival [output_arrival $candidate]
-      if {($candidate eq $net || [load_count $candidate] < $cts_cluster_size)
-          && abs($arrival - $wanted) < $best} {
-        set best [expr {abs($arrival - $wanted)}]
-        set chosen $candidate
-        set chosen_arrival $arrival
-      }
-      if {[[driver_iterm $candidate] getInst] in $trunk_buffers} break
-      set candidate [parent_net $candidate]
-    }
-    if {$chosen_arrival - $wanted > $trunk_feeder_delay / 2} {
-      lassign [iterm_location $clock_iterm] x y
-      lappend feeds [list $clock_iterm $wanted [to_microns $x] [to_microns $y]]
-      continue
-    }
-    if {$chosen ne $net} {
-      move_clock_pin $clock_iterm $chosen
-      puts [format "clock gates: %s %.3f ns late, moved up to %s" $clock_pin $late [$chosen getName]]
-    }
-  }
-
-  # feeders, each for up to a cluster of nearby gates that want about the same arrival
+  # groups of up to a cluster of gates within the feeder span of the group's first gate
   set groups {}
-  foreach feed [lsort -real -index 1 $feeds] {
-    lassign $feed iterm wanted x y
+  foreach gate [lsort -real -decreasing -index 3 $slow] {
+    lassign $gate load x y
     set joined 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      set group [lindex $groups $index]
-      lassign [centre [lmap member $group {lrange $member 2 3}]] group_x group_y
-      if {[llength $group] < $cts_cluster_size && abs($x - $group_x) + abs($y - $group_y) < $trunk_feeder_span
-          && abs($wanted - [lindex $group 0 1]) < 2 * $trunk_feeder_delay} {
-        lset groups $index end+1 $feed
+      lassign [lindex $groups $index 0] first_load first_x first_y
+      if {[llength [lindex $groups $index]] < $cts_cluster_size
+          && abs($x - $first_x) + abs($y - $first_y) < $trunk_feeder_span} {
+        lset groups $index end+1 $gate
         set joined 1
         break
       }
     }
     if {!$joined} {
-      lappend groups [list $feed]
+      lappend groups [list $gate]
     }
   }
-
-  # Each feeder stands beside its trunk buffer, so that the trunk carries a short stub and the
-  # feeder drives the long way to its gates.
-  set feeders {}
+  # leaves: the cell, its clock input and the input from which its registers' arrivals count
+  set leaves [lmap net $tap_nets {list [[driver_iterm $net] getInst] A A}]
+  set loads [dict create]
+  set index 0
   foreach group $groups {
-    set wanted [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
-    set gates_at [centre [lmap member $group {lrange $member 2 3}]]
-    set source [feeder_source $wanted $gates_at NULL]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 1}]] / [llength $group]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 2}]] / [llength $group]}]
+    set source NULL
+    set best Inf
+    foreach name $trunk_nets {
+      set net [$block findNet $name]
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL" || [dict exists $loads $name] && [dict get $loads $name] >= $trunk_feeder_loads} continue
+      lassign [location_microns [$driver getInst]] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      set estimate [expr {[pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
+        + $trunk_stage_delay * (1 + ceil($distance / $trunk_repeater_distance))}]
+      if {$estimate < $best} {
+        set best $estimate
+        set source $net
+      }
+    }
     if {$source eq "NULL"} {
-      puts "clock gates: no trunk net has room for a feeder of [llength $group] gates"
-      continue
+      error "no trunk net has room for a feeder"
     }
-    set name core_trunk_feeder_[llength $feeders]
-    set site [legal_site {*}[iterm_location_microns [driver_iterm $source]]]
-    set feeder_net [trunk_buffer $name $site $source]
-    foreach member $group {
-      move_clock_pin [lindex $member 0] $feeder_net
+    dict incr loads [$source getName]
+    set feeder [trunk_path core_trunk_feeder_$index $source [list $centre_x $centre_y]]
+    set feeder_net [[$feeder findITerm X] getNet]
+    foreach gate $group {
+      set load [lindex $gate 0]
+      $load disconnect
+      $load connect $feeder_net
+      lappend leaves [list [$load getInst] [[$load getMTerm] getName] [lindex $gate 4]]
     }
-    lappend feeders [list $name $wanted $gates_at]
-    puts [format "clock gates: %s from %s for %d gates wanting %.3f ns" \
-      $name [$source getName] [llength $group] $wanted]
+    puts [format "clock gates: feeder %d from %s, %.3f ns estimated, for %d gates up to %.3f ns behind" \
+      $index [$source getName] $best [llength $group] [lindex $group 0 3]]
+    incr index
   }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match core_trunk_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
 
-  # The feeders' arrivals are guesses, so each moves along the trunk by half of what its registers
-  # miss, because every move also loads the trunk and shifts the others.
-  for {set round 0} {$round < 3} {incr round} {
+# taps and slow gates evened out
+# The tree builder balances each tap's tree, the time behind its gates included, but nothing across
+# the taps and the gates on feeders. So each of these whose registers come early, by the middle of
+# their spread, gets a delay cell ahead of its clock input, round by round, towards the latest one
+# at the start, with cells sized by what the cells inserted so far gave.
+proc leaf_output {inst} {
+  foreach name {X GCLK} {
+    set output [$inst findITerm $name]
+    if {$output ne "NULL"} {
+      return [$output getNet]
+    }
+  }
+  error "clock trunk: [$inst getName] has no clock output"
+}
+
+proc balance_leaves {} {
+  global leaves trunk_delay_cells trunk_balance_tolerance block
+  set estimate [dict create {*}$trunk_delay_cells]
+  set inserted {}
+  set target {}
+  for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
-    set updated {}
-    foreach feeder $feeders {
-      lassign $feeder name wanted gates_at
-      set inst [$block findInst $name]
-      set pins {}
-      foreach load [[[$inst findITerm X] getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend pins {*}[register_pins [[[$load getInst] findITerm GCLK] getNet]]
+    dict for {master guess} $estimate {
+      set measured {}
+      foreach name $inserted {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] eq $master} {
+          lappend measured [expr {[pin_arrival $inst X] - [pin_arrival $inst A]}]
         }
       }
-      set miss [expr {[mean_arrival $pins] - $target}]
-      set wanted [expr {$wanted - $miss / 2}]
-      set input [$inst findITerm A]
-      set source [feeder_source $wanted $gates_at [$input getNet]]
-      if {$source ne [$input getNet]} {
-        connect_held $input $source
-        lassign [legal_site {*}[iterm_location_microns [driver_iterm $source]]] x y
-        $inst setLocation [to_dbu $x] [to_dbu $y]
+      if {$measured ne {}} {
+        dict set estimate $master [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
       }
-      puts [format "clock gates: %s missed by %.3f ns, on %s" $name $miss [$source getName]]
-      lappend updated [list $name $wanted $gates_at]
     }
-    set feeders $updated
+    set middles {}
+    set lows {}
+    set highs {}
+    foreach leaf $leaves {
+      lassign $leaf inst pin reference
+      lassign [arrival_range [tap_register_pins [leaf_output $inst]]] low mean high
+      set shift [expr {[pin_arrival $inst $pin] - [pin_arrival $inst $reference]}]
+      lappend middles [expr {($low + $high) / 2 + $shift}]
+      lappend lows [expr {$low + $shift}]
+      lappend highs [expr {$high + $shift}]
+    }
+    if {$target eq {}} {
+      set target [tcl::mathfunc::max {*}$middles]
+      foreach leaf $leaves low $lows high $highs {
+        lassign $leaf inst pin reference
+        puts [format "clock leaves: %-60s %s at %.3f ns, registers %.3f to %.3f ns" [$inst getName] $pin \
+          [pin_arrival $inst $pin] $low $high]
+      }
+    }
+    set added 0
+    foreach leaf $leaves middle $middles low $lows high $highs {
+      lassign $leaf inst pin
+      set wanted [expr {$target - $middle}]
+      if {$wanted < $trunk_balance_tolerance} continue
+      # the longest cell that does not overshoot by more than the tolerance
+      set chosen {}
+      dict for {master delay} $estimate {
+        if {$delay <= $wanted + $trunk_balance_tolerance
+            && ($chosen eq {} || $delay > [dict get $estimate $chosen])} {
+          set chosen $master
+        }
+      }
+      if {$chosen eq {}} continue
+      set input [$inst findITerm $pin]
+      set name core_trunk_delay_${round}_[llength $inserted]
+      set delayed [trunk_buffer $name [legal_site {*}[location_microns $inst]] [$input getNet] $chosen]
+      connect_held $input $delayed
+      lappend inserted $name
+      incr added
+    }
+    puts [format "clock leaves: round %d, %d leaves, registers %.3f to %.3f ns against %.3f, %d delayed" \
+      $round [llength $leaves] [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] $target $added]
+    puts "clock leaves: delays [join [lmap {master delay} $estimate {format {%s %.3f} $master $delay}] {, }]"
+    if {!$added} break
   }
-  set_dont_touch [concat [lmap feeder $feeders {lindex $feeder 0}] [lmap feeder $feeders {
-    [[[$block findInst [lindex $feeder 0]] findITerm X] getNet] getName}]]
-}
-
-proc iterm_location_microns {iterm} {
-  lmap value [iterm_location $iterm] {to_microns $value}
-}
-
-# trunk net with room whose arrival, with a feeder's delay to the gates, best meets the wanted time
-proc feeder_source {wanted gates_at current} {
-  global trunk_nets block trunk_feeder_loads trunk_feeder_delay trunk_repeater_distance
-  lassign $gates_at gates_x gates_y
-  set source NULL
-  set best Inf
-  foreach name $trunk_nets {
-    set net [$block findNet $name]
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL" || ($net ne $current && [load_count $net] >= $trunk_feeder_loads)} continue
-    lassign [iterm_location_microns $driver] x y
-    set distance [expr {abs($x - $gates_x) + abs($y - $gates_y)}]
-    set delay [expr {$trunk_feeder_delay * (1 + $distance / $trunk_repeater_distance)}]
-    set miss [expr {abs([output_arrival $net] + $delay - $wanted)}]
-    if {$miss < $best} {
-      set best $miss
-      set source $net
+  detailed_placement
+  # every trunk cell, feeder and delay cell held in place and kept from repair
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match core_trunk_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held [$inst getName] [[[$inst findITerm X] getNet] getName]
     }
   }
-  return $source
+  set_dont_touch $held
 }

@@ -4,5 +4,5 @@ SDC = constraints/func.sdc
 FLOW_DIR = build/flow
 THREADS ?= 8
 TAPS ?=
-CORE_TRUNK ?= 0
+CORE_TRUNK ?= 1
 export CORE_TRUNK

@@ -17,6 +17,9 @@ read_db $results_dir/detail_place.odb
 set_opt_config {*}$optimization_settings
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
+# Estimates from the extraction rules: with the platform's wire figures the trunk's taps came up to
+# 0.25 ns later than extracted, and the feeders' gates only 0.05 ns, which unbalanced them.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 
 # macro clock pins
@@ -33,15 +36,6 @@ foreach inst [all_macros] {
   }
 }
 
-# trees
-set tree_nets {}
-if {$core_trunk} {
-  source [file dirname [info script]]/clock_trunk.tcl
-  set tree_nets [list -clk_nets $trunk_clock_nets]
-}
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew {*}$tree_nets
-
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -51,8 +45,9 @@ proc driver_iterm {net} {
   return NULL
 }
 
+# buffers, and the delay cells that even out the core clock's taps
 proc is_buffer {inst} {
-  string match sg13g2_buf_* [[$inst getMaster] getName]
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
 }
 
 proc load_count {net} {
@@ -89,8 +84,26 @@ proc parent_net {net} {
   [[$driver getInst] findITerm A] getNet
 }
 
+# trees
+set tree_options [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
 if {$core_trunk} {
-  balance_trunk
+  source [file dirname [info script]]/clock_trunk.tcl
+  # The nets behind the clock gates and multiplexers get their trees first. Gates whose trees are
+  # slow then hang from feeders on the trunk, and the trees on the taps and the other clock ports,
+  # built last, count the time behind each remaining gate. The taps and feeders are evened out last.
+  set root_nets [concat [lmap net $tap_nets {$net getName}] $other_clock_nets]
+  set gated_nets [lmap name $trunk_clock_nets {
+    expr {$name in $root_nets ? [continue] : $name}
+  }]
+  puts "clock trunk: trees behind [llength $gated_nets] gates and multiplexers first,\
+    then on [llength $root_nets] taps and clock ports"
+  clock_tree_synthesis {*}$tree_options -clk_nets $gated_nets
+  feed_slow_gates
+  clock_tree_synthesis {*}$tree_options -clk_nets $root_nets
+  balance_leaves
+} else {
+  clock_tree_synthesis {*}$tree_options
 }
 
 # nets that drive register clock pins through buffers alone, and above them, level by level, the
@@ -101,7 +114,8 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
   foreach sink [$net getITerms] {
     set master [[$sink getInst] getMaster]
-    if {[$sink isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+    if {[$sink isInputSignal] && [$master isSequential] && ![$master isBlock]
+        && [[$sink getMTerm] getName] eq "CLK"} {
       dict set level [$net getName] $net
       break
     }
@@ -129,7 +143,8 @@ for {set step 0} {$step < $macro_clock_levels} {incr step} {
 }
 set candidates {}
 dict for {name net} $level {
-  if {[ungated $net]} {
+  # the trunk's own nets are held, and keep their loads
+  if {[ungated $net] && ![$net isDoNotTouch]} {
     dict set candidates $name $net
   }
 }
@@ -205,7 +220,9 @@ foreach net $roots {
   }
 }
 
-# constraints against the tree
+# constraints against the tree, read with the wires estimated, since the port budgets refer to the
+# register nearest the tree's mean arrival when they are read
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

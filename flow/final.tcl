@@ -26,6 +26,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final.spef
 read_spef -corner slow $results_dir/final.spef
 read_spef -corner fast $results_dir/final.spef
+# again with the extracted wires, since the port budgets refer to the register nearest the tree's
+# mean arrival when the constraints are read
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set report $results_dir/final.rpt
 report_worst_slack -max > $report
 report_tns >> $report

@@ -15,11 +15,19 @@ foreach lib $fast_lib_files {
 read_db $results_dir/cts.odb
 set_opt_config {*}$optimization_settings
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-# more hold margin into the SRAMs
-set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins -hierarchical {*/A_CLK */B_CLK}]
+# The port budgets refer to the register nearest the tree's mean arrival, picked when the constraints
+# are read, so they are read again once the routes give the wires.
+proc constrain {} {
+  global macro_hold_uncertainty
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  # more hold margin into the SRAMs
+  set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins -hierarchical {*/A_CLK */B_CLK}]
+}
+constrain
 source $platform_dir/setRC.tcl
+# estimates from the extraction rules, which the platform's wire figures missed on the clock trunk
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 
 # ports whose buffers the tree stage's repair took out get them back
@@ -37,6 +45,7 @@ global_route -congestion_iterations $route_congestion_iterations \
 
 # timing on the routes
 estimate_parasitics -global_routing
+constrain
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -hold -skip_buffer_removal -setup_margin $route_setup_margin -hold_margin $hold_margin

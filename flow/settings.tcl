@@ -104,10 +104,17 @@ set trunk_buffer sg13g2_buf_16
 set trunk_bands 4
 set trunk_taps_per_band 4
 set trunk_repeater_distance 600
-set trunk_feeder_delay 0.15
-set trunk_feeder_span 600
-set trunk_feeder_loads 6
-set trunk_delay_step 0.12
+# gates whose own trees take longer (ns) go on feeders from the trunk, up to a cluster each within the
+# span (um); a trunk net takes at most the given count of feeders; a trunk stage takes about the delay
+set trunk_feeder_latency 0.4
+set trunk_feeder_span 400
+set trunk_feeder_loads 8
+set trunk_stage_delay 0.15
+# cells that even out the taps, with a first guess of their delay (ns), and how close is even
+set trunk_delay_cells {
+  sg13g2_buf_4 0.09 sg13g2_dlygate4sd1_1 0.31 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd3_1 0.72
+}
+set trunk_balance_tolerance 0.04
 set setup_margin 0.1
 set hold_margin 0.1
 # routing took up to 0.11 ns of the hold slack into the SRAMs, so their clock pins get more

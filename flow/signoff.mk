@@ -4,7 +4,7 @@ SIGNOFF_OUT ?= build/signoff/full
 
 # the project's own checks on the final layout
 own_checks: gds
-	$(MAKE) clock_report gray_report check_floorplan scan_sim fourstate check_macro_inputs check_tm2
+	$(MAKE) clock_report gray_report check_floorplan check_trunk scan_sim fourstate check_macro_inputs check_tm2
 
 # the whole sign-off, from the RTL to the GDS
 signoff: gds own_checks
