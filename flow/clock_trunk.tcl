@@ -399,7 +399,7 @@ proc trunk_path {name source to} {
 # is balanced to its latest register. Such gates leave the taps: nearby ones share a feeder, a path
 # of buffers from the trunk net whose arrival, with the path's estimated delay, reaches them first.
 proc feed_slow_gates {} {
-  global tap_nets trunk_nets block trunk_feeder_latency trunk_feeder_span trunk_feeder_loads
+  global tap_nets trunk_nets block trunk_feeder_latency trunk_feeder_span
   global trunk_repeater_distance trunk_stage_delay cts_cluster_size leaves
   estimate_parasitics -placement
   set slow {}
@@ -445,7 +445,6 @@ proc feed_slow_gates {} {
   }
   # leaves: the cell, its clock input and the input from which its registers' arrivals count
   set leaves [lmap net $tap_nets {list [[driver_iterm $net] getInst] A A}]
-  set loads [dict create]
   set index 0
   foreach group $groups {
     set centre_x [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 1}]] / [llength $group]}]
@@ -455,7 +454,8 @@ proc feed_slow_gates {} {
     foreach name $trunk_nets {
       set net [$block findNet $name]
       set driver [driver_iterm $net]
-      if {$driver eq "NULL" || [dict exists $loads $name] && [dict get $loads $name] >= $trunk_feeder_loads} continue
+      # the library's fanout limit binds the trunk too
+      if {$driver eq "NULL" || [load_count $net] >= $cts_cluster_size} continue
       lassign [location_microns [$driver getInst]] x y
       set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
       set estimate [expr {[pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
@@ -468,7 +468,6 @@ proc feed_slow_gates {} {
     if {$source eq "NULL"} {
       error "no trunk net has room for a feeder"
     }
-    dict incr loads [$source getName]
     set feeder [trunk_path core_trunk_feeder_$index $source [list $centre_x $centre_y]]
     set feeder_net [[$feeder findITerm X] getNet]
     foreach gate $group {

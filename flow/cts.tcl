@@ -226,11 +226,13 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set_max_transition $flow_max_transition [current_design]
 # more hold margin into the SRAMs
 set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins -hierarchical {*/A_CLK */B_CLK}]
 
-# setup at the slow corner, hold at the fast one
+# slews and loads, then setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -11,6 +11,7 @@ foreach lib $slow_lib_files {
 read_db $results_dir/place.odb
 set_opt_config {*}$optimization_settings
 read_sdc $::env(SDC)
+set_max_transition $flow_max_transition [current_design]
 source [file dirname [info script]]/scan_stitch.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -21,6 +21,7 @@ proc constrain {} {
   global macro_hold_uncertainty
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+  set_max_transition $::flow_max_transition [current_design]
   # more hold margin into the SRAMs
   set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins -hierarchical {*/A_CLK */B_CLK}]
 }
@@ -48,6 +49,7 @@ estimate_parasitics -global_routing
 constrain
 report_worst_slack -max
 report_worst_slack -min
+repair_design
 repair_timing -setup -hold -skip_buffer_removal -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 

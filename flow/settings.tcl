@@ -105,16 +105,18 @@ set trunk_bands 4
 set trunk_taps_per_band 4
 set trunk_repeater_distance 600
 # gates whose own trees take longer (ns) go on feeders from the trunk, up to a cluster each within the
-# span (um); a trunk net takes at most the given count of feeders; a trunk stage takes about the delay
+# span (um), on trunk nets with fewer loads than a cluster; a trunk stage takes about the delay (ns)
 set trunk_feeder_latency 0.4
 set trunk_feeder_span 400
-set trunk_feeder_loads 8
 set trunk_stage_delay 0.15
 # cells that even out the taps, with a first guess of their delay (ns), and how close is even
 set trunk_delay_cells {
   sg13g2_buf_4 0.09 sg13g2_dlygate4sd1_1 0.31 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd3_1 0.72
 }
 set trunk_balance_tolerance 0.04
+# The flow holds every slew below this (ns), under the libraries' limits: drivers of 1 to 2 ns edges on
+# long wires came 0.4 ns slower in sign-off's extraction than in the flow's (run 10)
+set flow_max_transition 1.0
 set setup_margin 0.1
 set hold_margin 0.1
 # routing took up to 0.11 ns of the hold slack into the SRAMs, so their clock pins get more
