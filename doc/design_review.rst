@@ -124,10 +124,9 @@ run that covers it.
        had to cross two macro rows.
      - medium
      - The root, branch points and taps are derived from placeable area, the
-       trunk rises in a macro-free column, and the floorplan check confirms
-       every planned buffer site.
-     - placement run with the floorplan check, clock tree run with the clock
-       report
+       trunk rises in a macro-free column, and ``make check_trunk`` confirms
+       every trunk buffer's site and the trunk's rule on the routed design.
+     - clock tree run (runs 10 and 11) with check_trunk and the clock report
    * - DR-13
      - On the upright firing-table and result macros the Metal4 supply stripes
        run parallel to the Metal5 straps, so the planned grid never connected

@@ -973,19 +973,34 @@ Core tree
 core_clk enters on the south edge at the foot of the filter column and rises
 on a non-default-rule trunk (double width and spacing on Metal4 and Metal5).
 Metal4 runs north to south and is blocked over the macros, so the trunk rises
-in the macro-free filter column and turns east on Metal5. The flip-flops'
-centre is at about (1,700, 1,030), on band 2's pong macro, so the root is
-placed at the nearest placeable site, in band 1's under-macro row. From the
-root a balanced tree of pre-placed buffers reaches about 16 taps of about 1,140
-sinks each, with their sites derived from placeable area and checked by the
-floorplan check. Branches run east and west on Metal5 in the under-macro rows. Below each tap the tree
+in the macro-free column above the port and turns east along a row that is
+clear of macros as far as the root, which stands at the centre of the
+branch points. From the root the trunk reaches four branch points, one for
+each band of the core from south to north, each with a western and an eastern
+driver, and from these 16 taps, one for each cell of a 4 x 4 grid over the
+clock's sinks. Every trunk buffer stands on a free site clear of the macros
+and their keep-outs, which the tree stage derives from the floorplan and
+``make check_trunk`` checks on the routed design. Below each tap the tree
 builder forms clusters of at most 8, the library's fanout limit.
+
+The 62 clock gates carry about 7,300 of the 16,135 core registers, and a
+gate's own tree takes up to 1.4 ns where its registers spread over a filter
+lane. So each gate stands at the median point of its registers, the trees
+behind the gates and the clock multiplexers are built first, and every gate
+or multiplexer whose tree takes more than 0.4 ns is fed from the trunk net
+that reaches it first, on a feeder of buffers at most 600 um apart. The tap
+trees, built next, balance their own gates. Each tap, fed gate and
+multiplexer that still comes early, by the middle of its registers' spread,
+then gets delay cells ahead of its clock input, sized round by round from what
+the cells inserted so far gave. The test clock for the lane and pclk trees
+thus reaches their ``clock_mux`` instances on feeders of their own, off the
+balanced tree.
 
 The insertion target follows from the stage count. A buffer stage costs about
 0.2 ns at the slow corner (``sg13g2_buf_8`` at 0.1 ns input slew and 0.1 pF),
 and a repeated double-width Metal5 wire about 0.25 ns per mm.
 
-.. list-table:: Core tree insertion, estimate
+.. list-table:: Core tree insertion, estimate of the plan
    :header-rows: 1
 
    * - Part
@@ -1005,17 +1020,21 @@ and a repeated double-width Metal5 wire about 0.25 ns per mm.
 
 The target of 2.6 ns keeps 0.3 ns for the balancing of near taps to far ones
 and for detours around macros, and the limit another 0.4 ns for extraction.
+As built (run 11, slow corner, extracted), the trunk reaches the root in
+1.05 ns and the tap outputs in 1.60 to 1.89 ns, delay cells included, and the
+registers see 2.42 ns of insertion at most and 0.29 ns of skew, SRAM clock
+pins included.
 
 Macro clock pins join the tree one level above the leaves that clock the
-registers talking to that macro, so they arrive 0.2 to 0.4 ns early (one leaf
-level). This gives the macro read its margin and cuts the hold padding on the
-macro inputs (finding DR-11). The skew target is a register spread of 0.15 ns
-plus a macro offset of at most 0.30 ns, 0.45 ns in all, which leaves 0.15 ns
-to the limit. The clock report gives the offset of every macro clock pin.
-
-The test clock for the lane and pclk trees reaches their ``clock_mux``
-instances on a separate buffered branch from the port, so that it does not
-load the balanced tree.
+registers talking to that macro: each hangs, behind a buffer of its own, on
+the net two levels above those registers' leaf net, so that it comes one
+buffer stage before them. This gives the
+macro read its margin and cuts the hold padding on the macro inputs (finding
+DR-11). The plan's target is 0.2 to 0.4 ns early; run 11 gives 0.07 ns on
+average, and the macro reads meet setup all the same. The skew target is a
+register spread of 0.15 ns plus a macro offset of at most 0.30 ns, 0.45 ns in
+all, which leaves 0.15 ns to the limit. The clock report gives the offset of
+every macro clock pin.
 
 Lane and pclk trees
 ~~~~~~~~~~~~~~~~~~~

@@ -62,3 +62,8 @@ the macro read relies on (+0.02 ns against -0.25 ns). Not tried: a gate
 placement that keeps every gate near its tap, and a port on another edge.
 The trunk nets keep their rule but also route on Metal2 and Metal3, since the
 global route stage gives no layer range per net.
+
+Run 10 (10_trunk_signoff.rst) rebuilt the trunk on these findings: the gates stand
+at the middle of their registers, the slow ones and the clock multiplexers hang from
+feeders off the trunk, the taps share the sinks by a grid, and delay cells even out
+taps, gates and multiplexers. It meets the limits, and the flow builds it by default.

@@ -109,14 +109,35 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 4.05
      - 112,266
+   * - 10
+     - 13 taps, frozen RTL, core clock trunk rebuilt
+     - GDS and the whole sign-off (failed: slack, electrical)
+     - +0.17
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 4.06
+     - 112,266
+   * - 11
+     - 13 taps, frozen RTL, core clock trunk, slews under 1.0 ns
+     - GDS and the whole sign-off
+     - +0.19
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 4.08
+     - 112,266
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
 05_first_signoff.rst, 06_second_signoff.rst, 07_third_signoff.rst,
-08_core_trunk.rst and 09_frozen_signoff.rst.
+08_core_trunk.rst, 09_frozen_signoff.rst, 10_trunk_signoff.rst and
+11_trunk_signoff.rst.
 
-The WNS, TNS and hold of runs 03 to 09 are the flow's own figures after
-routing, with the platform's single extraction rule set. Sign-off's figures,
-extracted at maximum and minimum RC, are in the records. Run 09's sign-off
-figures are kept in signoff.csv, which the sign-off command's record check
-compares with later runs.
+The WNS, TNS and hold of runs 03 to 11 are the flow's own figures after
+routing, with the platform's single extraction rule set. Sign-off's figures
+are in the records; they differ, and run 10's setup slack was -0.20 ns at
+sign-off against the flow's +0.17 ns. Run 11's sign-off figures are kept in
+signoff.csv, written by the sign-off command's ``--record``.

@@ -11,17 +11,16 @@ neighbor. The core clock is 128 MHz. The block holds 12 SRAM macros and
 
 ![Routed layout](doc/images/layout_routed.png)
 
-The routed block, 3,154 x 2,102 um (run 09). The averaging buffers stand in pairs at
+The routed block, 3,154 x 2,102 um (run 11). The averaging buffers stand in pairs at
 the top of each lane band, the firing table upright in the north-east, the
 result memory on the east edge and the gain memory in the south-east. The
 picture is made by `make layout_picture`.
 
 ## Status
 
-Run 09 gave SIGNOFF PASS on the layout built from commit `df81111`, in both
-modes, and the project's own scripts passed on the same layout (runs/
-has the records). The flow rebuilds that layout from a clean clone with the
-same figures. `make signoff` was not run as one command from a clean
+Run 11 gave SIGNOFF PASS on the layout built from commit `2f0aa44`, in both
+modes, with the core clock on the plan's pre-placed trunk, and the project's
+own scripts passed on the same layout (runs/ has the records). `make signoff` was not run as one command from a clean
 checkout: the flow, the own checks and the sign-off were run one after the
 other on the same build. The RTL is frozen at commit `bfed268`: a later RTL
 change needs a reason from a report, a review or a failing test, named in
@@ -29,34 +28,34 @@ its commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup slack, slow corner | >= 0 | +0.133 ns func, +26.3 ns shift | run 09, sign-off |
-| hold slack | >= 0 | +0.104 ns func, +0.026 ns shift (fast corner) | run 09, sign-off |
-| core_clk insertion delay, slow corner | 3.0 ns | 2.28 ns | run 09, clock report |
-| core_clk skew, SRAM clock pins included | 0.6 ns | 0.40 ns | run 09, clock report |
-| lane clock insertion delay | 2.7 ns | 1.17 to 1.31 ns | run 09, clock report |
-| lane clock skew | 0.5 ns | 0.05 to 0.06 ns | run 09, clock report |
-| Gray pointer arrival spread | 1.0 ns | 0.08 ns at most | run 09, Gray pointer report |
-| Gray pointer delay | 5.0 ns | 0.44 ns at most | run 09, Gray pointer report |
-| utilization | 62% | 62.1% placed | run 09, floorplan check |
-| static IR drop per rail | 3% | 0.05% (fed at every TopMetal1 pin) | run 09, sign-off |
+| setup slack, slow corner | >= 0 | +0.196 ns func, +26.5 ns shift | run 11, sign-off |
+| hold slack | >= 0 | +0.008 ns func and shift (fast corner) | run 11, sign-off |
+| core_clk insertion delay, slow corner | 3.0 ns | 2.42 ns | run 11, clock report |
+| core_clk skew, SRAM clock pins included | 0.6 ns | 0.29 ns | run 11, clock report |
+| lane clock insertion delay | 2.7 ns | 1.08 to 1.36 ns | run 11, clock report |
+| lane clock skew | 0.5 ns | 0.02 to 0.09 ns | run 11, clock report |
+| Gray pointer arrival spread | 1.0 ns | 0.05 ns at most | run 11, Gray pointer report |
+| Gray pointer delay | 5.0 ns | 0.43 ns at most | run 11, Gray pointer report |
+| utilization | 62% | 62.3% placed | run 11, floorplan check |
+| static IR drop per rail | 3% | 0.07% (fed at every TopMetal1 pin) | run 11, sign-off |
 | frame cycles (bench_frame_cycles) | 512 | 512 | bench, workload run |
 | macro area | 1,700,000 um2 at least | 1,735,776 um2 | floorplan check |
-| TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 09, check_tm2 |
+| TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 11, check_tm2 |
 
 Closed: every unit's RTL, the bench (11 runs), coverage (99% of lines),
 mutants (28 of 30, and 19 of 20 in control logic), placement on the designed
-floorplan, 20 scan chains shifted in simulation, clock trees, routing, DRC
-and LVS, equivalence of the routed netlist with the RTL, and the project's
-own checks. Open:
+floorplan, 20 scan chains shifted in simulation, the core_clk trunk of
+pre-placed buffers with the tree builder below its 16 taps (`make
+check_trunk`), the lane and pclk trees, routing, DRC and LVS, equivalence of
+the routed netlist with the RTL, and the project's own checks. Open:
 
-- The plan's pre-placed core_clk trunk and tap tree. It is in the flow as
-  `CORE_TRUNK=1` but misses the skew limit (0.673 ns) and setup after
-  routing, so the delivered tree is built by the tree builder alone
-  (runs/08_core_trunk.rst).
+- Hold at the fast corner has 8 ps of margin at sign-off, on a scan-input path
+  from `u_gain_fetch` to `u_regfile`; the flow's own figure for it is +0.09 ns.
 - A set can still mix echoes of two firing slots after a realignment (second
   review, case 1): frames carry no slot tag, and the fix is not built.
-- The macro clocks arrive 0.17 ns before their registers on average, short of
-  the plan's 0.2 to 0.4 ns; the macro reads meet setup all the same.
+- The macro clocks arrive 0.07 ns before their registers on average, short of
+  the plan's 0.2 to 0.4 ns; the macro reads meet setup all the same. Hanging
+  them a level higher raised the skew to 0.49 ns (runs/11_trunk_signoff.rst).
 - Three mutants survive: a gain-fetch clock-gate clock inverted and a lane
   buffer's release pointer without reset, which no bench run shows at the
   ports yet, and bit 14 of the not-ready count, which no frame can reach.
@@ -75,11 +74,12 @@ steps each runs.
 
     make THREADS=8 gds      # synthesis to the merged GDS, about 4 minutes
     make views              # hand-off views in build/views
-    make own_checks         # clock and Gray pointer reports, floorplan, scan, four-state, macro inputs, TopMetal2
+    make own_checks         # clock and Gray pointer reports, floorplan, trunk, scan, four-state, macro inputs, TopMetal2
     make signoff            # the whole sign-off, about 45 minutes
 
 Every stage keeps its database and DEF in build/flow and reruns only when
-the content of its inputs changes.
+the content of its inputs changes. `CORE_TRUNK=0` builds core_clk with the
+tree builder alone, as up to run 09.
 
 ## Test
 
