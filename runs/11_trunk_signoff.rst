@@ -65,8 +65,11 @@ TopMetal2 check, the routed-design check and the equivalence of the routed
 netlist with the RTL.
 
 Weaknesses left: hold at the fast corner has 8 ps of margin on a scan-input
-path between two trees (the flow's own figure for it was +0.09 ns), and the
-macro clocks come 0.07 ns early on average against the plan's 0.2 to 0.4 ns.
+path from a feeder's gate to a tap (the flow's own figure for it is +0.11 ns:
+sign-off's extraction gives the trunk's long branch wires 0.08 to 0.14 ns more
+delay than the flow's). A hold margin of 0.2 ns at the route stage, tried on the
+same netlist, inserted 13,686 hold buffers in place of 864 and 2.8% more design
+area, so it was not kept. The macro clocks come 0.07 ns early on average against the plan's 0.2 to 0.4 ns.
 Hanging them three levels above their registers' leaves (a trial on the same
 netlist) brought them 0.10 ns early but raised the skew to 0.49 ns and cut
 setup to +0.12 ns, so the flow keeps two levels.

@@ -50,7 +50,9 @@ check_trunk`), the lane and pclk trees, routing, DRC and LVS, equivalence of
 the routed netlist with the RTL, and the project's own checks. Open:
 
 - Hold at the fast corner has 8 ps of margin at sign-off, on a scan-input path
-  from `u_gain_fetch` to `u_regfile`; the flow's own figure for it is +0.09 ns.
+  from `u_gain_fetch` to `u_regfile`; the flow's own figure for it is +0.11 ns,
+  since sign-off's extraction gives the trunk's long wires more delay. A larger
+  hold margin in the flow cost 13,686 hold buffers and was not kept.
 - A set can still mix echoes of two firing slots after a realignment (second
   review, case 1): frames carry no slot tag, and the fix is not built.
 - The macro clocks arrive 0.07 ns before their registers on average, short of
@@ -89,10 +91,12 @@ It runs the sign-off command's lock, design, bench, coverage and mutation
 checks, the flow at full size to the merged GDS, a check of the routed
 design (constraints, macros, supplies, routes, router DRC, slack), the
 equivalence of the routed netlist with the RTL, the clock and Gray pointer
-reports, the scan shift simulation, the four-state check, the unit
+reports, the core clock trunk check, the scan shift simulation, the four-state check, the unit
 testbenches, the macro-input check, the TopMetal2 check, the early sign-off of the placed design and the
 floorplan check, and ends with a line `ci: N passed, N failed`. In a clean
-clone of commit `af19b84` it took about 10 minutes and passed all 15 steps.
+clone of commit `7ca1c16` it took about 10 minutes and passed all 15 steps,
+and rebuilt run 11's layout with the same slack, area and clock figures; the
+trunk check is the 16th step since.
 
 ## Documents
 
