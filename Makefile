@@ -63,22 +63,22 @@ $(FLOW_DIR)/scan_swap.odb: $(FLOW_DIR)/pdn.odb FORCE
 	$(call step,scan_swap,flow/scan_swap.tcl flow/settings.tcl $(FLOW_DIR)/pdn.odb.sum,$(call run_stage,scan_swap))
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan_swap.odb FORCE
-	$(call step,place,flow/place.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/scan_swap.odb.sum,$(call run_stage,place))
+	$(call step,place,flow/place.tcl flow/rc.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/scan_swap.odb.sum,$(call run_stage,place))
 
 $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/place.odb FORCE
-	$(call step,detail_place,flow/detail_place.tcl flow/scan_stitch.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/place.odb.sum,$(call run_stage,detail_place))
+	$(call step,detail_place,flow/detail_place.tcl flow/rc.tcl flow/scan_stitch.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/place.odb.sum,$(call run_stage,detail_place))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/detail_place.odb FORCE
-	$(call step,cts,flow/cts.tcl flow/clock_trunk.tcl flow/macros.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_place.odb.sum,$(call run_stage,cts),CORE_TRUNK=$(CORE_TRUNK))
+	$(call step,cts,flow/cts.tcl flow/rc.tcl flow/clock_trunk.tcl flow/macros.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_place.odb.sum,$(call run_stage,cts),CORE_TRUNK=$(CORE_TRUNK))
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb FORCE
-	$(call step,global_route,flow/global_route.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/cts.odb.sum,$(call run_stage,global_route))
+	$(call step,global_route,flow/global_route.tcl flow/rc.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/cts.odb.sum,$(call run_stage,global_route))
 
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb FORCE
-	$(call step,detail_route,flow/detail_route.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/global_route.odb.sum,$(call run_stage,detail_route))
+	$(call step,detail_route,flow/detail_route.tcl flow/rc.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/global_route.odb.sum,$(call run_stage,detail_route))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/detail_route.odb FORCE
-	$(call step,final,flow/final.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_route.odb.sum,$(call run_stage,final))
+	$(call step,final,flow/final.tcl flow/rc.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_route.odb.sum,$(call run_stage,final))
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 	$(call step,gds,scripts/merge_gds.py $(FLOW_DIR)/final.odb.sum,$(call run_merge,$(FLOW_DIR)/final.def,$@))

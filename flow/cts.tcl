@@ -16,7 +16,7 @@ foreach lib $fast_lib_files {
 read_db $results_dir/detail_place.odb
 set_opt_config {*}$optimization_settings
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 # Estimates from the extraction rules: with the platform's wire figures the trunk's taps came up to
 # 0.25 ns later than extracted, and the feeders' gates only 0.05 ns, which unbalanced them.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

@@ -13,7 +13,7 @@ set_opt_config {*}$optimization_settings
 read_sdc $::env(SDC)
 set_max_transition $flow_max_transition [current_design]
 source [file dirname [info script]]/scan_stitch.tcl
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 set_dont_use $dont_use_cells
 
 # port buffers, electrical repair, then legal sites

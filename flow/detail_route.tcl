@@ -16,7 +16,7 @@ read_db $results_dir/global_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 
 # fill before the route, so that the router sees the finished rows
 filler_placement $fill_cells

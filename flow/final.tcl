@@ -16,7 +16,7 @@ read_db $results_dir/detail_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 
 write_db $results_dir/final.odb
 write_def $results_dir/final.def

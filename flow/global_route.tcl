@@ -26,7 +26,7 @@ proc constrain {} {
   set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins -hierarchical {*/A_CLK */B_CLK}]
 }
 constrain
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 # estimates from the extraction rules, which the platform's wire figures missed on the clock trunk
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells

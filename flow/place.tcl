@@ -11,7 +11,7 @@ foreach lib $slow_lib_files {
 read_db $results_dir/scan_swap.odb
 set_opt_config {*}$optimization_settings
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density $place_density

@@ -36,7 +36,7 @@ if {$view eq "abstract"} {
   write_verilog -remove_cells $physical_masters $views_dir/$design.v
 } else {
   # parasitics
-  source $platform_dir/setRC.tcl
+  source [file dirname [info script]]/rc.tcl
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $views_dir/${design}_$view.spef
   read_spef -corner $view $views_dir/${design}_$view.spef

@@ -72,7 +72,7 @@ if {!$sdc_error && [llength $unmatched] == 0} {
   puts "PASS flow_constraints: every object of $::env(SDC) matched"
 }
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$results_dir/final.spef"}]
 if {[file exists $spef]} {

@@ -24,7 +24,7 @@ read_db $results_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 if {$stage eq "final"} {
   read_spef -corner slow $results_dir/final.spef
   read_spef -corner fast $results_dir/final.spef
