@@ -126,7 +126,7 @@ run that covers it.
      - The root, branch points and taps are derived from placeable area, the
        trunk rises in a macro-free column, and ``make check_trunk`` confirms
        every trunk buffer's site and the trunk's rule on the routed design.
-     - clock tree run (runs 10 and 11) with check_trunk and the clock report
+     - clock tree run (runs 10 to 12) with check_trunk and the clock report
    * - DR-13
      - On the upright firing-table and result macros the Metal4 supply stripes
        run parallel to the Metal5 straps, so the planned grid never connected

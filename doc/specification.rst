@@ -1020,9 +1020,9 @@ and a repeated double-width Metal5 wire about 0.25 ns per mm.
 
 The target of 2.6 ns keeps 0.3 ns for the balancing of near taps to far ones
 and for detours around macros, and the limit another 0.4 ns for extraction.
-As built (run 11, slow corner, extracted), the trunk reaches the root in
-1.05 ns and the tap outputs in 1.60 to 1.89 ns, delay cells included, and the
-registers see 2.42 ns of insertion at most and 0.29 ns of skew, SRAM clock
+As built (run 12, slow corner, extracted), the trunk reaches the root in
+1.06 ns and the tap outputs in 1.64 to 1.96 ns, delay cells included, and the
+registers see 2.57 ns of insertion at most and 0.35 ns of skew, SRAM clock
 pins included.
 
 Macro clock pins join the tree one level above the leaves that clock the
@@ -1030,7 +1030,7 @@ registers talking to that macro: each hangs, behind a buffer of its own, on
 the net two levels above those registers' leaf net, so that it comes one
 buffer stage before them. This gives the
 macro read its margin and cuts the hold padding on the macro inputs (finding
-DR-11). The plan's target is 0.2 to 0.4 ns early; run 11 gives 0.07 ns on
+DR-11). The plan's target is 0.2 to 0.4 ns early; run 12 gives 0.07 ns on
 average, and the macro reads meet setup all the same. The skew target is a
 register spread of 0.15 ns plus a macro offset of at most 0.30 ns, 0.45 ns in
 all, which leaves 0.15 ns to the limit. The clock report gives the offset of

@@ -73,3 +73,7 @@ area, so it was not kept. The macro clocks come 0.07 ns early on average against
 Hanging them three levels above their registers' leaves (a trial on the same
 netlist) brought them 0.10 ns early but raised the skew to 0.49 ns and cut
 setup to +0.12 ns, so the flow keeps two levels.
+
+Run 12 found the cause of the hold gap: the flow counted every via at 0.002
+ohm. With the technology LEF's cut resistances, sign-off gives 44 ps of hold
+(12_via_resistance_signoff.rst).

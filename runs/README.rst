@@ -129,15 +129,27 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 4.08
      - 112,266
+   * - 12
+     - 13 taps, frozen RTL, core clock trunk, the LEF's cut resistances
+     - GDS and the whole sign-off
+     - +0.10
+     - 0
+     - +0.02
+     - 0
+     - 0
+     - 4.09
+     - 112,266
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
 05_first_signoff.rst, 06_second_signoff.rst, 07_third_signoff.rst,
-08_core_trunk.rst, 09_frozen_signoff.rst, 10_trunk_signoff.rst and
-11_trunk_signoff.rst.
+08_core_trunk.rst, 09_frozen_signoff.rst, 10_trunk_signoff.rst,
+11_trunk_signoff.rst and 12_via_resistance_signoff.rst.
 
-The WNS, TNS and hold of runs 03 to 11 are the flow's own figures after
-routing, with the platform's single extraction rule set. Sign-off's figures
-are in the records; they differ, and run 10's setup slack was -0.20 ns at
-sign-off against the flow's +0.17 ns. Run 11's sign-off figures are kept in
-signoff.csv, written by the sign-off command's ``--record``.
+The WNS, TNS and hold of runs 03 to 12 are the flow's own figures after
+routing. Up to run 11 the flow counted every via at 0.002 ohm (the platform's
+RC script), and its figures were optimistic: run 10's setup slack was -0.20 ns
+at sign-off against the flow's +0.17 ns. From run 12 on the flow keeps the
+technology LEF's cut resistances, as sign-off does. Sign-off's figures are in
+the records; run 12's are kept in signoff.csv, written by the sign-off
+command's ``--record``.

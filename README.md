@@ -11,14 +11,14 @@ neighbor. The core clock is 128 MHz. The block holds 12 SRAM macros and
 
 ![Routed layout](doc/images/layout_routed.png)
 
-The routed block, 3,154 x 2,102 um (run 11). The averaging buffers stand in pairs at
+The routed block, 3,154 x 2,102 um (run 12). The averaging buffers stand in pairs at
 the top of each lane band, the firing table upright in the north-east, the
 result memory on the east edge and the gain memory in the south-east. The
 picture is made by `make layout_picture`.
 
 ## Status
 
-Run 11 gave SIGNOFF PASS on the layout built from commit `2f0aa44`, in both
+Run 12 gave SIGNOFF PASS on the layout built from commit `5cc2961`, in both
 modes, with the core clock on the plan's pre-placed trunk, and the project's
 own scripts passed on the same layout (runs/ has the records). `make signoff` was not run as one command from a clean
 checkout: the flow, the own checks and the sign-off were run one after the
@@ -28,19 +28,19 @@ its commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup slack, slow corner | >= 0 | +0.196 ns func, +26.5 ns shift | run 11, sign-off |
-| hold slack | >= 0 | +0.008 ns func and shift (fast corner) | run 11, sign-off |
-| core_clk insertion delay, slow corner | 3.0 ns | 2.42 ns | run 11, clock report |
-| core_clk skew, SRAM clock pins included | 0.6 ns | 0.29 ns | run 11, clock report |
-| lane clock insertion delay | 2.7 ns | 1.08 to 1.36 ns | run 11, clock report |
-| lane clock skew | 0.5 ns | 0.02 to 0.09 ns | run 11, clock report |
-| Gray pointer arrival spread | 1.0 ns | 0.05 ns at most | run 11, Gray pointer report |
-| Gray pointer delay | 5.0 ns | 0.43 ns at most | run 11, Gray pointer report |
-| utilization | 62% | 62.3% placed | run 11, floorplan check |
-| static IR drop per rail | 3% | 0.07% (fed at every TopMetal1 pin) | run 11, sign-off |
+| setup slack, slow corner | >= 0 | +0.131 ns func, +26.3 ns shift | run 12, sign-off |
+| hold slack | >= 0 | +0.044 ns func and shift (fast corner) | run 12, sign-off |
+| core_clk insertion delay, slow corner | 3.0 ns | 2.57 ns | run 12, clock report |
+| core_clk skew, SRAM clock pins included | 0.6 ns | 0.35 ns | run 12, clock report |
+| lane clock insertion delay | 2.7 ns | 1.12 to 1.29 ns | run 12, clock report |
+| lane clock skew | 0.5 ns | 0.03 to 0.11 ns | run 12, clock report |
+| Gray pointer arrival spread | 1.0 ns | 0.07 ns at most | run 12, Gray pointer report |
+| Gray pointer delay | 5.0 ns | 0.43 ns at most | run 12, Gray pointer report |
+| utilization | 62% | 62.3% placed | run 12, floorplan check |
+| static IR drop per rail | 3% | 0.05% (fed at every TopMetal1 pin) | run 12, sign-off |
 | frame cycles (bench_frame_cycles) | 512 | 512 | bench, workload run |
 | macro area | 1,700,000 um2 at least | 1,735,776 um2 | floorplan check |
-| TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 11, check_tm2 |
+| TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 12, check_tm2 |
 
 Closed: every unit's RTL, the bench (11 runs), coverage (99% of lines),
 mutants (28 of 30, and 19 of 20 in control logic), placement on the designed
@@ -49,10 +49,8 @@ pre-placed buffers with the tree builder below its 16 taps (`make
 check_trunk`), the lane and pclk trees, routing, DRC and LVS, equivalence of
 the routed netlist with the RTL, and the project's own checks. Open:
 
-- Hold at the fast corner has 8 ps of margin at sign-off, on a scan-input path
-  from `u_gain_fetch` to `u_regfile`; the flow's own figure for it is +0.11 ns,
-  since sign-off's extraction gives the trunk's long wires more delay. A larger
-  hold margin in the flow cost 13,686 hold buffers and was not kept.
+- Hold at the fast corner has 44 ps of margin at sign-off (8 ps in run 11,
+  before the flow counted the vias' resistance; runs/12_via_resistance_signoff.rst).
 - A set can still mix echoes of two firing slots after a realignment (second
   review, case 1): frames carry no slot tag, and the fix is not built.
 - The macro clocks arrive 0.07 ns before their registers on average, short of
