@@ -92,9 +92,8 @@ equivalence of the routed netlist with the RTL, the clock and Gray pointer
 reports, the core clock trunk check, the scan shift simulation, the four-state check, the unit
 testbenches, the macro-input check, the TopMetal2 check, the early sign-off of the placed design and the
 floorplan check, and ends with a line `ci: N passed, N failed`. In a clean
-clone of commit `3516e5c` it took about 10 minutes and passed all 16 steps; a
-clean clone of `7ca1c16` rebuilt run 11's layout with the same slack, area and
-clock figures.
+clone of commit `81c5ba7` it took about 10 minutes, passed all 16 steps and
+rebuilt run 12's layout with the same slack, area and clock figures.
 
 ## Documents
 
