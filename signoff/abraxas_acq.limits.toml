@@ -72,3 +72,14 @@ max = 512
 [[goal]]
 figure = "macro_area_um2"
 min = 1700000
+
+# outline at RTL freeze: 62% utilization at 1.5 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 6630000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
