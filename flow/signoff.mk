@@ -1,14 +1,23 @@
 SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS = check_flow equivalence clock_report gray_report check_floorplan check_trunk scan_sim fourstate \
+  unit_tests check_macro_inputs check_tm2
 
 .PHONY: signoff own_checks layout_picture
 
-# the project's own checks on the final layout
+# the project's own checks on the final layout; each runs even when an earlier one fails
 own_checks: gds
-	$(MAKE) clock_report gray_report check_floorplan check_trunk scan_sim fourstate check_macro_inputs check_tm2
+	$(MAKE) -k $(OWN_CHECKS)
 
-# the whole sign-off, from the RTL to the GDS
-signoff: gds own_checks
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+# The whole sign-off, from the RTL to the GDS: the own checks and the sign-off command both run, and the
+# target fails when either does. The command records its main figures in runs/signoff.csv.
+signoff: gds
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@status=0; \
+	$(MAKE) -k $(OWN_CHECKS) 2>&1 | tee $(SIGNOFF_OUT)_own_checks.log || status=1; \
+	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || status=1; \
+	[ $$status -eq 0 ] && echo "make signoff: own checks and sign-off passed" || echo "make signoff: FAILED"; \
+	exit $$status
 
 # the picture in the README, from the routed layout (ImageMagick scales it)
 layout_picture: gds
