@@ -336,7 +336,7 @@ proc overlap {ax0 ay0 ax1 ay1 bx0 by0 bx1 by1} {
   set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
   return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
 }
-set max_region_density 0.80
+set max_region_density 0.70
 foreach region $regions {
   lassign $region name rx0 ry0 rx1 ry1
   set free [expr {($rx1 - $rx0) * ($ry1 - $ry0)}]
