@@ -35,6 +35,14 @@ report_worst_slack -max > $report
 report_tns >> $report
 report_worst_slack -min >> $report
 report_tns -min >> $report
+
+# each corner apart, which the views are held to
+set stream [open $report a]
+foreach corner {slow fast} {
+  puts $stream [format "worst slack max %s %.4f" $corner [worst_slack -max -corner $corner]]
+  puts $stream [format "worst slack min %s %.4f" $corner [worst_slack -min -corner $corner]]
+}
+close $stream
 report_design_area >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 5 -format end >> $report
