@@ -102,47 +102,87 @@ foreach pin [get_pins -hierarchical -quiet {*/A_CLK */B_CLK}] {
   }
 }
 
-# late arrival of the rising edge at a pin, from the clock edge
-proc late_arrival {pin corner} {
+# late arrival of the rising edge at a pin, from the edge of each clock that reaches it
+proc late_arrivals {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 5 $pin}
-  if {[regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    return $late
+  set arrivals {}
+  foreach {- clock late} [regexp -all -inline {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text] {
+    if {![dict exists $arrivals $clock]} {
+      dict set arrivals $clock $late
+    }
   }
-  return ""
+  return $arrivals
+}
+
+# the report goes to standard output, and to a file where REPORT names one
+set report_stream ""
+if {[info exists ::env(REPORT)]} {
+  set report_stream [open $::env(REPORT) w]
+}
+proc say {text} {
+  puts $text
+  if {$::report_stream ne ""} {
+    puts $::report_stream $text
+  }
 }
 
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# A clock that reaches several trees, such as the test clock in shift mode, gets a row of its own
+# over all their sinks.
+set spanning_clocks {}
+foreach clock [all_clocks] {
+  if {[get_name $clock] ni $trees} {
+    lappend spanning_clocks [get_name $clock]
+  }
+}
+
 set failed 0
 # skew is taken over all sinks, macro clock pins included, and spread over the registers alone
-puts [format "clock report, mode %s, stage %s (late arrivals of the rising edge, ns)" $mode $stage]
+say [format "clock report, mode %s, stage %s (late arrivals of the rising edge, ns)" $mode $stage]
 foreach corner {slow fast} {
-  puts ""
-  puts [format "%-6s %-10s %6s %6s %9s %7s %7s %7s %8s %10s  %s" corner tree sinks macros insertion mean skew spread offset limits result]
+  say ""
+  say [format "%-6s %-10s %6s %6s %9s %7s %7s %7s %8s %10s  %s" corner tree sinks macros insertion mean skew spread offset limits result]
+  foreach clock $spanning_clocks {
+    set clock_registers($clock) {}
+    set clock_macros($clock) {}
+    set clock_trees($clock) {}
+  }
   foreach tree $trees {
     set register_times {}
     set macro_times {}
     set unclocked 0
     foreach pin $registers($tree) {
-      set time [late_arrival $pin $corner]
-      if {$time eq ""} {
+      set arrivals [late_arrivals $pin $corner]
+      if {![dict size $arrivals]} {
         incr unclocked
-      } else {
-        lappend register_times $time
+        continue
+      }
+      lappend register_times [lindex [dict values $arrivals] 0]
+      foreach clock $spanning_clocks {
+        if {[dict exists $arrivals $clock]} {
+          lappend clock_registers($clock) [dict get $arrivals $clock]
+          lappend clock_trees($clock) $tree
+        }
       }
     }
     foreach pin $macro_pins($tree) {
-      set time [late_arrival $pin $corner]
-      if {$time eq ""} {
+      set arrivals [late_arrivals $pin $corner]
+      if {![dict size $arrivals]} {
         incr unclocked
-      } else {
-        lappend macro_times [list [get_full_name $pin] $time]
+        continue
+      }
+      lappend macro_times [list [get_full_name $pin] [lindex [dict values $arrivals] 0]]
+      foreach clock $spanning_clocks {
+        if {[dict exists $arrivals $clock]} {
+          lappend clock_macros($clock) [dict get $arrivals $clock]
+        }
       }
     }
     if {![llength $register_times]} {
-      puts [format "%-6s %-10s no clocked sinks" $corner $tree]
+      say [format "%-6s %-10s no clocked sinks" $corner $tree]
       set failed 1
       continue
     }
@@ -183,22 +223,49 @@ foreach corner {slow fast} {
     if {[string match FAIL* $result]} {
       set failed 1
     }
-    puts [format "%-6s %-10s %6d %6d %9.3f %7.3f %7.3f %7.3f %8s %10s  %s" $corner $tree [llength $register_times] \
+    say [format "%-6s %-10s %6d %6d %9.3f %7.3f %7.3f %7.3f %8s %10s  %s" $corner $tree [llength $register_times] \
       [llength $macro_times] $insertion $register_mean $skew $spread $offset $limit_text $result]
     foreach item [lsort -index 0 $macro_times] {
       lassign $item name time
-      puts [format "         macro %-62s %7.3f  offset %7.3f" $name $time [expr {$time - $register_mean}]]
+      say [format "         macro %-62s %7.3f  offset %7.3f" $name $time [expr {$time - $register_mean}]]
     }
+  }
+
+  # the specification sets no insertion or skew limit on these clocks
+  foreach clock $spanning_clocks {
+    set register_times $clock_registers($clock)
+    set macro_times $clock_macros($clock)
+    if {![llength $register_times]} {
+      say [format "%-6s %-10s no clocked sinks" $corner $clock]
+      set failed 1
+      continue
+    }
+    set all_times [concat $register_times $macro_times]
+    set insertion [tcl::mathfunc::max {*}$all_times]
+    set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_times]}]
+    set register_mean [mean $register_times]
+    set spread [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
+    set offset ""
+    if {[llength $macro_times]} {
+      set offset [format %.3f [expr {[mean $macro_times] - $register_mean}]]
+    }
+    set tree_count [llength [lsort -unique $clock_trees($clock)]]
+    say [format "%-6s %-10s %6d %6d %9.3f %7.3f %7.3f %7.3f %8s %10s  %s" $corner $clock [llength $register_times] \
+      [llength $macro_times] $insertion $register_mean $skew $spread $offset - "shown, clock over $tree_count trees"]
   }
 }
 
-puts ""
+say ""
 if {[llength $orphans]} {
-  puts "[llength $orphans] clock pins reach no clock port: [lrange [lmap pin $orphans {get_full_name $pin}] 0 9]"
+  say "[llength $orphans] clock pins reach no clock port: [lrange [lmap pin $orphans {get_full_name $pin}] 0 9]"
   set failed 1
 }
 if {$failed} {
-  puts "clock report: FAIL"
-  exit 1
+  say "clock report: FAIL"
+} else {
+  say "clock report: PASS"
 }
-puts "clock report: PASS"
+if {$report_stream ne ""} {
+  close $report_stream
+}
+exit $failed

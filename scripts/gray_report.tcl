@@ -59,10 +59,23 @@ proc late_arrival {pin clock corner} {
   return $late
 }
 
+# the report goes to standard output, and to a file where REPORT names one
+set report_stream ""
+if {[info exists ::env(REPORT)]} {
+  set report_stream [open $::env(REPORT) w]
+}
+proc say {text} {
+  puts $text
+  if {$::report_stream ne ""} {
+    puts $::report_stream $text
+  }
+}
+
 set failed 0
 set measured 0
-puts [format "Gray pointer report, stage %s (ns)" $stage]
-puts [format "%-6s %-52s %4s %10s %8s %8s  %s" corner bus bits from spread delay result]
+set limit_text [format %.2f/%.2f $gray_spread_limit $gray_delay_limit]
+say [format "Gray pointer report, stage %s (ns; limits are spread/delay)" $stage]
+say [format "%-6s %-52s %4s %10s %8s %8s %10s  %s" corner bus bits from spread delay limits result]
 foreach corner {slow fast} {
   dict for {synchronizer cells} $buses {
     if {[llength $cells] < 2} continue
@@ -92,7 +105,7 @@ foreach corner {slow fast} {
       lappend delays [expr {$arrival - $launch}]
     }
     if {$problem ne ""} {
-      puts [format "%-6s %-52s FAIL %s" $corner $synchronizer $problem]
+      say [format "%-6s %-52s FAIL %s" $corner $synchronizer $problem]
       set failed 1
       continue
     }
@@ -108,18 +121,21 @@ foreach corner {slow fast} {
       set result "FAIL delay over $gray_delay_limit"
       set failed 1
     }
-    puts [format "%-6s %-52s %4d %10s %8.3f %8.3f  %s" $corner $synchronizer [llength $cells] \
-      [join [lsort -unique $clocks] ,] $spread $delay $result]
+    say [format "%-6s %-52s %4d %10s %8.3f %8.3f %10s  %s" $corner $synchronizer [llength $cells] \
+      [join [lsort -unique $clocks] ,] $spread $delay $limit_text $result]
   }
 }
 
-puts ""
+say ""
 if {!$measured} {
-  puts "Gray pointer report: no pointer bus found"
-  exit 1
+  say "Gray pointer report: no pointer bus found"
+  set failed 1
+} elseif {$failed} {
+  say "Gray pointer report: FAIL"
+} else {
+  say "Gray pointer report: PASS"
 }
-if {$failed} {
-  puts "Gray pointer report: FAIL"
-  exit 1
+if {$report_stream ne ""} {
+  close $report_stream
 }
-puts "Gray pointer report: PASS"
+exit $failed
