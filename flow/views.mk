@@ -1,17 +1,23 @@
 VIEWS_DIR = build/views
+VIEWS_WORK = build/views_work
 VIEW_NAME = $(VIEWS_DIR)/$(DESIGN)
-VIEW_FILES = $(addprefix $(VIEW_NAME),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEW_MODES = func shift
+VIEW_CORNERS = slow fast
+VIEW_FILES = $(addprefix $(VIEW_NAME),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
+  $(VIEW_MODES:%=_%.sdc) _clocks.rpt _gray.rpt)
 FINAL_DB = $(FLOW_DIR)/final.odb
 FINAL_GDS = $(FLOW_DIR)/final.gds
+MODE_SDC_func = $(SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 
 # The port drivers are cells of the slow library, and the timing model would count their delay
-# into every arc at both corners, so the views are written from a copy of the constraints without them.
-VIEW_SDC = $(VIEWS_DIR)/timing_model_func.sdc
+# into every arc at both corners, so the models are written from a copy of the constraints without them.
+MODEL_SDC = $(VIEWS_WORK)/$(DESIGN)_func_model.sdc
 
-run_view = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) VIEW_SDC=$(VIEW_SDC) \
-  $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1).log
+run_view = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEW=$(1) $(2) \
+  $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/$(3).log
 
-.PHONY: views view_database view_abstract view_slow view_fast view_copies
+.PHONY: views view_database view_abstract view_parasitics view_constraints view_models view_reports view_gds
 
 # the views are taken from the routed database as it stands, which make gds builds
 view_database:
@@ -19,43 +25,45 @@ view_database:
 	  [ -s $$file ] || { echo "views: $$file is missing, run make gds first"; exit 1; }; \
 	done
 	@[ ! $(FINAL_GDS) -ot $(FINAL_DB) ] || { echo "views: $(FINAL_GDS) is older than $(FINAL_DB)"; exit 1; }
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+
+view_gds: view_database
+	cp $(FINAL_GDS) $(VIEW_NAME).gds
 
 view_abstract: view_database
 	rm -f $(VIEW_NAME).lef $(VIEW_NAME).v
-	$(call run_view,abstract)
+	$(call run_view,abstract,,abstract)
 
-$(VIEW_SDC): $(SDC) view_database
-	sed '/^[[:space:]]*set_driving_cell/d' $(SDC) > $@
-	! grep -n set_driving_cell $@
+view_parasitics: view_database
+	rm -f $(VIEW_CORNERS:%=$(VIEW_NAME)_%.spef)
+	$(call run_view,parasitics,,parasitics)
 
-view_slow view_fast: view_%: $(VIEW_SDC)
-	rm -f $(VIEW_NAME)_$*.lib $(VIEW_NAME)_$*.spef
-	$(call run_view,$*)
+# constraints by mode that name no file outside the views
+view_constraints: view_parasitics
+	rm -f $(VIEW_MODES:%=$(VIEW_NAME)_%.sdc)
+	$(foreach mode,$(VIEW_MODES),$(call run_view,constraints,MODE=$(mode) MODE_SDC=$(MODE_SDC_$(mode)),constraints_$(mode)) && ) true
 
-view_copies: view_database
-	cp $(FINAL_GDS) $(VIEW_NAME).gds
-	cp $(SDC) $(VIEW_NAME)_func.sdc
-	cp $(SHIFT_SDC) $(VIEW_NAME)_shift.sdc
+view_models: view_constraints
+	rm -f $(VIEW_CORNERS:%=$(VIEW_NAME)_%.lib)
+	sed '/^[[:space:]]*set_driving_cell/d' $(VIEW_NAME)_func.sdc > $(MODEL_SDC)
+	! grep -n set_driving_cell $(MODEL_SDC)
+	$(foreach corner,$(VIEW_CORNERS),$(call run_view,model,CORNER=$(corner) MODEL_SDC=$(MODEL_SDC),model_$(corner)) && ) true
 
-# clock and Gray pointer reports, when their targets have run on this database
-	@rm -f $(VIEW_NAME)_clocks.rpt $(VIEW_NAME)_gray.rpt
-	@for mode in func shift; do \
-	  log=$(FLOW_DIR)/clock_report_$$mode.log; \
-	  if [ -s $$log ] && [ ! $$log -ot $(FINAL_DB) ]; then \
-	    sed -n '/^clock report/,$$p' $$log >> $(VIEW_NAME)_clocks.rpt; \
-	  else \
-	    echo "views: no clock report of mode $$mode on this database (make clock_report)"; \
-	  fi; \
-	done
-	@log=$(FLOW_DIR)/gray_report_func.log; \
-	if [ -s $$log ] && [ ! $$log -ot $(FINAL_DB) ]; then \
-	  sed -n '/^Gray pointer report/,$$p' $$log > $(VIEW_NAME)_gray.rpt; \
-	else \
-	  echo "views: no Gray pointer report on this database (make gray_report)"; \
-	fi
+# Clock and Gray pointer reports of the routed database. Each is written in full, and the
+# target fails after them when a figure is over its limit.
+run_report_to = $(FLOW_ENV) MODE=$(2) MODE_SDC=$(MODE_SDC_$(2)) REPORT=$(3) \
+  $(PNR) -exit scripts/$(1).tcl > $(VIEWS_WORK)/$(1)_$(2).log 2>&1
 
-views: view_abstract view_slow view_fast view_copies
+view_reports: view_database
+	rm -f $(VIEW_NAME)_clocks.rpt $(VIEW_NAME)_gray.rpt $(VIEW_MODES:%=$(VIEWS_WORK)/clocks_%.rpt)
+	@status=0; \
+	$(foreach mode,$(VIEW_MODES),$(call run_report_to,clock_report,$(mode),$(VIEWS_WORK)/clocks_$(mode).rpt) || status=1;) \
+	$(call run_report_to,gray_report,func,$(VIEW_NAME)_gray.rpt) || status=1; \
+	cat $(VIEW_MODES:%=$(VIEWS_WORK)/clocks_%.rpt) > $(VIEW_NAME)_clocks.rpt || status=1; \
+	cat $(VIEW_NAME)_clocks.rpt $(VIEW_NAME)_gray.rpt; \
+	exit $$status
+
+views: view_gds view_abstract view_models view_reports
 	@missing=0; \
 	for file in $(VIEW_FILES); do \
 	  if [ -s $$file ]; then \
