@@ -73,3 +73,54 @@ views: view_gds view_abstract view_models view_reports
 	  fi; \
 	done; \
 	exit $$missing
+
+# The views alone, as the chip team reads them: the abstract and netlist against each other, and each
+# mode's constraints at each corner with the netlist, the kit's Liberty and the parasitics, against the
+# slack of the routed database (the flow's final stage in func).
+CHECKED_VIEWS ?= $(VIEWS_DIR)
+CHECK_LOGS ?= $(VIEWS_WORK)
+REFERENCE_func = $(FLOW_DIR)/final.rpt
+REFERENCE_shift = $(VIEWS_WORK)/routed_shift.rpt
+
+run_view_check = log=$(CHECK_LOGS)/check_$(4).log; \
+  $(FLOW_ENV) CHECKED_VIEWS=$(CHECKED_VIEWS) CHECK=$(1) MODE=$(2) CORNER=$(3) REFERENCE=$(REFERENCE_$(2)) \
+  $(PNR) -exit scripts/check_views.tcl > $$log 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL|note)' $$log; \
+  grep '^check_views' $$log || { echo "FAIL $(4): no verdict in $$log"; status=1; };
+
+.PHONY: check_views check_views_broken
+
+check_views:
+	@mkdir -p $(CHECK_LOGS)
+	@status=0; \
+	for file in $(VIEW_FILES:$(VIEWS_DIR)/%=$(CHECKED_VIEWS)/%); do \
+	  [ -s $$file ] || { echo "FAIL files: $$file is missing or empty"; status=1; }; \
+	done; \
+	for report in $(CHECKED_VIEWS)/$(DESIGN)_clocks.rpt $(CHECKED_VIEWS)/$(DESIGN)_gray.rpt; do \
+	  passed=$$(grep -c -E '^(clock report|Gray pointer report): PASS$$' $$report); \
+	  failed=$$(grep -c -E 'FAIL' $$report); \
+	  [ "$$passed" -ge 1 ] && [ "$$failed" -eq 0 ] || { echo "FAIL reports: $$report has $$passed passes and $$failed failures"; status=1; }; \
+	done; \
+	$(call run_view_check,abstract,,,abstract) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call run_view_check,timing,$(mode),$(corner),$(mode)_$(corner)))) \
+	[ $$status -eq 0 ] && echo "check_views: PASS" || echo "check_views: FAIL"; \
+	exit $$status
+
+# The same check on a copy of the views with three faults must fail on each: the func constraints without
+# the transmit outputs' setup budget, a TopMetal2 obstruction in the abstract, and a fill cell in the netlist.
+BROKEN_VIEWS = build/views_broken
+
+check_views_broken:
+	rm -rf $(BROKEN_VIEWS)
+	mkdir -p $(BROKEN_VIEWS)
+	for file in $(VIEW_FILES); do ln -s $$(readlink -f $$file) $(BROKEN_VIEWS)/; done
+	rm $(BROKEN_VIEWS)/$(DESIGN)_func.sdc $(BROKEN_VIEWS)/$(DESIGN).lef $(BROKEN_VIEWS)/$(DESIGN).v
+	grep -v -- '-max 3.5 $$transmit_outputs' $(VIEW_NAME)_func.sdc > $(BROKEN_VIEWS)/$(DESIGN)_func.sdc
+	sed '/^  OBS$$/a\    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;' $(VIEW_NAME).lef > $(BROKEN_VIEWS)/$(DESIGN).lef
+	sed '$$s/^endmodule/ sg13g2_fill_1 broken_fill ();\nendmodule/' $(VIEW_NAME).v > $(BROKEN_VIEWS)/$(DESIGN).v
+	! $(MAKE) --no-print-directory check_views CHECKED_VIEWS=$(BROKEN_VIEWS) CHECK_LOGS=$(BROKEN_VIEWS) \
+	  > $(BROKEN_VIEWS)/check_views.log 2>&1
+	grep -E '^(FAIL|check_views)' $(BROKEN_VIEWS)/check_views.log
+	grep -q '^FAIL unconstrained: tx_' $(BROKEN_VIEWS)/check_views.log
+	grep -q '^FAIL lef_chip_layers' $(BROKEN_VIEWS)/check_views.log
+	grep -q '^FAIL netlist: physical-only cells: sg13g2_fill_1' $(BROKEN_VIEWS)/check_views.log
