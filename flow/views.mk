@@ -124,3 +124,26 @@ check_views_broken:
 	grep -q '^FAIL unconstrained: tx_' $(BROKEN_VIEWS)/check_views.log
 	grep -q '^FAIL lef_chip_layers' $(BROKEN_VIEWS)/check_views.log
 	grep -q '^FAIL netlist: physical-only cells: sg13g2_fill_1' $(BROKEN_VIEWS)/check_views.log
+
+# The timing models against the routed block: port arcs of each interface at each corner, from the
+# views, with the constraints that the models were written with, and the inputs driven ideally as there
+# or by the constraints' port driver.
+MODEL_DRIVERS = ideal sg13g2_buf_4
+MODELS_REPORT = $(VIEWS_WORK)/models.rpt
+
+run_model_side = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_WORK) SIDE=$(1) CORNER=$(2) \
+  DRIVER=$(filter-out ideal,$(3)) MODEL_SDC=$(MODEL_SDC) FIGURES=$(VIEWS_WORK)/block_arcs_$(2)_$(3).txt \
+  REPORT=$(VIEWS_WORK)/models_$(2)_$(3).rpt \
+  $(PNR) -exit scripts/compare_models.tcl > $(VIEWS_WORK)/compare_models_$(1)_$(2)_$(3).log 2>&1
+
+.PHONY: check_models
+
+check_models:
+	@rm -f $(MODELS_REPORT)
+	@status=0; \
+	$(foreach corner,$(VIEW_CORNERS),$(foreach driver,$(MODEL_DRIVERS),rm -f $(VIEWS_WORK)/models_$(corner)_$(driver).rpt; \
+	  { $(call run_model_side,block,$(corner),$(driver)) && $(call run_model_side,model,$(corner),$(driver)); } || status=1; \
+	  cat $(VIEWS_WORK)/models_$(corner)_$(driver).rpt >> $(MODELS_REPORT) \
+	    || { echo "FAIL check_models: no comparison at the $(corner) corner, driver $(driver)"; status=1; };)) \
+	cat $(MODELS_REPORT); \
+	exit $$status
