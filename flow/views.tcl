@@ -26,13 +26,13 @@ if {$view ne "abstract"} {
   }
 }
 read_db $results_dir/final.odb
+set physical_types {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
 
 switch $view {
   abstract {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 
     # netlist without physical-only cells
-    set physical_types {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
     set physical_masters {}
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
@@ -48,6 +48,21 @@ switch $view {
   parasitics {
     # The platform's rules hold one process corner, which the flow's final stage reads at both
     # corners, so both files hold the same extraction.
+    # Antenna diodes are left out of the netlist, so they leave the parasitics too. Their wires stay,
+    # and only their pin capacitance is lost.
+    set diodes 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] ni $physical_types} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          odb::dbInst_destroy $inst
+          incr diodes
+          break
+        }
+      }
+    }
+    puts "views: $diodes physical-only cells on signal nets left out of the parasitics"
+
     source [file dirname [info script]]/rc.tcl
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     foreach corner $corners {
