@@ -106,24 +106,30 @@ check_views:
 	[ $$status -eq 0 ] && echo "check_views: PASS" || echo "check_views: FAIL"; \
 	exit $$status
 
-# The same check on a copy of the views with three faults must fail on each: the func constraints without
-# the transmit outputs' setup budget, a TopMetal2 obstruction in the abstract, and a fill cell in the netlist.
+# The same checks on a copy of the views with four faults must fail on each: the func constraints without
+# the transmit outputs' setup budget, a TopMetal2 obstruction in the abstract, a fill cell in the netlist,
+# and the fast timing model in place of the slow one.
 BROKEN_VIEWS = build/views_broken
 
 check_views_broken:
 	rm -rf $(BROKEN_VIEWS)
-	mkdir -p $(BROKEN_VIEWS)
+	mkdir -p $(BROKEN_VIEWS)/work
 	for file in $(VIEW_FILES); do ln -s $$(readlink -f $$file) $(BROKEN_VIEWS)/; done
-	rm $(BROKEN_VIEWS)/$(DESIGN)_func.sdc $(BROKEN_VIEWS)/$(DESIGN).lef $(BROKEN_VIEWS)/$(DESIGN).v
+	rm $(BROKEN_VIEWS)/$(DESIGN)_func.sdc $(BROKEN_VIEWS)/$(DESIGN).lef $(BROKEN_VIEWS)/$(DESIGN).v $(BROKEN_VIEWS)/$(DESIGN)_slow.lib
 	grep -v -- '-max 3.5 $$transmit_outputs' $(VIEW_NAME)_func.sdc > $(BROKEN_VIEWS)/$(DESIGN)_func.sdc
 	sed '/^  OBS$$/a\    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;' $(VIEW_NAME).lef > $(BROKEN_VIEWS)/$(DESIGN).lef
 	sed '$$s/^endmodule/ sg13g2_fill_1 broken_fill ();\nendmodule/' $(VIEW_NAME).v > $(BROKEN_VIEWS)/$(DESIGN).v
+	ln -s $$(readlink -f $(VIEW_NAME)_fast.lib) $(BROKEN_VIEWS)/$(DESIGN)_slow.lib
 	! $(MAKE) --no-print-directory check_views CHECKED_VIEWS=$(BROKEN_VIEWS) CHECK_LOGS=$(BROKEN_VIEWS) \
 	  > $(BROKEN_VIEWS)/check_views.log 2>&1
 	grep -E '^(FAIL|check_views)' $(BROKEN_VIEWS)/check_views.log
 	grep -q '^FAIL unconstrained: tx_' $(BROKEN_VIEWS)/check_views.log
 	grep -q '^FAIL lef_chip_layers' $(BROKEN_VIEWS)/check_views.log
 	grep -q '^FAIL netlist: physical-only cells: sg13g2_fill_1' $(BROKEN_VIEWS)/check_views.log
+	! $(MAKE) --no-print-directory check_models VIEWS_DIR=$(BROKEN_VIEWS) VIEWS_WORK=$(BROKEN_VIEWS)/work \
+	  MODEL_SDC=$(MODEL_SDC) VIEW_CORNERS=slow MODEL_DRIVERS=ideal > $(BROKEN_VIEWS)/check_models.log 2>&1
+	grep -E ' over |^compare_models' $(BROKEN_VIEWS)/check_models.log
+	grep -q '^compare_models slow ideal: [1-9][0-9]* arcs over' $(BROKEN_VIEWS)/check_models.log
 
 # The timing models against the routed block: port arcs of each interface at each corner, from the
 # views, with the constraints that the models were written with, and the inputs driven ideally as there

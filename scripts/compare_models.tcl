@@ -159,7 +159,7 @@ foreach {pattern clock direction} $arcs {
     }
     lassign $worst - worst_name block model difference
     lassign $largest largest_name largest_difference largest_block
-    set allowed [expr {max($tolerance_ps / 1000.0, $tolerance_share * abs($largest_block))}]
+    set allowed [expr {min($tolerance_ps / 1000.0, $tolerance_share * abs($largest_block))}]
     set result ok
     if {abs($largest_difference) > $allowed} {
       set result [format "over %.1f ps" [expr {$allowed * 1000}]]
