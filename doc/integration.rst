@@ -191,28 +191,53 @@ Hand-off views
      - merged layout with the kit's cells and memories
    * - abstract
      - ``abraxas_acq.lef``
-     - outline, pins, TopMetal1 supply pins and obstructions on Metal1 to
-       Metal5
+     - outline, signal pins on Metal2 and Metal3, TopMetal1 supply pins, and
+       obstructions over the whole block on Metal1 to Metal5 and TopMetal1
    * - timing
      - ``abraxas_acq_slow.lib``, ``abraxas_acq_fast.lib``
      - the block at the slow corner (1.08 V, 125 C) and the fast corner
        (1.32 V, -40 C), functional mode
    * - netlist
      - ``abraxas_acq.v``
-     - routed netlist with the scan chains stitched
+     - routed netlist with the scan chains stitched, without fill, decap,
+       tap or antenna cells
    * - parasitics
      - ``abraxas_acq_slow.spef``, ``abraxas_acq_fast.spef``
-     - extracted at each corner
+     - the routed wires of the netlist's nets
    * - constraints
      - ``abraxas_acq_func.sdc``, ``abraxas_acq_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, for the netlist with its parasitics
    * - reports
      - ``abraxas_acq_clocks.rpt``, ``abraxas_acq_gray.rpt``
-     - insertion delay and skew of each clock, and the Gray pointer spread
-       and delay
+     - insertion delay and skew of each clock in both modes, and the Gray
+       pointer spread and delay, at both corners with their limits
 
 The memories' fast views are characterized at -55 C rather than -40 C. The
 fast corner uses them as they are.
+
+The constraints name no file and are read in a timer session with the netlist,
+the kit's cell and memory Liberty and the parasitics of one corner. Each port
+budget counts from the clock pin of one named register, the one nearest the
+mean arrival of its clock on the routed tree at both corners, and the clocks
+are propagated. ``make check_views`` reads them so, mode by mode and corner by
+corner, and fails on a warning, an unconstrained endpoint or a worst slack
+more than 3 ps from the routed database's.
+
+The parasitics are extracted with the flow's rules, which hold one process
+corner, so the two files hold the same extraction. The sign-off extracts its
+own at each corner, slow with the maximum and fast with the minimum
+resistance and capacitance.
+
+The timing models are written with the port drivers left out and one corner
+loaded at a time, and they cover functional mode only. Their setup and hold
+checks carry the block's 5% derates. Their clock-to-output arcs do not, and
+take the chip's cell derates as any other cell does, so the chip must time
+them with ``set_timing_derate -cell_delay`` at 0.95 early and 1.05 late, and
+without a ``-cell_check`` derate on the block. The models hold no path
+exception: the resets, which the block bounds by a 5 ns maximum delay, appear
+as setup arcs to each clock that they reach. ``make check_models`` compares
+the models with the netlist and parasitics at the lane, result, transmit and
+APB ports.
 
 Result stream
 -------------

@@ -73,7 +73,9 @@ equivalence tools, which tools/README.rst names with their versions and the
 steps each runs.
 
     make THREADS=8 gds      # synthesis to the merged GDS, about 4 minutes
-    make views              # hand-off views in build/views
+    make views              # hand-off views and clock and Gray pointer reports in build/views, about 1 minute
+    make check_views        # the views read alone, each mode at each corner, against the routed slack
+    make check_models       # the timing models against the routed block at four interfaces
     make own_checks         # clock and Gray pointer reports, floorplan, trunk, scan, four-state, macro inputs, TopMetal2
     make signoff            # the whole sign-off, about 45 minutes
 
