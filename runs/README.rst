@@ -139,14 +139,25 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 4.09
      - 112,266
+   * - 14
+     - 13 taps, frozen RTL, run 12's layout
+     - hand-off views, read alone and compared with the block
+     - +0.10
+     - 0
+     - +0.02
+     - 0
+     - 0
+     - 4.09
+     - 112,266
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
 05_first_signoff.rst, 06_second_signoff.rst, 07_third_signoff.rst,
 08_core_trunk.rst, 09_frozen_signoff.rst, 10_trunk_signoff.rst,
-11_trunk_signoff.rst and 12_via_resistance_signoff.rst.
+11_trunk_signoff.rst, 12_via_resistance_signoff.rst and 14_views.rst (the
+hand-off views).
 
-The WNS, TNS and hold of runs 03 to 12 are the flow's own figures after
+The WNS, TNS and hold of runs 03 to 14 are the flow's own figures after
 routing. Up to run 11 the flow counted every via at 0.002 ohm (the platform's
 RC script), and its figures were optimistic: run 10's setup slack was -0.20 ns
 at sign-off against the flow's +0.17 ns. From run 12 on the flow keeps the
