@@ -46,8 +46,6 @@ switch $view {
   }
 
   parasitics {
-    # The platform's rules hold one process corner, which the flow's final stage reads at both
-    # corners, so both files hold the same extraction.
     # Antenna diodes are left out of the netlist, so they leave the parasitics too. Their wires stay,
     # and only their pin capacitance is lost.
     set diodes 0
@@ -63,6 +61,8 @@ switch $view {
     }
     puts "views: $diodes physical-only cells on signal nets left out of the parasitics"
 
+    # The platform's rules hold one process corner, which the flow's final stage reads at both
+    # corners, so both files hold the same extraction.
     source [file dirname [info script]]/rc.tcl
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     foreach corner $corners {
@@ -96,9 +96,12 @@ switch $view {
     close $stream
     set resolved {}
     foreach line $lines {
-      if {[regexp {^\s*source\s} $line]} {
+      if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
         lappend resolved "# the clocks are propagated through the routed trees"
         lappend resolved "set_propagated_clock \[all_clocks\]"
+      } elseif {[regexp {^\s*source\s} $line]} {
+        puts "views: $mode_sdc sources a file that the views do not hold: $line"
+        exit 1
       } elseif {[regexp {^(\s*)set\s+(\S+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> indent name clock]} {
         lassign [at_mean_arrival $clock] - - option pin
         if {$option ne "-reference_pin"} {
