@@ -4,7 +4,10 @@ OPENROAD = openroad
 SIM = poppy
 EQ = eqcheck
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC)
+# the router's own repair options for the ECO stage
+ECO_HOOK = tools/eco_hook.tcl
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) ECO_HOOK=$(ECO_HOOK)
 
 run_synth = THREADS=$(THREADS) TAPS=$(TAPS) $(SYNTH) tools/synth.tcl build/synth 2>&1 | tee build/synth/synth.log
 
