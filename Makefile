@@ -20,7 +20,7 @@ KLAYOUT = klayout
 run_merge = $(KLAYOUT) -zz -r scripts/merge_gds.py -rd input_def=$(1) -rd output_gds=$(2) 2>&1 | tee $(FLOW_DIR)/gds.log
 run_report = $(FLOW_ENV) MODE=$(2) MODE_SDC=$(3) $(PNR) -exit scripts/$(1).tcl 2>&1 | tee $(FLOW_DIR)/$(1)_$(2).log
 
-.PHONY: synth floorplan pdn scan_swap place detail_place cts global_route detail_route final gds \
+.PHONY: synth floorplan pdn scan_swap place detail_place cts global_route detail_route eco final gds \
   clock_report gray_report picture check_floorplan check_trunk FORCE
 
 synth: build/synth/$(DESIGN).v
@@ -31,6 +31,7 @@ place detail_place: $(FLOW_DIR)/detail_place.odb
 cts: $(FLOW_DIR)/cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
 detail_route: $(FLOW_DIR)/detail_route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -77,8 +78,11 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb FORCE
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb FORCE
 	$(call step,detail_route,flow/detail_route.tcl flow/rc.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/global_route.odb.sum,$(call run_stage,detail_route))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/detail_route.odb FORCE
-	$(call step,final,flow/final.tcl flow/rc.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_route.odb.sum,$(call run_stage,final))
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/detail_route.odb FORCE
+	$(call step,eco,flow/eco.tcl $(ECO_HOOK) flow/rc.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_route.odb.sum,$(call run_stage,eco))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb FORCE
+	$(call step,final,flow/final.tcl flow/rc.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/eco.odb.sum,$(call run_stage,final))
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 	$(call step,gds,scripts/merge_gds.py $(FLOW_DIR)/final.odb.sum,$(call run_merge,$(FLOW_DIR)/final.def,$@))

@@ -12,7 +12,7 @@ foreach lib $slow_lib_files {
 foreach lib $fast_lib_files {
   read_liberty -corner fast $lib
 }
-read_db $results_dir/detail_route.odb
+read_db $results_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
