@@ -199,31 +199,56 @@ if {[llength $unrouted] == 0} {
 }
 
 # router violations
-set route_log $results_dir/detail_route.log
-set route_report $results_dir/detail_route_drc.rpt
-set violations {}
-if {[file exists $route_log]} {
-  set stream [open $route_log]
+# the last count in a router log, or an empty string, and the violations in its report
+proc router_violations {log report} {
+  set count ""
+  set stream [open $log]
   foreach line [split [read $stream] \n] {
-    if {[regexp {Number of violations = (\d+)} $line -> count]} {
-      set violations $count
+    if {[regexp {Number of violations = (\d+)} $line -> number]} {
+      set count $number
     }
   }
   close $stream
-}
-if {$violations eq ""} {
-  problem flow_drc "no count of violations in $route_log"
-} else {
   set reported 0
-  if {[file exists $route_report]} {
-    set stream [open $route_report]
+  if {[file exists $report]} {
+    set stream [open $report]
     set reported [regexp -all -line {^\s*violation type} [read $stream]]
     close $stream
   }
-  if {$violations > 0 || $reported > 0} {
-    problem flow_drc "$violations router violations at the end of $route_log, $reported in $route_report"
+  list $count $reported
+}
+
+set route_log $results_dir/detail_route.log
+if {![file exists $route_log]} {
+  problem flow_drc "no router log $route_log"
+} else {
+  lassign [router_violations $route_log $results_dir/detail_route_drc.rpt] violations reported
+  if {$violations eq ""} {
+    problem flow_drc "no count of violations in $route_log"
+  } elseif {$violations > 0 || $reported > 0} {
+    problem flow_drc "$violations router violations at the end of $route_log, $reported in its report"
   } else {
     puts "PASS flow_drc: 0 router violations"
+  }
+}
+
+# the ECO stage routes only when it changed the layout
+set eco_log $results_dir/eco.log
+if {![file exists $eco_log]} {
+  problem flow_drc "no log of the ECO stage $eco_log"
+} else {
+  lassign [router_violations $eco_log $results_dir/eco_drc.rpt] violations reported
+  set stream [open $eco_log]
+  set unchanged [regexp {eco: .*passed on unchanged} [read $stream]]
+  close $stream
+  if {$violations eq "" && $unchanged} {
+    puts "PASS flow_drc: the ECO stage passed the routed database on unchanged"
+  } elseif {$violations eq ""} {
+    problem flow_drc "no count of violations in $eco_log, and no word of an unchanged database"
+  } elseif {$violations > 0 || $reported > 0} {
+    problem flow_drc "$violations router violations at the end of $eco_log, $reported in its report"
+  } else {
+    puts "PASS flow_drc: 0 router violations after the ECO"
   }
 }
 
