@@ -98,6 +98,14 @@ proc violations {} {
     }
     dict set figures "held $corner" $held
   }
+  # the report is read as text, so its count is held against the timer's own
+  foreach kind {slew capacitance fanout} {
+    set counted [sta::max_${kind}_violation_count]
+    set read [expr {[dict get $figures "$kind slow"] + [dict get $figures "$kind fast"]}]
+    if {($counted > 0) != ($read > 0)} {
+      error "$counted pins over the $kind limit, $read read from the report"
+    }
+  }
   set_max_transition $::flow_max_transition [current_design]
   foreach corner {slow fast} {
     dict set figures "slew over [format %.1f $::flow_max_transition] $corner" \
