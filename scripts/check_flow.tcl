@@ -82,6 +82,10 @@ if {[file exists $spef]} {
   puts "no $spef: the wires are extracted here"
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 }
+# again with the wires, since the port budgets refer to the register nearest the tree's mean arrival
+# when the constraints are read
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # unconstrained endpoints
 with_output_to_variable setup_text {
