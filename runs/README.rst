@@ -139,15 +139,25 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 4.09
      - 112,266
+   * - 13
+     - 13 taps, frozen RTL, run 10's layout through the ECO stage
+     - GDS, sign-off's slack and electrical checks (failed: electrical)
+     - +0.18
+     - 0
+     - 0.00
+     - 0
+     - 0
+     - 4.06
+     - 112,266
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
 05_first_signoff.rst, 06_second_signoff.rst, 07_third_signoff.rst,
 08_core_trunk.rst, 09_frozen_signoff.rst, 10_trunk_signoff.rst,
-11_trunk_signoff.rst and 12_via_resistance_signoff.rst.
+11_trunk_signoff.rst, 12_via_resistance_signoff.rst and 13_eco_stage.rst.
 
-The WNS, TNS and hold of runs 03 to 12 are the flow's own figures after
-routing. Up to run 11 the flow counted every via at 0.002 ohm (the platform's
+The WNS, TNS and hold of runs 03 to 13 are the flow's own figures after
+routing (after the ECO stage from run 13 on). Up to run 11 the flow counted every via at 0.002 ohm (the platform's
 RC script), and its figures were optimistic: run 10's setup slack was -0.20 ns
 at sign-off against the flow's +0.17 ns. From run 12 on the flow keeps the
 technology LEF's cut resistances, as sign-off does. Sign-off's figures are in

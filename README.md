@@ -78,7 +78,10 @@ steps each runs.
     make signoff            # the whole sign-off, about 45 minutes
 
 Every stage keeps its database and DEF in build/flow and reruns only when
-the content of its inputs changes. `CORE_TRUNK=0` builds core_clk with the
+the content of its inputs changes. After detailed routing, the ECO stage
+extracts the layout, repairs in place what fails at either corner and routes
+only the changed nets again. A layout that fails nothing goes on to the final
+stage unchanged. `CORE_TRUNK=0` builds core_clk with the
 tree builder alone, as up to run 09.
 
 ## Test
