@@ -5,8 +5,8 @@ Run 11 passed sign-off with 8 ps of hold on a path where the flow saw 0.11 ns.
 Comparing the two parasitic files net by net, sign-off's gave every net 1.5 to
 4 times the flow's resistance (``res_ready`` 114 against 42 ohm, a trunk branch
 1,064 against 331 ohm) at about the same capacitance. The cause is the
-platform's RC script, which sets every cut layer to 0.002 ohm, where the
-technology LEF gives 2.2 to 22 ohm a cut and sign-off extracts with the LEF's.
+platform's RC script, which sets Via1 to Via4 to 2 ohm a cut (2.0E-3 in its
+kilohm units), where the technology LEF gives 2.2 to 22 ohm a cut and sign-off extracts with the LEF's.
 Commit 5cc2961 keeps the LEF's cut resistances (``flow/rc.tcl``) in every
 stage, the views and the own reports.
 
