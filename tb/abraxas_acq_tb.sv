@@ -395,6 +395,10 @@ module abraxas_acq_tb;
   int        tolerant_next = 0;
   int        matched_last_frame = -1;
   int        tolerant_restarts = 0;
+  bit        slot_sets = 0;
+  int        slot_next = 0;
+  int        one_slot_sets = 0;
+  int        mixed_sets = 0;
   int        records_cut = 0;
   int        records_total = 0;
 
@@ -425,6 +429,15 @@ module abraxas_acq_tb;
     model.compress(s, settings, set_number, counts, 16'd0, words);
   endfunction
 
+  function automatic void frames_record(int ids [$], bit [31:0] set_number, bit [31:0] counts,
+                                        acq_settings_t settings, output bit [31:0] words [$]);
+    frame_data frames [$];
+    set_data s;
+    foreach (ids[i]) frames.push_back(plans[ids[i]].data);
+    s = model.accumulate(frames);
+    model.compress(s, settings, set_number, counts, 16'd0, words);
+  endfunction
+
   function automatic int count_mismatches(bit [31:0] got [$], bit [31:0] expected [$], bit report, int skip);
     int mismatches;
     mismatches = 0;
@@ -442,6 +455,63 @@ module abraxas_acq_tb;
     end
     if (report && mismatches > 4) fail($sformatf("record set %0d: %0d words differ in all", got[1], mismatches));
     return mismatches;
+  endfunction
+
+  // frames of consecutive firings of one slot, none of them damaged on the lanes
+  function automatic bit one_slot(int ids [$]);
+    foreach (ids[i]) begin
+      if (plans[ids[i]].taken == 0 || plans[ids[i]].slot != plans[ids[0]].slot) return 0;
+      if (plans[ids[i]].firing != plans[ids[0]].firing + i) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string frame_names(int ids [$]);
+    string names;
+    names = "";
+    foreach (ids[i])
+      names = {names, (i == 0) ? "" : ", ", $sformatf("firing %0d (slot %0d repeat %0d)", plans[ids[i]].firing,
+                                                       plans[ids[i]].slot, plans[ids[i]].repeat_index)};
+    return names;
+  endfunction
+
+  // The slot of a record, found from its data alone: the record must equal
+  // the set that avg_count frames of one slot give, with the counts word
+  // aside. Failing that, the frames that it does hold are looked for among
+  // frames taken in a row, and named. Returns -1 for a mixed or unknown set.
+  function automatic int slot_of_set(bit [31:0] words [$]);
+    bit [31:0] expected [$];
+    int ids [$];
+    int count;
+    count = cfg.avg_count;
+
+    for (int f = slot_next; f + count <= plans.size() && f < slot_next + 4 * count; f++) begin
+      ids.delete();
+      for (int i = 0; i < count; i++) ids.push_back(f + i);
+      if (!one_slot(ids)) continue;
+      frames_record(ids, words[1], words[2], cfg, expected);
+      if (count_mismatches(words, expected, 0, 2) == 0) begin
+        slot_next = f + count;
+        one_slot_sets++;
+        $display("set %0d holds %s", words[1], frame_names(ids));
+        return plans[f].slot;
+      end
+    end
+
+    for (int f = slot_next; f < plans.size() && f < slot_next + 4 * count; f++) begin
+      ids.delete();
+      for (int i = f; i < plans.size() && ids.size() < count; i++) if (plans[i].taken != 0) ids.push_back(i);
+      if (ids.size() < count) break;
+      frames_record(ids, words[1], words[2], cfg, expected);
+      if (count_mismatches(words, expected, 0, 2) == 0) begin
+        slot_next = ids[count - 1] + 1;
+        mixed_sets++;
+        fail($sformatf("set %0d mixes slots: %s", words[1], frame_names(ids)));
+        return -1;
+      end
+    end
+    fail($sformatf("set %0d equals no %0d frames taken in a row from frame %0d on", words[1], count, slot_next));
+    return -1;
   endfunction
 
   function automatic void check_record(bit [31:0] words [$]);
@@ -473,7 +543,9 @@ module abraxas_acq_tb;
     dropped = int'(set_number) - run_records;
     if (!allow_drops && dropped != 0) fail($sformatf("set %0d arrived with %0d sets missing", set_number, dropped));
 
-    if (!tolerant) begin
+    if (slot_sets) begin
+      void'(slot_of_set(words));
+    end else if (!tolerant) begin
       if (!expected_first.exists(int'(set_number))) begin
         fail($sformatf("record of set %0d, which the frames sent do not make", set_number));
       end else begin
@@ -1069,6 +1141,8 @@ module abraxas_acq_tb;
     last_set = -1;
     tolerant_next = plans.size();
     tolerant_restarts = 0;
+    slot_sets = 0;
+    slot_next = plans.size();
     run_open = 1;
     apb_write(CTRL, reg_ctrl | 32'h1);
     wait_cycles(60);
@@ -1765,6 +1839,83 @@ module abraxas_acq_tb;
     apb_check(RESTARTS, 0, 32'hFFFF, "restarts after acq_run cleared");
   endtask
 
+  // echo of one firing: a burst whose depth gives the slot and whose
+  // amplitude gives the repeat, over low noise
+  function automatic frame_plan echo_frame(int slot, int repeat_index, int firing);
+    frame_data f;
+    frame_plan p;
+    int centre;
+    int amplitude;
+    int distance;
+    f = new(plans.size());
+    amplitude = 500 + 350 * repeat_index;
+    for (int ch = 0; ch < 16; ch++) begin
+      centre = 20 + 60 * slot + ch;
+      for (int n = 0; n < 128; n++) begin
+        f.sample[ch][n] = random.range(-40, 40);
+        distance = (n > centre) ? n - centre : centre - n;
+        if (distance < 8) f.sample[ch][n] += (((n / 2) % 2) ? -1 : 1) * amplitude * (8 - distance) / 8;
+      end
+    end
+    model.filter_frame(f);
+    p = new(f);
+    p.slot = slot;
+    p.repeat_index = repeat_index;
+    p.firing = firing;
+    return p;
+  endfunction
+
+  // SR-1: slots 0 and 1 fired four times each, in a loop, averaged four
+  // frames at a time; a stray marker in slot 0's third frame of the second
+  // pass realigns the lanes, and every set must still hold one slot's frames
+  task automatic test_slot_mixing();
+    acq_settings_t c;
+    frame_plan p;
+    int slot;
+    int repeat_index;
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    basic_setup(0);
+    write_slot(0, random_slot(8, 4));
+    write_slot(1, random_slot(72, 4));
+    apb_write(RX_WINDOW, 300);
+    apb_write(REP_HOLDOFF, 400);
+    apb_write(XT_HOLDOFF, 200);
+    apb_write(XT_DISTANCE, 2);
+    apb_write(SLOTS, {7'd0, 9'd1, 7'd0, 9'd0});
+    lane_skew = '{0, 2, 5, 3};
+    c = make_settings(4, 3);
+    start_run(c, 1, 0);
+    slot_sets = 1;
+    apb_write(CTRL, 32'h7);
+
+    for (int k = 0; k < 20; k++) begin
+      slot = slot_order.slot;
+      repeat_index = slot_order.fired;
+      fire_armed(2000);
+      p = echo_frame(slot, repeat_index, k);
+      p.start_time = $realtime + 1000.0;
+      if (k / 8 == 1 && slot == 0 && repeat_index == 2) begin
+        p.extra_marker_lane = 3;
+        p.extra_marker_word = 60;
+        p.taken = 0;
+        p.marker_errors = 1;
+        p.restarts = 2;
+      end
+      commit(p);
+      wait_cycles(880);
+    end
+
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    stop_run(1);
+    check_sequencer_counts("slot mixing");
+    apb_check(MARKER_ERRORS, build_markers, 32'hFFFF, "slot mixing marker errors");
+    apb_check(RESTARTS, build_restarts, 32'hFFFF, "slot mixing restarts");
+    $display("slot mixing: %0d sets of one slot, %0d mixed", one_slot_sets, mixed_sets);
+    if (run_records < 3) fail($sformatf("%0d records, too few to show a set after the realignment", run_records));
+  endtask
+
   // DR-01 and DR-06: a frame some time after each firing, then nothing after the last slot
   task automatic test_sparse();
     acq_settings_t c;
@@ -2390,6 +2541,7 @@ module abraxas_acq_tb;
       "apb": test_apb();
       "test_mode": test_test_mode();
       "gain": test_gain();
+      "slot_mixing": test_slot_mixing();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
