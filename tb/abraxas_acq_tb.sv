@@ -268,7 +268,10 @@ module abraxas_acq_tb;
       event_time = $realtime;
       event_count++;
       fork
-        lane_reset_pulse(p.reset_lane, lane_reset_ns);
+        begin
+          #(p.reset_delay);
+          lane_reset_pulse(p.reset_lane, lane_reset_ns);
+        end
       join_none
     end
   endtask
@@ -1576,6 +1579,62 @@ module abraxas_acq_tb;
     end
   endtask
 
+  // A lane reset at its minimum length in mid-frame, stepped through three
+  // lane cycles so that it meets every stage of both pointer crossings of the
+  // lane; the frame after each reset must be taken whole.
+  task automatic sweep_lane_reset(int steps, int l);
+    acq_settings_t c;
+    frame_plan p;
+    c = make_settings(1, 3);
+    start_run(c, 1, 0);
+    for (int k = 0; k < steps; k++) begin
+      wait_lanes_idle();
+      p = make_frame(0);
+      p.start_time = $realtime + 100.0;
+      p.event_lane = l;
+      p.event_word = 90;
+      p.reset_lane = l;
+      p.reset_delay = k * 75.0 / steps;
+      p.taken = 0;
+      p.restarts = 1;
+      commit(p);
+      commit(make_frame(0));
+      tolerant_restarts++;
+      wait_frame_sent(p.data.id + 1);
+      wait_cycles(1200);
+      if (matched_last_frame != p.data.id + 1)
+        fail($sformatf("lane %0d reset %0.1f ns after word 90: frame after it not taken", l, p.reset_delay));
+    end
+    stop_run(1);
+  endtask
+
+  // core_rst_n at its minimum length in mid-frame, stepped through three lane
+  // cycles; the first APB access after each starts the set-up again, and the
+  // next frame must give its record
+  task automatic sweep_core_reset(int steps);
+    acq_settings_t c;
+    frame_plan p;
+    for (int k = 0; k < steps; k++) begin
+      c = make_settings(1, 3);
+      start_run(c, 0, 0);
+      p = make_frame(0);
+      p.taken = 0;
+      commit(p);
+      while (plans[p.data.id].lanes_started < 4) wait_cycles(4);
+      wait_cycles(200);
+      #(k * 75.0 / steps);
+      run_open = 0;
+      core_reset_pulse(100.0);
+      repeat (6) @(posedge pclk);
+      program_coefs();
+      apb_check(RESTARTS, 0, 32'hFFFF_FFFF, "after a core reset in mid-frame");
+      start_run(c, 0, 0);
+      send_frames(1, 0);
+      wait_records(1, 5000);
+      stop_run(1);
+    end
+  endtask
+
   task automatic test_reset_lengths();
     acq_settings_t c;
     frame_plan p;
@@ -1658,6 +1717,9 @@ module abraxas_acq_tb;
     start_run(c, 0, 0);
     send_frames(2, 0);
     stop_run(1);
+
+    sweep_lane_reset(12, 1);
+    sweep_core_reset(8);
   endtask
 
   // a frame whose lane l runs at 50 MHz from word 40 on, long enough to overflow
@@ -2526,6 +2588,7 @@ module abraxas_acq_tb;
         watchdog_us = 300.0;
       end
       "sequencer": watchdog_us = 3500.0;
+      "reset_lengths": watchdog_us = 2000.0;
       default: watchdog_us = 1200.0;
     endcase
     clocks_ready = 1;
