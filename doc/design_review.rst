@@ -145,7 +145,8 @@ run that covers it.
        averaging control to agree on set boundaries (a set starts only at a
        slot's first firing and a restart repeats the slot) and the slot in the
        record header; it is not built.
-     - nothing yet; listed as open in the README
+     - bench run slot_mixing, which fails on the current RTL; listed as
+       open in the README
    * - SR-2
      - An asynchronous core reset could move a macro input inside the macro's
        hold window and damage a stored word.

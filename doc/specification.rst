@@ -202,7 +202,8 @@ discards every head word so that the lanes never overflow, and counts nothing.
 
 The sequencer is not told of a restart and the record header has no slot
 field, so after a realignment a set can average echoes of different firing
-slots. This is open finding SR-1 of the Abraxas-ACQ design review.
+slots. This is open finding SR-1 of the Abraxas-ACQ design review, which the
+bench's ``slot_mixing`` run shows (see Verification).
 
 Filter-and-accumulate lanes and gain fetch
 ------------------------------------------
@@ -1267,3 +1268,129 @@ on its 4,096 bits of hold-off state.
 The cell areas count a flip-flop as 63.5 um2 and another cell as 9.07 um2, as
 under Floorplan. The memories add 1.736 mm2. Clock tree, hold and repair
 buffers are not in the estimate.
+
+Verification
+------------
+
+The top-level testbench drives every port as the Abraxas-ACQ interface
+describes it, compares every record with the reference model, and checks the
+sequencer outputs, the APB side and the reset values cycle by cycle. Each run
+ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - all four lanes at 40 MHz with skew, ``avg_count`` 4, decimation 4 and
+       periodic firings over eight slots (see Throughput)
+   * - ``capacity``
+     - one sample per core cycle at 80 MHz, every frame taken whole
+   * - ``resets``
+     - ``presetn`` in mid-traffic and inside a write, each lane reset alone,
+       ``core_rst_n`` in the middle of a record, memories kept
+   * - ``reset_lengths``
+     - from a random start state, every reset at its minimum length alone and
+       together, at every point of an APB transfer, and lane 1's reset and
+       ``core_rst_n`` at twelve and eight points over three lane cycles of
+       mid-frame traffic, each followed by checked frames
+   * - ``lane_errors``
+     - 16 words of skew, lost and stray markers, a frame cut short, an
+       overflow on every lane, a lane reset at every word of the skew window
+   * - ``sparse``
+     - one frame after each firing and none after the last slot (DR-01, DR-06)
+   * - ``decimation``
+     - every decimation, gate and scale corners, dropped sets, settings
+       written while running
+   * - ``sequencer``
+     - random triggers, hold-offs and window at their limits, loop and range,
+       every element and crosstalk distance
+   * - ``apb``
+     - reset values, field masks, refused accesses, sticky bits and ``irq``
+   * - ``test_mode``
+     - outputs held in test mode, a scan shift, and the return to functional
+       operation
+   * - ``gain``
+     - gain curves with slopes and clamping, a realignment in mid-frame (SR-3)
+   * - ``slot_mixing``
+     - every averaging set holds the frames of one firing slot (SR-1)
+
+Slot mixing
+~~~~~~~~~~~
+
+The ``slot_mixing`` run fires slots 0 and 1 with a repeat count of 4 in a loop
+and averages four frames at a time. Each echo holds a burst whose depth gives
+its slot and whose amplitude gives its repeat, so a record is matched from its
+data alone against the set that four frames of one slot would give. A record
+that matches none is matched against runs of frames taken one after another,
+and the frames that it holds are reported. A stray marker on lane 3 at word 60
+of slot 0's third frame in the second pass (firing 10) abandons that frame and
+the set that held firings 8 and 9.
+
+.. list-table:: Sets of the slot_mixing run on the current RTL
+   :header-rows: 1
+
+   * - Set
+     - Firings (slot, repeat)
+     - Result
+   * - 0
+     - 0 to 3 (slot 0, repeats 0 to 3)
+     - one slot
+   * - 1
+     - 4 to 7 (slot 1, repeats 0 to 3)
+     - one slot
+   * - 2
+     - 11 (0, 3), 12 (1, 0), 13 (1, 1), 14 (1, 2)
+     - mixed
+   * - 3
+     - 15 (1, 3), 16 (0, 0), 17 (0, 1), 18 (0, 2)
+     - mixed
+
+The run fails until the fix of finding SR-1 is built. While it fails, the
+sign-off's coverage and mutant checks, which need every run to pass, cannot
+run on the bench.
+
+Mutants that no run catches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three mutants survive the mutant check. None of them changes a port in RTL
+simulation, so no run can catch them.
+
+A lane buffer's release pointer without reset (``release_pointer_q`` of lane
+1) keeps its old value through ``core_rst_n`` while the read pointer clears.
+It then walks one step per cycle to the read pointer, as it does after every
+lane reset alone, and the write side is built for that walk. Its full check
+arms only once the fill it sees has been below 16, and the walk can only lower
+that fill, so no overflow is invented. With a walk of at most 63 steps, the
+lane's write pointer moving a step every 3.2 cycles and the synchronizer's
+three lane cycles, the check arms within about 80 core cycles (0.63 us) of
+the release. The lane is empty at the release and has written at most 25
+words by then, against the 32 of an overflow, so none is missed. What remains
+is the first step of the walk, in which ``release_gray_q`` goes from 0 to the
+Gray code of the old pointer plus one, changing several bits at once, which a
+synchronizer in silicon may capture as a mixture. Zero-delay simulation cannot
+show that. A proof on the lane buffer that ``release_gray_q`` never changes
+more than one bit in a cycle, across ``core_rst_n``, would catch it.
+
+A gain-fetch word gate with its clock inverted (``u_word_gate`` of bank 1,
+channel 5) loads its word register at the falling edge inside the load cycle
+instead of the rising edge at its end. The read register holds the data for
+the whole cycle, so the same word is loaded. The word belongs to the bank that
+the steps are not reading. It is fetched for the next segment and lands about
+ten cycles into the current one, after the last step that read the bank's old
+word and at least six steps before the first step that reads the new one, so
+the half cycle gained changes nothing that a step reads. In a
+netlist the fault shows as 32 flip-flops clocked on the falling edge of
+core_clk, which the equivalence of the netlist with the RTL finds, since it
+matches each register's clock and edge.
+
+Bit 14 of the deskew's not-ready count (``frame_not_ready_q``) is never set.
+The count runs only from a frame's first step to its last. A frame that
+completes spans at most its 256 words plus the 32 words that a lane buffer can
+absorb before it overflows and abandons the frame, 288 x 25 ns = 7.2 us or 922
+core cycles. The count therefore stays below 1,024, and bits 10 to 15 are
+never set. In this design it is 0 in every frame: ``gain_ready`` falls only
+for the preload after a run start or a restart, both of which abandon the
+frame in progress, and a frame starts only while ``gain_ready`` is 1. The
+coverage report shows the count's increment as never reached.
