@@ -42,8 +42,9 @@ its commit.
 | macro area | 1,700,000 um2 at least | 1,735,776 um2 | floorplan check |
 | TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 12, check_tm2 |
 
-Closed: every unit's RTL, the bench (11 runs), coverage (99% of lines),
-mutants (28 of 30, and 19 of 20 in control logic), placement on the designed
+Closed: every unit's RTL, the bench (11 of its 12 runs), coverage (99% of
+lines) and mutants (28 of 30, and 19 of 20 in control logic) over those 11
+runs, placement on the designed
 floorplan, 20 scan chains shifted in simulation, the core_clk trunk of
 pre-placed buffers with the tree builder below its 16 taps (`make
 check_trunk`), the lane and pclk trees, routing, DRC and LVS, equivalence of
@@ -52,13 +53,16 @@ the routed netlist with the RTL, and the project's own checks. Open:
 - Hold at the fast corner has 44 ps of margin at sign-off (8 ps in run 11,
   before the flow counted the vias' resistance; runs/12_via_resistance_signoff.rst).
 - A set can still mix echoes of two firing slots after a realignment (second
-  review, case 1): frames carry no slot tag, and the fix is not built.
+  review, case 1): frames carry no slot tag, and the fix is not built. The
+  bench's slot_mixing run shows it and fails, and while it fails the sign-off's
+  coverage and mutant checks cannot run on the bench.
 - The macro clocks arrive 0.07 ns before their registers on average, short of
   the plan's 0.2 to 0.4 ns; the macro reads meet setup all the same. Hanging
   them a level higher raised the skew to 0.49 ns (runs/11_trunk_signoff.rst).
-- Three mutants survive: a gain-fetch clock-gate clock inverted and a lane
-  buffer's release pointer without reset, which no bench run shows at the
-  ports yet, and bit 14 of the not-ready count, which no frame can reach.
+- Three mutants survive, none of which changes a port in RTL simulation: a
+  gain-fetch clock-gate clock inverted, a lane buffer's release pointer
+  without reset, and bit 14 of the not-ready count, which no frame can reach
+  (specification, Verification).
 - The kit's extra DRC rules and the density rules were not run; no metal fill
   is drawn.
 - The locked limits plan 220,000 cells where the requirements plan 110,000;
