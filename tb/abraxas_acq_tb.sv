@@ -478,9 +478,9 @@ module abraxas_acq_tb;
     return names;
   endfunction
 
-  // The slot of a record, found from its data alone: the record must equal
+  // the slot of a record, found from its data alone: the record must equal
   // the set that avg_count frames of one slot give, with the counts word
-  // aside. Failing that, the frames that it does hold are looked for among
+  // aside; failing that, the frames that it does hold are looked for among
   // frames taken in a row, and named. Returns -1 for a mixed or unknown set.
   function automatic int slot_of_set(bit [31:0] words [$]);
     bit [31:0] expected [$];
@@ -1579,7 +1579,7 @@ module abraxas_acq_tb;
     end
   endtask
 
-  // A lane reset at its minimum length in mid-frame, stepped through three
+  // a lane reset at its minimum length in mid-frame, stepped through three
   // lane cycles so that it meets every stage of both pointer crossings of the
   // lane; the frame after each reset must be taken whole.
   task automatic sweep_lane_reset(int steps, int l);
