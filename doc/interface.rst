@@ -205,6 +205,32 @@ lanes are absorbed. A frame is taken when all four lanes present a marker
 word at the head of their buffers within 64 cycles of each other. Each word
 then passes from all four lanes together.
 
+Frames and firings
+~~~~~~~~~~~~~~~~~~
+
+The front end answers every firing with one frame, which it sends after its
+own latency. The lanes carry no slot, so the block relates frames to firings
+by time. A frame starts when its markers are aligned while ``acq_run`` is 1,
+whether it is then averaged, skipped or abandoned. Each firing made while
+``acq_run`` is 1 is seen by exactly one frame, the first to start after the
+firing's ``tx_fire`` pulse begins. A firing whose pulse begins 8 cycles or
+more before a frame's marker arrives on the last of the four lanes is seen by
+that frame or an earlier one. A firing whose pulse begins more than 64 cycles
+after that arrival is seen by a later frame. In between, either can happen.
+Firings made while ``acq_run`` is 0 are seen by no frame.
+
+A frame that sees no firing is a frame without firing. A frame that sees one
+or more firings answers the last of them and is tagged with its slot and
+repeat number (see Firing sequencer). Averaging also uses how many firings the
+frame saw.
+
+In operation every frame sees exactly one firing. This needs a front end
+latency of at least 8 cycles, from the start of the ``tx_fire`` pulse to the
+marker on the last lane, and an ``rx_window`` of at least that latency plus
+one frame period (823 cycles), which also holds the multiplexer until the
+frame has been received. A frame that the front end sends on its own, while
+the sequencer is stopped, is a frame without firing.
+
 Lane errors
 ~~~~~~~~~~~
 
@@ -214,9 +240,9 @@ Lane errors
    * - Event
      - Effect
    * - a word with the marker set at word 1 to 255 of a frame
-     - the frame is abandoned, the set in progress restarts, ``marker_errors``
-       and ``restarts`` count one; the marker word is kept and starts the next
-       alignment
+     - the frame is abandoned, the set in progress is discarded,
+       ``marker_errors`` and ``restarts`` count one; the marker word is kept
+       and starts the next alignment
    * - a lane buffer overflows (32 words held and another arrives)
      - the arriving word is lost, the lane is flushed and searches for a new
        marker, ``overflows`` and ``restarts`` count one, and the frame and set
@@ -224,25 +250,26 @@ Lane errors
    * - marker words held on some lanes for 64 cycles without a marker on all
        four
      - the held markers are discarded, each lane searches for its next
-       marker, ``restarts`` counts one and the set in progress restarts
+       marker, ``restarts`` counts one and the set in progress is discarded
    * - a lane leaves reset (``lane_rst_nN`` or ``core_rst_n``)
      - the lane is rebased once its pointer has been stable for the
-       synchronizer depth, ``restarts`` counts one, and every lane realigns at
-       its next marker
+       synchronizer depth, ``restarts`` counts one, the set in progress is
+       discarded, and every lane realigns at its next marker
 
 With more than about six words of skew, a lost marker also overflows the
 leading lane while the held markers wait for the timeout. The outcome is the
 same, since the frame is lost either way, but ``overflows`` and ``restarts``
 count the overflow too.
 
-A restarted set discards the frames it had accumulated. The next frame taken
-after the restart is the first frame of a new set. No frame is ever added
-partly or out of step with the other lanes.
+Each of these is a restart. A frame that had started before a restart
+abandoned it has still seen its firings, which no later frame sees again. The
+next set begins as given under Averaging. No frame is ever added partly or out
+of step with the other lanes.
 
 Signal processing
 -----------------
 
-Every frame taken passes, sample by sample and channel by channel, through
+Every frame averaged passes, sample by sample and channel by channel, through
 three stages in each filter lane.
 
 Time-gain compensation
@@ -281,18 +308,95 @@ bits and is sign-extended to 32 bits.
 Averaging
 ~~~~~~~~~
 
-An averaging set is ``avg_count`` consecutive frames taken without a restart.
-The first frame of a set writes y into the accumulator of address 4n + c of the
-lane's active buffer, and each later frame adds y to it (32-bit two's
-complement). A set is complete when the last write of its last frame has
+An averaging set is ``avg_count`` frames that answer consecutive firings of
+one slot, or ``avg_count`` consecutive frames without firing, taken without a
+restart. The first frame of a set writes y into the accumulator of address
+4n + c of the lane's active buffer, and each later frame adds y to it (32-bit
+two's complement). A set is complete when the last write of its last frame has
 retired. Each lane has two buffers, used in turn. The averaged value is not
 divided; the host scales it by ``avg_count``.
+
+When a frame starts, the block decides whether it continues the set in
+progress, begins a new set or is skipped. A frame continues when the frame
+that started before it was averaged and either
+
+- both answer firings, the frame saw exactly one firing, and that firing is
+  not the first of its slot, or
+- neither answers a firing.
+
+In the first case the sequencer's order makes the frame the next repeat number
+of the same slot. A frame can begin a set when it answers the first firing of a
+slot (repeat number 0) or is without firing.
+
+A frame that continues the set in progress is added to it. A frame that does
+not breaks the set: the set's frames are discarded, ``broken_sets`` counts one,
+and the frame begins a new set if it can and is skipped otherwise. With no set
+in progress (after a completed set, a restart or the start of the run) a frame
+that continues or can begin starts a new set, and any other frame is skipped.
+A skipped frame is received and checked for lane errors like any other but is
+not averaged, and ``skipped_frames`` counts it. No frame continues after a
+restart or the start of a run, so the next set then begins only at the first
+firing of a slot or at a frame without firing.
+
+A slot with repeat count r therefore gives r / ``avg_count`` sets in each pass
+when r is a multiple of ``avg_count``. Otherwise the last r mod ``avg_count``
+frames of the pass break their set, and a slot with r below ``avg_count``
+gives no set. For example, with slots 0 and 1 at a repeat count of 4 and
+``avg_count`` 4, a marker error in the third frame of slot 0 abandons that
+frame and discards the set. The fourth frame of slot 0 is skipped, and the four
+frames of slot 1 form the next set, whose header carries slot 1.
 
 When a set completes and the compression unit is free, the set is compressed,
 and the next set accumulates in the other buffer. When the compression unit
 still holds the other buffer at the moment the last sample of the set enters
 the filter lanes, the set is dropped: it is counted in ``dropped_sets`` and
-the next set accumulates in the same buffer. Accumulation never stalls.
+the next set accumulates in the same buffer. Accumulation never stalls. A
+dropped set ends like a completed one, so the frame after it can continue into
+a new set.
+
+.. list-table:: Events and their effect on tags and sets
+   :header-rows: 1
+
+   * - Event
+     - Tags
+     - Sets
+   * - ``avg_count`` written
+     - none
+     - taken by the next set at its first frame, while the set in progress
+       keeps its count; later sets of the slot follow on from there
+   * - decimation or another compression setting written
+     - none
+     - none
+   * - ``seq_run`` set
+     - the sequencer starts at ``start_slot`` with repeat number 0
+     - the frame of that firing begins a set, and breaks a set in progress
+   * - ``seq_run`` cleared
+     - no firing after the one in progress
+     - the next frame, without firing, breaks a set of frames with firings
+   * - return to ``start_slot`` with ``seq_loop`` 1
+     - repeat number 0 of ``start_slot``, also when it equals ``end_slot``
+     - as for ``seq_run`` set
+   * - ``acq_run`` set
+     - firings made before are seen by no frame
+     - no set in progress
+   * - ``acq_run`` cleared
+     - none
+     - the frame in progress completes, and the set in progress is discarded
+   * - a restart (Lane errors)
+     - none
+     - the set in progress is discarded, and no frame continues
+   * - a missed trigger
+     - none, since no firing is made
+     - none
+   * - ``core_rst_n``
+     - the sequencer and the firings seen clear
+     - as at power-up
+   * - ``lane_rst_nN``
+     - as for a restart
+     - as for a restart
+   * - ``presetn``
+     - none
+     - none
 
 Compression
 ~~~~~~~~~~~
@@ -365,7 +469,13 @@ words, so its length is 36 + 1024 / D words (1060, 548, 292 or 164).
      - [17:16]
      - decimation code of the record
    * -
-     - [31:18]
+     - [26:18]
+     - slot of the set's frames, 0 for a set without firing
+   * -
+     - [27]
+     - 1 when the set's frames answer firings
+   * -
+     - [31:28]
      - 0
 
 A-scan word w of group g holds global channels 2i and 2i + 1 for i = w mod 8,
@@ -410,7 +520,9 @@ e\ :sub:`p` = (a + ((p - a) mod 16)) mod 128 of that aperture, so
 ``tx_mux_sel`` bits [3p+2:3p] are e\ :sub:`p` / 16 rounded down.
 
 Setting ``seq_run`` starts the sequencer at ``start_slot``. Each slot is fired
-r times, then the next slot follows. After ``end_slot`` the sequencer starts
+r times, then the next slot follows. The r firings of a slot in one pass are
+numbered 0 to r - 1, which is their repeat number. Every pass begins at 0,
+also on a return to ``start_slot`` and when ``seq_run`` is set. After ``end_slot`` the sequencer starts
 again at ``start_slot`` when ``seq_loop`` is 1, or stops and clears
 ``seq_active``. Clearing ``seq_run`` stops it after the firing in progress and
 its receive window.
@@ -481,12 +593,13 @@ Any other address, and a coefficient beyond M - 1, is refused with
      - RO, W1C
      - [0] ``acq_active``, [1] ``seq_active``, both read-only; sticky, cleared
        by writing 1: [8] overflow, [9] marker error, [10] restart, [11] set
-       dropped, [12] record written, [13] missed trigger, [14] firing
+       dropped, [12] record written, [13] missed trigger, [14] firing, [15]
+       set broken or frame skipped
      - 0
    * - 0x008
      - ``IRQ_EN``
      - RW
-     - [14:8] enable of the sticky bit of the same position
+     - [15:8] enable of the sticky bit of the same position
      - 0
    * - 0x00C
      - ``AVG``
@@ -584,14 +697,25 @@ Any other address, and a coefficient beyond M - 1, is refused with
      - RO
      - [31:0] records written to the result memory
      - 0
+   * - 0x064
+     - ``SKIPPED_FRAMES``
+     - RO
+     - [15:0] ``skipped_frames``
+     - 0
+   * - 0x068
+     - ``BROKEN_SETS``
+     - RO
+     - [15:0] ``broken_sets``
+     - 0
    * - 0x0FC
      - ``ID``
      - RO
-     - [31:16] 0xACA5, [15:8] ``TAPS``, [7:0] 1 (version)
+     - [31:16] 0xACA5, [15:8] ``TAPS``, [7:0] 2 (version)
      - constant
 
-The counters ``SET_COUNT`` to ``MARKER_ERRORS`` and ``RECORDS`` clear when
-``acq_run`` changes from 0 to 1; ``MISSED_TRIGGERS`` and ``FIRINGS`` clear
+The counters ``SET_COUNT`` to ``MARKER_ERRORS``, ``RECORDS``,
+``SKIPPED_FRAMES`` and ``BROKEN_SETS`` clear when ``acq_run`` changes from 0
+to 1; ``MISSED_TRIGGERS`` and ``FIRINGS`` clear
 when ``seq_run`` changes from 0 to 1. The 16-bit counters stop at 65535.
 
 ``irq`` is 1 while any sticky bit of ``STATUS`` is 1 with its enable in
@@ -601,10 +725,12 @@ Run control and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setting ``acq_run`` starts a run: the counters clear, the gain fetch preloads
-segment 0 of every channel, and the lanes search for markers. Clearing it
-stops the run at the next frame boundary: a frame in progress completes, the
-set in progress is discarded, and a completed set is still compressed and
-written. ``acq_active`` stays 1 until then.
+segment 0 of every channel, and the lanes search for markers. Firings made
+before are seen by no frame, so ``acq_run`` is set before ``seq_run`` or in the
+same write of ``CTRL``, and the frame of the first firing then begins the first
+set. Clearing ``acq_run`` stops the run at the next frame boundary: a frame in
+progress completes, the set in progress is discarded, and a completed set is
+still compressed and written. ``acq_active`` stays 1 until then.
 
 Settings read by the data path while running are shadowed.
 ``avg_count`` takes effect at the first frame of the next set. Decimation,
