@@ -140,12 +140,14 @@ run that covers it.
        slots, because the sequencer is not told of the restart and the record
        header carries no slot.
      - medium
-     - Open. Frames carry no slot tag on the lanes, so the block cannot tell
-       which firing a frame belongs to. The fix needs the sequencer and the
-       averaging control to agree on set boundaries (a set starts only at a
-       slot's first firing and a restart repeats the slot) and the slot in the
-       record header; it is not built.
-     - nothing yet; listed as open in the README
+     - Every frame is tagged by time with the slot of the last firing it
+       sees, and a set holds only frames that answer consecutive firings of
+       one slot, or frames without firing. After a restart a set begins only
+       at a slot's first firing, the frames in between are skipped and
+       counted, and header word 3 carries the slot. The sequencer's order is
+       left alone. Settled in the specification; the RTL is not yet changed.
+     - the reference model's firing log and set rules; bench runs not yet
+       written
    * - SR-2
      - An asynchronous core reset could move a macro input inside the macro's
        hold window and damage a stored word.

@@ -176,12 +176,13 @@ are spread over its 819 cycles and the filter lanes take at most one step per
 cycle.
 
 Every realignment (marker error, overflow, timer, rebase) abandons the frame in
-progress and restarts the set in progress, and ``restart_event`` pulses once.
+progress and discards the set in progress, and ``restart_event`` pulses once.
 The alignment at the start of a run is not a restart.
 
-Set control counts frames in the set against ``avg_count``, which is shadowed
-at the first frame of each set (0 counts as 1, compared with greater-or-equal).
-When the last step (index 127, channel 3) of a set's last frame is issued, the
+Set control decides at every frame start whether the frame continues the set
+in progress, begins a new set or is skipped (see Slot tags below). It counts
+the frames of a set against ``avg_count``, which is shadowed at the first frame
+of each set (0 counts as 1, compared with greater-or-equal). When the last step (index 127, channel 3) of a set's last frame is issued, the
 set is claimed if ``compress_busy`` is 0: ``claim`` pulses with
 ``claim_buffer`` and ``set_number``, and the next set uses the other buffer.
 Otherwise ``drop_event`` pulses, ``dropped_sets`` counts, and the next set
@@ -200,9 +201,97 @@ frame is in progress, or a step was issued in the last 32 cycles, so that it
 covers the filter pipelines draining. While not running, the deskew pops and
 discards every head word so that the lanes never overflow, and counts nothing.
 
-The sequencer is not told of a restart and the record header has no slot
-field, so after a realignment a set can average echoes of different firing
-slots. This is open finding SR-1 of the Abraxas-ACQ design review.
+Slot tags
+~~~~~~~~~
+
+The deskew also implements Frames and firings and the set rules of Averaging
+in the interface, so that a set never mixes the echoes of two slots (finding
+SR-1). It keeps no queue of firings. A frame needs only the last firing before
+it and how many firings came since the frame before, so the tag is held in a
+few registers that no realignment can put out of step with the lanes.
+
+The sequencer pulses ``fire_event`` at t + 2 of each firing, together with
+``fire_first``, which is 1 when the firing is the first of its slot in the pass
+(repeat counter at 0). ``seq_slot`` holds the fired slot until the next slot is
+armed, which is at least four cycles later. When ``fire_event`` is 1 the deskew
+takes ``seq_slot`` into ``tag_slot_q`` and ``fire_first`` into
+``tag_first_q``, and counts the firing in ``firings_q``, which stops at 2. A
+frame start clears ``firings_q``, and a firing in the same cycle counts for the
+next frame. ``firings_q`` also clears when ``acq_run`` rises.
+
+Two more registers describe the frame that started last: ``chain_q`` is 1 when
+it was averaged, and ``chain_fired_q`` when it also answered a firing. A
+restart, the start of a run and the end of a run clear ``chain_q``. At a frame
+start, with fired meaning ``firings_q`` is not 0:
+
+- the frame continues when ``chain_q`` is 1 and either it is fired with
+  ``firings_q`` at 1, ``tag_first_q`` at 0 and ``chain_fired_q`` at 1, or it
+  is not fired and ``chain_fired_q`` is 0;
+- the frame can begin a set when it is not fired or ``tag_first_q`` is 1.
+
+One bit stands in for the repeat number because of the sequencer's order. A
+firing that is not the first of its slot always comes directly after the
+firing of the same slot with the previous repeat number, so a frame that saw
+exactly one such firing, after a frame that answered the firing before it,
+answers the next repeat number of the same slot.
+
+.. list-table:: Decision at a frame start
+   :header-rows: 1
+
+   * - Set in progress
+     - Continues
+     - Can begin
+     - Outcome
+   * - yes
+     - yes
+     -
+     - added to the set
+   * - yes
+     - no
+     - yes
+     - set broken, and a new set begins with the frame
+   * - yes
+     - no
+     - no
+     - set broken, and the frame is skipped
+   * - no
+     - yes
+     -
+     - a new set begins with the frame
+   * - no
+     - no
+     - yes
+     - a new set begins with the frame
+   * - no
+     - no
+     - no
+     - the frame is skipped
+
+A set is in progress when its frame count is not 0. A break discards the set
+as a restart does, without a realignment. The frame count clears and the frame
+starts a set with ``step_set_first`` in the same buffer, and ``break_event``
+pulses. A skipped frame sets ``skip_q`` and ``skip_event`` pulses. Its words
+are popped at the frame's pace and checked for markers as in any frame, but the
+word register is not loaded, so it issues no step, and the gain fetch and the
+filter lanes see nothing of it. At every frame start ``chain_q`` takes 1 unless
+the frame is skipped, and ``chain_fired_q`` takes fired. When a set begins,
+``set_slot_q`` and ``set_fired_q`` take the frame's tag (slot 0 when not
+fired), and ``claim_slot`` and ``claim_fired`` carry them with ``claim``.
+
+The tag path is one register in the sequencer and one in the deskew, at the
+east and west ends of the core, about 2.5 mm apart. A firing is counted in
+``firings_q`` at t + 3. A frame starts no earlier than four cycles after its
+marker is written on the last lane: the two synchronizer stages of the write
+pointer, the pointer register and the head register come first. So a firing
+whose ``tx_fire`` pulse begins before that marker is always counted for that
+frame or an earlier one, and the 8 cycles that the interface gives leave room for one pipeline
+stage on the path if the route needs it. A frame starts at most about 30
+cycles after the marker on the last lane: the pointer synchronization (5.0 ns
+plus three cycles), the two registers, the words ahead of the marker on that
+lane popped at one per cycle (at most the 21 of the lane buffer's depth
+figure, and few on the latest lane), and one cycle of decision. The gain
+preload of 18 cycles after a restart runs alongside. This is within the 64
+cycles of the interface.
 
 Filter-and-accumulate lanes and gain fetch
 ------------------------------------------
@@ -290,8 +379,8 @@ Compression and record
 ----------------------
 
 On ``claim`` the record unit latches the claimed buffer and the header fields
-(set number, the low 8 bits of the four event counters, ``not_ready_max``) and
-raises ``compress_busy``. On ``set_done`` it starts the pass. It shadows
+(set number, the low 8 bits of the four event counters, ``not_ready_max``,
+``claim_slot`` and ``claim_fired``) and raises ``compress_busy``. On ``set_done`` it starts the pass. It shadows
 decimation, ``ascan_shift``, the two gates and ``tof_threshold``, writes the
 4 header words into the result memory, and reads addresses 4n + c in order,
 one per cycle, from the claimed buffer of all four lanes. The slice control
@@ -346,7 +435,11 @@ hold-off counters load at t + 2 from the masks formed while the slot was armed,
 so the load has no logic beyond a multiplexer. The trigger-to-strobe latency is
 two cycles, inside the five-cycle limit of the Abraxas-ACQ requirements. ``fire_event``
 pulses at t + 2, ``missed_trigger_event`` on a dropped trigger, and ``seq_slot``
-shows the slot armed or last fired.
+shows the slot armed or last fired. ``fire_first`` is registered with
+``fire_event`` from the repeat counter, and is 1 when the counter was 0 at the
+firing. The counter clears whenever a new slot is taken, on a return to
+``start_slot`` and when the sequencer starts, so that every pass through a slot
+begins at repeat number 0.
 
 Sequencer reads of the table have priority. A host access waits for a read in
 flight and then takes the macros. The sequencer answers a host request within
@@ -363,8 +456,10 @@ outcomes of the interface (Registers, Access outcomes). It takes one
 ``host_req``, the firing table's wait included. Gain memory accesses go to
 ``gain_host_*`` and are refused while ``acq_run`` or ``acq_active`` is 1.
 Firing-table accesses go to ``table_host_*``. The register file also counts
-``RECORDS``, ``MISSED_TRIGGERS`` and ``FIRINGS``, sets the sticky status bits
-from the event pulses, and drives ``irq_core`` from a register.
+``RECORDS``, ``MISSED_TRIGGERS``, ``FIRINGS``, ``SKIPPED_FRAMES`` (from
+``skip_event``) and ``BROKEN_SETS`` (from ``break_event``), sets the sticky
+status bits from the event pulses (bit 15 from either of the last two), and
+drives ``irq_core`` from a register.
 
 The bridge passes each APB access to the core by a four-phase handshake. On the
 APB side, the access's address, write data and direction are held in registers
@@ -1198,7 +1293,8 @@ so accumulation never stalls.
 
 The bench's workload run drives all four lanes at 40 MHz with one idle word
 between frames, ``avg_count`` 4 and decimation 4, takes results with
-``res_ready`` high and fires slots on a periodic trigger. It prints
+``res_ready`` high and fires slots on a periodic trigger, one firing before
+each frame, with a repeat count of 4 so that each set holds one slot. It prints
 ``FIGURE frame_cycles N``, where N is 512 plus the largest not-ready count of
 any record, and the locked goal is N at most 512. It also prints
 ``FIGURE frame_period_cycles`` (about 822), which has no bound. The capacity
