@@ -261,3 +261,25 @@ for as long as that absorbs. A longer stall holds compression without losing a
 word, and sets that complete meanwhile are dropped and counted in
 ``dropped_sets``. A record cut short by ``core_rst_n`` ends without
 ``res_last``, and the neighbor finds the next record by its header.
+
+Front end and host
+------------------
+
+The block relates every frame to the firing that it answers by time alone, as
+the Frames and firings section of the interface gives. The front end must
+therefore send exactly one frame for each firing, with its marker on every
+lane at least 8 cycles after the ``tx_fire`` pulse begins, and the host sets
+``rx_window`` to at least that latency plus one frame period of 823 cycles.
+Frames that the front end sends while the sequencer is stopped are averaged
+as frames without firing.
+
+Version 2 of the block (``ID`` bits [7:0]) puts the slot of the set's frames in
+header word 3, bits [26:18], with bit 27 set when the frames answer firings.
+Both fields read 0 in version 1. The record's length and word order are
+unchanged. Version 2 also adds ``SKIPPED_FRAMES``, ``BROKEN_SETS`` and
+``STATUS`` bit 15 with its enable. A set holds the frames of one slot only, so
+each pass through a slot gives r / ``avg_count`` records, and repeat counts
+are chosen as multiples of ``avg_count``. A lane error or a lost frame leaves
+the rest of that slot's pass without records. The slot fields of the records
+show which slot lost them, ``restarts`` and ``BROKEN_SETS`` tell a lane error
+from a lost frame, and ``SKIPPED_FRAMES`` counts the frames left out.

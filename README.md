@@ -52,7 +52,8 @@ the routed netlist with the RTL, and the project's own checks. Open:
 - Hold at the fast corner has 44 ps of margin at sign-off (8 ps in run 11,
   before the flow counted the vias' resistance; runs/12_via_resistance_signoff.rst).
 - A set can still mix echoes of two firing slots after a realignment (second
-  review, case 1): frames carry no slot tag, and the fix is not built.
+  review, case 1). The slot tags and set rules that fix it are specified and
+  in the reference model, but not yet in the RTL or the bench.
 - The macro clocks arrive 0.07 ns before their registers on average, short of
   the plan's 0.2 to 0.4 ns; the macro reads meet setup all the same. Hanging
   them a level higher raised the skew to 0.49 ns (runs/11_trunk_signoff.rst).
