@@ -12,14 +12,23 @@ package abraxas_model_pkg;
     bit [31:0]   tof_threshold;
   } acq_settings_t;
 
-  // one frame as sent on the four lanes, with its filter output
+  // firings that a frame saw, and the slot and repeat number of the last
+  typedef struct {
+    int firings;
+    int slot;
+    int repeat_number;
+  } frame_tag_t;
+
+  // one frame as sent on the four lanes, with its filter output and its tag
   class frame_data;
     int id;
     int sample[16][128];
     int filtered[16][128];
+    frame_tag_t tag;
 
     function new(int id);
       this.id = id;
+      tag = '{firings: 0, slot: 0, repeat_number: 0};
     endfunction
 
     // lane word 2n carries channels 0 and 1 of index n, word 2n + 1 channels 2 and 3
@@ -40,6 +49,8 @@ package abraxas_model_pkg;
   class set_data;
     int first_frame;
     int frame_count;
+    bit fired;
+    int slot;
     bit [31:0] acc[16][128];
   endclass
 
@@ -103,6 +114,8 @@ package abraxas_model_pkg;
       s = new();
       s.first_frame = frames[0].id;
       s.frame_count = frames.size();
+      s.fired = frames[0].tag.firings != 0;
+      s.slot = s.fired ? frames[0].tag.slot : 0;
       foreach (frames[i]) begin
         for (int ch = 0; ch < 16; ch++) begin
           for (int n = 0; n < 128; n++) begin
@@ -143,7 +156,7 @@ package abraxas_model_pkg;
       words.push_back({16'hACA5, 16'(record_length(cfg.dec_code))});
       words.push_back(set_number);
       words.push_back(counts);
-      words.push_back({14'd0, 2'(cfg.dec_code), not_ready});
+      words.push_back({4'd0, s.fired, 9'(s.slot), 2'(cfg.dec_code), not_ready});
 
       for (int ch = 0; ch < 16; ch++) begin
         peak[ch] = 0;
@@ -182,6 +195,137 @@ package abraxas_model_pkg;
         words.push_back(peak[ch]);
         words.push_back({16'd0, tof_found[ch], 7'(tof_index[ch]), 1'b0, 7'(peak_index[ch])});
       end
+    endfunction
+  endclass
+
+  // Each firing is seen by the first frame to start after it. A frame starts
+  // between 8 cycles before and 64 cycles after its marker arrives on the last
+  // lane, so a firing inside that span makes the frame's tag uncertain.
+  class firing_log;
+    typedef struct {
+      realtime fire_time;
+      int slot;
+      int repeat_number;
+    } firing_t;
+
+    firing_t pending[$];
+    real core_period;
+
+    function new(real core_period);
+      this.core_period = core_period;
+    endfunction
+
+    // acq_run rising and core_rst_n: earlier firings are seen by no frame
+    function void clear();
+      pending.delete();
+    endfunction
+
+    // tx_fire pulse beginning at fire_time
+    function void fire(realtime fire_time, int slot, int repeat_number);
+      firing_t f;
+      f.fire_time = fire_time;
+      f.slot = slot;
+      f.repeat_number = repeat_number;
+      pending.push_back(f);
+    endfunction
+
+    // a frame starts whose marker arrived on its last lane at marker_time
+    function frame_tag_t frame_start(realtime marker_time, output bit uncertain);
+      frame_tag_t tag;
+      tag = '{firings: 0, slot: 0, repeat_number: 0};
+      uncertain = 0;
+      while (pending.size() > 0 && pending[0].fire_time <= marker_time - 8.0 * core_period) begin
+        tag.firings++;
+        tag.slot = pending[0].slot;
+        tag.repeat_number = pending[0].repeat_number;
+        void'(pending.pop_front());
+      end
+      if (pending.size() > 0 && pending[0].fire_time <= marker_time + 64.0 * core_period) uncertain = 1;
+      return tag;
+    endfunction
+  endclass
+
+  typedef enum {
+    FRAME_ADDED,
+    FRAME_BEGAN,
+    FRAME_SKIPPED
+  } frame_action_t;
+
+  // set boundaries, decided at each frame start from the frame's tag
+  class set_builder;
+    bit chain;
+    bit chain_fired;
+    int set_length;
+    int set_frames[$];
+    frame_tag_t set_tag;
+    frame_action_t action;
+    bit broke;
+    int skipped_frames;
+    int broken_sets;
+
+    function new();
+      run_start();
+    endfunction
+
+    // acq_run rising: counters clear and no set is in progress
+    function void run_start();
+      restart();
+      skipped_frames = 0;
+      broken_sets = 0;
+    endfunction
+
+    // a realignment, or the end of a run: the set in progress is discarded
+    function void restart();
+      chain = 0;
+      chain_fired = 0;
+      set_frames.delete();
+      action = FRAME_SKIPPED;
+      broke = 0;
+    endfunction
+
+    function frame_action_t frame_start(int id, frame_tag_t tag, int avg_count);
+      bit fired;
+      bit continues;
+      bit begins;
+      fired = tag.firings != 0;
+      if (fired) continues = chain && chain_fired && tag.firings == 1 && tag.repeat_number != 0;
+      else continues = chain && !chain_fired;
+      begins = !fired || tag.repeat_number == 0;
+      broke = 0;
+
+      if (set_frames.size() > 0 && continues) begin
+        action = FRAME_ADDED;
+        set_frames.push_back(id);
+      end else begin
+        if (set_frames.size() > 0) begin
+          broke = 1;
+          broken_sets = (broken_sets < 65535) ? broken_sets + 1 : broken_sets;
+          set_frames.delete();
+        end
+        if (continues || begins) begin
+          action = FRAME_BEGAN;
+          set_frames.push_back(id);
+          set_length = (avg_count == 0) ? 1 : avg_count;
+          set_tag = tag;
+        end else begin
+          action = FRAME_SKIPPED;
+          skipped_frames = (skipped_frames < 65535) ? skipped_frames + 1 : skipped_frames;
+        end
+      end
+      chain = action != FRAME_SKIPPED;
+      chain_fired = fired;
+      return action;
+    endfunction
+
+    // the frame that started last was received whole; a complete set gives
+    // its frames in order, and the frame after it may continue into a new set
+    function bit frame_end(output int frames[$], output frame_tag_t tag);
+      frames.delete();
+      tag = set_tag;
+      if (action == FRAME_SKIPPED || set_frames.size() < set_length) return 0;
+      frames = set_frames;
+      set_frames.delete();
+      return 1;
     endfunction
   endclass
 
