@@ -212,8 +212,8 @@ The front end answers every firing with one frame, which it sends after its
 own latency. The lanes carry no slot, so the block relates frames to firings
 by time. A frame starts when its markers are aligned while ``acq_run`` is 1,
 whether it is then averaged, skipped or abandoned. Each firing made while
-``acq_run`` is 1 is seen by exactly one frame, the first to start after the
-firing's ``tx_fire`` pulse begins. A firing whose pulse begins 8 cycles or
+``acq_run`` is 1 is seen by the first frame to start after the firing's
+``tx_fire`` pulse begins, and by no other. A firing whose pulse begins 8 cycles or
 more before a frame's marker arrives on the last of the four lanes is seen by
 that frame or an earlier one. A firing whose pulse begins more than 64 cycles
 after that arrival is seen by a later frame. In between, either can happen.
