@@ -210,26 +210,63 @@ Frames and firings
 
 The front end answers every firing with one frame, which it sends after its
 own latency. The lanes carry no slot, so the block relates frames to firings
-by time. A frame starts when its markers are aligned while ``acq_run`` is 1,
-whether it is then averaged, skipped or abandoned. Each firing made while
-``acq_run`` is 1 is seen by the first frame to start after the firing's
-``tx_fire`` pulse begins, and by no other. A firing whose pulse begins 8 cycles or
-more before a frame's marker arrives on the last of the four lanes is seen by
-that frame or an earlier one. A firing whose pulse begins more than 64 cycles
-after that arrival is seen by a later frame. In between, either can happen.
-Firings made while ``acq_run`` is 0 are seen by no frame.
+by time. The time of a firing is edge t + 2 of its trigger (see Firing
+sequencer), at which ``tx_armed`` falls. That edge exists for every firing,
+also for a slot with no pulser enabled and in test mode, where ``tx_fire``
+stays 0.
+
+A frame starts when its markers are aligned while ``acq_run`` is 1, whether it
+is then averaged, skipped or abandoned. Each firing made while ``acq_run`` is 1
+is seen by one frame, the first to start after it. The edge at which the block
+counts a firing is internal, and at the ports the rule shows as a window. A
+firing made 8 cycles or more before a frame's marker arrives on the last of the
+four lanes is seen by that frame or an earlier one. A firing made more than 64
+cycles after that arrival is seen by a later frame. In between, either can
+happen. Firings made while ``acq_run`` is 0 are seen by no frame, except as
+given under Run control and settings for a firing whose receive window runs
+when ``acq_run`` rises.
 
 A frame that sees no firing is a frame without firing. A frame that sees one
 or more firings answers the last of them and is tagged with its slot and
 repeat number (see Firing sequencer). Averaging also uses how many firings the
 frame saw.
 
-In operation every frame sees exactly one firing. This needs a front end
-latency of at least 8 cycles, from the start of the ``tx_fire`` pulse to the
-marker on the last lane, and an ``rx_window`` of at least that latency plus
-one frame period (823 cycles), which also holds the multiplexer until the
-frame has been received. A frame that the front end sends on its own, while
-the sequencer is stopped, is a frame without firing.
+Front end timing
+~~~~~~~~~~~~~~~~
+
+In operation every frame sees exactly one firing. Let L be the front end's
+latency from the firing to the marker on the last lane. The frame then sees the
+firing it answers when L is at least 8 cycles. It must not also see the next
+firing, which therefore has to come more than L + 64 cycles after the firing.
+The next firing comes at the earliest ``rx_window`` + 8 cycles after the
+previous one, because the window itself, the return to the arming check, the
+table read, the check and the arming edge come first. So tagging needs
+
+``rx_window >= L + 57``
+
+Where L varies, for example by one lane clock cycle, the bound of 8 applies to
+its smallest value and this rule to its largest. With a front end of L = 100
+cycles the rule asks for an ``rx_window`` of 157 or more.
+
+``rx_window`` also holds ``tx_mux_sel`` and ``tx_mux_en`` on the fired
+elements while their echo is received. That hold depends on the front end's
+acquisition time after a firing and not on the block, and the host chooses it
+as a separate lower bound on ``rx_window``. The larger of the two applies.
+
+The front end can answer one firing per frame period, which is at least 257
+lane clock cycles (822.4 cycles at 128 MHz). Firings therefore come no faster
+than that, which the trigger's period sets together with ``rx_window`` + 8.
+All the bounds above are counted in core cycles and hold at any core clock. At
+80 MHz the frame period is 514 cycles.
+
+The front end sends exactly one frame for each firing, also for a firing of a
+slot with no pulser enabled, and none for a trigger that the block drops. It
+tells a firing from a stop by the trigger: at a firing ``tx_armed`` falls two
+edges after the trigger is sampled, while clearing ``seq_run`` lowers it
+without a trigger. A frame that the front end sends without a firing, for a
+dropped trigger or while the sequencer is stopped, is a frame without firing.
+When the front end leaves out the frame of a firing, the next frame sees two
+firings.
 
 Lane errors
 ~~~~~~~~~~~
@@ -321,12 +358,16 @@ progress, begins a new set or is skipped. A frame continues when the frame
 that started before it was averaged and either
 
 - both answer firings, the frame saw exactly one firing, and that firing is
-  not the first of its slot, or
+  not the first of its slot or is the first of the set's own slot, or
 - neither answers a firing.
 
-In the first case the sequencer's order makes the frame the next repeat number
-of the same slot. A frame can begin a set when it answers the first firing of a
-slot (repeat number 0) or is without firing.
+In the first case the sequencer's order makes the frame the next firing of the
+same slot. The first firing of the set's own slot follows that slot's last
+firing when the slot follows itself, as with ``start_slot`` equal to
+``end_slot`` and ``seq_loop`` 1, or when ``seq_run`` is cleared and set again
+with the set's slot as ``start_slot``. A frame can begin a set when it answers
+the first firing of a slot (repeat number 0), when it is without firing, or,
+whatever it answers, when ``avg_count`` is 0 or 1.
 
 A frame that continues the set in progress is added to it. A frame that does
 not breaks the set: the set's frames are discarded, ``broken_sets`` counts one,
@@ -335,13 +376,25 @@ in progress (after a completed set, a restart or the start of the run) a frame
 that continues or can begin starts a new set, and any other frame is skipped.
 A skipped frame is received and checked for lane errors like any other but is
 not averaged, and ``skipped_frames`` counts it. No frame continues after a
-restart or the start of a run, so the next set then begins only at the first
-firing of a slot or at a frame without firing.
+restart or the start of a run. Every set that begins takes its length from
+``avg_count`` (0 counts as 1) at its first frame, also a set begun by a break,
+and keeps it to its end.
 
-A slot with repeat count r therefore gives r / ``avg_count`` sets in each pass
-when r is a multiple of ``avg_count``. Otherwise the last r mod ``avg_count``
-frames of the pass break their set, and a slot with r below ``avg_count``
-gives no set. For example, with slots 0 and 1 at a repeat count of 4 and
+A set of a slot therefore begins only at the slot's first firing while
+``avg_count`` is above 1. This keeps every set of a slot over the same repeat
+numbers in every pass, and has a cost: after a restart, a break or a lost
+frame, the rest of that slot's pass is skipped. For example, slot 5 at a
+repeat count of 64 with ``avg_count`` 4 and a marker error in the frame of
+repeat 1 loses repeats 2 to 63 (62 frames skipped), and the next set begins at
+the first firing of slot 6. At ``avg_count`` 1 every frame can begin a set, so
+only the abandoned frame is lost.
+
+A slot with repeat count r gives r / ``avg_count`` sets in each pass when r is
+a multiple of ``avg_count``. Otherwise the last r mod ``avg_count`` frames of
+the pass break their set when the next slot is another one, and a slot with r
+below ``avg_count`` then gives no set. A slot that follows itself continues its
+sets from one pass into the next, so there r need not be a multiple. In the
+example of the finding, with slots 0 and 1 at a repeat count of 4 and
 ``avg_count`` 4, a marker error in the third frame of slot 0 abandons that
 frame and discards the set. The fourth frame of slot 0 is skipped, and the four
 frames of slot 1 form the next set, whose header carries slot 1.
@@ -362,32 +415,37 @@ a new set.
      - Sets
    * - ``avg_count`` written
      - none
-     - taken by the next set at its first frame, while the set in progress
-       keeps its count; later sets of the slot follow on from there
+     - taken by the next set that begins, whatever begins it; the set in
+       progress keeps its length
    * - decimation or another compression setting written
      - none
      - none
    * - ``seq_run`` set
      - the sequencer starts at ``start_slot`` with repeat number 0
-     - the frame of that firing begins a set, and breaks a set in progress
+     - the frame of that firing begins a set and breaks a set in progress,
+       unless it continues a set of the same slot
    * - ``seq_run`` cleared
      - no firing after the one in progress
-     - the next frame, without firing, breaks a set of frames with firings
+     - a frame without firing that follows breaks a set of frames with
+       firings
    * - return to ``start_slot`` with ``seq_loop`` 1
      - repeat number 0 of ``start_slot``, also when it equals ``end_slot``
      - as for ``seq_run`` set
    * - ``acq_run`` set
-     - firings made before are seen by no frame
+     - firings made before are seen by no frame, except the firing whose
+       receive window runs, which counts as two
      - no set in progress
    * - ``acq_run`` cleared
      - none
-     - the frame in progress completes, and the set in progress is discarded
+     - the frame in progress completes; when it is the last frame of its set,
+       the set completes and is compressed, and otherwise the set is
+       discarded
    * - a restart (Lane errors)
      - none
      - the set in progress is discarded, and no frame continues
    * - a missed trigger
      - none, since no firing is made
-     - none
+     - none, when the front end sends no frame for it
    * - ``core_rst_n``
      - the sequencer and the firings seen clear
      - as at power-up
@@ -478,6 +536,10 @@ words, so its length is 36 + 1024 / D words (1060, 548, 292 or 164).
      - [31:28]
      - 0
 
+The header counts neither the frames of the set nor the frames skipped or
+sets broken before it. ``SKIPPED_FRAMES`` and ``BROKEN_SETS`` give those for
+the whole run.
+
 A-scan word w of group g holds global channels 2i and 2i + 1 for i = w mod 8,
 the even channel in bits [15:0]. The groups follow in order, 8 words each.
 
@@ -543,7 +605,10 @@ to the enables from edge t + 2 to edge t + 3 and 0 otherwise. ``tx_armed``
 falls at edge t + 2. The hold-off counters are loaded at edge t + 2. After the
 firing, ``tx_mux_sel``, ``tx_mux_en`` and ``tx_delay`` hold, and no slot is
 armed, until ``rx_window`` cycles after edge t + 2. A trigger while
-``tx_armed`` is 0 is dropped and counted in ``missed_triggers``.
+``tx_armed`` is 0 is dropped and counted in ``missed_triggers``. Edge t + 2 is
+the time of the firing (Frames and firings). When ``seq_run`` is cleared while
+a slot is armed and no trigger comes, ``tx_armed`` also falls, without a
+firing.
 
 Registers
 ---------
@@ -707,6 +772,12 @@ Any other address, and a coefficient beyond M - 1, is refused with
      - RO
      - [15:0] ``broken_sets``
      - 0
+   * - 0x06C
+     - ``FIRE_LATENCY``
+     - RO
+     - [15:0] smallest and [31:16] largest latency from a firing to the
+       start of the frame that sees it, in cycles
+     - 0x0000FFFF
    * - 0x0FC
      - ``ID``
      - RO
@@ -715,8 +786,18 @@ Any other address, and a coefficient beyond M - 1, is refused with
 
 The counters ``SET_COUNT`` to ``MARKER_ERRORS``, ``RECORDS``,
 ``SKIPPED_FRAMES`` and ``BROKEN_SETS`` clear when ``acq_run`` changes from 0
-to 1; ``MISSED_TRIGGERS`` and ``FIRINGS`` clear
-when ``seq_run`` changes from 0 to 1. The 16-bit counters stop at 65535.
+to 1. ``MISSED_TRIGGERS`` and ``FIRINGS`` clear when ``seq_run`` changes from
+0 to 1. The 16-bit counters stop at 65535.
+
+``FIRE_LATENCY`` takes every frame that saw exactly one firing, skipped frames
+included, and counts the cycles from edge t + 2 of that firing to the frame's
+start, stopping at 65535. It returns to its reset value, which reads as no
+frame yet, when ``acq_run`` rises. For a front end whose marker reaches the
+last lane L cycles after the firing, both figures lie between L - 8 and
+L + 64, so the host can check L against ``rx_window`` (Front end timing). A
+frame tagged with a firing that it does not answer shows as a latency off by
+about one firing period. The block does not compare the latency with a
+programmed range and takes frames outside the expected range like any other.
 
 ``irq`` is 1 while any sticky bit of ``STATUS`` is 1 with its enable in
 ``IRQ_EN``. It follows a change within four pclk cycles plus four core cycles.
@@ -725,15 +806,27 @@ Run control and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setting ``acq_run`` starts a run: the counters clear, the gain fetch preloads
-segment 0 of every channel, and the lanes search for markers. Firings made
-before are seen by no frame, so ``acq_run`` is set before ``seq_run`` or in the
-same write of ``CTRL``, and the frame of the first firing then begins the first
-set. Clearing ``acq_run`` stops the run at the next frame boundary: a frame in
-progress completes, the set in progress is discarded, and a completed set is
-still compressed and written. ``acq_active`` stays 1 until then.
+segment 0 of every channel, and the lanes search for markers. Lane words that
+arrive while ``acq_run`` is 0 are discarded. Firings made before are seen by no
+frame, with one exception. When ``acq_run`` rises at an edge from t + 2 of a
+firing to ``rx_window`` cycles later, which includes the edge of the firing
+itself, that firing's receive window runs, and the first frame to start counts
+it as two firings. The frame that answers it then cannot continue a set, and
+either begins one with the firing's own tag or is skipped, but is never taken
+as a frame without firing. When ``acq_run`` rises after the window, the front
+end timing rules make the frame of that firing arrive while ``acq_run`` was 0,
+so it is discarded. ``acq_run`` can therefore be set while the sequencer runs.
+When it is set before ``seq_run`` or in the same write of ``CTRL``, the frame of
+the first firing begins the first set.
+
+Clearing ``acq_run`` stops the run at the next frame boundary. A frame in
+progress completes and no new frame starts. When that frame is the last of its
+set, the set completes and is compressed and written. Otherwise the set in
+progress is discarded. ``acq_active`` stays 1 until the frame and any
+compression have ended.
 
 Settings read by the data path while running are shadowed.
-``avg_count`` takes effect at the first frame of the next set. Decimation,
+``avg_count`` takes effect at the first frame of the next set that begins. Decimation,
 ``ascan_shift``, both gates and ``tof_threshold`` take effect at the start of
 the next compression. ``start_slot``, ``end_slot`` and ``seq_loop`` are taken
 when ``seq_run`` is set and each time the sequencer returns to ``start_slot``.
@@ -769,6 +862,11 @@ Where requests meet on one resource, the outcome is as follows.
        while compression waits
    * - a trigger while not armed, or inside the receive window
      - dropped, counted in ``missed_triggers``
+   * - host write to a slot during its pass
+     - the new contents are fired from the slot's next arming, so a set in
+       progress can average both contents under one slot number; the host
+       writes a slot while the sequencer is stopped or outside its range to
+       avoid that
    * - settings written while running
      - taken at the points given above
    * - any access while the core domain is in reset
@@ -818,6 +916,12 @@ After a reset ends, the first access or transfer is accepted in the first
 cycle that the port's protocol allows: the first APB access after
 ``presetn`` rises, the first result word after ``core_rst_n`` once a record
 has been written, and the first lane word once the lane is rebased.
+
+``core_rst_n`` clears the sequencer, so the block no longer knows of a firing
+made before it, but the front end may still answer that firing. A frame that
+answers it would be taken as a frame without firing. The host therefore sets
+``acq_run`` no earlier than L + 64 cycles after ``core_rst_n`` ends (Front end
+timing), which the ``rx_window`` of that rule plus 8 cycles always covers.
 
 Test mode
 ---------
