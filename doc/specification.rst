@@ -181,8 +181,10 @@ The alignment at the start of a run is not a restart.
 
 Set control decides at every frame start whether the frame continues the set
 in progress, begins a new set or is skipped (see Slot tags below). It counts
-the frames of a set against ``avg_count``, which is shadowed at the first frame
-of each set (0 counts as 1, compared with greater-or-equal). When the last step (index 127, channel 3) of a set's last frame is issued, the
+the frames of a set against ``avg_count``, which is shadowed into
+``set_length_q`` whenever a set begins (0 counts as 1, compared with
+greater-or-equal). When the last step (index 127, channel 3) of a set's last
+frame is issued, the
 set is claimed if ``compress_busy`` is 0: ``claim`` pulses with
 ``claim_buffer`` and ``set_number``, and the next set uses the other buffer.
 Otherwise ``drop_event`` pulses, ``dropped_sets`` counts, and the next set
@@ -195,8 +197,10 @@ last in which ``gain_ready`` was 0, and keeps the largest count of the set.
 ``not_ready_max`` gives it for the set being claimed. This is the count of
 header word 3.
 
-When ``acq_run`` falls, a frame in progress completes, no new frame starts and
-the set in progress is discarded. ``acq_active`` is 1 while ``acq_run`` is 1, a
+When ``acq_run`` falls, a frame in progress completes and no new frame starts.
+When that frame is the last of its set, the set completes as usual. Any other set in progress
+is discarded when the frame ends, because the frame count clears once no frame
+is in progress. ``acq_active`` is 1 while ``acq_run`` is 1, a
 frame is in progress, or a step was issued in the last 32 cycles, so that it
 covers the filter pipelines draining. While not running, the deskew pops and
 discards every head word so that the lanes never overflow, and counts nothing.
@@ -210,30 +214,43 @@ SR-1). It keeps no queue of firings. A frame needs only the last firing before
 it and how many firings came since the frame before, so the tag is held in a
 few registers that no realignment can put out of step with the lanes.
 
-The sequencer pulses ``fire_event`` at t + 2 of each firing, together with
-``fire_first``, which is 1 when the firing is the first of its slot in the pass
-(repeat counter at 0). ``seq_slot`` holds the fired slot until the next slot is
-armed, which is at least four cycles later. When ``fire_event`` is 1 the deskew
-takes ``seq_slot`` into ``tag_slot_q`` and ``fire_first`` into
-``tag_first_q``, and counts the firing in ``firings_q``, which stops at 2. A
-frame start clears ``firings_q``, and a firing in the same cycle counts for the
-next frame. ``firings_q`` also clears when ``acq_run`` rises.
+The sequencer pulses ``fire_event`` at t + 2 of each firing, the edge at which
+``tx_armed`` falls, together with ``fire_first``, which is 1 when the repeat
+counter was 0 at the firing. ``seq_slot`` holds the fired slot until the next
+slot is armed, at least ``rx_window`` + 6 cycles later. ``window_running`` is
+1 while the state is the receive window, from t + 2 to t + 2 +
+``rx_window``. When ``fire_event`` is 1 the deskew takes ``seq_slot`` into
+``tag_slot_q`` and ``fire_first`` into ``tag_first_q``, whether a run is on or
+not, and counts the firing in ``firings_q``, which stops at 2. The count is
+seen from t + 3. A frame start sets ``firings_q`` to 1 when ``fire_event`` is
+1 in the same cycle and to 0 otherwise, so that firing counts for the next
+frame. When ``acq_run`` rises, ``firings_q`` takes 2 if ``window_running`` is
+1 in that cycle and 0 otherwise. The tag registers then still hold the firing
+of the window, and a frame that counts two firings can neither continue a set
+nor begin one with a wrong tag.
 
 Two more registers describe the frame that started last: ``chain_q`` is 1 when
 it was averaged, and ``chain_fired_q`` when it also answered a firing. A
-restart, the start of a run and the end of a run clear ``chain_q``. At a frame
-start, with fired meaning ``firings_q`` is not 0:
+restart and the start of a run clear ``chain_q``. At a frame start, with fired
+meaning ``firings_q`` is not 0:
 
-- the frame continues when ``chain_q`` is 1 and either it is fired with
-  ``firings_q`` at 1, ``tag_first_q`` at 0 and ``chain_fired_q`` at 1, or it
-  is not fired and ``chain_fired_q`` is 0;
-- the frame can begin a set when it is not fired or ``tag_first_q`` is 1.
+- the frame continues when ``chain_q`` is 1 and either it is not fired and
+  ``chain_fired_q`` is 0, or it is fired, ``chain_fired_q`` is 1,
+  ``firings_q`` is 1, and ``tag_first_q`` is 0 or ``tag_slot_q`` equals
+  ``set_slot_q``;
+- the frame can begin a set when it is not fired, ``tag_first_q`` is 1 or
+  ``avg_count`` is at most 1.
 
 One bit stands in for the repeat number because of the sequencer's order. A
 firing that is not the first of its slot always comes directly after the
 firing of the same slot with the previous repeat number, so a frame that saw
 exactly one such firing, after a frame that answered the firing before it,
-answers the next repeat number of the same slot.
+answers the next repeat number of the same slot. A first firing can only
+follow a firing of its own slot when that slot follows itself, which the
+9-bit comparison with ``set_slot_q`` finds. It is the cheapest test of the
+rule: ``set_slot_q`` is already held for the header, and a flag for the last
+repeat of a slot would need a register in the sequencer and in the deskew and
+the comparison all the same.
 
 .. list-table:: Decision at a frame start
    :header-rows: 1
@@ -268,30 +285,55 @@ answers the next repeat number of the same slot.
      - the frame is skipped
 
 A set is in progress when its frame count is not 0. A break discards the set
-as a restart does, without a realignment. The frame count clears and the frame
-starts a set with ``step_set_first`` in the same buffer, and ``break_event``
-pulses. A skipped frame sets ``skip_q`` and ``skip_event`` pulses. Its words
-are popped at the frame's pace and checked for markers as in any frame, but the
-word register is not loaded, so it issues no step, and the gain fetch and the
-filter lanes see nothing of it. At every frame start ``chain_q`` takes 1 unless
-the frame is skipped, and ``chain_fired_q`` takes fired. When a set begins,
+as a restart does, without a realignment. The frame count clears at the frame
+start, the frame starts a set with ``step_set_first`` in the same buffer, and
+``break_event`` pulses. Whenever a set begins, ``set_length_q`` takes
+``avg_count`` (0 counts as 1), and the frame's ``step_set_last`` is
+``avg_count`` at most 1. A frame added to a set compares its count with
+``set_length_q`` instead.
+
+A skipped frame sets ``skip_q`` and ``skip_event`` pulses. Its words are popped
+as they arrive and checked for markers as in any frame, but the word register
+is never marked full, so it issues no step, and the gain fetch and the filter
+lanes see nothing of it. At every frame start ``chain_q`` takes 1 unless the
+frame is skipped, and ``chain_fired_q`` takes fired. When a set begins,
 ``set_slot_q`` and ``set_fired_q`` take the frame's tag (slot 0 when not
-fired), and ``claim_slot`` and ``claim_fired`` carry them with ``claim``.
+fired), and the record takes them as ``claim_slot`` and ``claim_fired`` with
+``claim``. A frame can start in the cycle of ``claim`` and load ``set_slot_q``
+at the edge at which the record latches it, so the record still takes the
+completed set's value, as it does for ``claim_buffer`` and
+``not_ready_max``.
+
+For ``FIRE_LATENCY`` the deskew counts cycles since the last ``fire_event`` in
+``since_fire_q`` (1 in the cycle after it, stopping at 65535). At a frame start
+with ``firings_q`` at 1 it takes that count into ``latency_min_q`` when lower
+and into ``latency_max_q`` when higher. Both reset, and return when
+``acq_run`` rises, to 65535 and 0. A firing in the cycle of the frame start
+reloads the count only at the next edge, so the frame still sees the latency of
+its own firing.
+
+Every register of the slot tags takes the core reset: the tags, counts,
+flags and set slot to 0, ``latency_min_q`` to 65535. The four-state check
+needs this, since ``firings_q``, ``chain_q`` and ``skip_q`` reach the step
+controls at the first frame start.
 
 The tag path is one register in the sequencer and one in the deskew, at the
-east and west ends of the core, about 2.5 mm apart. A firing is counted in
-``firings_q`` at t + 3. A frame starts no earlier than four cycles after its
-marker is written on the last lane: the two synchronizer stages of the write
-pointer, the pointer register and the head register come first. So a firing
-whose ``tx_fire`` pulse begins before that marker is always counted for that
-frame or an earlier one, and the 8 cycles that the interface gives leave room for one pipeline
-stage on the path if the route needs it. A frame starts at most about 30
-cycles after the marker on the last lane: the pointer synchronization (5.0 ns
-plus three cycles), the two registers, the words ahead of the marker on that
-lane popped at one per cycle (at most the 21 of the lane buffer's depth
-figure, and few on the latest lane), and one cycle of decision. The gain
-preload of 18 cycles after a restart runs alongside. This is within the 64
-cycles of the interface.
+east and west ends of the core, about 2.5 mm apart. ``window_running`` is a
+decode of the sequencer's state register and is used only when ``acq_run``
+rises. A firing is counted in ``firings_q`` at t + 3. A frame starts no earlier
+than four cycles after its marker is written on the last lane: the two
+synchronizer stages of the write pointer, the pointer register and the head
+register come first. So a firing at t + 2 before that marker is always counted
+for that frame or an earlier one, and the 8 cycles that the interface gives
+leave room for one pipeline stage on the path if the route needs it. A frame
+starts at most about 30 cycles after the marker on the last lane: the pointer
+synchronization (5.0 ns plus three cycles), the two registers, the words ahead
+of the marker on that lane popped at one per cycle (at most the 21 of the lane
+buffer's depth figure, and few on the latest lane), and one cycle of decision.
+The gain preload of 18 cycles after a restart runs alongside. This is within
+the 64 cycles of the interface. The figures are in core cycles except the
+5.0 ns of the pointer crossing, so they hold at the 80 MHz of the capacity run
+as well.
 
 Filter-and-accumulate lanes and gain fetch
 ------------------------------------------
@@ -437,7 +479,7 @@ two cycles, inside the five-cycle limit of the Abraxas-ACQ requirements. ``fire_
 pulses at t + 2, ``missed_trigger_event`` on a dropped trigger, and ``seq_slot``
 shows the slot armed or last fired. ``fire_first`` is registered with
 ``fire_event`` from the repeat counter, and is 1 when the counter was 0 at the
-firing. The counter clears whenever a new slot is taken, on a return to
+firing. ``window_running`` decodes the receive-window state. The counter clears whenever a new slot is taken, on a return to
 ``start_slot`` and when the sequencer starts, so that every pass through a slot
 begins at repeat number 0.
 
@@ -459,7 +501,8 @@ Firing-table accesses go to ``table_host_*``. The register file also counts
 ``RECORDS``, ``MISSED_TRIGGERS``, ``FIRINGS``, ``SKIPPED_FRAMES`` (from
 ``skip_event``) and ``BROKEN_SETS`` (from ``break_event``), sets the sticky
 status bits from the event pulses (bit 15 from either of the last two), and
-drives ``irq_core`` from a register.
+drives ``irq_core`` from a register. ``FIRE_LATENCY`` reads the deskew's
+``fire_latency``.
 
 The bridge passes each APB access to the core by a four-phase handshake. On the
 APB side, the access's address, write data and direction are held in registers
@@ -1291,15 +1334,23 @@ decimation 1 against 1,638, and about 555 against 819 otherwise). A set that
 completes while the pass still holds the other buffer is dropped and counted,
 so accumulation never stalls.
 
-The bench's workload run drives all four lanes at 40 MHz with one idle word
-between frames, ``avg_count`` 4 and decimation 4, takes results with
-``res_ready`` high and fires slots on a periodic trigger, one firing before
-each frame, with a repeat count of 4 so that each set holds one slot. It prints
-``FIGURE frame_cycles N``, where N is 512 plus the largest not-ready count of
-any record, and the locked goal is N at most 512. It also prints
-``FIGURE frame_period_cycles`` (about 822), which has no bound. The capacity
-run clocks the core at 80 MHz, so that the lanes deliver one sample per core
-cycle, and every frame must be taken whole with records equal to the model.
+The bench's workload run drives all four lanes at 40 MHz, ``avg_count`` 4 and
+decimation 4, and takes results with ``res_ready`` high. It fires slots with a
+repeat count of 4 on a periodic trigger, and its front end answers each firing
+with one frame at a fixed latency L, so that each set holds the four firings
+of one slot. The settings follow Front end timing in the interface:
+``rx_window`` at least L + 57, and a trigger period of at least
+``rx_window`` + 8 and at least the frame period of 257 lane cycles (822.4
+cycles), so that no trigger is missed and every frame keeps its idle word. For
+example, L = 100, ``rx_window`` 200 and a period of 830 cycles meet all three.
+The run prints ``FIGURE frame_cycles N``, where N is 512 plus the largest
+not-ready count of any record, and the locked goal is N at most 512. The
+figure measures the filter lanes' intake within a frame, which the trigger
+period does not change. It also prints ``FIGURE frame_period_cycles``, the
+trigger period here, which has no bound. The capacity run clocks the core at
+80 MHz, so that the lanes deliver one sample per core cycle, and every frame
+must be taken whole with records equal to the model. Its frame period is 514
+cycles, and a run that fires there keeps to the same rules in cycles.
 
 Size
 ----
