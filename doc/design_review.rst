@@ -1,9 +1,9 @@
 Abraxas-ACQ design review
 =========================
 
-The plan was reviewed against the requirements, and the revised plan once more
-(SR-1 to SR-4), and this table keeps every finding with its fix and the test or
-run that covers it.
+The plan was reviewed against the requirements, the revised plan once more
+(SR-1 to SR-4), and the fix of SR-1 again (SR-1a to SR-1h). This table keeps
+every finding with its fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +145,92 @@ run that covers it.
        one slot, or frames without firing. After a restart a set begins only
        at a slot's first firing, the frames in between are skipped and
        counted, and header word 3 carries the slot. The sequencer's order is
-       left alone. Settled in the specification; the RTL is not yet changed.
-     - the reference model's firing log and set rules; bench runs not yet
-       written
+       left alone. The review of this fix gave SR-1a to SR-1h.
+     - reference model's firing log and set rules; bench run slot_mixing (to
+       be added)
+   * - SR-1a
+     - The tag rule asked for ``rx_window`` of at least L + 823, which puts
+       firings 839 or more cycles apart, while the workload run fires every
+       823 cycles: every other trigger is missed, no set completes and
+       ``frame_cycles`` has nothing to measure.
+     - medium
+     - Tagging needs the next firing more than 64 cycles after the last
+       lane's marker. The next firing comes ``rx_window`` + 8 cycles after a
+       firing at the earliest, so ``rx_window`` >= L + 57. The multiplexer
+       hold is a separate bound that the host chooses. The workload run
+       answers each firing at a fixed latency with ``rx_window`` to the rule,
+       a repeat count of 4 and ``avg_count`` 4.
+     - bench run workload, once its front end answers firings at a fixed
+       latency
+   * - SR-1b
+     - After a restart or a lost frame the rest of a slot's pass is thrown
+       away: 62 frames at a repeat count of 64, and 254 at ``avg_count`` 1
+       and a repeat count of 255.
+     - medium
+     - The rule that a restarted set begins only at a slot's first firing is
+       kept, so that sets of a slot always cover the same repeat numbers. Any
+       frame may begin a set when ``avg_count`` is 0 or 1. With ``avg_count``
+       above 1 the rest of the pass is still skipped after an error, as the
+       interface states.
+     - bench run to be added (marker error in mid-pass at ``avg_count`` 1 and
+       4)
+   * - SR-1c
+     - Setting ``acq_run`` while the sequencer fires labels the echo of the
+       firing in flight as a frame without firing (slot 0, bit 27 clear).
+     - medium
+     - The sequencer exports ``window_running``. When ``acq_run`` rises
+       during a window, the first frame counts that firing as two, so it is
+       skipped or begins a set with the right tag. After ``core_rst_n`` the
+       host waits L + 64 cycles before setting ``acq_run``.
+     - bench run to be added (``acq_run`` set in a receive window)
+   * - SR-1d
+     - Association by time is never checked: a front end slower than the
+       firing period tags every frame with the next firing, and clean
+       records carry the wrong slot without a counter moving.
+     - medium
+     - ``FIRE_LATENCY`` gives the smallest and largest cycles from the
+       answered firing to the frame start over the frames that saw one
+       firing, so the host can check the latency against ``rx_window``. A
+       programmed latency window and a count of frames with two or more
+       firings are not built.
+     - bench run to be added (``FIRE_LATENCY`` against the front end's
+       latency); bench run apb (reset value)
+   * - SR-1e
+     - One slot fired in a loop with a repeat count below ``avg_count`` gives
+       no record, since every frame answers a first firing.
+     - low
+     - A frame that answers a first firing continues the set when its slot
+       equals the set's slot, a 9-bit comparison with the slot already held
+       for the header.
+     - bench run to be added (``start_slot`` equal to ``end_slot``, repeat
+       count 1, ``avg_count`` 4)
+   * - SR-1f
+     - The firing time was the ``tx_fire`` pulse, which a slot with no pulser
+       enabled and test mode never show, so the front end cannot tell such a
+       firing.
+     - low
+     - The firing time is edge t + 2, at which ``tx_armed`` falls, and the
+       front end answers every firing with one frame, listen-only slots
+       included.
+     - bench run to be added (slot with no pulser enabled)
+   * - SR-1g
+     - A set begun by a break kept the length of the set it broke, so after
+       a change of ``avg_count`` the host scaled it by the wrong count.
+     - low
+     - Every set that begins takes ``avg_count`` at its first frame, and the
+       frame's last-frame flag comes from that value.
+     - bench run to be added (``avg_count`` written before a break)
+   * - SR-1h
+     - The documents were silent or contradicted each other on frames sent
+       without a firing, the counting edge, a firing at the run start, a set
+       completing after ``acq_run`` falls, resets of the new registers, lost
+       frames at ``avg_count`` 1, slot writes during a pass, the utilization
+       figure and the rules at 80 MHz.
+     - low
+     - Corrected in the interface, the specification and the integration
+       notes. The header gains no frame, skip or break count.
+     - bench runs to be added for the rules; the floorplan check of the next
+       placement for the utilization
    * - SR-2
      - An asynchronous core reset could move a macro input inside the macro's
        hold window and damage a stored word.

@@ -266,20 +266,36 @@ Front end and host
 ------------------
 
 The block relates every frame to the firing that it answers by time alone, as
-the Frames and firings section of the interface gives. The front end must
-therefore send exactly one frame for each firing, with its marker on every
-lane at least 8 cycles after the ``tx_fire`` pulse begins, and the host sets
-``rx_window`` to at least that latency plus one frame period of 823 cycles.
-Frames that the front end sends while the sequencer is stopped are averaged
-as frames without firing.
+the Frames and firings section of the interface gives. The front end, or the
+neighbor that starts its acquisition, must therefore answer each firing with
+exactly one frame, also a firing of a slot with no pulser enabled, and send no
+frame for a dropped trigger. A firing shows at the ports as ``tx_armed``
+falling two edges after a trigger. The host sets ``rx_window`` to at least the
+front end's latency to the marker on the last lane plus 57 cycles, and to at
+least the time the echo needs through the multiplexer. Front end timing in the
+interface derives both. After ``core_rst_n`` the host waits that latency plus
+64 cycles before it sets ``acq_run``. ``FIRE_LATENCY`` shows the smallest and
+largest latency seen in the run, so the host can check the front end against
+its ``rx_window``. Frames that the front end sends while the sequencer is
+stopped are averaged as frames without firing.
 
 Version 2 of the block (``ID`` bits [7:0]) puts the slot of the set's frames in
 header word 3, bits [26:18], with bit 27 set when the frames answer firings.
 Both fields read 0 in version 1. The record's length and word order are
-unchanged. Version 2 also adds ``SKIPPED_FRAMES``, ``BROKEN_SETS`` and
-``STATUS`` bit 15 with its enable. A set holds the frames of one slot only, so
-each pass through a slot gives r / ``avg_count`` records, and repeat counts
-are chosen as multiples of ``avg_count``. A lane error or a lost frame leaves
-the rest of that slot's pass without records. The slot fields of the records
-show which slot lost them, ``restarts`` and ``BROKEN_SETS`` tell a lane error
-from a lost frame, and ``SKIPPED_FRAMES`` counts the frames left out.
+unchanged, and bits [31:28] stay 0. Version 2 also adds ``SKIPPED_FRAMES``,
+``BROKEN_SETS``, ``FIRE_LATENCY`` and ``STATUS`` bit 15 with its enable. A set
+holds the frames of one slot only, so each pass through a slot gives
+r / ``avg_count`` records, and repeat counts are chosen as multiples of
+``avg_count`` unless one slot is fired on its own in a loop. With
+``avg_count`` above 1, a lane error or a lost frame leaves the rest of that
+slot's pass without records, and the slot fields of the records show which
+slot lost them. The header carries no frame, skip or break count, so the host
+reads these per run from the registers.
+
+A lane error counts in ``restarts``. A frame that the front end leaves out
+makes the next frame see two firings: with ``avg_count`` above 1 it breaks the
+set in progress (``BROKEN_SETS``) or is skipped (``SKIPPED_FRAMES``). With
+``avg_count`` 1 it begins a set of its own and no counter moves, so a lost
+frame then shows only as ``RECORDS`` and ``DROPPED_SETS`` together falling
+short of ``FIRINGS``. The block has no counter of frames that saw two or more
+firings.
