@@ -200,7 +200,8 @@ package abraxas_model_pkg;
 
   // Each firing is seen by the first frame to start after it. A frame starts
   // between 8 cycles before and 64 cycles after its marker arrives on the last
-  // lane, so a firing inside that span makes the frame's tag uncertain.
+  // lane, so a firing inside that span makes the frame's tag uncertain. The
+  // firing time is edge t + 2, where tx_armed falls.
   class firing_log;
     typedef struct {
       realtime fire_time;
@@ -209,39 +210,72 @@ package abraxas_model_pkg;
     } firing_t;
 
     firing_t pending[$];
+    firing_t last;
+    bit fired_once;
     real core_period;
+    real latency_low;
+    real latency_high;
 
     function new(real core_period);
       this.core_period = core_period;
+      fired_once = 0;
+      clear();
     endfunction
 
-    // acq_run rising and core_rst_n: earlier firings are seen by no frame
+    // core_rst_n: earlier firings are seen by no frame
     function void clear();
       pending.delete();
+      latency_low = 0;
+      latency_high = -1;
     endfunction
 
-    // tx_fire pulse beginning at fire_time
+    // acq_run rising: earlier firings are seen by no frame, except the one
+    // whose receive window still runs, which counts twice
+    function void run_start(bit window_running);
+      clear();
+      if (window_running && fired_once) begin
+        pending.push_back(last);
+        pending.push_back(last);
+      end
+    endfunction
+
     function void fire(realtime fire_time, int slot, int repeat_number);
       firing_t f;
       f.fire_time = fire_time;
       f.slot = slot;
       f.repeat_number = repeat_number;
       pending.push_back(f);
+      last = f;
+      fired_once = 1;
     endfunction
 
     // a frame starts whose marker arrived on its last lane at marker_time
     function frame_tag_t frame_start(realtime marker_time, output bit uncertain);
       frame_tag_t tag;
+      real latency;
       tag = '{firings: 0, slot: 0, repeat_number: 0};
       uncertain = 0;
       while (pending.size() > 0 && pending[0].fire_time <= marker_time - 8.0 * core_period) begin
         tag.firings++;
         tag.slot = pending[0].slot;
         tag.repeat_number = pending[0].repeat_number;
+        latency = (marker_time - pending[0].fire_time) / core_period;
         void'(pending.pop_front());
       end
       if (pending.size() > 0 && pending[0].fire_time <= marker_time + 64.0 * core_period) uncertain = 1;
+      if (tag.firings == 1) begin
+        if (latency_high < 0 || latency - 8.0 < latency_low) latency_low = latency - 8.0;
+        if (latency_high < 0 || latency + 64.0 > latency_high) latency_high = latency + 64.0;
+      end
       return tag;
+    endfunction
+
+    // FIRE_LATENCY must read a minimum of at least latency_low and a maximum
+    // of at most latency_high; none taken yet reads 0x0000FFFF
+    function bit latency_allowed(bit [31:0] value);
+      if (latency_high < 0) return value == 32'h0000_FFFF;
+      return real'(value[15:0]) >= latency_low && real'(value[31:16]) <= latency_high
+             && value[15:0] <= value[31:16];
     endfunction
   endclass
 
@@ -251,7 +285,8 @@ package abraxas_model_pkg;
     FRAME_SKIPPED
   } frame_action_t;
 
-  // set boundaries, decided at each frame start from the frame's tag
+  // set boundaries, decided at each frame start from the frame's tag; every
+  // set that begins takes avg_count as its length
   class set_builder;
     bit chain;
     bit chain_fired;
@@ -278,6 +313,7 @@ package abraxas_model_pkg;
     function void restart();
       chain = 0;
       chain_fired = 0;
+      set_tag = '{firings: 0, slot: 0, repeat_number: 0};
       set_frames.delete();
       action = FRAME_SKIPPED;
       broke = 0;
@@ -288,9 +324,9 @@ package abraxas_model_pkg;
       bit continues;
       bit begins;
       fired = tag.firings != 0;
-      if (fired) continues = chain && chain_fired && tag.firings == 1 && tag.repeat_number != 0;
+      if (fired) continues = chain && chain_fired && tag.firings == 1 && (tag.repeat_number != 0 || tag.slot == set_tag.slot);
       else continues = chain && !chain_fired;
-      begins = !fired || tag.repeat_number == 0;
+      begins = !fired || tag.repeat_number == 0 || avg_count <= 1;
       broke = 0;
 
       if (set_frames.size() > 0 && continues) begin
