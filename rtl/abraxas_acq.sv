@@ -177,12 +177,25 @@ module abraxas_acq #(
   logic             drop_event;
   logic             marker_error_event;
   logic             overflow_any_event;
+  logic [8:0]       claim_slot;
+  logic             claim_fired;
+  logic [31:0]      fire_latency;
+  logic             skip_event;
+  logic             break_event;
+  logic             fire_event;
+  logic             fire_first;
+  logic             window_running;
+  logic [8:0]       seq_slot;
 
   deskew u_deskew (
     .clk                (clk),
     .rst_n              (rst_n),
     .acq_run            (acq_run),
     .avg_count          (avg_count),
+    .fire_event         (fire_event),
+    .fire_first         (fire_first),
+    .fire_slot          (seq_slot),
+    .window_running     (window_running),
     .head_valid         (head_valid),
     .head_data          (head_data),
     .pop                (head_pop),
@@ -200,17 +213,22 @@ module abraxas_acq #(
     .compress_busy      (compress_busy),
     .claim              (claim),
     .claim_buffer       (claim_buffer),
+    .claim_slot         (claim_slot),
+    .claim_fired        (claim_fired),
     .set_number         (set_number),
     .restarts           (restarts),
     .dropped_sets       (dropped_sets),
     .overflows          (overflows),
     .marker_errors      (marker_errors),
     .not_ready_max      (not_ready_max),
+    .fire_latency       (fire_latency),
     .acq_active         (acq_active),
     .restart_event      (restart_event),
     .drop_event         (drop_event),
     .marker_error_event (marker_error_event),
-    .overflow_any_event (overflow_any_event)
+    .overflow_any_event (overflow_any_event),
+    .skip_event         (skip_event),
+    .break_event        (break_event)
   );
 
   // gain fetch
@@ -336,6 +354,8 @@ module abraxas_acq #(
     .tof_threshold       (tof_threshold),
     .claim               (claim),
     .claim_buffer        (claim_buffer),
+    .claim_slot          (claim_slot),
+    .claim_fired         (claim_fired),
     .set_number          (set_number),
     .restarts            (restarts),
     .dropped_sets        (dropped_sets),
@@ -377,9 +397,7 @@ module abraxas_acq #(
   logic [15:0] tx_fire_q;
   logic [15:0] tx_mux_en_q;
   logic        seq_active;
-  logic        fire_event;
   logic        missed_trigger_event;
-  logic [8:0]  seq_slot;
   logic        table_host_req;
   logic        table_host_write;
   logic [10:0] table_host_addr;
@@ -407,6 +425,8 @@ module abraxas_acq #(
     .seq_active           (seq_active),
     .seq_slot             (seq_slot),
     .fire_event           (fire_event),
+    .fire_first           (fire_first),
+    .window_running       (window_running),
     .missed_trigger_event (missed_trigger_event),
     .host_req             (table_host_req),
     .host_write           (table_host_write),
@@ -477,6 +497,9 @@ module abraxas_acq #(
     .record_event         (record_event),
     .missed_trigger_event (missed_trigger_event),
     .fire_event           (fire_event),
+    .skip_event           (skip_event),
+    .break_event          (break_event),
+    .fire_latency         (fire_latency),
     .gain_host_req        (gain_host_req),
     .gain_host_write      (gain_host_write),
     .gain_host_addr       (gain_host_addr),

@@ -4,6 +4,11 @@ module deskew (
   input  logic             acq_run,
   input  logic [7:0]       avg_count,
 
+  input  logic             fire_event,
+  input  logic             fire_first,
+  input  logic [8:0]       fire_slot,
+  input  logic             window_running,
+
   input  logic [3:0]       head_valid,
   input  logic [3:0][24:0] head_data,
   output logic [3:0]       pop,
@@ -23,18 +28,23 @@ module deskew (
   input  logic             compress_busy,
   output logic             claim,
   output logic             claim_buffer,
+  output logic [8:0]       claim_slot,
+  output logic             claim_fired,
   output logic [31:0]      set_number,
   output logic [15:0]      restarts,
   output logic [15:0]      dropped_sets,
   output logic [15:0]      overflows,
   output logic [15:0]      marker_errors,
   output logic [15:0]      not_ready_max,
+  output logic [31:0]      fire_latency,
 
   output logic             acq_active,
   output logic             restart_event,
   output logic             drop_event,
   output logic             marker_error_event,
-  output logic             overflow_any_event
+  output logic             overflow_any_event,
+  output logic             skip_event,
+  output logic             break_event
 );
 
   function automatic logic [15:0] saturating_add(input logic [15:0] value, input logic [2:0] amount);
@@ -77,6 +87,20 @@ module deskew (
   logic             drop_event_q;
   logic             marker_error_event_q;
   logic             overflow_any_event_q;
+
+  logic [8:0]       tag_slot_q;
+  logic             tag_first_q;
+  logic [1:0]       firings_q;
+  logic             chain_q;
+  logic             chain_fired_q;
+  logic [8:0]       set_slot_q;
+  logic             set_fired_q;
+  logic             skip_q;
+  logic             skip_event_q;
+  logic             break_event_q;
+  logic [15:0]      since_fire_q;
+  logic [15:0]      latency_min_q;
+  logic [15:0]      latency_max_q;
 
   // heads
   logic [3:0] marker;
@@ -142,14 +166,28 @@ module deskew (
     end
   end
 
-  // set boundaries
-  logic       set_first;
-  logic [7:0] set_length;
-  logic       set_last;
+  // set decision at a frame start
+  logic fired;
+  logic same_slot;
+  logic single;
+  logic continues;
+  logic begins;
+  logic in_set;
+  logic add;
+  logic start_set;
+  logic skip;
+  logic set_last;
 
-  assign set_first  = frame_count_q == 8'd0;
-  assign set_length = !set_first ? set_length_q : (avg_count == 8'd0) ? 8'd1 : avg_count;
-  assign set_last   = {1'b0, frame_count_q} + 9'd1 >= {1'b0, set_length};
+  assign fired     = firings_q != 2'd0;
+  assign same_slot = tag_slot_q == set_slot_q;
+  assign single    = avg_count <= 8'd1;
+  assign continues = chain_q && (fired ? chain_fired_q && firings_q == 2'd1 && (!tag_first_q || same_slot) : !chain_fired_q);
+  assign begins    = !fired || tag_first_q || single;
+  assign in_set    = frame_count_q != 8'd0;
+  assign add       = in_set && continues;
+  assign start_set = !add && (continues || begins);
+  assign skip      = !add && !start_set;
+  assign set_last  = add ? {1'b0, frame_count_q} + 9'd1 >= {1'b0, set_length_q} : single;
 
   // frame state and word register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,13 +214,14 @@ module deskew (
         end
       end
 
+      // a skipped frame is popped and checked but never fills the word register
       if (frame_start) begin
         frame_pop_q  <= 1'b1;
-        word_full_q  <= 1'b1;
+        word_full_q  <= !skip;
         word_half_q  <= 1'b0;
         word_index_q <= '0;
       end else if (frame_pop) begin
-        word_full_q  <= 1'b1;
+        word_full_q  <= !skip_q;
         word_half_q  <= 1'b0;
         word_index_q <= word_index_q + 8'd1;
         if (word_index_q == 8'd254) begin
@@ -224,7 +263,7 @@ module deskew (
         step_frame_first_q <= !word_half_q && word_index_q == 8'd0;
       end
       if (frame_start) begin
-        step_set_first_q <= set_first;
+        step_set_first_q <= start_set;
         step_set_last_q  <= set_last;
         step_buffer_q    <= buffer_q;
       end
@@ -261,10 +300,13 @@ module deskew (
       set_number_q   <= '0;
       dropped_sets_q <= '0;
     end else begin
-      if (frame_start && set_first) begin
-        set_length_q <= set_length;
+      if (frame_start && start_set) begin
+        set_length_q <= (avg_count == 8'd0) ? 8'd1 : avg_count;
       end
 
+      if (frame_start && !add) begin
+        frame_count_q <= '0;
+      end
       if (last_issue) begin
         frame_count_q <= step_set_last_q ? 8'd0 : frame_count_q + 8'd1;
       end
@@ -283,6 +325,86 @@ module deskew (
 
       if (claim_q || drop_event_q) begin
         set_number_q <= set_number_q + 32'd1;
+      end
+    end
+  end
+
+  // slot tags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_slot_q  <= '0;
+      tag_first_q <= 1'b0;
+      firings_q   <= '0;
+    end else begin
+      if (fire_event) begin
+        tag_slot_q  <= fire_slot;
+        tag_first_q <= fire_first;
+      end
+
+      // the firing of a receive window that runs at the run start counts
+      // twice, so that its frame is never taken as one without firing
+      if (run_start) begin
+        firings_q <= window_running ? 2'd2 : 2'd0;
+      end else if (frame_start) begin
+        firings_q <= {1'b0, fire_event};
+      end else if (fire_event && firings_q != 2'd2) begin
+        firings_q <= firings_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_q       <= 1'b0;
+      chain_fired_q <= 1'b0;
+      set_slot_q    <= '0;
+      set_fired_q   <= 1'b0;
+      skip_q        <= 1'b0;
+      skip_event_q  <= 1'b0;
+      break_event_q <= 1'b0;
+    end else begin
+      skip_event_q  <= frame_start && skip;
+      break_event_q <= frame_start && in_set && !continues;
+
+      if (frame_start) begin
+        chain_q       <= !skip;
+        chain_fired_q <= fired;
+        skip_q        <= skip;
+      end
+      if (restart || run_start) begin
+        chain_q <= 1'b0;
+      end
+
+      if (frame_start && start_set) begin
+        set_slot_q  <= fired ? tag_slot_q : 9'd0;
+        set_fired_q <= fired;
+      end
+    end
+  end
+
+  // latency from a firing to the frame that sees it alone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_fire_q  <= '0;
+      latency_min_q <= 16'hFFFF;
+      latency_max_q <= '0;
+    end else begin
+      if (fire_event) begin
+        since_fire_q <= 16'd1;
+      end else if (since_fire_q != 16'hFFFF) begin
+        since_fire_q <= since_fire_q + 16'd1;
+      end
+
+      if (run_start) begin
+        latency_min_q <= 16'hFFFF;
+        latency_max_q <= '0;
+      end else if (frame_start && firings_q == 2'd1) begin
+        if (since_fire_q < latency_min_q) begin
+          latency_min_q <= since_fire_q;
+        end
+        if (since_fire_q > latency_max_q) begin
+          latency_max_q <= since_fire_q;
+        end
       end
     end
   end
@@ -356,6 +478,8 @@ module deskew (
     end
   end
 
+  // A frame that starts in the cycle of claim loads set_slot_q at the edge at
+  // which the record latches it, so the record still takes the completed set.
   assign step_valid         = step_valid_q;
   assign step_channel       = step_channel_q;
   assign step_index         = step_index_q;
@@ -366,16 +490,21 @@ module deskew (
   assign step_sample        = step_sample_q;
   assign claim              = claim_q;
   assign claim_buffer       = step_buffer_q;
+  assign claim_slot         = set_slot_q;
+  assign claim_fired        = set_fired_q;
   assign set_number         = set_number_q;
   assign restarts           = restarts_q;
   assign dropped_sets       = dropped_sets_q;
   assign overflows          = overflows_q;
   assign marker_errors      = marker_errors_q;
   assign not_ready_max      = not_ready_max_q;
+  assign fire_latency       = {latency_max_q, latency_min_q};
   assign acq_active         = acq_active_q;
   assign restart_event      = restart_event_q;
   assign drop_event         = drop_event_q;
   assign marker_error_event = marker_error_event_q;
   assign overflow_any_event = overflow_any_event_q;
+  assign skip_event         = skip_event_q;
+  assign break_event        = break_event_q;
 
 endmodule

@@ -12,6 +12,8 @@ module record (
 
   input  logic              claim,
   input  logic              claim_buffer,
+  input  logic [8:0]        claim_slot,
+  input  logic              claim_fired,
   input  logic [31:0]       set_number,
   input  logic [15:0]       restarts,
   input  logic [15:0]       dropped_sets,
@@ -71,6 +73,8 @@ module record (
   logic [31:0] set_number_q;
   logic [31:0] counters_q;
   logic [15:0] not_ready_max_q;
+  logic [8:0]  slot_q;
+  logic        fired_q;
 
   always_ff @(posedge clk) begin
     if (claim) begin
@@ -78,6 +82,8 @@ module record (
       set_number_q    <= set_number;
       counters_q      <= {marker_errors[7:0], overflows[7:0], dropped_sets[7:0], restarts[7:0]};
       not_ready_max_q <= not_ready_max;
+      slot_q          <= claim_slot;
+      fired_q         <= claim_fired;
     end
   end
 
@@ -225,7 +231,7 @@ module record (
       2'd0:    header_word = {16'hACA5, 5'd0, record_length};
       2'd1:    header_word = set_number_q;
       2'd2:    header_word = counters_q;
-      default: header_word = {14'd0, slice_decimation, not_ready_max_q};
+      default: header_word = {4'd0, fired_q, slot_q, slice_decimation, not_ready_max_q};
     endcase
   end
 

@@ -46,6 +46,9 @@ module regfile #(
   input  logic                record_event,
   input  logic                missed_trigger_event,
   input  logic                fire_event,
+  input  logic                skip_event,
+  input  logic                break_event,
+  input  logic [31:0]         fire_latency,
 
   output logic                gain_host_req,
   output logic                gain_host_write,
@@ -89,6 +92,7 @@ module regfile #(
       6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07,
       6'h08, 6'h09, 6'h0A, 6'h0B, 6'h0C,
       6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16, 6'h17, 6'h18,
+      6'h19, 6'h1A, 6'h1B,
       6'h3F: csr_known = 1'b1;
       default: csr_known = 1'b0;
     endcase
@@ -101,9 +105,9 @@ module regfile #(
   assign coef_write = host_req & host_write & coef_hit & stopped;
 
   // control and settings
-  logic [14:8] irq_enable_q;
-  logic [14:8] sticky_q;
-  logic [14:8] sticky_events;
+  logic [15:8] irq_enable_q;
+  logic [15:8] sticky_q;
+  logic [15:8] sticky_events;
   logic        acq_start;
   logic        seq_start;
 
@@ -137,7 +141,7 @@ module regfile #(
           seq_run <= host_wdata[1];
           seq_loop <= host_wdata[2];
         end
-        6'h02: irq_enable_q <= host_wdata[14:8];
+        6'h02: irq_enable_q <= host_wdata[15:8];
         6'h03: begin
           avg_count <= host_wdata[7:0];
           decimation <= host_wdata[9:8];
@@ -179,14 +183,14 @@ module regfile #(
   assign coef = coef_q;
 
   // sticky status, an event wins over a clear in the same cycle
-  assign sticky_events = {fire_event, missed_trigger_event, record_event, drop_event,
+  assign sticky_events = {skip_event | break_event, fire_event, missed_trigger_event, record_event, drop_event,
                           restart_event, marker_error_event, overflow_event};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sticky_q <= '0;
     end else if (csr_write && csr_index == 6'h01) begin
-      sticky_q <= (sticky_q & ~host_wdata[14:8]) | sticky_events;
+      sticky_q <= (sticky_q & ~host_wdata[15:8]) | sticky_events;
     end else begin
       sticky_q <= sticky_q | sticky_events;
     end
@@ -232,6 +236,26 @@ module regfile #(
     end
   end
 
+  logic [15:0] skipped_frames_q;
+  logic [15:0] broken_sets_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skipped_frames_q <= '0;
+      broken_sets_q <= '0;
+    end else if (acq_start) begin
+      skipped_frames_q <= '0;
+      broken_sets_q <= '0;
+    end else begin
+      if (skip_event && skipped_frames_q != 16'hFFFF) begin
+        skipped_frames_q <= skipped_frames_q + 16'd1;
+      end
+      if (break_event && broken_sets_q != 16'hFFFF) begin
+        broken_sets_q <= broken_sets_q + 16'd1;
+      end
+    end
+  end
+
   // register read
   logic [31:0] csr_rdata;
 
@@ -239,8 +263,8 @@ module regfile #(
     csr_rdata = '0;
     case (csr_index)
       6'h00: csr_rdata[2:0] = {seq_loop, seq_run, acq_run};
-      6'h01: csr_rdata[14:0] = {sticky_q, 6'd0, seq_active, acq_active};
-      6'h02: csr_rdata[14:8] = irq_enable_q;
+      6'h01: csr_rdata[15:0] = {sticky_q, 6'd0, seq_active, acq_active};
+      6'h02: csr_rdata[15:8] = irq_enable_q;
       6'h03: csr_rdata[9:0] = {decimation, avg_count};
       6'h04: csr_rdata[4:0] = ascan_shift;
       6'h05: csr_rdata[22:0] = {peak_end, 9'd0, peak_start};
@@ -260,7 +284,10 @@ module regfile #(
       6'h16: csr_rdata = firings_q;
       6'h17: csr_rdata[8:0] = seq_slot;
       6'h18: csr_rdata = records_q;
-      6'h3F: csr_rdata = {16'hACA5, 8'(TAPS), 8'h01};
+      6'h19: csr_rdata[15:0] = skipped_frames_q;
+      6'h1A: csr_rdata[15:0] = broken_sets_q;
+      6'h1B: csr_rdata = fire_latency;
+      6'h3F: csr_rdata = {16'hACA5, 8'(TAPS), 8'h02};
       default: ;
     endcase
   end

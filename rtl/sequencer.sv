@@ -18,6 +18,8 @@ module sequencer (
   output logic        seq_active,
   output logic [8:0]  seq_slot,
   output logic        fire_event,
+  output logic        fire_first,
+  output logic        window_running,
   output logic        missed_trigger_event,
   input  logic        host_req,
   input  logic        host_write,
@@ -322,10 +324,12 @@ module sequencer (
     if (!rst_n) begin
       missed_trigger_event <= 1'b0;
       fire_event <= 1'b0;
+      fire_first <= 1'b0;
       tx_fire <= '0;
     end else begin
       missed_trigger_event <= trigger_rise & ~tx_armed;
       fire_event <= state_q == FIRE;
+      fire_first <= (state_q == FIRE) & (fired_count_q == 8'd0);
       tx_fire <= (state_q == FIRE) ? tx_mux_en : 16'd0;
     end
   end
@@ -453,5 +457,6 @@ module sequencer (
   end
 
   assign seq_active = state_q != IDLE;
+  assign window_running = state_q == WINDOW;
 
 endmodule
