@@ -146,6 +146,9 @@ module apb_regfile_tb;
     .record_event         (events[4]),
     .missed_trigger_event (events[5]),
     .fire_event           (events[6]),
+    .skip_event           (1'b0),
+    .break_event          (1'b0),
+    .fire_latency         (32'h0000_FFFF),
     .gain_host_req        (gain_host_req),
     .gain_host_write      (gain_host_write),
     .gain_host_addr       (gain_host_addr),
@@ -339,7 +342,7 @@ module apb_regfile_tb;
 
   register_t rw_registers [] = '{
     '{14'h000, 32'h0000_0007, 32'h0},
-    '{14'h008, 32'h0000_7F00, 32'h0},
+    '{14'h008, 32'h0000_FF00, 32'h0},
     '{14'h00C, 32'h0000_03FF, 32'h204},
     '{14'h010, 32'h0000_001F, 32'h0},
     '{14'h014, 32'h007F_007F, 32'h7F_0000},
@@ -387,7 +390,7 @@ module apb_regfile_tb;
     logic        error;
     logic [15:0] coef_model [NCOEF];
     int          gain_before;
-    logic [13:0] refused_addresses [9] = '{14'h034, 14'h03C, 14'h064, 14'h0F8, 14'h140, 14'h200, 14'h7FC, 14'h1000, 14'h1FFC};
+    logic [13:0] refused_addresses [9] = '{14'h034, 14'h03C, 14'h070, 14'h0F8, 14'h140, 14'h200, 14'h7FC, 14'h1000, 14'h1FFC};
 
     #100;
     @(posedge pclk);
@@ -402,7 +405,7 @@ module apb_regfile_tb;
     check_all_registers();
     check_settings_ports();
     check_register(14'h004, 32'h0, 1'b0);
-    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h01}, 1'b0);
+    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h02}, 1'b0);
     for (int round = 0; round < 3; round++) begin
       foreach (rw_registers[i]) begin
         logic [31:0] value;
@@ -433,7 +436,7 @@ module apb_regfile_tb;
     check_register(14'h04C, 32'h0506, 1'b0);
     check_register(14'h050, 32'h0708, 1'b0);
     check_register(14'h05C, 32'h1A5, 1'b0);
-    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h01}, 1'b0);
+    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h02}, 1'b0);
     check_register(14'h004, 32'h3, 1'b0);
     acq_active = 1'b0;
     seq_active = 1'b0;
@@ -577,7 +580,7 @@ module apb_regfile_tb;
     #0.5 rst_n = 1'b1;
     reset_model();
     wait (u_bridge.core_ready);
-    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h01}, 1'b0);
+    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h02}, 1'b0);
 
     // APB reset alone in each phase of an access, with a slow table answer
     for (int offset = 0; offset < 24; offset++) begin
@@ -602,7 +605,7 @@ module apb_regfile_tb;
       write_register(addr, 32'h600D_0000 + 32'(offset), 1'b0);
       check_register(addr, 32'h600D_0000 + 32'(offset), 1'b0);
       if (addr == 14'h01C) register_model[14'h01C] = 32'h600D_0000 + 32'(offset);
-      check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h01}, 1'b0);
+      check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h02}, 1'b0);
     end
     check_all_registers();
 

@@ -108,6 +108,8 @@ module record_tb;
     .tof_threshold       (tof_threshold),
     .claim               (claim),
     .claim_buffer        (claim_buffer),
+    .claim_slot          (9'd0),
+    .claim_fired         (1'b0),
     .set_number          (set_number),
     .restarts            (restarts),
     .dropped_sets        (dropped_sets),

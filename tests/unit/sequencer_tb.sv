@@ -21,6 +21,8 @@ module sequencer_tb;
   logic        seq_active;
   logic [8:0]  seq_slot;
   logic        fire_event;
+  logic        fire_first;
+  logic        window_running;
   logic        missed_trigger_event;
   logic        host_req = 1'b0;
   logic        host_write = 1'b0;
