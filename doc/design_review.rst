@@ -145,7 +145,8 @@ every finding with its fix and the test or run that covers it.
        one slot, or frames without firing. After a restart a set begins only
        at a slot's first firing, the frames in between are skipped and
        counted, and header word 3 carries the slot. The sequencer's order is
-       left alone. The review of this fix gave SR-1a to SR-1h.
+       left alone. Built in the RTL, not yet in the bench. The review of this
+       fix gave SR-1a to SR-1h.
      - reference model's firing log and set rules; bench run slot_mixing (to
        be added)
    * - SR-1a

@@ -1411,6 +1411,14 @@ flip-flops needs an enable multiplexer in a library without enable
 flip-flops. The sequencer is nearly twice its estimate for the same reason,
 on its 4,096 bits of hold-off state.
 
+The slot tags of finding SR-1 add 120 flip-flops: 75 in the deskew, 34 in the
+register file, 10 in the record and 1 in the sequencer. Synthesis gives 113,149
+cells (19,674 flip-flops), 880 cells and 0.0127 mm2 more than the frozen
+RTL's netlist. On the placed figures this moves the utilization from 62.1% at
+freeze (2.216 + 1.736 mm2 over 6.360 mm2) to about 62.3%, or from run 12's
+62.3% to about 62.5%, inside the floorplan check's 3 points. The change is not
+yet placed.
+
 The cell areas count a flip-flop as 63.5 um2 and another cell as 9.07 um2, as
 under Floorplan. The memories add 1.736 mm2. Clock tree, hold and repair
 buffers are not in the estimate.

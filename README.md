@@ -24,7 +24,9 @@ own scripts passed on the same layout (runs/ has the records). `make signoff` wa
 checkout: the flow, the own checks and the sign-off were run one after the
 other on the same build. The RTL is frozen at commit `bfed268`: a later RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit.
+its commit. The slot tags of the second review's case 1 changed it since
+(commit `5676f57`), so run 12 and the figures below are of the RTL before
+them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,7 +44,8 @@ its commit.
 | macro area | 1,700,000 um2 at least | 1,735,776 um2 | floorplan check |
 | TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 12, check_tm2 |
 
-Closed: every unit's RTL, the bench (11 runs), coverage (99% of lines),
+Closed: every unit's RTL, the bench (11 runs, on the RTL before the slot
+tags), coverage (99% of lines),
 mutants (28 of 30, and 19 of 20 in control logic), placement on the designed
 floorplan, 20 scan chains shifted in simulation, the core_clk trunk of
 pre-placed buffers with the tree builder below its 16 taps (`make
@@ -51,9 +54,13 @@ the routed netlist with the RTL, and the project's own checks. Open:
 
 - Hold at the fast corner has 44 ps of margin at sign-off (8 ps in run 11,
   before the flow counted the vias' resistance; runs/12_via_resistance_signoff.rst).
-- A set can still mix echoes of two firing slots after a realignment (second
-  review, case 1). The slot tags and set rules that fix it are specified and
-  in the reference model, but not yet in the RTL or the bench.
+- A set could mix echoes of two firing slots after a realignment (second
+  review, case 1). The slot tags and set rules that fix it are in the
+  specification, the model and the RTL (113,149 synthesized cells, 120
+  flip-flops more), but not in the bench: every run fails on the ID version,
+  the apb run on the new registers, and the workload and sparse runs get no
+  records until their front end answers each firing as Front end timing in
+  the interface asks. The layout has not been rebuilt with the change.
 - The macro clocks arrive 0.07 ns before their registers on average, short of
   the plan's 0.2 to 0.4 ns; the macro reads meet setup all the same. Hanging
   them a level higher raised the skew to 0.49 ns (runs/11_trunk_signoff.rst).
