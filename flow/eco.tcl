@@ -120,10 +120,11 @@ proc violations {} {
 proc failing {figures with_held} {
   set kinds {}
   foreach corner {slow fast} {
-    foreach kind {setup hold} {
-      if {[dict get $figures "$kind $corner"] < 0} {
-        lappend kinds $kind
-      }
+    if {[dict get $figures "setup $corner"] < 0} {
+      lappend kinds setup
+    }
+    if {[dict get $figures "hold $corner"] < $::eco_hold_floor} {
+      lappend kinds hold
     }
     set pins 0
     foreach kind {slew capacitance fanout} {
@@ -230,7 +231,7 @@ proc changed_nets {pins_before} {
   return $names
 }
 
-set hold_repair_options [list -hold_margin $hold_margin]
+set hold_repair_options [list -hold_margin $eco_hold_floor]
 if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
   source $::env(ECO_HOOK)
 }
@@ -258,7 +259,7 @@ for {set round 1} {$round <= $rounds && [llength $due] > 0} {incr round} {
   if {[worst_slack -max] < 0} {
     repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
   }
-  if {[worst_slack -min] < 0} {
+  if {[worst_slack -min] < $eco_hold_floor} {
     repair_timing -hold {*}$hold_repair_options
   }
   set_max_transition 1e6 [current_design]
