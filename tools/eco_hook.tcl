@@ -1,3 +1,3 @@
-# laypnr's hold repair also pads ends that meet hold narrowly, which an ECO leaves alone: only the
-# ends that miss hold are repaired, and aimed at the flow's hold margin
-set hold_repair_options [list -hold_margin 0 -hold_beyond $hold_margin -hold_missed_only]
+# laypnr's hold repair also pads ends that meet its margin, which an ECO leaves alone: only the
+# ends under the ECO's hold floor are repaired, and aimed at the flow's hold margin
+set hold_repair_options [list -hold_margin $eco_hold_floor -hold_beyond [expr {$hold_margin - $eco_hold_floor}] -hold_missed_only]
