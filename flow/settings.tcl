@@ -21,9 +21,10 @@ foreach master $macro_masters {
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # floorplan
-# the die is given as {width height}, or sized from the netlist (auto) for the target utilization,
-# with the cells grown by what scan and repair added in the first full placement
-set die_size auto
+# The die is given as {width height}, or sized from the netlist (auto) for the target utilization,
+# with the cells grown by what scan and repair added in the first full placement. The outline is
+# frozen at the one that auto gave at RTL freeze, which the limits hold.
+set die_size {3154.08 2101.68}
 set die_aspect 1.5
 set core_margin 25
 set target_utilization 0.62
