@@ -1042,7 +1042,7 @@ module abraxas_acq_tb;
   task automatic read_id();
     bit [31:0] id;
     apb_read(ID, id);
-    if (id[31:16] != 16'hACA5 || id[7:0] != 8'd1) fail($sformatf("ID reads %08h", id));
+    if (id[31:16] != 16'hACA5 || id[7:0] != 8'd2) fail($sformatf("ID reads %08h", id));
     taps = id[15:8];
     if (taps < 8 || taps > 32) begin
       fail($sformatf("ID gives %0d taps, outside 8 to 32", taps));
@@ -1556,7 +1556,7 @@ module abraxas_acq_tb;
         end
       end else if (done && !error) begin
         if (address == ID) begin
-          if (data[31:16] != 16'hACA5 || data[15:8] != 8'(taps) || data[7:0] != 8'd1)
+          if (data[31:16] != 16'hACA5 || data[15:8] != 8'(taps) || data[7:0] != 8'd2)
             fail($sformatf("read of ID with %s reset at %0.1f ns returned %08h without pslverr",
                            core_side ? "core" : "APB", offset, data));
         end else if (!allowed(word, data)) begin
