@@ -212,6 +212,7 @@ module abraxas_acq_tb;
   int        lane_tags [4][$];
   int        lane_next [4] = '{0, 0, 0, 0};
   int        lane_skew [4] = '{0, 0, 0, 0};
+  int        marker_lane = -1;
   real       lane_reset_ns = 100.0;
   realtime   event_time = 0;
   int        event_count = 0;
@@ -248,7 +249,7 @@ module abraxas_acq_tb;
         return;
       end
     end
-    lane_words[l].push_back({1'b0, 24'(random.next())});
+    lane_words[l].push_back({l == marker_lane, 24'(random.next())});
     lane_tags[l].push_back(-1);
   endfunction
 
@@ -1635,6 +1636,66 @@ module abraxas_acq_tb;
     end
   endtask
 
+  // core_rst_n while lane 1's release pointer stands 1 to 9 words past 0, with
+  // the core at 80 MHz. Lane 1 sends only markers and acquisition starts in the
+  // first access that the bridge takes, so lane 1 is read only at the timeout
+  // and must report an overflow long before it has delivered 56 words.
+  task automatic sweep_core_reset_overflow(int steps);
+    acq_settings_t c;
+    real run_period;
+    bit [31:0] data;
+    bit error;
+    bit done;
+    int tries;
+
+    wait_lanes_idle();
+    run_open = 0;
+    marker_lane = 1;
+    run_period = core_period;
+    for (int k = 0; k < steps; k++) begin
+      // lane 1 is read as it arrives while acquisition is stopped
+      core_rst_n = 0;
+      core_period = 12.5;
+      #(100.0);
+      core_rst_n = 1;
+
+      // pointers twice round, plus the reset synchronizer and the read path
+      repeat (134 + k) @(posedge lane_clk[1]);
+      #(k * 3.125);
+      core_reset_pulse(100.0);
+
+      // No firing is pending, so acquisition need not wait for a late answer.
+      // The bridge refuses accesses until it has seen the release.
+      tries = 0;
+      do begin
+        apb_access(1, CTRL, 32'h1, data, error, done);
+        tries++;
+      end while ((!done || error) && tries < 8);
+      if (!done || error) fail($sformatf("CTRL not written in %0d accesses after core_rst_n", tries));
+      reg_ctrl = 32'h1;
+
+      repeat (56) @(posedge lane_clk[1]);
+      apb_read(OVERFLOWS, data);
+      if (data[15:0] == 0)
+        fail($sformatf("no overflow counted with lane 1 unread for 56 words after core_rst_n, step %0d", k));
+      check_status(ST_OVERFLOW, 1, $sformatf("lane 1 unread after core_rst_n, step %0d", k));
+    end
+
+    // back to the run's clock, then frames again
+    marker_lane = -1;
+    core_rst_n = 0;
+    core_period = run_period;
+    #(100.0);
+    core_rst_n = 1;
+    repeat (6) @(posedge pclk);
+    check_reset_values("after the overflow sweep");
+    program_coefs();
+    c = make_settings(1, 3);
+    start_run(c, 0, 0);
+    send_frames(2, 0);
+    stop_run(1);
+  endtask
+
   task automatic test_reset_lengths();
     acq_settings_t c;
     frame_plan p;
@@ -1720,6 +1781,7 @@ module abraxas_acq_tb;
 
     sweep_lane_reset(12, 1);
     sweep_core_reset(8);
+    sweep_core_reset_overflow(8);
   endtask
 
   // a frame whose lane l runs at 50 MHz from word 40 on, long enough to overflow
