@@ -1446,9 +1446,11 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``.
        ``core_rst_n`` in the middle of a record, memories kept
    * - ``reset_lengths``
      - from a random start state, every reset at its minimum length alone and
-       together, at every point of an APB transfer, and lane 1's reset and
+       together, at every point of an APB transfer, lane 1's reset and
        ``core_rst_n`` at twelve and eight points over three lane cycles of
-       mid-frame traffic, each followed by checked frames
+       mid-frame traffic, each followed by checked frames, and ``core_rst_n``
+       at eight release pointers of lane 1 with that lane left unread until it
+       overflows (see Core reset with a lane unread)
    * - ``lane_errors``
      - 16 words of skew, lost and stray markers, a frame cut short, an
        overflow on every lane, a lane reset at every word of the skew window
@@ -1505,27 +1507,72 @@ The run fails until the fix of finding SR-1 is built. While it fails, the
 sign-off's coverage and mutant checks, which need every run to pass, cannot
 run on the bench.
 
+Core reset with a lane unread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` also resets the write side of every lane buffer through the
+lane's reset synchronizer, so the full check clears together with the write
+pointer. It arms again at the first lane edge after the three settle bits at
+which the fill that the lane sees, its write pointer minus the synchronized
+release pointer, is below 16. The core side clears its read and release
+pointers, so the check arms about six lane cycles after the release at a
+fill near 0, and a lane that is not read then reports an overflow when it
+holds 32 words and another arrives.
+
+A release pointer that kept its value P through the reset would instead walk
+one step per core cycle from P + 1 round through 63 to the read pointer, in
+about 64 - P cycles. While it walks, the lane sees a fill of 64 plus its write
+pointer minus the release pointer, which stays at 16 or more, so the check
+stays off. If the deskew reads the lane as words arrive, as it does while
+``acq_run`` is 0, the fill is small when the walk ends and the check arms
+then, with no effect at any port. If the lane is not read, the walk ends with
+a fill equal to the words written since the lane was last read. When that is
+16 or more the check never arms, and the lane writes over its storage without
+an overflow until its fill has passed 64. The first step of the walk also
+moves ``release_gray_q`` from 0 to the Gray code of P + 1, several bits at
+once, which zero-delay simulation cannot show.
+
+.. list-table:: Fill of an unread lane at 40 MHz when a walk from P = 1 ends
+   :header-rows: 1
+
+   * - Core clock
+     - Walk
+     - Fill at its end
+     - Margin over 16
+   * - 128 MHz
+     - 63 cycles, 0.49 us
+     - about 17 (estimated)
+     - about 1 word
+   * - 80 MHz
+     - 63 cycles, 0.79 us
+     - 28 to 32 (simulated)
+     - 12 words or more
+
+A lane is left unread only while ``acq_run`` is 1 and the lane's head is a
+marker that the other lanes do not match, and then only until the timeout of
+64 cycles pops it. The ``reset_lengths`` run therefore ends with eight steps in
+which lane 1 sends only markers and the core runs at 80 MHz, the clock of the
+capacity run. Each step first resets the core with acquisition stopped and
+lets lane 1 deliver 134 + k words (k = 0 to 7), so that its pointers go round
+twice and the release pointer stands k + 1 words past 0. The step then
+asserts ``core_rst_n`` for 100 ns, at a phase that moves by a quarter of a
+core cycle from step to step, and writes ``acq_run`` in the first access that
+the bridge accepts after the release. No firing has been made in the run, so
+the wait of L + 64 cycles that a pending firing needs (Abraxas-ACQ interface,
+Resets) does not apply. Lane 1 is then read only at each timeout, once every
+64 core cycles, and holds 32 words about 36 lane cycles after the reset. After
+56 lane cycles the run requires ``OVERFLOWS`` to be nonzero and STATUS bit 8 to be set. With the
+release pointer's reset removed, a copy of the lane buffer shows a fill of 28
+to 32 words at the end of the walk over the eight steps, its check arms only
+about 75 lane cycles after the reset, and both registers read 0 at every step.
+The run then resets the core at 128 MHz and takes two frames, which must give
+records equal to the model.
+
 Mutants that no run catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three mutants survive the mutant check. None of them changes a port in RTL
+Two mutants survive the mutant check. None of them changes a port in RTL
 simulation, so no run can catch them.
-
-A lane buffer's release pointer without reset (``release_pointer_q`` of lane
-1) keeps its old value through ``core_rst_n`` while the read pointer clears.
-It then walks one step per cycle to the read pointer, as it does after every
-lane reset alone, and the write side is built for that walk. Its full check
-arms only once the fill it sees has been below 16, and the walk can only lower
-that fill, so no overflow is invented. With a walk of at most 63 steps, the
-lane's write pointer moving a step every 3.2 cycles and the synchronizer's
-three lane cycles, the check arms within about 80 core cycles (0.63 us) of
-the release. The lane is empty at the release and has written at most 25
-words by then, against the 32 of an overflow, so none is missed. What remains
-is the first step of the walk, in which ``release_gray_q`` goes from 0 to the
-Gray code of the old pointer plus one, changing several bits at once, which a
-synchronizer in silicon may capture as a mixture. Zero-delay simulation cannot
-show that. A proof on the lane buffer that ``release_gray_q`` never changes
-more than one bit in a cycle, across ``core_rst_n``, would catch it.
 
 A gain-fetch word gate with its clock inverted (``u_word_gate`` of bank 1,
 channel 5) loads its word register at the falling edge inside the load cycle

@@ -64,10 +64,10 @@ the routed netlist with the RTL, and the project's own checks. Open:
 - The macro clocks arrive 0.07 ns before their registers on average, short of
   the plan's 0.2 to 0.4 ns; the macro reads meet setup all the same. Hanging
   them a level higher raised the skew to 0.49 ns (runs/11_trunk_signoff.rst).
-- Three mutants survive, none of which changes a port in RTL simulation: a
-  gain-fetch clock-gate clock inverted, a lane buffer's release pointer
-  without reset, and bit 14 of the not-ready count, which no frame can reach
-  (specification, Verification).
+- Two mutants survive, neither of which changes a port in RTL simulation: a
+  gain-fetch clock-gate clock inverted, and bit 14 of the not-ready count,
+  which no frame can reach (specification, Verification). A lane buffer's
+  release pointer without reset is caught by the reset_lengths run.
 - The kit's extra DRC rules and the density rules were not run; no metal fill
   is drawn.
 - The locked limits plan 220,000 cells where the requirements plan 110,000;
