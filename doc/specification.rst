@@ -1550,23 +1550,24 @@ once, which zero-delay simulation cannot show.
 
 A lane is left unread only while ``acq_run`` is 1 and the lane's head is a
 marker that the other lanes do not match, and then only until the timeout of
-64 cycles pops it. The ``reset_lengths`` run therefore ends with eight steps in
-which lane 1 sends only markers and the core runs at 80 MHz, the clock of the
-capacity run. Each step first resets the core with acquisition stopped and
+64 cycles pops it. The ``reset_lengths`` run therefore ends with eight steps
+in which lane 1 sends only markers and the core runs at 80 MHz, the clock of
+the capacity run. Each step first resets the core with acquisition stopped and
 lets lane 1 deliver 134 + k words (k = 0 to 7), so that its pointers go round
-twice and the release pointer stands k + 1 words past 0. The step then
-asserts ``core_rst_n`` for 100 ns, at a phase that moves by a quarter of a
-core cycle from step to step, and writes ``acq_run`` in the first access that
-the bridge accepts after the release. No firing has been made in the run, so
-the wait of L + 64 cycles that a pending firing needs (Abraxas-ACQ interface,
-Resets) does not apply. Lane 1 is then read only at each timeout, once every
-64 core cycles, and holds 32 words about 36 lane cycles after the reset. After
-56 lane cycles the run requires ``OVERFLOWS`` to be nonzero and STATUS bit 8 to be set. With the
-release pointer's reset removed, a copy of the lane buffer shows a fill of 28
-to 32 words at the end of the walk over the eight steps, its check arms only
-about 75 lane cycles after the reset, and both registers read 0 at every step.
-The run then resets the core at 128 MHz and takes two frames, which must give
-records equal to the model.
+twice and the release pointer stands k + 1 words past 0. The step then asserts
+``core_rst_n`` for 100 ns, at a phase that moves by a quarter of a core cycle
+from step to step, and writes ``acq_run`` in the first access that the bridge
+accepts after the release. No firing has been made in the run, so the wait of
+L + 64 cycles that a pending firing needs (Abraxas-ACQ interface, Resets) does
+not apply. Started after that wait, lane 1 would be read until then and the
+walk would end at a fill of about 16. Lane 1 is then read only at each
+timeout, once every 64 core cycles, and holds 32 words within about 40 lane
+cycles of the reset. After 56 lane cycles the run requires ``OVERFLOWS`` to be
+nonzero and STATUS bit 8 to be set. With the release pointer's reset removed,
+a copy of the lane buffer shows a fill of 28 to 32 words at the end of the
+walk over the eight steps, its check arms only about 75 lane cycles after the
+reset, and both registers read 0 at every step. The run then resets the core
+at 128 MHz and takes two frames, which must give records equal to the model.
 
 Mutants that no run catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
