@@ -2,8 +2,9 @@ Abraxas-ACQ design review
 =========================
 
 The plan was reviewed against the requirements, the revised plan once more
-(SR-1 to SR-4), and the fix of SR-1 again (SR-1a to SR-1h). This table keeps
-every finding with its fix and the test or run that covers it.
+(SR-1 to SR-4), and the fix of SR-1 again (SR-1a to SR-1h). TB-1 was found
+while the reset runs were strengthened. This table keeps every finding with its
+fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +256,23 @@ every finding with its fix and the test or run that covers it.
      - The gain memory stands in the south-east beside the register file, and
        its registered outputs run to the filter lanes.
      - placement run with the floorplan check's region figures
+   * - TB-1
+     - A lane buffer's release pointer keeps its value through a lane reset
+       and walks back to the read pointer afterwards. The lane's full check
+       arms only once the fill it sees has been below 16, so a lane whose
+       words the deskew holds during that walk (a marker waiting for the
+       other lanes) can end the walk at a fill of 16 or more. With the core
+       at 80 MHz a probe of lane 1 ended at 22 to 25 words, the full check
+       never armed, and words beyond 32 overwrote the lane's storage without
+       an overflow. At 128 MHz the deskew's 64-cycle timeout pops the lane
+       back under 16 first.
+     - medium
+     - Open. Within the interface's 16 words of lane skew the fill stays under
+       32, so no word is lost in operation at either clock; a lane that runs
+       faster than its neighbors after such a reset can overflow unseen until
+       its fill has once fallen under 16. A fix arms the full check from the
+       core's rebase instead of the fill, a change of the lane buffer after
+       RTL freeze that is not made.
+     - not covered; the probe (a copy of reset_lengths with ``lane_rst_n1`` in
+       place of ``core_rst_n``) fails on the current RTL and is not in the
+       bench
