@@ -120,7 +120,7 @@ set trunk_balance_tolerance 0.04
 set flow_max_transition 1.0
 set setup_margin 0.1
 set hold_margin 0.1
-# The routes take most of that margin (0.01 ns was left at the fast corner on run 15's routes), so the
+# The routes take most of that margin (0.01 ns was left at the fast corner on a trial of run 15), so the
 # ECO repairs every end whose hold slack on the extracted wires is under this floor (ns).
 set eco_hold_floor 0.03
 # routing took up to 0.11 ns of the hold slack into the SRAMs, so their clock pins get more

@@ -159,15 +159,25 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 4.09
      - 112,266
+   * - 15
+     - 13 taps, slot tags, frozen outline
+     - GDS, sign-off's slack, electrical, clocks and routing checks
+     - +0.28
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 4.10
+     - 113,149
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
 05_first_signoff.rst, 06_second_signoff.rst, 07_third_signoff.rst,
 08_core_trunk.rst, 09_frozen_signoff.rst, 10_trunk_signoff.rst,
-11_trunk_signoff.rst, 12_via_resistance_signoff.rst, 13_eco_stage.rst and
-14_views.rst (the hand-off views).
+11_trunk_signoff.rst, 12_via_resistance_signoff.rst, 13_eco_stage.rst,
+14_views.rst (the hand-off views) and 15_slot_tags_layout.rst.
 
-The WNS, TNS and hold of runs 03 to 14 are the flow's own figures after
+The WNS, TNS and hold of runs 03 to 15 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted
 every via at 2 ohm (the platform's
 RC script), and its figures were optimistic: run 10's setup slack was -0.20 ns
