@@ -29,35 +29,41 @@ with an ``sg13g2_buf_4`` driving it and a 20 fF load.
    * - Edge
      - Ports
      - Pins
+     - Layer
      - Clock
      - Neighbor's share
    * - west
      - ``lane_clk0`` .. ``lane_clk3``, ``lane_rst_n0`` .. ``lane_rst_n3``,
        ``lane_data0`` .. ``lane_data3``
      - 108
+     - Metal3
      - own lane clock
      - data valid 2 ns min and 10 ns max after the lane clock at the port
    * - north
      - ``tx_trigger``, ``tx_fire``, ``tx_delay``, ``tx_mux_sel``,
        ``tx_mux_en``, ``tx_armed``
      - 178
+     - Metal2
      - core_clk
      - 3.5 ns in and out
    * - east
      - ``res_data``, ``res_valid``, ``res_last``, ``res_ready``
      - 35
+     - Metal3
      - core_clk
      - 4.3 ns in and out
    * - south
      - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``,
        ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``irq``
      - 86
+     - Metal2
      - pclk
      - 8 ns in and out
    * - south
      - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - 44
+     - Metal2
      - test clock on ``core_clk`` in scan shift
      - ``scan_in`` and ``scan_out`` 10 ns in and out on the test clock.
        ``test_mode`` and ``scan_en`` are static.
@@ -65,7 +71,10 @@ with an ``sg13g2_buf_4`` driving it and a 20 fF load.
 In scan shift the tester drives and strobes every other port with the same
 10 ns budget as the scan ports.
 
-Each lane's pins lie on the west edge within the height of that lane's band,
+Pins on the west and east edges are Metal3, those on the north and south
+edges Metal2, each on the routing grid at the die's edge. The block's LEF gives
+every pin's place. Each lane's pins lie on the west edge within the height of
+that lane's band,
 lane 0 northmost. The transmit pins lie on the north edge between the two
 firing-table memories, the result pins on the east edge beside the result
 memory, the APB pins on the south edge at the east end, and the clock and test
@@ -100,14 +109,60 @@ Clocks
 
 The pulser and DMA neighbors time their core-clock interfaces against the
 block's core tree latency. They balance their own trees to the mean insertion
-delay of the block's core tree, which the clock report of the last clock tree
-run gives together with its spread. The memory clock pins arrive 0.2 to 0.4 ns
-before the registers around them by design. This is inside the block and
-within its skew.
+delay of the block's core tree at each corner. The release layout's clock
+report (run 16, identical to run 15's layout) gives, from the clock port to the
+registers' clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean insertion (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - ``core_clk``
+     - slow
+     - 2.341
+     - 2.467
+     - 0.292
+   * - ``core_clk``
+     - fast
+     - 1.079
+     - 1.205
+     - 0.233
+   * - ``lane_clk0`` .. ``lane_clk3``
+     - slow
+     - 1.184 to 1.329
+     - 1.204 to 1.394
+     - 0.034 to 0.158
+   * - ``lane_clk0`` .. ``lane_clk3``
+     - fast
+     - 0.534 to 0.607
+     - 0.555 to 0.661
+     - 0.025 to 0.096
+   * - ``pclk``
+     - slow
+     - 1.005
+     - 1.010
+     - 0.023
+   * - ``pclk``
+     - fast
+     - 0.441
+     - 0.446
+     - 0.018
+
+The memory clock pins arrive 0.079 ns (slow) and 0.028 ns (fast) before the
+core registers' mean, inside the block's skew. The hand-off view
+``abraxas_acq_clocks.rpt`` holds the same report for both modes.
 
 The lane clocks come from the deserializer neighbor with the lane data, and the
 lane timing is referenced to each lane clock at its port, so the lane trees'
-latency does not enter the neighbor's budget. In scan shift the block ignores
+latency does not enter the neighbor's budget. The neighbor must hold each
+``lane_dataN`` valid from 2 ns to 10 ns after the rising edge of
+``lane_clkN`` at the block's pins, at both corners. The block's capture
+registers see that edge 1.2 to 1.4 ns later at the slow corner and 0.53 to
+0.66 ns later at the fast corner, which the block's own budgets already hold. In scan shift the block ignores
 ``lane_clkN`` and ``pclk``, and the test clock on ``core_clk`` drives every
 chain.
 
@@ -140,8 +195,26 @@ Abraxas-ACQ specification, section Resets.
      - An access in progress is lost on the APB side. Ignored while
        ``test_mode`` is 1.
 
+Each reset must be held low at least as long as the table gives, alone or
+with the others. No order is required, and a reset may be asserted while its
+clock is stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n``
+     - 100 ns (4 lane clock cycles)
+   * - ``lane_rst_n0`` .. ``lane_rst_n3``
+     - 100 ns (4 lane clock cycles)
+   * - ``presetn``
+     - 100 ns (5 pclk cycles)
+
 While the core is in reset the block refuses every APB access with
-``pslverr``, offers no result word and arms no slot.
+``pslverr``, offers no result word and arms no slot. After ``core_rst_n`` the
+host waits the front end's latency plus 64 core cycles before it sets
+``acq_run`` (Front end and host).
 
 Test mode and scan
 ------------------
@@ -152,11 +225,13 @@ the block holds ``tx_fire``, ``tx_mux_en``, ``res_valid`` and ``irq`` at 0 and
 ignores ``res_ready``, so shifting never fires a pulser or offers a word to the
 DMA neighbor. ``scan_out`` is 0 in functional operation.
 
-There are 20 chains: ``scan_in[0]`` to ``scan_in[14]`` and the matching
-outputs hold the core domain, chains 15 to 18 lanes 0 to 3, and chain 19 the
-pclk domain. The longest chain has at most 1,300 flip-flops. The scan
-stitching report of the delivered layout lists every chain with its length and
-order.
+There are 20 chains of 19,674 flip-flops in all: ``scan_in[0]`` to
+``scan_in[14]`` and the matching outputs hold the core domain in chains of
+1,083 or 1,084, chains 15 to 18 hold lanes 0 to 3 with 832 each, and chain 19
+the pclk domain with 91. At the 25 MHz shift rate one load of the longest chain
+takes 1,084 cycles, 43.4 us. The scan stitching report of the delivered layout
+lists every chain with its order, and ``make scan_sim`` shifts every chain of
+the routed netlist.
 
 Power
 -----
@@ -173,6 +248,23 @@ The block's static IR drop is at most 3% per rail, measured from its
 TopMetal1 pins at the slow corner with the activity of the bench's workload
 run. The chip's drop down to those pins adds to it and needs its own share of
 the chip's limit.
+
+Fill, density and models
+------------------------
+
+The rows hold fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) between the
+standard cells, and no decap cells. No metal, Activ or GatPoly fill is drawn,
+and the kit's density rules have not been run on the block: the chip fills
+over the block and checks density on the whole die. The kit's main DRC rules
+and LVS pass on the block's GDS, and the extra rules were run once on the
+release GDS (runs, record 16).
+
+The twelve SRAMs are the kit's macros, taken as black boxes: their LEF
+abstracts and Liberty views at the slow, typical and fast corners, with the
+fast views characterized at -55 C rather than -40 C. No figure rests on a
+typical-only view. The block's own timing models are abstracts of the routed
+block in functional mode, and its parasitics come from the flow's nominal
+extraction rules (Hand-off views).
 
 Hand-off views
 --------------

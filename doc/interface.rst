@@ -594,7 +594,7 @@ repetition counter and its crosstalk counter at 0. Both counters of every
 element count down by one each cycle to 0. A firing loads ``rep_holdoff`` into
 the repetition counter of each fired element, and ``xt_holdoff`` into the
 crosstalk counter of each element whose circular distance
-min(|e - f|, 128 - |e - f|) to a fired element f is at most ``xt_distance``.
+``min(|e - f|, 128 - |e - f|)`` to a fired element f is at most ``xt_distance``.
 The fired elements themselves are included.
 
 When a slot is armed, ``tx_mux_sel``, ``tx_mux_en`` (the enables) and

@@ -1,5 +1,5 @@
 ECO stage after detailed routing
-===============================
+================================
 
 The flow has an ECO stage (``flow/eco.tcl``, ``make eco``) between detailed
 routing and the final stage. It extracts the routed database with the
