@@ -27,6 +27,9 @@ module abraxas_acq_tb;
   localparam bit [13:0] FIRINGS         = 14'h058;
   localparam bit [13:0] SEQ_SLOT        = 14'h05C;
   localparam bit [13:0] RECORDS         = 14'h060;
+  localparam bit [13:0] SKIPPED_FRAMES  = 14'h064;
+  localparam bit [13:0] BROKEN_SETS     = 14'h068;
+  localparam bit [13:0] FIRE_LATENCY    = 14'h06C;
   localparam bit [13:0] ID              = 14'h0FC;
   localparam bit [13:0] COEF            = 14'h100;
   localparam bit [13:0] GAIN            = 14'h800;
@@ -40,6 +43,7 @@ module abraxas_acq_tb;
   localparam int ST_RECORD   = 12;
   localparam int ST_MISSED   = 13;
   localparam int ST_FIRING   = 14;
+  localparam int ST_BROKEN   = 15;
 
   // a slot must arm this many cycles after its hold-offs and window allow it
   localparam int ARM_LIMIT = 32;
@@ -258,10 +262,12 @@ module abraxas_acq_tb;
     if (word == 0) begin
       if (p.lanes_started == 0) p.first_time = $realtime;
       p.lanes_started++;
+      if (p.lanes_started == 4) frame_marked(p, $realtime + lane_period[l] / 2.0);
     end
     if (word == p.words - 1) begin
       p.lanes_done++;
       p.last_time = $realtime;
+      if (p.lanes_done == 4) frame_received(p);
     end
     if (l == p.burst_lane && word == p.burst_word) lane_burst_left[l] = 200;
     if (l == p.event_lane && word == p.event_word && p.reset_lane >= 0) begin
@@ -339,16 +345,14 @@ module abraxas_acq_tb;
     return p;
   endfunction
 
-  // expected sets, built from the frames in the order they are committed
+  // sets that frames without firing will make, counted as they are
+  // committed, and the header counts that each frame leaves behind it
   int         build_avg = 1;
   int         build_sets = 0;
   int         build_partial [$];
   int         build_restarts = 0;
   int         build_overflows = 0;
   int         build_markers = 0;
-  int         expected_first [int];
-  bit [31:0]  expected_counts [int];
-  acq_settings_t expected_cfg [int];
 
   function automatic void commit(frame_plan p);
     if (p.start_time == 0 && lanes_idle()) p.start_time = $realtime + 100.0;
@@ -356,19 +360,31 @@ module abraxas_acq_tb;
     build_restarts += p.restarts;
     build_overflows += p.overflows;
     build_markers += p.marker_errors;
+    p.counts = {8'(build_markers), 8'(build_overflows), 8'h00, 8'(build_restarts)};
     if (p.restarts > 0) build_partial.delete();
     if (p.taken == 1) begin
       build_partial.push_back(p.data.id);
       if (build_partial.size() == build_avg) begin
-        expected_first[build_sets] = build_partial[0];
-        expected_counts[build_sets] = {8'(build_markers), 8'(build_overflows), 8'h00, 8'(build_restarts)};
-        expected_cfg[build_sets] = cfg;
-        expected_cfg[build_sets].avg_count = build_avg;
         build_sets++;
         build_partial.delete();
       end
     end
   endfunction
+
+  // expected sets, decided as the frames arrive: each frame is tagged with
+  // the firings logged before its marker and passed to the set rules
+  firing_log     fire_log;
+  set_builder    sets = new();
+  int            model_sets = 0;
+  int            model_first [int];
+  int            model_length [int];
+  bit [31:0]     model_counts [int];
+  acq_settings_t model_cfg [int];
+  int            model_fired_frames = 0;
+  int            model_actions [$];
+  int            model_set_slots [$];
+  bit            frame_window_fail = 1;
+
 
   // commit count clean frames; the first starts after a short gap on idle lanes
   task automatic send_frames(int count, int shape);
@@ -546,19 +562,21 @@ module abraxas_acq_tb;
     dropped = int'(set_number) - run_records;
     if (!allow_drops && dropped != 0) fail($sformatf("set %0d arrived with %0d sets missing", set_number, dropped));
 
-    if (slot_sets) begin
-      void'(slot_of_set(words));
-    end else if (!tolerant) begin
-      if (!expected_first.exists(int'(set_number))) begin
+    if (!tolerant) begin
+      if (!model_first.exists(int'(set_number))) begin
         fail($sformatf("record of set %0d, which the frames sent do not make", set_number));
       end else begin
-        first = expected_first[int'(set_number)];
-        counts = expected_counts[int'(set_number)];
+        first = model_first[int'(set_number)];
+        counts = model_counts[int'(set_number)];
         counts[15:8] = 8'(dropped);
-        expected_record(first, expected_cfg[int'(set_number)].avg_count, 32'(set_number), counts,
-                        expected_cfg[int'(set_number)], expected);
+        expected_record(first, model_length[int'(set_number)], 32'(set_number), counts,
+                        model_cfg[int'(set_number)], expected);
+        if (words[3][27:18] != expected[3][27:18])
+          fail($sformatf("set %0d: header slot %0d and fired %0d, expected slot %0d and fired %0d", set_number,
+                         words[3][26:18], words[3][27], expected[3][26:18], expected[3][27]));
         void'(count_mismatches(words, expected, 1, -1));
       end
+      if (slot_sets) void'(slot_of_set(words));
     end else begin
       // after a realignment the first frame taken may be either of two
       found = -1;
@@ -646,6 +664,87 @@ module abraxas_acq_tb;
   int           reg_end = 0;
   bit           reg_loop = 0;
   bit [31:0]    reg_ctrl = 0;
+  int           reg_avg = 4;
+
+  // front end: every firing is answered by one frame, whose marker reaches
+  // the last lane frontend_latency cycles after the firing
+  bit           frontend_on = 0;
+  int           frontend_latency = 100;
+  int           frontend_shape = 0;
+  int           frontend_firing = 0;
+  int           fault_firing = -1;
+
+  function automatic void frontend_answer(int slot, int repeat_index, realtime fire_time);
+    frame_plan p;
+    int latest;
+    latest = 0;
+    for (int l = 0; l < 4; l++) if (lane_skew[l] > latest) latest = lane_skew[l];
+    if (frontend_shape == 2) p = echo_frame(slot, repeat_index, frontend_firing);
+    else p = make_frame(frontend_shape);
+    p.slot = slot;
+    p.repeat_index = repeat_index;
+    p.firing = frontend_firing;
+    p.start_time = fire_time + frontend_latency * core_period - latest * 25.0 - 12.5;
+    if (frontend_firing == fault_firing) begin
+      p.extra_marker_lane = 3;
+      p.extra_marker_word = 60;
+      p.taken = 0;
+      p.marker_errors = 1;
+      p.restarts = 2;
+    end
+    frontend_firing++;
+    commit(p);
+  endfunction
+
+  function automatic bit window_running_now();
+    return last_fire_cycle >= 0 && cycle <= window_end;
+  endfunction
+
+  function automatic void frame_marked(frame_plan p, realtime marker_time);
+    frame_tag_t tag;
+    bit uncertain;
+    if (!run_open || tolerant || !reg_ctrl[0] || p.drop_marker_lane >= 0 || p.taken == 2) return;
+    tag = fire_log.frame_start(marker_time, uncertain);
+    if (uncertain && frame_window_fail)
+      fail($sformatf("frame %0d: a firing falls inside its tag window, so the bench cannot tell its tag", p.data.id));
+    p.data.tag = tag;
+    p.modelled = 1;
+    if (tag.firings != 0) model_fired_frames++;
+    model_actions.push_back(int'(sets.frame_start(p.data.id, tag, reg_avg)));
+  endfunction
+
+  function automatic void frame_received(frame_plan p);
+    int frames [$];
+    frame_tag_t tag;
+    if (!run_open || tolerant) return;
+    if (p.restarts > 0 || p.taken == 0) begin
+      sets.restart();
+      return;
+    end
+    if (!p.modelled || !sets.frame_end(frames, tag)) return;
+    for (int i = 1; i < frames.size(); i++)
+      if (frames[i] != frames[0] + i) fail($sformatf("bench: set %0d holds frames out of order", model_sets));
+    model_first[model_sets] = frames[0];
+    model_length[model_sets] = frames.size();
+    model_counts[model_sets] = plans[frames[frames.size() - 1]].counts;
+    model_cfg[model_sets] = cfg;
+    model_set_slots.push_back((tag.firings != 0) ? tag.slot : -1);
+    model_sets++;
+  endfunction
+
+  // acq_run rising: no set in progress, and the firing whose window runs counts twice
+  function automatic void model_run_start(bit window_running);
+    sets.run_start();
+    fire_log.run_start(window_running);
+    model_sets = 0;
+    model_first.delete();
+    model_length.delete();
+    model_counts.delete();
+    model_cfg.delete();
+    model_fired_frames = 0;
+    model_actions.delete();
+    model_set_slots.delete();
+  endfunction
 
   // a reset is judged from half a nanosecond after it asserts; a monitor that
   // runs before the fall is recorded skips that sample
@@ -692,6 +791,9 @@ module abraxas_acq_tb;
       seq_run_model = 0;
       armed_before = 0;
       window_end = 0;
+      fire_log.clear();
+      reg_ctrl = 0;
+      reg_avg = 4;
       holdoff = new();
       tx_before = 0;
       res_ready = next_ready();
@@ -716,6 +818,8 @@ module abraxas_acq_tb;
         if (tx_armed) fail($sformatf("tx_armed still 1 at edge %0d, t+2 of a firing", cycle));
         holdoff.fire(fire_slot, cycle, reg_rep, reg_xt, reg_xt_distance);
         window_end = cycle + reg_rx_window;
+        fire_log.fire($realtime - core_period / 2.0, armed_index, slot_order.fired);
+        if (frontend_on) frontend_answer(armed_index, slot_order.fired, $realtime - core_period / 2.0);
         slot_order.after_firing(slot_repeat(fire_slot), reg_start, reg_end, reg_loop);
         firings_model++;
         firings_total++;
@@ -845,6 +949,7 @@ module abraxas_acq_tb;
   task automatic note_write(bit [13:0] address, bit [31:0] data);
     int word;
     if (address == CTRL) reg_ctrl = data & 32'h7;
+    if (address == AVG) reg_avg = data[7:0];
     if (address == SLOTS) begin
       reg_start = data[8:0];
       reg_end = data[24:16];
@@ -866,6 +971,8 @@ module abraxas_acq_tb;
     bit abort;
     bit seq_rises;
     bit seq_falls;
+    bit acq_rises;
+    bit window_before;
     forever begin
       wait (apb_request);
       apb_rdata = 0;
@@ -873,6 +980,8 @@ module abraxas_acq_tb;
       apb_done = 0;
       seq_rises = 0;
       seq_falls = 0;
+      acq_rises = apb_kind == APB_WRITE && apb_address == CTRL && apb_wdata[0] && !reg_ctrl[0];
+      window_before = window_running_now();
       if (apb_kind == APB_WRITE && apb_address == CTRL) begin
         seq_rises = apb_wdata[1] && !reg_ctrl[1];
         seq_falls = !apb_wdata[1] && reg_ctrl[1];
@@ -938,6 +1047,11 @@ module abraxas_acq_tb;
             fail($sformatf("write of %08h to %04h: %s", apb_wdata, apb_address, apb_done ? "refused" : "not completed"));
           end else begin
             note_write(apb_address, apb_wdata);
+            if (acq_rises) begin
+              if (window_running_now() != window_before)
+                fail("acq_run set at the edge of a receive window, so the bench cannot tell how the firing counts");
+              model_run_start(window_before);
+            end
             if (seq_rises) seq_start_cycle = cycle;
             if (seq_falls) seq_run_model = 0;
           end
@@ -1042,7 +1156,7 @@ module abraxas_acq_tb;
   task automatic read_id();
     bit [31:0] id;
     apb_read(ID, id);
-    if (id[31:16] != 16'hACA5 || id[7:0] != 8'd1) fail($sformatf("ID reads %08h", id));
+    if (id[31:16] != 16'hACA5 || id[7:0] != 8'd2) fail($sformatf("ID reads %08h", id));
     taps = id[15:8];
     if (taps < 8 || taps > 32) begin
       fail($sformatf("ID gives %0d taps, outside 8 to 32", taps));
@@ -1121,7 +1235,8 @@ module abraxas_acq_tb;
     return c;
   endfunction
 
-  task automatic start_run(acq_settings_t c, bit tolerant_mode, bit drops);
+  // settings of a run, written before acq_run is set
+  task automatic prepare_run(acq_settings_t c, bit tolerant_mode, bit drops);
     wait_lanes_idle();
     apb_write(AVG, {22'd0, 2'(c.dec_code), 8'(c.avg_count)});
     apb_write(ASCAN, c.ascan_shift);
@@ -1135,9 +1250,6 @@ module abraxas_acq_tb;
     build_restarts = 0;
     build_overflows = 0;
     build_markers = 0;
-    expected_first.delete();
-    expected_counts.delete();
-    expected_cfg.delete();
     tolerant = tolerant_mode;
     allow_drops = drops;
     run_records = 0;
@@ -1147,6 +1259,10 @@ module abraxas_acq_tb;
     slot_sets = 0;
     slot_next = plans.size();
     run_open = 1;
+  endtask
+
+  task automatic start_run(acq_settings_t c, bit tolerant_mode, bit drops);
+    prepare_run(c, tolerant_mode, drops);
     apb_write(CTRL, reg_ctrl | 32'h1);
     wait_cycles(60);
   endtask
@@ -1189,7 +1305,7 @@ module abraxas_acq_tb;
   task automatic stop_run(bit check_counts);
     bit [31:0] data;
     wait_lanes_idle();
-    if (!allow_drops && !tolerant) wait_records(build_sets, 20000);
+    if (!allow_drops && !tolerant) wait_records(model_sets, 20000);
     ready_mode = 0;
     wait_result_idle(1500, 100000);
     apb_write(CTRL, reg_ctrl & ~32'h1);
@@ -1198,14 +1314,23 @@ module abraxas_acq_tb;
     run_open = 0;
     if (check_counts) begin
       apb_read(SET_COUNT, data);
-      if (!tolerant && data != build_sets) fail($sformatf("SET_COUNT %0d, expected %0d", data, build_sets));
+      if (!tolerant && data != model_sets) fail($sformatf("SET_COUNT %0d, expected %0d", data, model_sets));
       if (tolerant && data != run_records) fail($sformatf("SET_COUNT %0d with %0d records", data, run_records));
       apb_check(RECORDS, run_records, 32'hFFFF_FFFF, "records written");
-      apb_check(DROPPED_SETS, tolerant ? 0 : build_sets - run_records, 32'hFFFF, "dropped sets");
+      apb_check(DROPPED_SETS, tolerant ? 0 : model_sets - run_records, 32'hFFFF, "dropped sets");
       if (!tolerant) begin
         apb_check(RESTARTS, build_restarts, 32'hFFFF, "restarts");
         apb_check(OVERFLOWS, build_overflows, 32'hFFFF, "overflows");
         apb_check(MARKER_ERRORS, build_markers, 32'hFFFF, "marker errors");
+        apb_check(SKIPPED_FRAMES, sets.skipped_frames, 32'hFFFF_FFFF, "skipped frames");
+        apb_check(BROKEN_SETS, sets.broken_sets, 32'hFFFF_FFFF, "broken sets");
+        apb_read(FIRE_LATENCY, data);
+        if (!fire_log.latency_allowed(data))
+          fail($sformatf("FIRE_LATENCY %0d to %0d, the bench's front end allows %0.1f to %0.1f", data[15:0],
+                         data[31:16], fire_log.latency_low, fire_log.latency_high));
+        if (model_fired_frames == 0 && build_sets != model_sets)
+          fail($sformatf("bench: %0d sets counted from the frames committed, %0d from the frames received",
+                         build_sets, model_sets));
       end
     end
   endtask
@@ -1291,35 +1416,48 @@ module abraxas_acq_tb;
     apb_write(IRQ_EN, 0);
   endtask
 
+  // the front end answers each firing at a fixed latency, and rx_window and
+  // the trigger period follow the front end timing rules for it
   task automatic test_workload();
     acq_settings_t c;
     real period;
+    bit [31:0] data;
     power_on_reset(500.0, 500.0, 500.0);
     read_id();
     basic_setup(1);
-    for (int s = 0; s < 8; s++) write_slot(s, random_slot((s * 37 + 100) % 128, 1));
-    apb_write(RX_WINDOW, 600);
-    apb_write(REP_HOLDOFF, 700);
+    for (int s = 0; s < 8; s++) write_slot(s, random_slot((s * 37 + 100) % 128, 4));
+    frontend_latency = 100;
+    apb_write(RX_WINDOW, frontend_latency + 100);
+    apb_write(REP_HOLDOFF, 600);
     apb_write(XT_HOLDOFF, 300);
     apb_write(XT_DISTANCE, 3);
     apb_write(SLOTS, {7'd0, 9'd7, 7'd0, 9'd0});
     lane_skew = '{0, 2, 5, 3};
     c = make_settings(4, 2);
     start_run(c, 0, 0);
+    frontend_on = 1;
+    frontend_shape = 0;
     apb_write(CTRL, 32'h7);
     trigger_stop = 0;
     fork
-      periodic_trigger(823);
+      periodic_trigger(830);
     join_none
-    send_frames(20, 0);
-    stop_run(1);
+    while (firings_model < 24) wait_cycles(10);
     trigger_stop = 1;
+    wait_cycles(20);
+    frontend_on = 0;
+    stop_run(1);
     wait_cycles(900);
     check_sequencer_counts("workload");
     if (missed_model != 0) fail($sformatf("%0d triggers missed on a period longer than the window", missed_model));
     check_status(ST_RECORD, 1, "workload");
     check_status(ST_FIRING, 1, "workload");
-    if (run_records < 5) fail($sformatf("only %0d records", run_records));
+    check_status(ST_BROKEN, 0, "workload");
+    if (run_records != 6) fail($sformatf("%0d records of 6", run_records));
+    foreach (model_set_slots[i])
+      if (model_set_slots[i] != i % 8) fail($sformatf("set %0d holds slot %0d, not slot %0d", i, model_set_slots[i], i % 8));
+    apb_read(FIRE_LATENCY, data);
+    $display("FIRE_LATENCY %0d to %0d cycles at a front end latency of %0d", data[15:0], data[31:16], frontend_latency);
     $display("FIGURE frame_cycles %0d", 512 + max_not_ready);
     if (last_header_set > first_header_set) begin
       period = (last_header_time - first_header_time) / core_period / real'((last_header_set - first_header_set) * cfg.avg_count);
@@ -1391,7 +1529,11 @@ module abraxas_acq_tb;
     apb_check(FIRINGS, 0, 32'hFFFF_FFFF, what);
     apb_check(SEQ_SLOT, 0, 32'hFFFF_FFFF, what);
     apb_check(RECORDS, 0, 32'hFFFF_FFFF, what);
+    apb_check(SKIPPED_FRAMES, 0, 32'hFFFF_FFFF, what);
+    apb_check(BROKEN_SETS, 0, 32'hFFFF_FFFF, what);
+    apb_check(FIRE_LATENCY, 32'h0000_FFFF, 32'hFFFF_FFFF, what);
     reg_ctrl = 0;
+    reg_avg = 4;
     reg_rx_window = 0;
     reg_rep = 0;
     reg_xt = 0;
@@ -1556,7 +1698,7 @@ module abraxas_acq_tb;
         end
       end else if (done && !error) begin
         if (address == ID) begin
-          if (data[31:16] != 16'hACA5 || data[15:8] != 8'(taps) || data[7:0] != 8'd1)
+          if (data[31:16] != 16'hACA5 || data[15:8] != 8'(taps) || data[7:0] != 8'd2)
             fail($sformatf("read of ID with %s reset at %0.1f ns returned %08h without pslverr",
                            core_side ? "core" : "APB", offset, data));
         end else if (!allowed(word, data)) begin
@@ -1912,7 +2054,7 @@ module abraxas_acq_tb;
     f = new(plans.size());
     amplitude = 500 + 350 * repeat_index;
     for (int ch = 0; ch < 16; ch++) begin
-      centre = 20 + 60 * slot + ch;
+      centre = 20 + (60 * slot) % 100 + ch;
       for (int n = 0; n < 128; n++) begin
         f.sample[ch][n] = random.range(-40, 40);
         distance = (n > centre) ? n - centre : centre - n;
@@ -1927,66 +2069,150 @@ module abraxas_acq_tb;
     return p;
   endfunction
 
-  // SR-1: slots 0 and 1 fired four times each, in a loop, averaged four
-  // frames at a time; a stray marker in slot 0's third frame of the second
-  // pass realigns the lanes, and every set must still hold one slot's frames
+  // one firing every period cycles at the least, each on an armed slot
+  task automatic fire_periodic(int count, int period);
+    for (int i = 0; i < count; i++) begin
+      while (last_fire_cycle >= 0 && cycle < last_fire_cycle + period - 3) @(posedge core_clk);
+      fire_armed(2000);
+    end
+  endtask
+
+  // the sets that the model built, against the outcome that the interface
+  // gives for the case
+  task automatic expect_model(string what, int slots [$], int skipped, int broken);
+    string got;
+    string expected;
+    got = "";
+    expected = "";
+    foreach (model_set_slots[i]) got = {got, $sformatf(" %0d", model_set_slots[i])};
+    foreach (slots[i]) expected = {expected, $sformatf(" %0d", slots[i])};
+    if (got != expected || sets.skipped_frames != skipped || sets.broken_sets != broken)
+      fail($sformatf("%s: model gives sets of slots%s, %0d skipped, %0d broken; expected slots%s, %0d, %0d", what, got,
+                     sets.skipped_frames, sets.broken_sets, expected, skipped, broken));
+  endtask
+
+  // SR-1 and its review's cases, each a run of acq_run with the front end
+  // answering every firing 100 cycles after it
   task automatic test_slot_mixing();
     acq_settings_t c;
-    frame_plan p;
-    int slot;
-    int repeat_index;
+    bit [127:0] slot;
     power_on_reset(500.0, 500.0, 500.0);
     read_id();
     basic_setup(0);
     write_slot(0, random_slot(8, 4));
     write_slot(1, random_slot(72, 4));
+    frontend_latency = 100;
+    frontend_shape = 2;
     apb_write(RX_WINDOW, 300);
     apb_write(REP_HOLDOFF, 400);
     apb_write(XT_HOLDOFF, 200);
     apb_write(XT_DISTANCE, 2);
     apb_write(SLOTS, {7'd0, 9'd1, 7'd0, 9'd0});
     lane_skew = '{0, 2, 5, 3};
+
+    // slots 0 and 1 at a repeat count of 4 in a loop, averaged four frames at
+    // a time; a stray marker on lane 3 in slot 0's third frame of the second
+    // pass (firing 10) abandons the set of firings 8 to 10, firing 11 is
+    // skipped, and slot 1's pass forms the next set (SR-1, SR-1b)
     c = make_settings(4, 3);
-    start_run(c, 1, 0);
+    start_run(c, 0, 0);
+    apb_check(FIRE_LATENCY, 32'h0000_FFFF, 32'hFFFF_FFFF, "FIRE_LATENCY before any frame");
     slot_sets = 1;
+    frontend_on = 1;
+    frontend_firing = 0;
+    fault_firing = 10;
     apb_write(CTRL, 32'h7);
-
-    for (int k = 0; k < 20; k++) begin
-      slot = slot_order.slot;
-      repeat_index = slot_order.fired;
-      fire_armed(2000);
-      p = echo_frame(slot, repeat_index, k);
-      p.start_time = $realtime + 1000.0;
-      if (k / 8 == 1 && slot == 0 && repeat_index == 2) begin
-        p.extra_marker_lane = 3;
-        p.extra_marker_word = 60;
-        p.taken = 0;
-        p.marker_errors = 1;
-        p.restarts = 2;
-      end
-      commit(p);
-      wait_cycles(880);
-    end
-
+    fire_periodic(20, 830);
     apb_write(CTRL, 32'h1);
     wait_status_clear(1, 20);
     stop_run(1);
-    check_sequencer_counts("slot mixing");
-    apb_check(MARKER_ERRORS, build_markers, 32'hFFFF, "slot mixing marker errors");
-    apb_check(RESTARTS, build_restarts, 32'hFFFF, "slot mixing restarts");
+    slot_sets = 0;
+    expect_model("marker error in mid-pass at avg_count 4", '{0, 1, 1, 0}, 1, 0);
     $display("slot mixing: %0d sets of one slot, %0d mixed", one_slot_sets, mixed_sets);
-    if (run_records < 3) fail($sformatf("%0d records, too few to show a set after the realignment", run_records));
+    if (one_slot_sets != 4) fail($sformatf("%0d of 4 records matched to one slot's frames", one_slot_sets));
+    check_status(ST_BROKEN, 1, "frame skipped");
+    check_sticky_irq(ST_BROKEN, "set broken or frame skipped bit");
+
+    // at avg_count 1 only the abandoned frame is lost (SR-1b); slot 1 has no
+    // pulser enabled and is fired and answered all the same (SR-1f)
+    slot = random_slot(72, 4);
+    slot[111:96] = 16'h0000;
+    write_slot(1, slot);
+    c = make_settings(1, 3);
+    start_run(c, 0, 0);
+    frontend_firing = 0;
+    fault_firing = 2;
+    apb_write(CTRL, 32'h7);
+    fire_periodic(10, 830);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    stop_run(1);
+    expect_model("marker error in mid-pass at avg_count 1", '{0, 0, 0, 1, 1, 1, 1, 0, 0}, 0, 0);
+    check_status(ST_BROKEN, 0, "avg_count 1");
+
+    // slot 2 alone in a loop at a repeat count of 1, below avg_count 4: each
+    // frame answers a first firing of the set's own slot (SR-1e)
+    fault_firing = -1;
+    write_slot(2, random_slot(40, 1));
+    apb_write(SLOTS, {7'd0, 9'd2, 7'd0, 9'd2});
+    c = make_settings(4, 3);
+    start_run(c, 0, 0);
+    apb_write(CTRL, 32'h7);
+    fire_periodic(8, 830);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+
+    // avg_count written to 2 in slot 3's pass of three firings; slot 4's first
+    // frame breaks that set and begins one of two frames (SR-1g)
+    write_slot(3, random_slot(100, 3));
+    write_slot(4, random_slot(24, 4));
+    apb_write(SLOTS, {7'd0, 9'd4, 7'd0, 9'd3});
+    apb_write(CTRL, 32'h3);
+    fire_periodic(2, 830);
+    apb_write(AVG, {22'd0, 2'(c.dec_code), 8'd2});
+    fire_periodic(5, 830);
+    wait_status_clear(1, 20);
+    stop_run(1);
+    expect_model("one slot in a loop, then avg_count written before a break", '{2, 2, 4, 4}, 0, 1);
+
+    // acq_run set 20 cycles into the receive window of slot 1's first firing:
+    // its frame counts two firings and begins a set with slot 1's tag (SR-1c)
+    apb_write(CTRL, 32'h0);
+    apb_write(SLOTS, {7'd0, 9'd1, 7'd0, 9'd0});
+    c = make_settings(4, 3);
+    prepare_run(c, 0, 0);
+    apb_write(CTRL, 32'h6);
+    fire_periodic(5, 830);
+    wait_cycles(20);
+    apb_write(CTRL, 32'h7);
+    fire_periodic(7, 830);
+    stop_run(1);
+    expect_model("acq_run set in the window of a first firing", '{1, 0}, 0, 0);
+
+    // the same in the window of slot 1's second firing: that frame and the
+    // rest of the pass are skipped, never taken as frames without firing
+    prepare_run(c, 0, 0);
+    fire_periodic(2, 830);
+    wait_cycles(20);
+    apb_write(CTRL, 32'h7);
+    fire_periodic(6, 830);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    frontend_on = 0;
+    stop_run(1);
+    expect_model("acq_run set in the window of a later firing", '{0}, 3, 0);
+    check_sequencer_counts("slot mixing");
   endtask
 
-  // DR-01 and DR-06: a frame some time after each firing, then nothing after the last slot
+  // DR-01 and DR-06: the front end answers each firing long after it, with
+  // a trigger inside every window and none after the last slot
   task automatic test_sparse();
     acq_settings_t c;
-    frame_plan p;
-    int seen;
     power_on_reset(500.0, 500.0, 500.0);
     read_id();
     basic_setup(1);
-    for (int s = 0; s < 6; s++) write_slot(s, random_slot((s % 2) ? 64 + s : 120 + s, 1));
+    for (int s = 0; s < 6; s++) write_slot(s, random_slot((s % 2) ? 64 + s : 120 + s, 2));
+    frontend_latency = 190;
     apb_write(RX_WINDOW, 1500);
     apb_write(REP_HOLDOFF, 2000);
     apb_write(XT_HOLDOFF, 1000);
@@ -1995,27 +2221,22 @@ module abraxas_acq_tb;
     lane_skew = '{2, 0, 7, 4};
     c = make_settings(2, 2);
     start_run(c, 0, 0);
+    frontend_on = 1;
+    frontend_shape = 1;
     apb_write(CTRL, 32'h3);
-    seen = 0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 14; i++) begin
       trigger_pulse();
-      wait_cycles(4);
-      if (firings_model > seen) begin
-        seen = firings_model;
-        p = make_frame(1);
-        p.start_time = $realtime + 1500.0;
-        commit(p);
-      end
-      wait_cycles(500);
+      wait_cycles(504);
       trigger_pulse();
       wait_cycles(3000);
     end
-    if (firings_model != 6) fail($sformatf("%0d firings of 6 slots", firings_model));
-    if (missed_model != 10) fail($sformatf("%0d missed triggers, expected 10", missed_model));
+    frontend_on = 0;
+    if (firings_model != 12) fail($sformatf("%0d firings of 6 slots fired twice", firings_model));
+    if (missed_model != 16) fail($sformatf("%0d missed triggers, expected 16", missed_model));
     check_sequencer_counts("sparse");
     wait_status_clear(1, 50);
     stop_run(1);
-    if (run_records != 3) fail($sformatf("%0d records of 3", run_records));
+    if (run_records != 6) fail($sformatf("%0d records of 6", run_records));
   endtask
 
   task automatic test_decimation();
@@ -2060,7 +2281,7 @@ module abraxas_acq_tb;
       ready_mode = (i == 0) ? 2 : 1;
       send_frames(settings[i][0] == 1 ? 5 : 6, 0);
       stop_run(1);
-      dropped += build_sets - run_records;
+      dropped += model_sets - run_records;
     end
     if (dropped == 0) fail("no set was dropped, so dropping went untested");
     else check_status(ST_DROPPED, 1, "decimation");
@@ -2084,8 +2305,6 @@ module abraxas_acq_tb;
     apb_write(TOF_GATE, {9'd0, 7'(changed.tof_end), 9'd0, 7'(changed.tof_start)});
     apb_write(TOF_THRESHOLD, changed.tof_threshold);
     if (plans[first].lanes_done == 4) fail("settings written too late in the set to test their shadowing");
-    expected_cfg[1] = changed;
-    expected_cfg[1].avg_count = 2;
     cfg = changed;
     build_avg = 1;
     commit(make_frame(0));
@@ -2275,11 +2494,11 @@ module abraxas_acq_tb;
     bit [13:0] address;
     bit [13:0] rw [12] = '{IRQ_EN, AVG, ASCAN, PEAK_GATE, TOF_GATE, TOF_THRESHOLD, SLOTS, RX_WINDOW, REP_HOLDOFF,
                            XT_HOLDOFF, XT_DISTANCE, CTRL};
-    bit [31:0] masks [12] = '{32'h7F00, 32'h3FF, 32'h1F, 32'h7F007F, 32'h7F007F, 32'hFFFF_FFFF, 32'h01FF01FF, 32'hFFFF,
+    bit [31:0] masks [12] = '{32'hFF00, 32'h3FF, 32'h1F, 32'h7F007F, 32'h7F007F, 32'hFFFF_FFFF, 32'h01FF01FF, 32'hFFFF,
                               32'hFFFF, 32'hFFFF, 32'hF, 32'h7};
-    bit [13:0] read_only [10] = '{SET_COUNT, DROPPED_SETS, RESTARTS, OVERFLOWS, MARKER_ERRORS, MISSED_TRIGGERS, FIRINGS,
-                                  SEQ_SLOT, RECORDS, ID};
-    bit [13:0] undefined [10] = '{14'h034, 14'h038, 14'h03C, 14'h064, 14'h0F8, 14'h140, 14'h7FC, 14'h1000, 14'h1FFC,
+    bit [13:0] read_only [13] = '{SET_COUNT, DROPPED_SETS, RESTARTS, OVERFLOWS, MARKER_ERRORS, MISSED_TRIGGERS, FIRINGS,
+                                  SEQ_SLOT, RECORDS, SKIPPED_FRAMES, BROKEN_SETS, FIRE_LATENCY, ID};
+    bit [13:0] undefined [10] = '{14'h034, 14'h038, 14'h03C, 14'h070, 14'h0F8, 14'h140, 14'h7FC, 14'h1000, 14'h1FFC,
                                   14'h0200};
     int word;
     bit [31:0] value;
@@ -2410,7 +2629,7 @@ module abraxas_acq_tb;
     presetn = 1;
     since = $realtime;
     expect_irq(1, since, 0, "irq after presetn");
-    apb_write(STATUS, 32'h7F00);
+    apb_write(STATUS, 32'hFF00);
     expect_irq(0, $realtime, 0, "W1C of all");
 
     // presetn while the bus is idle, then an access in the first cycle after it
@@ -2419,7 +2638,7 @@ module abraxas_acq_tb;
     presetn = 0;
     #(100.0);
     presetn = 1;
-    apb_check(ID, {16'hACA5, 8'(taps), 8'h01}, 32'hFFFF_FFFF, "first access after presetn on an idle bus");
+    apb_check(ID, {16'hACA5, 8'(taps), 8'h02}, 32'hFFFF_FFFF, "first access after presetn on an idle bus");
 
     // any access while the core domain is in reset is refused
     core_rst_n = 0;
@@ -2480,7 +2699,7 @@ module abraxas_acq_tb;
 
     // presetn has no effect: accesses on the test clock still complete
     presetn = 0;
-    apb_check(ID, {16'hACA5, 8'(taps), 8'h01}, 32'hFFFF_FFFF, "ID with presetn low in test mode");
+    apb_check(ID, {16'hACA5, 8'(taps), 8'h02}, 32'hFFFF_FFFF, "ID with presetn low in test mode");
     apb_read(RESTARTS, restarts[0]);
     presetn = 1;
 
@@ -2589,8 +2808,10 @@ module abraxas_acq_tb;
       end
       "sequencer": watchdog_us = 3500.0;
       "reset_lengths": watchdog_us = 2000.0;
+      "slot_mixing": watchdog_us = 1500.0;
       default: watchdog_us = 1200.0;
     endcase
+    fire_log = new(core_period);
     clocks_ready = 1;
     case (test_name)
       "workload": test_workload();
