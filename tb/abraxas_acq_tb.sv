@@ -2158,9 +2158,14 @@ module abraxas_acq_tb;
     c = make_settings(4, 3);
     start_run(c, 0, 0);
     apb_write(CTRL, 32'h7);
-    fire_periodic(8, 830);
+    fire_periodic(6, 830);
     apb_write(CTRL, 32'h1);
     wait_status_clear(1, 20);
+
+    // with the sequencer stopped, frames without firing break the set of
+    // slot 2 in progress and form a set of their own
+    send_frames(4, 0);
+    wait_lanes_idle();
 
     // avg_count written to 2 in slot 3's pass of three firings; slot 4's first
     // frame breaks that set and begins one of two frames (SR-1g)
@@ -2173,7 +2178,7 @@ module abraxas_acq_tb;
     fire_periodic(5, 830);
     wait_status_clear(1, 20);
     stop_run(1);
-    expect_model("one slot in a loop, then avg_count written before a break", '{2, 2, 4, 4}, 0, 1);
+    expect_model("one slot in a loop, frames without firing, avg_count written before a break", '{2, -1, 4, 4}, 0, 2);
 
     // acq_run set 20 cycles into the receive window of slot 1's first firing:
     // its frame counts two firings and begins a set with slot 1's tag (SR-1c)
