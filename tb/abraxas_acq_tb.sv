@@ -2133,13 +2133,14 @@ module abraxas_acq_tb;
     check_status(ST_BROKEN, 1, "frame skipped");
     check_sticky_irq(ST_BROKEN, "set broken or frame skipped bit");
 
-    // at avg_count 1 only the abandoned frame is lost (SR-1b); slot 1 has no
-    // pulser enabled and is fired and answered all the same (SR-1f)
+    // at avg_count 1, written as 0, only the abandoned frame is lost (SR-1b);
+    // slot 1 has no pulser enabled and is fired and answered all the same (SR-1f)
     slot = random_slot(72, 4);
     slot[111:96] = 16'h0000;
     write_slot(1, slot);
     c = make_settings(1, 3);
     start_run(c, 0, 0);
+    apb_write(AVG, {22'd0, 2'(c.dec_code), 8'd0});
     frontend_firing = 0;
     fault_firing = 2;
     apb_write(CTRL, 32'h7);
