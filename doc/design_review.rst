@@ -145,9 +145,11 @@ every finding with its fix and the test or run that covers it.
        one slot, or frames without firing. After a restart a set begins only
        at a slot's first firing, the frames in between are skipped and
        counted, and header word 3 carries the slot. The sequencer's order is
-       left alone. Built in the RTL, not yet in the bench. The review of this
-       fix gave SR-1a to SR-1h.
+       left alone. The review of this fix gave SR-1a to SR-1h.
      - reference model's firing log and set rules; bench run slot_mixing
+       (sets of one slot after a realignment, ``SKIPPED_FRAMES``,
+       ``BROKEN_SETS`` and ``RESTARTS`` against the model); the header slot
+       and fired flag of every record in every run
    * - SR-1a
      - The tag rule asked for ``rx_window`` of at least L + 823, which puts
        firings 839 or more cycles apart, while the workload run fires every
@@ -160,8 +162,8 @@ every finding with its fix and the test or run that covers it.
        hold is a separate bound that the host chooses. The workload run
        answers each firing at a fixed latency with ``rx_window`` to the rule,
        a repeat count of 4 and ``avg_count`` 4.
-     - bench run workload, once its front end answers firings at a fixed
-       latency
+     - bench run workload (L = 100, ``rx_window`` 200, a trigger period of
+       830 cycles with no trigger missed, six sets of one slot each)
    * - SR-1b
      - After a restart or a lost frame the rest of a slot's pass is thrown
        away: 62 frames at a repeat count of 64, and 254 at ``avg_count`` 1
@@ -172,8 +174,8 @@ every finding with its fix and the test or run that covers it.
        frame may begin a set when ``avg_count`` is 0 or 1. With ``avg_count``
        above 1 the rest of the pass is still skipped after an error, as the
        interface states.
-     - bench run to be added (marker error in mid-pass at ``avg_count`` 1 and
-       4)
+     - bench run slot_mixing (marker error in mid-pass at ``avg_count`` 4
+       and at 1)
    * - SR-1c
      - Setting ``acq_run`` while the sequencer fires labels the echo of the
        firing in flight as a frame without firing (slot 0, bit 27 clear).
@@ -182,7 +184,8 @@ every finding with its fix and the test or run that covers it.
        during a window, the first frame counts that firing as two, so it is
        skipped or begins a set with the right tag. After ``core_rst_n`` the
        host waits L + 64 cycles before setting ``acq_run``.
-     - bench run to be added (``acq_run`` set in a receive window)
+     - bench run slot_mixing (``acq_run`` set in the receive window of a
+       first and of a later firing)
    * - SR-1d
      - Association by time is never checked: a front end slower than the
        firing period tags every frame with the next firing, and clean
@@ -193,8 +196,9 @@ every finding with its fix and the test or run that covers it.
        firing, so the host can check the latency against ``rx_window``. A
        programmed latency window and a count of frames with two or more
        firings are not built.
-     - bench run to be added (``FIRE_LATENCY`` against the front end's
-       latency); bench run apb (reset value)
+     - bench runs workload, sparse and slot_mixing (``FIRE_LATENCY`` within
+       L - 8 to L + 64 of the front end's latency); bench runs apb, resets
+       and reset_lengths (reset value)
    * - SR-1e
      - One slot fired in a loop with a repeat count below ``avg_count`` gives
        no record, since every frame answers a first firing.
@@ -202,7 +206,7 @@ every finding with its fix and the test or run that covers it.
      - A frame that answers a first firing continues the set when its slot
        equals the set's slot, a 9-bit comparison with the slot already held
        for the header.
-     - bench run to be added (``start_slot`` equal to ``end_slot``, repeat
+     - bench run slot_mixing (``start_slot`` equal to ``end_slot``, repeat
        count 1, ``avg_count`` 4)
    * - SR-1f
      - The firing time was the ``tx_fire`` pulse, which a slot with no pulser
@@ -212,14 +216,16 @@ every finding with its fix and the test or run that covers it.
      - The firing time is edge t + 2, at which ``tx_armed`` falls, and the
        front end answers every firing with one frame, listen-only slots
        included.
-     - bench run to be added (slot with no pulser enabled)
+     - bench run slot_mixing (slot with no pulser enabled, tagged and
+       recorded as fired)
    * - SR-1g
      - A set begun by a break kept the length of the set it broke, so after
        a change of ``avg_count`` the host scaled it by the wrong count.
      - low
      - Every set that begins takes ``avg_count`` at its first frame, and the
        frame's last-frame flag comes from that value.
-     - bench run to be added (``avg_count`` written before a break)
+     - bench run slot_mixing (``avg_count`` written to 2 in a pass of three
+       firings, before the break at the next slot)
    * - SR-1h
      - The documents were silent or contradicted each other on frames sent
        without a firing, the counting edge, a firing at the run start, a set
@@ -229,8 +235,12 @@ every finding with its fix and the test or run that covers it.
      - low
      - Corrected in the interface, the specification and the integration
        notes. The header gains no frame, skip or break count.
-     - bench runs to be added for the rules; the floorplan check of the next
-       placement for the utilization
+     - bench run slot_mixing (frames without firing after the sequencer
+       stops, a firing at the run start, lost frames at ``avg_count`` 1);
+       bench runs apb, resets and reset_lengths (reset values of the new
+       registers). A set completing after ``acq_run`` falls, slot writes
+       during a pass and firings at 80 MHz are not run. The floorplan check
+       of the next placement for the utilization
    * - SR-2
      - An asynchronous core reset could move a macro input inside the macro's
        hold window and damage a stored word.
