@@ -1431,85 +1431,163 @@ describes it, compares every record with the reference model, and checks the
 sequencer outputs, the APB side and the reset values cycle by cycle. Each run
 ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
+The bench decides the expected sets while the frames arrive, as the block
+does. Each firing, at the edge where ``tx_armed`` falls, enters the model's
+firing log. When a frame's marker reaches its last lane, the frame takes its
+tag from the log and passes through the model's set rules, which give the
+sets, ``SKIPPED_FRAMES`` and ``BROKEN_SETS``. A firing inside a frame's
+uncertain span, from 8 cycles before that marker to 64 cycles after it, fails
+the run, since the bench could not tell the tag. Every record is compared
+with the model whole, header word 3's slot and fired flag included, and
+every run that stops an acquisition also compares ``SKIPPED_FRAMES``,
+``BROKEN_SETS``, ``RESTARTS`` and ``FIRE_LATENCY`` with the model. In the
+runs that fire, the bench's front end answers each firing with one frame
+whose marker reaches the last lane at a fixed latency L after the firing,
+with ``rx_window`` set by Front end timing in the interface.
+
 .. list-table:: Bench runs
    :header-rows: 1
 
    * - Run
      - What it checks
+     - Time (s)
    * - ``workload``
-     - all four lanes at 40 MHz with skew, ``avg_count`` 4, decimation 4 and
-       periodic firings over eight slots (see Throughput)
+     - all four lanes at 40 MHz with skew, eight slots at a repeat count of
+       4 fired every 830 cycles, L = 100, ``rx_window`` 200, ``avg_count`` 4
+       and decimation 4, with no trigger missed and six sets of one slot
+       each (see Throughput)
+     - 0.7
    * - ``capacity``
      - one sample per core cycle at 80 MHz, every frame taken whole
+     - 0.5
    * - ``resets``
      - ``presetn`` in mid-traffic and inside a write, each lane reset alone,
        ``core_rst_n`` in the middle of a record, memories kept
+     - 0.7
    * - ``reset_lengths``
      - from a random start state, every reset at its minimum length alone and
        together, at every point of an APB transfer, and lane 1's reset and
        ``core_rst_n`` at twelve and eight points over three lane cycles of
        mid-frame traffic, each followed by checked frames
+     - 2.6
    * - ``lane_errors``
      - 16 words of skew, lost and stray markers, a frame cut short, an
        overflow on every lane, a lane reset at every word of the skew window
+     - 2.1
    * - ``sparse``
-     - one frame after each firing and none after the last slot (DR-01, DR-06)
+     - six slots at a repeat count of 2 and ``avg_count`` 2, each firing
+       answered 190 cycles after it, a trigger inside every window and none
+       after the last slot, so that every set drains without further input
+       (DR-01, DR-06)
+     - 1.2
    * - ``decimation``
      - every decimation, gate and scale corners, dropped sets, settings
        written while running
+     - 1.1
    * - ``sequencer``
      - random triggers, hold-offs and window at their limits, loop and range,
        every element and crosstalk distance
+     - 4.9
    * - ``apb``
-     - reset values, field masks, refused accesses, sticky bits and ``irq``
+     - reset values of every register, ``FIRE_LATENCY`` included, field
+       masks, refused accesses, sticky bits and ``irq``
+     - 0.2
    * - ``test_mode``
      - outputs held in test mode, a scan shift, and the return to functional
        operation
+     - 1.0
    * - ``gain``
      - gain curves with slopes and clamping, a realignment in mid-frame (SR-3)
+     - 0.6
    * - ``slot_mixing``
-     - every averaging set holds the frames of one firing slot (SR-1)
+     - every averaging set holds the frames of one firing slot after a
+       realignment (SR-1), and the review's cases SR-1b to SR-1g
+     - 1.6
+
+The times are the simulator's wall-clock seconds for each run in the last
+sign-off bench check, 16.5 s together against the 40 s allowed.
 
 Slot mixing
 ~~~~~~~~~~~
 
-The ``slot_mixing`` run fires slots 0 and 1 with a repeat count of 4 in a loop
-and averages four frames at a time. Each echo holds a burst whose depth gives
-its slot and whose amplitude gives its repeat, so a record is matched from its
-data alone against the set that four frames of one slot would give. A record
-that matches none is matched against runs of frames taken one after another,
-and the frames that it holds are reported. A stray marker on lane 3 at word 60
-of slot 0's third frame in the second pass (firing 10) abandons that frame and
-the set that held firings 8 and 9.
+The ``slot_mixing`` run fires slots 0 and 1 with a repeat count of 4 in a loop,
+and its front end answers each firing 100 cycles after it with ``rx_window``
+300. Each echo holds a burst whose depth gives its slot and whose amplitude
+gives its repeat, so that a record is also matched from its data alone against
+the set that four frames of one slot would give. A record that matches none is
+matched against runs of frames taken one after another, and the frames that it
+holds are reported. A stray marker on lane 3 at word 60 of slot 0's third frame
+in the second pass (firing 10) abandons that frame and the set that held
+firings 8 and 9.
 
-.. list-table:: Sets of the slot_mixing run on the current RTL
+.. list-table:: Sets of the first part of the slot_mixing run
    :header-rows: 1
 
    * - Set
      - Firings (slot, repeat)
-     - Result
+     - Header slot
    * - 0
      - 0 to 3 (slot 0, repeats 0 to 3)
-     - one slot
+     - 0
    * - 1
      - 4 to 7 (slot 1, repeats 0 to 3)
-     - one slot
+     - 1
    * - 2
-     - 11 (0, 3), 12 (1, 0), 13 (1, 1), 14 (1, 2)
-     - mixed
+     - 12 to 15 (slot 1, repeats 0 to 3)
+     - 1
    * - 3
-     - 15 (1, 3), 16 (0, 0), 17 (0, 1), 18 (0, 2)
-     - mixed
+     - 16 to 19 (slot 0, repeats 0 to 3)
+     - 0
 
-The run fails until the fix of finding SR-1 is built. While it fails, the
-sign-off's coverage and mutant checks, which need every run to pass, cannot
-run on the bench.
+Firing 11, the last repeat of slot 0's pass, is skipped, so
+``SKIPPED_FRAMES`` reads 1, ``BROKEN_SETS`` 0 and ``RESTARTS`` 2. Before this
+fix the same run gave sets 2 and 3 of firings 11 to 14 and 15 to 18, each
+mixing both slots. The run goes on in five more acquisitions, each checked
+against the model and against the outcome that the interface gives for it.
+
+.. list-table:: Further parts of the slot_mixing run
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Outcome
+   * - SR-1b, SR-1f
+     - ``avg_count`` written as 0, slot 1 with no pulser enabled, a stray
+       marker in slot 0's third frame
+     - nine records of one frame each, slot 1's tagged as fired, none
+       skipped
+   * - SR-1e, SR-1h
+     - slot 2 alone in a loop at a repeat count of 1 and ``avg_count`` 4,
+       six firings, then four frames without firing with the sequencer
+       stopped
+     - one set of slot 2, the second broken by the first frame without
+       firing, and one set without firing
+   * - SR-1g
+     - slots 3 and 4 at repeat counts of 3 and 4, ``avg_count`` written from 4
+       to 2 after slot 3's second firing
+     - slot 4's first frame breaks slot 3's set and begins one of two frames,
+       so slot 4 gives two records
+   * - SR-1c
+     - ``acq_run`` set 20 cycles into the receive window of slot 1's first
+       firing
+     - that frame counts two firings and begins a set of slot 1, followed by
+       one of slot 0
+   * - SR-1c
+     - ``acq_run`` set 20 cycles into the receive window of slot 1's second
+       firing
+     - slot 1's last three frames skipped, then one set of slot 0
+
+``STATUS`` bit 15 and ``irq`` through its enable are checked after the first
+part, and bit 15 stays 0 in the workload run and in the part at ``avg_count``
+1.
 
 Mutants that no run catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three mutants survive the mutant check. None of them changes a port in RTL
-simulation, so no run can catch them.
+Five mutants survive the mutant check, three of the 30 drawn over all
+modules and two of the 20 in control logic. Three of them change no port in
+RTL simulation, and the other two only after far more frames than a run can
+send.
 
 A lane buffer's release pointer without reset (``release_pointer_q`` of lane
 1) keeps its old value through ``core_rst_n`` while the read pointer clears.
@@ -1548,3 +1626,14 @@ never set. In this design it is 0 in every frame: ``gain_ready`` falls only
 for the preload after a run start or a restart, both of which abandon the
 frame in progress, and a frame starts only while ``gain_ready`` is 1. The
 coverage report shows the count's increment as never reached.
+
+The saturation test of ``skipped_frames_q`` with bit 12 of its input stuck at
+0 lets the count wrap from 65535 to 0 instead of holding there. Reaching it
+takes 65,535 skipped frames, about 0.42 s of acquisition, against the
+microseconds of a run.
+
+The skip and break event register without reset (``break_event_q``) is loaded
+from the frame start, which the core reset holds at 0, so it is 0 after the
+first core clock edge inside the reset. The reset synchronizer keeps the core
+in reset for two edges after its release, so the register is 0 before the
+register file can take the event, whatever its start value.

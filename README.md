@@ -44,9 +44,9 @@ them.
 | macro area | 1,700,000 um2 at least | 1,735,776 um2 | floorplan check |
 | TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 12, check_tm2 |
 
-Closed: every unit's RTL, the bench (11 runs, on the RTL before the slot
-tags), coverage (99% of lines),
-mutants (28 of 30, and 19 of 20 in control logic), placement on the designed
+Closed: every unit's RTL, the bench (12 runs, slot tags included, 17 s
+together), coverage (99% of lines and branches),
+mutants (27 of 30, and 18 of 20 in control logic), placement on the designed
 floorplan, 20 scan chains shifted in simulation, the core_clk trunk of
 pre-placed buffers with the tree builder below its 16 taps (`make
 check_trunk`), the lane and pclk trees, routing, DRC and LVS, equivalence of
@@ -56,18 +56,18 @@ the routed netlist with the RTL, and the project's own checks. Open:
   before the flow counted the vias' resistance; runs/12_via_resistance_signoff.rst).
 - A set could mix echoes of two firing slots after a realignment (second
   review, case 1). The slot tags and set rules that fix it are in the
-  specification, the model and the RTL (113,149 synthesized cells, 120
-  flip-flops more), but not in the bench: every run fails on the ID version,
-  the apb run on the new registers, and the workload and sparse runs get no
-  records until their front end answers each firing as Front end timing in
-  the interface asks. The layout has not been rebuilt with the change.
+  specification, the model, the RTL (113,149 synthesized cells, 120
+  flip-flops more) and the bench, whose front end answers each firing at a
+  fixed latency and whose slot_mixing run passes. The layout has not been
+  rebuilt with the change.
 - The macro clocks arrive 0.07 ns before their registers on average, short of
   the plan's 0.2 to 0.4 ns; the macro reads meet setup all the same. Hanging
   them a level higher raised the skew to 0.49 ns (runs/11_trunk_signoff.rst).
-- Three mutants survive, none of which changes a port in RTL simulation: a
-  gain-fetch clock-gate clock inverted, a lane buffer's release pointer
-  without reset, and bit 14 of the not-ready count, which no frame can reach
-  (specification, Verification).
+- Five mutants survive: a gain-fetch clock-gate clock inverted, a lane
+  buffer's release pointer without reset, bit 14 of the not-ready count,
+  which no frame can reach, the skip and break event register without reset,
+  and the saturation of the skipped-frame count, which needs 65,535 skipped
+  frames (specification, Verification).
 - The kit's extra DRC rules and the density rules were not run; no metal fill
   is drawn.
 - The locked limits plan 220,000 cells where the requirements plan 110,000;
