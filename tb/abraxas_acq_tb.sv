@@ -381,10 +381,7 @@ module abraxas_acq_tb;
   bit [31:0]     model_counts [int];
   acq_settings_t model_cfg [int];
   int            model_fired_frames = 0;
-  int            model_actions [$];
   int            model_set_slots [$];
-  bit            frame_window_fail = 1;
-
 
   // commit count clean frames; the first starts after a short gap on idle lanes
   task automatic send_frames(int count, int shape);
@@ -705,12 +702,12 @@ module abraxas_acq_tb;
     bit uncertain;
     if (!run_open || tolerant || !reg_ctrl[0] || p.drop_marker_lane >= 0 || p.taken == 2) return;
     tag = fire_log.frame_start(marker_time, uncertain);
-    if (uncertain && frame_window_fail)
+    if (uncertain)
       fail($sformatf("frame %0d: a firing falls inside its tag window, so the bench cannot tell its tag", p.data.id));
     p.data.tag = tag;
     p.modelled = 1;
     if (tag.firings != 0) model_fired_frames++;
-    model_actions.push_back(int'(sets.frame_start(p.data.id, tag, reg_avg)));
+    void'(sets.frame_start(p.data.id, tag, reg_avg));
   endfunction
 
   function automatic void frame_received(frame_plan p);
@@ -742,7 +739,6 @@ module abraxas_acq_tb;
     model_counts.delete();
     model_cfg.delete();
     model_fired_frames = 0;
-    model_actions.delete();
     model_set_slots.delete();
   endfunction
 
