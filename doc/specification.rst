@@ -1456,34 +1456,34 @@ with ``rx_window`` set by Front end timing in the interface.
        4 fired every 830 cycles, L = 100, ``rx_window`` 200, ``avg_count`` 4
        and decimation 4, with no trigger missed and six sets of one slot
        each (see Throughput)
-     - 0.7
+     - 1.0
    * - ``capacity``
      - one sample per core cycle at 80 MHz, every frame taken whole
-     - 0.5
+     - 0.4
    * - ``resets``
      - ``presetn`` in mid-traffic and inside a write, each lane reset alone,
        ``core_rst_n`` in the middle of a record, memories kept
-     - 0.7
+     - 0.9
    * - ``reset_lengths``
      - from a random start state, every reset at its minimum length alone and
        together, at every point of an APB transfer, and lane 1's reset and
        ``core_rst_n`` at twelve and eight points over three lane cycles of
        mid-frame traffic, each followed by checked frames
-     - 2.6
+     - 2.7
    * - ``lane_errors``
      - 16 words of skew, lost and stray markers, a frame cut short, an
        overflow on every lane, a lane reset at every word of the skew window
-     - 2.1
+     - 2.2
    * - ``sparse``
      - six slots at a repeat count of 2 and ``avg_count`` 2, each firing
        answered 190 cycles after it, a trigger inside every window and none
        after the last slot, so that every set drains without further input
        (DR-01, DR-06)
-     - 1.2
+     - 1.8
    * - ``decimation``
      - every decimation, gate and scale corners, dropped sets, settings
        written while running
-     - 1.1
+     - 1.4
    * - ``sequencer``
      - random triggers, hold-offs and window at their limits, loop and range,
        every element and crosstalk distance
@@ -1491,21 +1491,22 @@ with ``rx_window`` set by Front end timing in the interface.
    * - ``apb``
      - reset values of every register, ``FIRE_LATENCY`` included, field
        masks, refused accesses, sticky bits and ``irq``
-     - 0.2
+     - 0.3
    * - ``test_mode``
      - outputs held in test mode, a scan shift, and the return to functional
        operation
-     - 1.0
+     - 0.8
    * - ``gain``
      - gain curves with slopes and clamping, a realignment in mid-frame (SR-3)
-     - 0.6
+     - 0.5
    * - ``slot_mixing``
      - every averaging set holds the frames of one firing slot after a
        realignment (SR-1), and the review's cases SR-1b to SR-1g
-     - 1.6
+     - 1.7
 
 The times are the simulator's wall-clock seconds for each run in the last
-sign-off bench check, 16.5 s together against the 40 s allowed.
+sign-off bench check, 17.7 s together against the 40 s allowed. They vary
+by about a tenth from one check to the next with the load on the machine.
 
 Slot mixing
 ~~~~~~~~~~~

@@ -44,7 +44,7 @@ them.
 | macro area | 1,700,000 um2 at least | 1,735,776 um2 | floorplan check |
 | TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 12, check_tm2 |
 
-Closed: every unit's RTL, the bench (12 runs, slot tags included, 17 s
+Closed: every unit's RTL, the bench (12 runs, slot tags included, 18 s
 together), coverage (99% of lines and branches),
 mutants (27 of 30, and 18 of 20 in control logic), placement on the designed
 floorplan, 20 scan chains shifted in simulation, the core_clk trunk of
