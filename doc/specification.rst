@@ -891,7 +891,8 @@ placement run at RTL freeze fixes the final outline.
 At RTL freeze the placed design (run 09) holds 2.216 mm2 of cells, with scan
 flip-flops, port buffers and repair buffers, and the memories 1.736 mm2. The
 outline at 62% is a die of 3,154.08 x 2,101.68 um (6.629 mm2) with a core of
-6.360 mm2 (542 rows of 3.78 um), and the placed utilization is 62.1%.
+6.360 mm2 (542 rows of 3.78 um), and the placed utilization is 62.1%. The
+settings hold this outline from then on, and the limits hold it as goals.
 
 The floorplan scripts derive every position from the core size and the
 macros' own sizes, so a new outline needs no edited coordinates. The positions
@@ -1161,7 +1162,8 @@ and for detours around macros, and the limit another 0.4 ns for extraction.
 As built (run 12, slow corner, extracted), the trunk reaches the root in
 1.06 ns and the tap outputs in 1.64 to 1.96 ns, delay cells included, and the
 registers see 2.57 ns of insertion at most and 0.35 ns of skew, SRAM clock
-pins included.
+pins included. With the slot tags (run 16) the registers see 2.47 ns at most
+and 0.29 ns of skew.
 
 Macro clock pins join the tree one level above the leaves that clock the
 registers talking to that macro: each hangs, behind a buffer of its own, on
@@ -1169,7 +1171,7 @@ the net two levels above those registers' leaf net, so that it comes one
 buffer stage before them. This gives the
 macro read its margin and cuts the hold padding on the macro inputs (finding
 DR-11). The plan's target is 0.2 to 0.4 ns early; run 12 gives 0.07 ns on
-average, and the macro reads meet setup all the same. The skew target is a
+average and run 16 0.08 ns, and the macro reads meet setup all the same. The skew target is a
 register spread of 0.15 ns plus a macro offset of at most 0.30 ns, 0.45 ns in
 all, which leaves 0.15 ns to the limit. The clock report gives the offset of
 every macro clock pin.
@@ -1416,8 +1418,8 @@ register file, 10 in the record and 1 in the sequencer. Synthesis gives 113,149
 cells (19,674 flip-flops), 880 cells and 0.0127 mm2 more than the frozen
 RTL's netlist. On the placed figures this moves the utilization from 62.1% at
 freeze (2.216 + 1.736 mm2 over 6.360 mm2) to about 62.3%, or from run 12's
-62.3% to about 62.5%, inside the floorplan check's 3 points. The change is not
-yet placed.
+62.3% to about 62.5%, inside the floorplan check's 3 points. Placed on the
+frozen outline (run 15), the floorplan check reads 62.5%.
 
 The cell areas count a flip-flop as 63.5 um2 and another cell as 9.07 um2, as
 under Floorplan. The memories add 1.736 mm2. Clock tree, hold and repair
