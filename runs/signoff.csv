@@ -1,16 +1,17 @@
 name,figure,value
 abraxas_acq,bench_frame_cycles,512
-abraxas_acq,bench_frame_period_cycles,823
-abraxas_acq,cell_area_um2,2.35872e+06
+abraxas_acq,bench_frame_period_cycles,831
+abraxas_acq,cell_area_um2,2.36175e+06
 abraxas_acq,core_area_um2,6.35968e+06
 abraxas_acq,die_area_um2,6.62887e+06
+abraxas_acq,die_aspect,1.50074
 abraxas_acq,excepted_endpoints,855
 abraxas_acq,exceptions,21
-abraxas_acq,hold_slack_ns,0.043952
+abraxas_acq,hold_slack_ns,0.061141
 abraxas_acq,max_delays_ns,5
 abraxas_acq,period_ns,7.8125
-abraxas_acq,power_mw,122.567
-abraxas_acq,setup_slack_ns,0.130709
-abraxas_acq,synth_cells,112257
-abraxas_acq,timed_endpoints,82177
-abraxas_acq,wire_length_um,7.60875e+06
+abraxas_acq,power_mw,127.435
+abraxas_acq,setup_slack_ns,0.328825
+abraxas_acq,synth_cells,113137
+abraxas_acq,timed_endpoints,82767
+abraxas_acq,wire_length_um,7.71537e+06
