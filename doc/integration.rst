@@ -2,11 +2,11 @@ Abraxas-ACQ integration notes
 =============================
 
 Abraxas-ACQ is delivered as one flat hard block, ``abraxas_acq``, in IHP
-SG13G2. Its outline is a rectangle 1.5 wide to 1 high with the core 25 um
-inside the die. Until RTL freeze the die is 3,150 x 2,100 um. The placement run
-at RTL freeze sizes the final outline for 62% utilization, and the LEF view
-then carries it. Signals use Metal1 to Metal5, the block's supply pins are
-TopMetal1 straps, and TopMetal2 is left entirely to the chip.
+SG13G2. These notes describe release 1.0, the layout built from commit
+3acadd8 (runs 16 and 17). The die is 3,154.08 x 2,101.68 um, a rectangle 1.5
+wide to 1 high fixed at RTL freeze, with the core about 25 um inside it, and
+the LEF view carries it. Signals use Metal1 to Metal5, the block's supply pins
+are TopMetal1 straps, and TopMetal2 is left entirely to the chip.
 
 The ports, formats, registers and reset behaviour are specified in the
 Abraxas-ACQ interface. The block's internal budgets, trees and floorplan are in

@@ -5,71 +5,88 @@ ultrasonic tube-inspection ASIC, built flat in IHP SG13G2. It fires 128
 transducer elements through 16 pulsers, receives 16 channels at 20 MSPS on
 four recovered-clock lanes, aligns them, applies time-gain compensation, a
 linear-phase band-pass filter and averaging, and streams compressed records
-(peak and time-of-flight gates and a peak-decimated A-scan) to the host DMA
-neighbor. The core clock is 128 MHz. The block holds 12 SRAM macros and
-112,266 synthesized cells at the delivered filter length of 13 taps.
+(peak and time-of-flight gates and a peak-decimated A-scan, each tagged with
+its firing slot) to the host DMA neighbor. The core clock is 128 MHz. The
+block holds 12 SRAM macros and 113,149 synthesized cells at the delivered
+filter length of 13 taps.
 
 ![Routed layout](doc/images/layout_routed.png)
 
-The routed block, 3,154 x 2,102 um (run 12). The averaging buffers stand in pairs at
-the top of each lane band, the firing table upright in the north-east, the
-result memory on the east edge and the gain memory in the south-east. The
-picture is made by `make layout_picture`.
+The routed block, 3,154 x 2,102 um (run 16). The averaging buffers stand in
+pairs at the top of each lane band, the firing table upright in the
+north-east, the result memory on the east edge and the gain memory in the
+south-east. The picture is made by `make layout_picture`.
 
-## Status
+## Release 1.0
 
-Run 12 gave SIGNOFF PASS on the layout built from commit `5cc2961`, in both
-modes, with the core clock on the plan's pre-placed trunk, and the project's
-own scripts passed on the same layout (runs/ has the records). `make signoff` was not run as one command from a clean
-checkout: the flow, the own checks and the sign-off were run one after the
-other on the same build. The RTL is frozen at commit `bfed268`: a later RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit. The slot tags of the second review's case 1 changed it since
-(commit `5676f57`), so run 12 and the figures below are of the RTL before
-them.
+Release 1.0 is the layout built from commit `3acadd8`. Later commits change
+documents, records and CI only, and rebuild the same layout. In a clean clone
+of `3acadd8` with an empty build folder, `make signoff` ran synthesis to GDS,
+every own check and `signoff run --record` as one command, and gave SIGNOFF
+PASS in both modes with every own check passing (run 16). On the same layout
+`signoff run --release` gave SIGNOFF PASS (30 passed; not applicable: frozen,
+rebuilt, levels, faults), and `make views check_views` built the hand-off
+views and read each mode at each corner alone with the routed slack (run 17). The RTL has been frozen since commit `bfed268`;
+the slot tags of second review finding SR-1 changed it afterwards as a data
+fault, with the finding named in each commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup slack, slow corner | >= 0 | +0.131 ns func, +26.3 ns shift | run 12, sign-off |
-| hold slack | >= 0 | +0.044 ns func and shift (fast corner) | run 12, sign-off |
-| core_clk insertion delay, slow corner | 3.0 ns | 2.57 ns | run 12, clock report |
-| core_clk skew, SRAM clock pins included | 0.6 ns | 0.35 ns | run 12, clock report |
-| lane clock insertion delay | 2.7 ns | 1.12 to 1.29 ns | run 12, clock report |
-| lane clock skew | 0.5 ns | 0.03 to 0.11 ns | run 12, clock report |
-| Gray pointer arrival spread | 1.0 ns | 0.07 ns at most | run 12, Gray pointer report |
-| Gray pointer delay | 5.0 ns | 0.43 ns at most | run 12, Gray pointer report |
-| utilization | 62% | 62.3% placed | run 12, floorplan check |
-| static IR drop per rail | 3% | 0.05% (fed at every TopMetal1 pin) | run 12, sign-off |
-| frame cycles (bench_frame_cycles) | 512 | 512 | bench, workload run |
-| macro area | 1,700,000 um2 at least | 1,735,776 um2 | floorplan check |
-| TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 12, check_tm2 |
+| setup slack, slow corner | >= 0 | +0.329 ns func, +25.8 ns shift | run 16, sign-off |
+| hold slack | >= 0 | +0.061 ns func and shift (fast corner) | run 16, sign-off |
+| core_clk insertion delay, slow corner | 3.0 ns | 2.47 ns | run 16, clock report |
+| core_clk skew, SRAM clock pins included | 0.6 ns | 0.29 ns | run 16, clock report |
+| lane clock insertion delay | 2.7 ns | 1.20 to 1.39 ns | run 16, clock report |
+| lane clock skew | 0.5 ns | 0.03 to 0.16 ns | run 16, clock report |
+| Gray pointer arrival spread | 1.0 ns | 0.07 ns at most | run 16, Gray pointer report |
+| Gray pointer delay | 5.0 ns | 0.41 ns at most | run 16, Gray pointer report |
+| die area | 6,630,000 um2 at most | 6,628,867 um2 | run 16, sign-off |
+| die aspect | 1.49 to 1.51 | 1.5007 | run 16, sign-off |
+| utilization | 62% | 62.5% placed | run 16, floorplan check |
+| static IR drop per rail | 3% | 0.049% VDD, 0.057% VSS | run 16, sign-off |
+| frame cycles (bench_frame_cycles) | 512 | 512 | run 16, bench workload run |
+| macro area | 1,700,000 um2 at least | 1,735,776 um2 | run 16, sign-off |
+| TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 16, check_tm2 |
+| power, workload at the typical corner | none | 127.4 mW | run 16, sign-off |
 
-Closed: every unit's RTL, the bench (12 runs, slot tags included, 18 s
-together), coverage (99% of lines and branches),
-mutants (27 of 30, and 18 of 20 in control logic), placement on the designed
-floorplan, 20 scan chains shifted in simulation, the core_clk trunk of
+Closed: every unit's RTL with the slot tags, the bench (12 runs, 18 s),
+coverage (99.2% of lines, 99.0% of branches), mutants (27 of 30, and 19 of 20
+in control logic), placement on the designed floorplan and the frozen
+outline, 20 scan chains shifted in simulation, the core_clk trunk of
 pre-placed buffers with the tree builder below its 16 taps (`make
-check_trunk`), the lane and pclk trees, routing, DRC and LVS, equivalence of
-the routed netlist with the RTL, and the project's own checks. Open:
+check_trunk`), the lane and pclk trees, routing, the ECO stage, DRC (main
+rules) and LVS, equivalence of the routed netlist with the RTL, the hand-off
+views read alone (`make check_views`), and the project's own checks. Open:
 
-- Hold at the fast corner has 44 ps of margin at sign-off (8 ps in run 11,
-  before the flow counted the vias' resistance; runs/12_via_resistance_signoff.rst).
-- A set could mix echoes of two firing slots after a realignment (second
-  review, case 1). The slot tags and set rules that fix it are in the
-  specification, the model, the RTL (113,149 synthesized cells, 120
-  flip-flops more) and the bench, whose front end answers each firing at a
-  fixed latency and whose slot_mixing run passes. The layout has not been
-  rebuilt with the change.
-- The macro clocks arrive 0.07 ns before their registers on average, short of
-  the plan's 0.2 to 0.4 ns; the macro reads meet setup all the same. Hanging
-  them a level higher raised the skew to 0.49 ns (runs/11_trunk_signoff.rst).
+- The kit's extra DRC rules have not finished on the release GDS. The first
+  run was ended by the machine's memory limit while the release run shared
+  it, and the second was still running when this was written (run 17). On
+  the layout of run 12, the four parts of the extra rules that finished, and
+  the main rules, found no marker.
+- `make check_models` misses on one arc of 28: at the fast corner, with the
+  input driven by `sg13g2_buf_4`, the model's `res_ready` setup is 0.5 ps
+  under the block's 22.5 ps, where 2% of the figure allows 0.45 ps. Every
+  other arc agrees within 3.5 ps (run 17).
+- A lane's full check can stay disarmed after a lane reset when the deskew
+  holds that lane's words during the release pointer's walk back (design
+  review TB-1). Within the interface's 16 words of lane skew no word is lost;
+  the fix is not made. The bench probe that shows it is not in the bench.
+- With `avg_count` above 1, a lane error or a lost frame leaves the rest of
+  that slot's pass without records (design review SR-1b). Three cases of
+  SR-1h are not run: a set completing after `acq_run` falls, a slot written
+  during its pass, and firing with the core at 80 MHz.
 - Four mutants survive: a gain-fetch clock-gate clock inverted, bit 14 of the
   not-ready count, which no frame can reach, the skip and break event register
   without reset, and the saturation of the skipped-frame count, which needs
-  65,535 skipped frames (specification, Verification). A lane buffer's release
-  pointer without reset is caught by the reset_lengths run.
-- The kit's extra DRC rules and the density rules were not run; no metal fill
-  is drawn.
+  65,535 skipped frames (specification, Verification). A fault that makes
+  `FIRE_LATENCY` count frames with two firings is not caught either. The
+  reset_lengths run catches a lane buffer's release pointer without reset; to
+  do so it sets `acq_run` before the wait that the interface asks of the host
+  after `core_rst_n`, which the specification explains.
+- The macro clocks arrive 0.08 ns before their registers on average, short of
+  the plan's 0.2 to 0.4 ns; the macro reads meet setup all the same.
+- The density rules were not run and no metal fill is drawn; the chip fills
+  over the block (integration notes).
 - The locked limits plan 220,000 cells where the requirements plan 110,000;
   `signoff/pending` lists it.
 
@@ -85,15 +102,16 @@ steps each runs.
     make views              # hand-off views and clock and Gray pointer reports in build/views, about 1 minute
     make check_views        # the views read alone, each mode at each corner, against the routed slack
     make check_models       # the timing models against the routed block at four interfaces
-    make own_checks         # clock and Gray pointer reports, floorplan, trunk, scan, four-state, macro inputs, TopMetal2
-    make signoff            # the whole sign-off, about 45 minutes
+    make own_checks         # routed-design check, equivalence, clock and Gray pointer reports, floorplan, trunk,
+                            # scan, four-state, unit testbenches, macro inputs, TopMetal2
+    make signoff            # synthesis to GDS, every own check and signoff run --record, about 30 minutes
 
 Every stage keeps its database and DEF in build/flow and reruns only when
 the content of its inputs changes. After detailed routing, the ECO stage
 extracts the layout, repairs in place what fails at either corner and routes
-only the changed nets again. A layout that fails nothing goes on to the final
-stage unchanged. `CORE_TRUNK=0` builds core_clk with the
-tree builder alone, as up to run 09.
+only the changed nets again, and also mends ends with under 0.03 ns of hold.
+A layout that needs nothing goes on to the final stage unchanged.
+`CORE_TRUNK=0` builds core_clk with the tree builder alone, as up to run 09.
 
 ## Test
 
@@ -103,11 +121,13 @@ It runs the sign-off command's lock, design, bench, coverage and mutation
 checks, the flow at full size to the merged GDS, a check of the routed
 design (constraints, macros, supplies, routes, router DRC, slack), the
 equivalence of the routed netlist with the RTL, the clock and Gray pointer
-reports, the core clock trunk check, the scan shift simulation, the four-state check, the unit
-testbenches, the macro-input check, the TopMetal2 check, the early sign-off of the placed design and the
-floorplan check, and ends with a line `ci: N passed, N failed`. In a clean
-clone of commit `81c5ba7` it took about 10 minutes, passed all 16 steps and
-rebuilt run 12's layout with the same slack, area and clock figures.
+reports, the core clock trunk check, the scan shift simulation, the
+four-state check, the unit testbenches, the macro-input check, the TopMetal2
+check, the hand-off views read alone, the early sign-off of the placed design
+and the floorplan check, and ends with a line `ci: N passed, N failed`.
+In a clean clone of commit `d2d34b9`, with an empty home and build folder, it
+took about 10 minutes, passed all 17 steps and rebuilt run 16's layout (the
+same DEF).
 
 ## Documents
 
