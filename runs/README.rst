@@ -179,16 +179,26 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 4.10
      - 113,149
+   * - 17
+     - run 16's layout (commit 3acadd8)
+     - release bars passed, hand-off views read alone; extra DRC rules not ended
+     - +0.28
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 4.10
+     - 113,149
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
 05_first_signoff.rst, 06_second_signoff.rst, 07_third_signoff.rst,
 08_core_trunk.rst, 09_frozen_signoff.rst, 10_trunk_signoff.rst,
 11_trunk_signoff.rst, 12_via_resistance_signoff.rst, 13_eco_stage.rst,
-14_views.rst (the hand-off views), 15_slot_tags_layout.rst and
-16_make_signoff.rst.
+14_views.rst (the hand-off views), 15_slot_tags_layout.rst,
+16_make_signoff.rst and 17_release.rst.
 
-The WNS, TNS and hold of runs 03 to 16 are the flow's own figures after
+The WNS, TNS and hold of runs 03 to 17 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted
 every via at 2 ohm (the platform's
 RC script), and its figures were optimistic: run 10's setup slack was -0.20 ns
