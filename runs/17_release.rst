@@ -92,7 +92,8 @@ warning, no unconstrained endpoint and the routed database's slack::
     PASS slack: shift fast hold slack 0.0312 ns, routed database 0.0312 ns, difference +0.0000 ns
     check_views: PASS
 
-``check_models`` missed on one arc of 28 and stopped the make::
+``check_models`` missed on one of its 40 comparisons (10 arcs at each corner, with ideal and
+driven inputs) and stopped the make::
 
     fast   res_ready    setup      1 res_ready            0.0225   0.0220  -0.0005  res_ready  -0.0005  over 0.4 ps
     compare_models fast sg13g2_buf_4: 1 arcs over 5 ps or 2%

@@ -26,9 +26,10 @@ every own check and `signoff run --record` as one command, and gave SIGNOFF
 PASS in both modes with every own check passing (run 16). On the same layout
 `signoff run --release` gave SIGNOFF PASS (30 passed; not applicable: frozen,
 rebuilt, levels, faults), and `make views check_views` built the hand-off
-views and read each mode at each corner alone with the routed slack (run 17). The RTL has been frozen since commit `bfed268`;
-the slot tags of second review finding SR-1 changed it afterwards as a data
-fault, with the finding named in each commit.
+views and read each mode at each corner alone with the routed slack (run
+17). The RTL has been frozen since commit `bfed268`; the slot tags of second
+review finding SR-1 changed it afterwards as a data fault, with the finding
+named in each commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -63,10 +64,11 @@ views read alone (`make check_views`), and the project's own checks. Open:
   it, and the second was still running when this was written (run 17). On
   the layout of run 12, the four parts of the extra rules that finished, and
   the main rules, found no marker.
-- `make check_models` misses on one arc of 28: at the fast corner, with the
-  input driven by `sg13g2_buf_4`, the model's `res_ready` setup is 0.5 ps
-  under the block's 22.5 ps, where 2% of the figure allows 0.45 ps. Every
-  other arc agrees within 3.5 ps (run 17).
+- `make check_models` misses on one of its 40 comparisons (10 arcs at each
+  corner, with ideal and driven inputs): at the fast corner, with the input
+  driven by `sg13g2_buf_4`, the model's `res_ready` setup is 0.5 ps under the
+  block's 22.5 ps, where 2% of the figure allows 0.45 ps. Every other
+  comparison agrees within 3.5 ps (run 17).
 - A lane's full check can stay disarmed after a lane reset when the deskew
   holds that lane's words during the release pointer's walk back (design
   review TB-1). Within the interface's 16 words of lane skew no word is lost;
