@@ -101,7 +101,7 @@ driven inputs) and stopped the make::
 The check allows the smaller of 5 ps and 2% of the figure. The setup figure
 of ``res_ready`` at the fast corner with a driven input is 22.5 ps, so 2%
 allows 0.45 ps, and the model is 0.5 ps under the block, from the model's
-slew table. Every other arc agreed within 3.5 ps at both corners, with ideal
+slew table. Every other comparison agreed within 4.2 ps at both corners, with ideal
 and driven inputs. The miss is kept as it stands; it is not a fault of the
 model that the chip would see, since 0.5 ps is inside the 5 ps that the check
 allows elsewhere.

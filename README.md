@@ -68,7 +68,7 @@ views read alone (`make check_views`), and the project's own checks. Open:
   corner, with ideal and driven inputs): at the fast corner, with the input
   driven by `sg13g2_buf_4`, the model's `res_ready` setup is 0.5 ps under the
   block's 22.5 ps, where 2% of the figure allows 0.45 ps. Every other
-  comparison agrees within 3.5 ps (run 17).
+  comparison agrees within 4.2 ps (run 17).
 - A lane's full check can stay disarmed after a lane reset when the deskew
   holds that lane's words during the release pointer's walk back (design
   review TB-1). Within the interface's 16 words of lane skew no word is lost;
