@@ -256,8 +256,8 @@ The rows hold fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) between the
 standard cells, and no decap cells. No metal, Activ or GatPoly fill is drawn,
 and the kit's density rules have not been run on the block: the chip fills
 over the block and checks density on the whole die. The kit's main DRC rules
-and LVS pass on the block's GDS, and the extra rules were run once on the
-release GDS (runs, record 16).
+and LVS pass on the block's GDS, and its extra rules, run once on the release
+GDS, found no marker (run 17).
 
 The twelve SRAMs are the kit's macros, taken as black boxes: their LEF
 abstracts and Liberty views at the slow, typical and fast corners, with the

@@ -68,8 +68,18 @@ side, about 4 to 7 GB each.
 A first run on this GDS, started beside the release run, was ended by the
 machine's out-of-memory killer after about 25 minutes, with one part of six
 done and no marker in it; its processes had been given the highest OOM score
-so that the release run would be kept. A second run started after the release run had ended, beside a CI run. It
-had not ended when this record was written.
+so that the release run would be kept. A second run started after the release run had ended, beside a CI run,
+and passed in 6,510 s (1 h 48 min), with 862 KLayout rules and no marker::
+
+    PASS  drc          3 of 3 items passed, 6510 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL abraxas_acq (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The two longest parts of the extra rules took 5,648 and 6,068 s and 4 and 7 GB
+(``Number of DRC errors for maximum rule set: 0`` in each part's log). The
+kit's memories are black boxes here as in every DRC run, and density was not
+checked, since no fill is drawn.
 
 Before that, the same configuration ran on run 12's GDS. The main rules and
 four of the six extra parts ended with no marker (``Number of DRC errors for

@@ -181,7 +181,7 @@ specification's uncertainty; area is the design area that the flow reports
      - 113,149
    * - 17
      - run 16's layout (commit 3acadd8)
-     - release bars passed, hand-off views read alone; extra DRC rules not ended
+     - release bars passed, the kit's extra DRC rules passed, hand-off views read alone
      - +0.28
      - 0
      - +0.04

@@ -25,11 +25,12 @@ of `3acadd8` with an empty build folder, `make signoff` ran synthesis to GDS,
 every own check and `signoff run --record` as one command, and gave SIGNOFF
 PASS in both modes with every own check passing (run 16). On the same layout
 `signoff run --release` gave SIGNOFF PASS (30 passed; not applicable: frozen,
-rebuilt, levels, faults), and `make views check_views` built the hand-off
-views and read each mode at each corner alone with the routed slack (run
-17). The RTL has been frozen since commit `bfed268`; the slot tags of second
-review finding SR-1 changed it afterwards as a data fault, with the finding
-named in each commit.
+rebuilt, levels, faults), the kit's extra DRC rules (862 rules with the main
+ones) found no marker, and `make views check_views` built the hand-off views
+and read each mode at each corner alone with the routed slack (run 17). The
+RTL has been frozen since commit `bfed268`; the slot tags of second review
+finding SR-1 changed it afterwards as a data fault, with the finding named in
+each commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -56,14 +57,9 @@ in control logic), placement on the designed floorplan and the frozen
 outline, 20 scan chains shifted in simulation, the core_clk trunk of
 pre-placed buffers with the tree builder below its 16 taps (`make
 check_trunk`), the lane and pclk trees, routing, the ECO stage, DRC (main
-rules) and LVS, equivalence of the routed netlist with the RTL, the hand-off
+and extra rules) and LVS, equivalence of the routed netlist with the RTL, the hand-off
 views read alone (`make check_views`), and the project's own checks. Open:
 
-- The kit's extra DRC rules have not finished on the release GDS. The first
-  run was ended by the machine's memory limit while the release run shared
-  it, and the second was still running when this was written (run 17). On
-  the layout of run 12, the four parts of the extra rules that finished, and
-  the main rules, found no marker.
 - `make check_models` misses on one of its 40 comparisons (10 arcs at each
   corner, with ideal and driven inputs): at the fast corner, with the input
   driven by `sg13g2_buf_4`, the model's `res_ready` setup is 0.5 ps under the
