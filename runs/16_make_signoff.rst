@@ -70,7 +70,7 @@ Own checks
 Every own check passed on the same layout::
 
     check_flow: 0 failed, 0 listed
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    equivalence of the routed netlist with the RTL: proved, exit 0
     clock report: PASS  (func and shift)
     Gray pointer report: PASS
     floorplan check: 0 failed
