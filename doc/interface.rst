@@ -293,6 +293,17 @@ Lane errors
        synchronizer depth, ``restarts`` counts one, the set in progress is
        discarded, and every lane realigns at its next marker
 
+A word counts as held from the lane edge that writes it until the core has
+read it, or discarded it at a flush or rebase, and that release has crossed
+back into the lane domain (at most 5.0 ns plus three lane cycles). The overflow
+rule holds for every word that arrives from the eighth lane clock edge after
+``lane_rst_nN`` or ``core_rst_n`` rises, whether or not the lane is read
+meanwhile. Words
+that arrive before the rebase are discarded by it and count as held until then.
+Release 1.0 armed the rule only once the lane had held fewer than 16 words
+after a lane reset, so a lane left unread through the rebase could lose words
+without an overflow.
+
 With more than about six words of skew, a lost marker also overflows the
 leading lane while the held markers wait for the timeout. The outcome is the
 same, since the frame is lost either way, but ``overflows`` and ``restarts``

@@ -134,20 +134,31 @@ register is not enough. The two paths may differ by up to 5.0 ns and the
 state's first stage may go metastable. Each can cost the state one edge, so the
 pointer's jump could be used a cycle before the state shows the reset.
 
-After its own reset the write side's synchronized read pointer still shows the
-read side's old position until the rebase comes back, so the fill it computes
-is meaningless for a while. The write side therefore enables its full check
-only after three lane cycles and once the fill it sees has been below 16. The
-fill grows by at most one word per lane cycle, so a stale pointer cannot carry
-it from below 16 to 32 before the rebase arrives, which is at most 147.5 ns
-(5.9 lane cycles) after the lane reset ends:
+After a reset the write side must not compare its write pointer with a release
+pointer from before the reset, since the fill that it computes would then be
+meaningless. A core reset clears both sides together. A lane reset alone
+reaches the read side through the lane-in-reset flag, and while the flag is set
+the read side holds its release pointer at 0. The release pointer's synchronizer
+in the lane domain is cleared by the same reset, so the jump from the old value
+to 0 is made while that synchronizer is held and is never sampled. The flag is
+set as soon as the reset asserts, the pointer takes 0 at the next core edge,
+and the flag clears only two core cycles after the write side's first settle
+bit. The pointer therefore stands at 0 from long before the lane domain leaves
+reset until after its synchronizer samples again.
 
-- the release reaches the read side through the flag: 5.0 ns + 3 x 7.8125 ns
-  = 28.4 ns;
-- the rebase follows four core cycles later and the new read pointer is
-  registered one cycle after that: 28.4 + 5 x 7.8125 = 67.5 ns;
-- the read pointer crosses into the lane domain: 67.5 + 5.0 + 3 x 25 = 147.5 ns,
-  or 5.9 lane cycles.
+The write side then computes its fill against a pointer of its own epoch from
+the first cycle. The release pointer it sees is at most the pointer crossing
+delay behind the read side's, so the fill is never smaller than the words that
+the read side still holds. The full check arms after the three settle bits
+and reports every word that arrives while the fill is 32. During the rebase the
+read pointer takes the synchronized write pointer and the release pointer
+walks up to it one step per cycle, which the lane sees as a falling fill.
+
+Release 1.0 kept the release pointer through a lane reset and armed the full
+check only once the fill had been below 16. A lane whose head the deskew held
+during the walk back from the old pointer could end the walk at a fill of 16 or
+more, and then wrote over its storage without an overflow (design review
+TB-1).
 
 Deskew
 ~~~~~~
@@ -1591,14 +1602,12 @@ Core reset with a lane unread
 
 ``core_rst_n`` also resets the write side of every lane buffer through the
 lane's reset synchronizer, so the full check clears together with the write
-pointer. It arms again at the first lane edge after the three settle bits at
-which the fill that the lane sees, its write pointer minus the synchronized
-release pointer, is below 16. The core side clears its read and release
-pointers, so the check arms about six lane cycles after the release at a
-fill near 0, and a lane that is not read then reports an overflow when it
-holds 32 words and another arrives.
+pointer and arms again after the three settle bits. The core side clears its
+read and release pointers, so the lane then sees a fill near 0, and a lane that
+is not read reports an overflow when it holds 32 words and another arrives.
 
-A release pointer that kept its value P through the reset would instead walk
+In release 1.0, whose full check armed only once the fill had been below 16, a
+release pointer that kept its value P through the reset would instead walk
 one step per core cycle from P + 1 round through 63 to the read pointer, in
 about 64 - P cycles. While it walks, the lane sees a fill of 64 plus its write
 pointer minus the release pointer, which stays at 16 or more, so the check
