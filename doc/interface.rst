@@ -295,7 +295,9 @@ Lane errors
 
 A word counts as held from the lane edge that writes it until the core has
 read it, or discarded it at a flush or rebase, and that release has crossed
-back into the lane domain (at most 5.0 ns plus three lane cycles). The overflow
+back into the lane domain. A read crosses back within 5.0 ns plus three lane
+cycles. Words discarded together are released one per core cycle, the k-th of
+them k core cycles later. The overflow
 rule holds for every word that arrives from the eighth lane clock edge after
 ``lane_rst_nN`` or ``core_rst_n`` rises, whether or not the lane is read
 meanwhile. Words

@@ -147,12 +147,14 @@ bit. The pointer therefore stands at 0 from long before the lane domain leaves
 reset until after its synchronizer samples again.
 
 The write side then computes its fill against a pointer of its own epoch from
-the first cycle. The release pointer it sees is at most the pointer crossing
-delay behind the read side's, so the fill is never smaller than the words that
-the read side still holds. The full check arms after the three settle bits
-and reports every word that arrives while the fill is 32. During the rebase the
-read pointer takes the synchronized write pointer and the release pointer
-walks up to it one step per cycle, which the lane sees as a falling fill.
+the first cycle. The release pointer that it sees is never ahead of the read
+side's. It lags by the crossing delay, and after a flush or a rebase by the
+walk as well, since the release pointer then follows the read pointer one step
+per core cycle and frees the discarded words one at a time. Either lag only
+raises the fill, so the fill is never smaller than the words that the read side
+still holds. The full check arms after the three settle bits. From then on the
+write side drops every word that arrives while the fill is 32 and reports the
+first of them as an overflow.
 
 Release 1.0 kept the release pointer through a lane reset and armed the full
 check only once the fill had been below 16. A lane whose head the deskew held
