@@ -20,7 +20,11 @@ foreach lib $slow_lib_files {
 foreach lib $fast_lib_files {
   read_liberty -corner fast $lib
 }
+# a routed database of another stage, such as a functional patch, may be given instead
 set input_db $results_dir/detail_route.odb
+if {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne ""} {
+  set input_db $::env(ECO_INPUT)
+}
 read_db $input_db
 set_opt_config {*}$optimization_settings
 set ::clock_tree_built 1
