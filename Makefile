@@ -99,8 +99,10 @@ gray_report: $(FLOW_DIR)/final.odb
 picture: $(FLOW_DIR)/$(STAGE).odb
 	$(call run_picture,$(FLOW_DIR)/$(STAGE).def,$(FLOW_DIR)/$(STAGE).png)
 
-check_floorplan: $(FLOW_DIR)/detail_place.odb
-	$(call run_check,$(FLOW_DIR)/detail_place.odb,$(FLOW_DIR)/check_floorplan.log)
+FLOORPLAN_DB ?= $(FLOW_DIR)/detail_place.odb
+
+check_floorplan: $(FLOORPLAN_DB)
+	$(call run_check,$(FLOORPLAN_DB),$(FLOW_DIR)/check_floorplan.log)
 
 # the core clock trunk's buffers, sites and rule on the routed design
 check_trunk: $(FLOW_DIR)/final.odb

@@ -59,3 +59,13 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb FORCE
 	$(call step,eco_gds,scripts/merge_gds.py $(ECO_DIR)/final.odb.sum,\
 	  $(KLAYOUT) -zz -r scripts/merge_gds.py -rd input_def=$(ECO_DIR)/final.def -rd output_gds=$@ 2>&1 \
 	  | tee $(ECO_DIR)/gds.log)
+
+# hand-off views of the patched layout, made and checked as those of the released one
+VIEW_TARGETS ?= views
+RELEASE_VIEW_VARS = FLOW_DIR=$(ECO_DIR) NETLIST=$(ECO_NETLIST) VIEWS_DIR=$(ECO_DIR)/views \
+  VIEWS_WORK=$(ECO_DIR)/views_work BROKEN_VIEWS=$(ECO_DIR)/views_broken
+
+.PHONY: release_views
+
+release_views: eco_gds
+	$(MAKE) $(RELEASE_VIEW_VARS) $(VIEW_TARGETS)

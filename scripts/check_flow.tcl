@@ -222,11 +222,17 @@ proc router_violations {log report} {
   list $count $reported
 }
 
+# a functional patch routes in a stage of its own, whose log and report are then given
 set route_log $results_dir/detail_route.log
+set route_report $results_dir/detail_route_drc.rpt
+if {[info exists ::env(ROUTE_LOG)] && $::env(ROUTE_LOG) ne ""} {
+  set route_log $::env(ROUTE_LOG)
+  set route_report $::env(ROUTE_REPORT)
+}
 if {![file exists $route_log]} {
   problem flow_drc "no router log $route_log"
 } else {
-  lassign [router_violations $route_log $results_dir/detail_route_drc.rpt] violations reported
+  lassign [router_violations $route_log $route_report] violations reported
   if {$violations eq ""} {
     problem flow_drc "no count of violations in $route_log"
   } elseif {$violations > 0 || $reported > 0} {
