@@ -109,9 +109,78 @@ driven inputs) and stopped the make::
     compare_models fast sg13g2_buf_4: 1 arcs over 5 ps or 2%
 
 The check allows the smaller of 5 ps and 2% of the figure. The setup figure
-of ``res_ready`` at the fast corner with a driven input is 22.5 ps, so 2%
-allows 0.45 ps, and the model is 0.5 ps under the block, from the model's
-slew table. Every other comparison agreed within 4.2 ps at both corners, with ideal
-and driven inputs. The miss is kept as it stands; it is not a fault of the
-model that the chip would see, since 0.5 ps is inside the 5 ps that the check
-allows elsewhere.
+of ``res_ready`` at the fast corner with a driven input is 22.49 ps, so 2%
+allows 0.45 ps, and the model gives 22.00 ps. Every other comparison agreed
+within 4.2 ps at both corners, with ideal and driven inputs.
+
+The miss at res_ready
+~~~~~~~~~~~~~~~~~~~~~
+
+In the block, ``res_ready`` reaches the delay cell ``input22955`` over 8.7 fF
+of wire and ends at ``u_record.queue_data_q[59]``, and core_clk reaches the
+trunk's first buffer over 3.5 fF. Both sides of the comparison drive each
+input with ``sg13g2_buf_4`` into the constraints' 20 fF port load.
+``report_checks`` on the block reads (capacitance in pF, slew, delay and time
+in ns)::
+
+    0.03045    0.02961    0.01710    0.01710 ^ res_ready (in)
+               0.02963    0.00061    0.01772 ^ input22955/A (sg13g2_dlygate4sd1_1)
+    0.04027    0.03577    0.02022    7.83272 ^ core_clk (in)
+               0.03585    0.00126    7.83397 ^ core_trunk_repeater_0/A (sg13g2_buf_16)
+                         -0.12941    8.65555   library setup time
+                                     7.79001   slack (MET)
+
+and the model::
+
+    0.03045    0.03066    0.01717    0.01717 ^ res_ready (in)
+    0.04027    0.03672    0.02054    7.83304 ^ core_clk (in)
+                         -0.02538    7.80766   library setup time
+                                     7.79050   slack (MET)
+
+The model's ``setup_rising`` table of ``res_ready`` has nine slew points on
+each side, 0, 18.6, about 39 and 96.6 ps and then the kit's points up to
+2.5 ns. Both driven slews lie between 18.6 and 39 ps, and the 25.38 ps in
+the model's report is the table's linear interpolation there. The block, timed
+with ideal sources at the four table points around the driven slews,
+interpolates to its own figure there within 0.01 ps, so neither the index nor
+the interpolation causes the miss. Two effects of how the model holds the port
+nets do, and each was measured alone.
+
+.. list-table:: Model against block, res_ready setup, fast corner (ps)
+   :header-rows: 1
+
+   * - Effect
+     - Difference
+   * - data tables at any nonzero slew of ``res_ready``
+     - -0.19
+   * - the driver into the lumped pin capacitance
+     - -0.30
+   * - both, as ``check_models`` reads it
+     - -0.49
+
+With ideal sources at the block's driven slews (29.6 ps on ``res_ready``,
+35.8 ps on core_clk), the block gives 25.58 ps and the model 25.39 ps. At the
+table's points the model equals the block where the data slew is 0 and is
+0.18 to 0.19 ps under it at every other point (18.6, 39.2, 96.6 and, falling,
+640.8 ps), at each clock slew tried. That is the wire from the port to
+``input22955/A``, which the timer gives 0.43 ps for a step and about 0.6 ps
+for any slew of 5 ps or more. The model keeps the step's value for every
+slew. Along the clock slew the table agrees with the block exactly.
+
+The model's pin capacitance is the whole port net as one capacitor, 10.45 fF
+on ``res_ready`` and 23.53 fF on core_clk (rising), so the driver sees the same
+30.45 and 40.27 fF as in the block but not the wire's resistance. Its delay
+comes out 0.07 ps longer on ``res_ready`` and 0.32 ps longer on core_clk, and
+with the slews, which are about 1 ps larger, this takes 0.30 ps off the
+figure.
+
+The writer has no option for slew points or port nets, only the corner or
+scene and the names. Written again with ``set_input_transition 0.0186`` on
+every input, or with the fast library's ``sg13g2_buf_4`` as driving cell, in
+the constraints it reads, the fast model came out the same byte for byte (the
+slow one too with the driving cell). Neither effect can be reduced in the view
+stage, and the Liberty is not edited by hand, so the miss stays listed. At the
+chip the model reads the setup at ``res_ready`` 0.5 ps short at the fast
+corner, where the port has 2.16 ns of setup slack under its 4.3 ns budget.
+Hold errs the other way (0.8 ps long). Nothing in the views changed, and
+``check_views`` and the other 39 comparisons read as above.
