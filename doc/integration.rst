@@ -331,6 +331,11 @@ as setup arcs to each clock that they reach. ``make check_models`` compares
 the models with the netlist and parasitics at the lane, result, transmit and
 APB ports.
 
+An input pin of a model holds the block's net from the port to its first cell
+as one capacitor, and that wire's delay as for a step. With a driven input the
+model's setup can therefore read slightly short and its hold slightly long
+(``res_ready`` at the fast corner, 0.5 ps and 0.8 ps).
+
 Result stream
 -------------
 

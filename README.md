@@ -63,8 +63,10 @@ views read alone (`make check_views`), and the project's own checks. Open:
 - `make check_models` misses on one of its 40 comparisons (10 arcs at each
   corner, with ideal and driven inputs): at the fast corner, with the input
   driven by `sg13g2_buf_4`, the model's `res_ready` setup is 0.5 ps under the
-  block's 22.5 ps, where 2% of the figure allows 0.45 ps. Every other
-  comparison agrees within 4.2 ps (run 17).
+  block's 22.5 ps, where 2% of the figure allows 0.45 ps. The model keeps
+  the port wire's delay for a step at every slew (0.19 ps) and holds the port
+  net as one capacitor (0.30 ps), and no option of the model writer changes
+  either. Every other comparison agrees within 4.2 ps (run 17).
 - A lane's full check can stay disarmed after a lane reset when the deskew
   holds that lane's words during the release pointer's walk back (design
   review TB-1). Within the interface's 16 words of lane skew no word is lost;
