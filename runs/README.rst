@@ -189,6 +189,16 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 4.10
      - 113,149
+   * - 18
+     - release 1.1 patch on run 16's layout (commit 2900755)
+     - functional patch, sign-off of the patched layout with the 1.0 bench
+     - +0.28
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 4.10
+     - 113,137
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
@@ -196,9 +206,9 @@ Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 08_core_trunk.rst, 09_frozen_signoff.rst, 10_trunk_signoff.rst,
 11_trunk_signoff.rst, 12_via_resistance_signoff.rst, 13_eco_stage.rst,
 14_views.rst (the hand-off views), 15_slot_tags_layout.rst,
-16_make_signoff.rst and 17_release.rst.
+16_make_signoff.rst, 17_release.rst and 18_functional_patch.rst.
 
-The WNS, TNS and hold of runs 03 to 17 are the flow's own figures after
+The WNS, TNS and hold of runs 03 to 18 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted
 every via at 2 ohm (the platform's
 RC script), and its figures were optimistic: run 10's setup slack was -0.20 ns
