@@ -2,8 +2,9 @@ Abraxas-ACQ integration notes
 =============================
 
 Abraxas-ACQ is delivered as one flat hard block, ``abraxas_acq``, in IHP
-SG13G2. These notes describe release 1.0, the layout built from commit
-3acadd8 (runs 16 and 17). The die is 3,154.08 x 2,101.68 um, a rectangle 1.5
+SG13G2. These notes describe release 1.1, the layout of release 1.0 (commit
+3acadd8, runs 16 and 17) with a functional patch of the lane buffers (runs 18
+to 20). Where a figure differs between the releases, both are given. The die is 3,154.08 x 2,101.68 um, a rectangle 1.5
 wide to 1 high fixed at RTL freeze, with the core about 25 um inside it, and
 the LEF view carries it. Signals use Metal1 to Metal5, the block's supply pins
 are TopMetal1 straps, and TopMetal2 is left entirely to the chip.
@@ -11,6 +12,52 @@ are TopMetal1 straps, and TopMetal2 is left entirely to the chip.
 The ports, formats, registers and reset behaviour are specified in the
 Abraxas-ACQ interface. The block's internal budgets, trees and floorplan are in
 the Abraxas-ACQ specification.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 fixes a data fault of release 1.0 (design review TB-1). After a
+lane reset, 1.0 armed a lane's overflow check only once the lane had held
+fewer than 16 words, so a lane left unread while the core rebased it could
+overwrite its storage without reporting an overflow. In 1.1 the core holds the
+lane's release pointer at 0 while the lane is in reset, and the check arms
+three lane cycles after the lane leaves reset. The overflow rule of the
+interface (Lane errors) now holds from the eighth lane clock edge after
+``lane_rst_nN`` or ``core_rst_n`` rises. Nothing else at the ports changes, and
+the ``ID`` register still reads version 2.
+
+The change was made on the released database. The ports, pins, outline,
+placement and clock tree are those of 1.0, as the sign-off's frozen check
+shows. 52 register inputs of the four lane buffers (the full check, the
+release pointer and its Gray code in each) took new logic cones: 224 cells
+were added and 203 cells of the old cones removed, no flop was added or
+removed, so the scan chains and their lengths are unchanged, and no cell of
+1.0 was moved or resized. The patch routed 349 nets again, and the router
+moved the wires of 577 nets in all.
+
+.. list-table:: Views and what the chip reads again
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against 1.0
+   * - abstract (LEF), shift constraints
+     - the same files
+   * - func constraints
+     - one line differs, the register that the core-clock port budgets count
+       from, chosen again as the one nearest the tree's mean arrival
+   * - layout (GDS), netlist, parasitics
+     - changed in the lane buffers, read again
+   * - timing models
+     - port arcs within 0.1 ps of 1.0's, the lane clocks' minimum period
+       0.03 to 0.09 ns shorter, read again
+   * - clock and Gray pointer reports
+     - core and lane clocks as in 1.0 within 1 ps; the release pointers'
+       wires were routed again, and their Gray spread and delay moved by up
+       to 0.02 and 0.06 ns (0.025 and 0.398 ns at most)
+
+The chip reads the GDS, netlist, parasitics, timing models and func
+constraints of 1.1 again. The clock latencies that the neighbors balance to,
+in Clocks below, are unchanged.
 
 Ports
 -----
