@@ -876,10 +876,11 @@ Where requests meet on one resource, the outcome is as follows.
    * - a trigger while not armed, or inside the receive window
      - dropped, counted in ``missed_triggers``
    * - host write to a slot during its pass
-     - the new contents are fired from the slot's first arming after the
-       write completes (``pready``), so a set in progress can average both
-       contents under one slot number; the host writes a slot while the
-       sequencer is stopped or outside its range to avoid that
+     - each word written is fired from the slot's first arming after its
+       write completes (``pready``), so a set in progress can average the
+       contents before, between and after the writes to the slot's words
+       under one slot number; the host writes a slot while the sequencer is
+       stopped or outside its range to avoid that
    * - settings written while running
      - taken at the points given above
    * - any access while the core domain is in reset

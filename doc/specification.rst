@@ -502,16 +502,17 @@ flight and then takes the macros. The sequencer answers a host request within
 file and APB bridge).
 
 The slot register is the macros' read data, so a host access in the arming
-check disturbs it. A host read replaces it with the host's word, and a host
-write may change the slot behind it. After either, the sequencer marks the slot
-invalid from the cycle after the grant and reads it again once the access has
-reached the macros, and the check arms only on a slot read that began after
-the host access. An arming in the cycle of the grant or the next may still use
-the contents read before, which is before the host access completes at the
-bridge. Release 1.0 read the slot again only after host reads, and marked it
-invalid two cycles after the grant. A write while the check waited for the
-hold-offs was then armed with the old contents, and a host read granted two
-cycles after a slot read could be armed with the host's word (design review
+check disturbs it. A host read replaces it with the host's word, and the
+sequencer marks the slot invalid when that word arrives and reads the slot
+again behind it. A host write to the slot under check changes the slot itself.
+The write is done in the cycle after its grant and reaches the macros at the
+end of that cycle, so the sequencer marks the slot invalid from the next cycle
+on, also over a slot read in flight, and reads it again. The check then arms
+only on a read that began after the write. An arming in the cycle of the grant
+or the next may still use the contents read before, which is before the write
+completes at the bridge. A write to another slot does not disturb the check.
+Release 1.0 read the slot again only after host reads, so a write while the
+check waited for the hold-offs was armed with the old contents (design review
 TB-2).
 
 Register file and APB bridge
