@@ -5,7 +5,7 @@ ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_NETLIST = $(ECO_DIR)/synth/$(DESIGN).v
 ECO_COPIED = Makefile design.json constraints flow model rtl scripts signoff tb tests tools
-ECO_UNITS = g_lane_buffer[*].u_lane_buffer.*
+ECO_UNITS = g_lane_buffer[*].u_lane_buffer.* u_sequencer.*
 ECO_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_LIBERTY = $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
