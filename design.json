@@ -55,7 +55,8 @@
       "+test=apb +verilator+error+limit+100000",
       "+test=test_mode +verilator+error+limit+100000",
       "+test=gain +verilator+error+limit+100000",
-      "+test=slot_mixing +verilator+error+limit+100000"
+      "+test=slot_mixing +verilator+error+limit+100000",
+      "+test=lane_reset_unread +verilator+error+limit+100000"
     ]
   },
   "spec": "doc/specification.rst",

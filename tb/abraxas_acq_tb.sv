@@ -48,6 +48,12 @@ module abraxas_acq_tb;
   // a slot must arm this many cycles after its hold-offs and window allow it
   localparam int ARM_LIMIT = 32;
 
+  // lane 1 words delivered after a core reset, which leave its release pointer
+  // two words before 0, and the lane cycles after a lane reset by which an
+  // unread lane must show its overflow
+  localparam int LANE_UNREAD_WORDS = 128;
+  localparam int LANE_OVERFLOW_BOUND = 48;
+
   // ports
   logic        core_clk = 0;
   logic        core_rst_n = 0;
@@ -1834,6 +1840,70 @@ module abraxas_acq_tb;
     stop_run(1);
   endtask
 
+  // lane_rst_n1 alone while lane 1's release pointer stands from two words
+  // before 0 to five past it, where its walk back after the reset is longest.
+  // Lane 1 sends only markers and acquisition starts just before the reset,
+  // so the lane is read only at each timeout and must report an overflow.
+  task automatic sweep_lane_reset_overflow(int steps, real period);
+    bit [31:0] data;
+    string what;
+
+    wait_lanes_idle();
+    run_open = 0;
+    marker_lane = 1;
+    for (int k = 0; k < steps; k++) begin
+      what = $sformatf("lane 1 unread after lane_rst_n1 at %0.0f MHz, step %0d", 1000.0 / period, k);
+
+      // lane 1 is read as it arrives while acquisition is stopped
+      core_rst_n = 0;
+      core_period = period;
+      #(100.0);
+      core_rst_n = 1;
+
+      // The write completes before the lane reset asserts, so lane 1 is
+      // already held when its read side rebases after the reset.
+      repeat (LANE_UNREAD_WORDS + k) @(posedge lane_clk[1]);
+      apb_write(CTRL, 32'h1);
+      @(posedge lane_clk[1]);
+      #(k * 25.0 / steps);
+      lane_reset_pulse(1, lane_reset_ns);
+
+      repeat (LANE_OVERFLOW_BOUND) @(posedge lane_clk[1]);
+      apb_read(OVERFLOWS, data);
+      if (data[15:0] == 0)
+        fail($sformatf("%s: no overflow counted %0d lane cycles after the release", what, LANE_OVERFLOW_BOUND));
+      check_status(ST_OVERFLOW, 1, what);
+      apb_write(CTRL, 32'h0);
+    end
+    marker_lane = -1;
+  endtask
+
+  // after a lane sweep, frames at the same core clock must give their records;
+  // avg_count is 2, because at 80 MHz the compression of a set outlasts the
+  // next frame
+  task automatic frames_after_sweep();
+    acq_settings_t c;
+    wait_lanes_idle();
+    repeat (8) @(posedge lane_clk[1]);
+    program_coefs();
+    c = make_settings(2, 3);
+    start_run(c, 0, 0);
+    send_frames(4, 0);
+    stop_run(1);
+    if (run_records != 2) fail($sformatf("%0d records of 2 after the lane reset sweep", run_records));
+  endtask
+
+  task automatic test_lane_reset_unread();
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    basic_setup(1);
+    lane_skew = '{0, 3, 1, 2};
+    sweep_lane_reset_overflow(8, 12.5);
+    frames_after_sweep();
+    sweep_lane_reset_overflow(8, 7.8125);
+    frames_after_sweep();
+  endtask
+
   task automatic test_reset_lengths();
     acq_settings_t c;
     frame_plan p;
@@ -2890,6 +2960,7 @@ module abraxas_acq_tb;
       "test_mode": test_test_mode();
       "gain": test_gain();
       "slot_mixing": test_slot_mixing();
+      "lane_reset_unread": test_lane_reset_unread();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
