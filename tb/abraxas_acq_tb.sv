@@ -677,6 +677,7 @@ module abraxas_acq_tb;
   int           frontend_shape = 0;
   int           frontend_firing = 0;
   int           fault_firing = -1;
+  bit           fault_lane_reset = 0;
 
   function automatic void frontend_answer(int slot, int repeat_index, realtime fire_time);
     frame_plan p;
@@ -689,7 +690,13 @@ module abraxas_acq_tb;
     p.repeat_index = repeat_index;
     p.firing = frontend_firing;
     p.start_time = fire_time + frontend_latency * core_period - latest * 25.0 - 12.5;
-    if (frontend_firing == fault_firing) begin
+    if (frontend_firing == fault_firing && fault_lane_reset) begin
+      p.event_lane = 2;
+      p.event_word = 120;
+      p.reset_lane = 2;
+      p.taken = 0;
+      p.restarts = 1;
+    end else if (frontend_firing == fault_firing) begin
       p.extra_marker_lane = 3;
       p.extra_marker_word = 60;
       p.taken = 0;
@@ -2338,6 +2345,129 @@ module abraxas_acq_tb;
     check_sequencer_counts("slot mixing");
   endtask
 
+  // slots 0 and 1 at a repeat count of 4 in a loop, each firing answered 100
+  // cycles after it
+  task automatic slot_pair_setup(int window, int holdoff);
+    power_on_reset(500.0, 500.0, 500.0);
+    read_id();
+    basic_setup(0);
+    write_slot(0, random_slot(8, 4));
+    write_slot(1, random_slot(72, 4));
+    frontend_latency = 100;
+    frontend_shape = 2;
+    apb_write(RX_WINDOW, window);
+    apb_write(REP_HOLDOFF, holdoff);
+    apb_write(XT_HOLDOFF, 200);
+    apb_write(XT_DISTANCE, 2);
+    apb_write(SLOTS, {7'd0, 9'd1, 7'd0, 9'd0});
+    lane_skew = '{0, 2, 5, 3};
+  endtask
+
+  // acq_run cleared in the last frame of slot 1's set: the set completes and
+  // is written, and the frames of the two firings after it are not taken
+  task automatic test_acq_run_stop();
+    acq_settings_t c;
+    int last;
+    slot_pair_setup(300, 400);
+    c = make_settings(4, 3);
+    start_run(c, 0, 0);
+    frontend_on = 1;
+    frontend_firing = 0;
+    apb_write(CTRL, 32'h7);
+    fire_periodic(8, 830);
+    last = plans.size() - 1;
+    while (plans[last].lanes_started < 4) wait_cycles(10);
+    wait_cycles(100);
+    apb_write(CTRL, 32'h6);
+    check_status(0, 1, "acq_active in the last frame of a set after acq_run fell");
+    fire_periodic(2, 830);
+    apb_write(CTRL, 32'h0);
+    wait_status_clear(1, 20);
+    frontend_on = 0;
+    stop_run(1);
+    expect_model("acq_run cleared in the last frame of a set", '{0, 1}, 0, 0);
+    if (run_records != 2) fail($sformatf("%0d records of 2 with acq_run cleared in a set's last frame", run_records));
+    check_sequencer_counts("acq_run stop");
+  endtask
+
+  // slot 0 written while armed for its second firing and in the receive
+  // window of its third, then only its delays while it waits for its
+  // hold-off in the next pass: each arming must take the contents written
+  // before it, and each pass still forms one set of slot 0
+  task automatic test_slot_writes();
+    acq_settings_t c;
+    bit [127:0] slot;
+    slot_pair_setup(300, 600);
+    c = make_settings(4, 3);
+    start_run(c, 0, 0);
+    frontend_on = 1;
+    frontend_firing = 0;
+    apb_write(CTRL, 32'h7);
+    fire_periodic(1, 830);
+    wait_armed(2000);
+    write_slot(0, random_slot(40, 4));
+    if (!tx_armed || firings_model != 1) fail("bench: slot 0 not held armed through its write");
+    fire_periodic(2, 830);
+    write_slot(0, random_slot(100, 4));
+    if (cycle + 10 > window_end) fail("bench: slot 0 written after the receive window ended");
+    fire_periodic(6, 830);
+
+    // the arming check has read the slot by 20 cycles after the window
+    wait_cycles(int'(window_end - cycle) + 20);
+    slot = table_copy[0];
+    slot[95:0] = {random.next(), random.next(), random.next()};
+    for (int i = 0; i < 3; i++) apb_write(TABLE + 14'(4 * i), slot[32 * i +: 32]);
+    if (tx_armed || cycle + 10 > holdoff.earliest_arm(slot))
+      fail("bench: delays of slot 0 not written while it waits for its hold-off");
+    fire_periodic(7, 830);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    frontend_on = 0;
+    stop_run(1);
+    expect_model("slot 0 written during its passes", '{0, 1, 0, 1}, 0, 0);
+    check_sequencer_counts("slot writes");
+  endtask
+
+  // the first part of slot_mixing with the core at 80 MHz; a lane reset
+  // stands in for the stray marker, because at 80 MHz the 64 cycles that a
+  // held marker waits are 32 lane words and overflow its lane as well
+  task automatic test_firing_80mhz();
+    acq_settings_t c;
+    slot_pair_setup(200, 400);
+    c = make_settings(4, 3);
+    start_run(c, 0, 0);
+    slot_sets = 1;
+    frontend_on = 1;
+    frontend_firing = 0;
+    fault_firing = 10;
+    fault_lane_reset = 1;
+    apb_write(CTRL, 32'h7);
+    fire_periodic(20, 540);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    stop_run(1);
+    slot_sets = 0;
+    expect_model("lane reset in mid-pass at 80 MHz", '{0, 1, 1, 0}, 1, 0);
+    if (one_slot_sets != 4) fail($sformatf("%0d of 4 records matched to one slot's frames at 80 MHz", one_slot_sets));
+
+    // acq_run set 20 cycles into the receive window of slot 1's first firing
+    fault_firing = -1;
+    apb_write(CTRL, 32'h0);
+    c = make_settings(4, 3);
+    prepare_run(c, 0, 0);
+    apb_write(CTRL, 32'h6);
+    fire_periodic(5, 540);
+    wait_cycles(20);
+    apb_write(CTRL, 32'h7);
+    fire_periodic(7, 540);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    frontend_on = 0;
+    stop_run(1);
+    expect_model("acq_run set in the window of a first firing at 80 MHz", '{1, 0}, 0, 0);
+    check_sequencer_counts("firing at 80 MHz");
+  endtask
+
   // DR-01 and DR-06: the front end answers each firing long after it, with
   // a trigger inside every window and none after the last slot
   task automatic test_sparse();
@@ -2943,6 +3073,10 @@ module abraxas_acq_tb;
       "sequencer": watchdog_us = 3500.0;
       "reset_lengths": watchdog_us = 2000.0;
       "slot_mixing": watchdog_us = 1500.0;
+      "firing_80mhz": begin
+        core_period = 12.5;
+        watchdog_us = 1000.0;
+      end
       default: watchdog_us = 1200.0;
     endcase
     fire_log = new(core_period);
@@ -2961,6 +3095,9 @@ module abraxas_acq_tb;
       "gain": test_gain();
       "slot_mixing": test_slot_mixing();
       "lane_reset_unread": test_lane_reset_unread();
+      "acq_run_stop": test_acq_run_stop();
+      "slot_writes": test_slot_writes();
+      "firing_80mhz": test_firing_80mhz();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
