@@ -678,10 +678,18 @@ module abraxas_acq_tb;
   int           frontend_firing = 0;
   int           fault_firing = -1;
   bit           fault_lane_reset = 0;
+  bit           frontend_left_out [int];
+  int           frontend_latency_of [int];
 
   function automatic void frontend_answer(int slot, int repeat_index, realtime fire_time);
     frame_plan p;
     int latest;
+    int latency;
+    if (frontend_left_out.exists(frontend_firing)) begin
+      frontend_firing++;
+      return;
+    end
+    latency = frontend_latency_of.exists(frontend_firing) ? frontend_latency_of[frontend_firing] : frontend_latency;
     latest = 0;
     for (int l = 0; l < 4; l++) if (lane_skew[l] > latest) latest = lane_skew[l];
     if (frontend_shape == 2) p = echo_frame(slot, repeat_index, frontend_firing);
@@ -689,7 +697,7 @@ module abraxas_acq_tb;
     p.slot = slot;
     p.repeat_index = repeat_index;
     p.firing = frontend_firing;
-    p.start_time = fire_time + frontend_latency * core_period - latest * 25.0 - 12.5;
+    p.start_time = fire_time + latency * core_period - latest * 25.0 - 12.5;
     if (frontend_firing == fault_firing && fault_lane_reset) begin
       p.event_lane = 2;
       p.event_word = 120;
@@ -2468,6 +2476,37 @@ module abraxas_acq_tb;
     check_sequencer_counts("firing at 80 MHz");
   endtask
 
+  // the front end leaves out the frames of firings 5 and 13, and answers the
+  // next firing 20 and 250 cycles after it instead of 100, so that frames
+  // with two firings lie far outside the latency of the others
+  task automatic test_double_firing();
+    acq_settings_t c;
+    bit [31:0] data;
+    slot_pair_setup(320, 400);
+    frontend_left_out[5] = 1;
+    frontend_latency_of[6] = 20;
+    frontend_left_out[13] = 1;
+    frontend_latency_of[14] = 250;
+    c = make_settings(4, 3);
+    start_run(c, 0, 0);
+    frontend_on = 1;
+    frontend_firing = 0;
+    apb_write(CTRL, 32'h7);
+    fire_periodic(15, 830);
+    fire_periodic(1, 1100);
+    fire_periodic(4, 830);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    frontend_on = 0;
+    apb_read(FIRE_LATENCY, data);
+    $display("FIRE_LATENCY %0d to %0d cycles, frames with one firing at %0d", data[15:0], data[31:16], frontend_latency);
+    if (data[15:0] < frontend_latency - 8 || data[31:16] > frontend_latency + 64)
+      fail($sformatf("FIRE_LATENCY %0d to %0d takes a frame with two firings (latency 20 or 250)", data[15:0],
+                     data[31:16]));
+    stop_run(1);
+    expect_model("frames of firings 5 and 13 left out", '{0, 0, 0}, 4, 2);
+  endtask
+
   // DR-01 and DR-06: the front end answers each firing long after it, with
   // a trigger inside every window and none after the last slot
   task automatic test_sparse();
@@ -3098,6 +3137,7 @@ module abraxas_acq_tb;
       "acq_run_stop": test_acq_run_stop();
       "slot_writes": test_slot_writes();
       "firing_80mhz": test_firing_80mhz();
+      "double_firing": test_double_firing();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
