@@ -1934,6 +1934,7 @@ module abraxas_acq_tb;
     #(start_ns);
     power_on_reset(100.0, 100.0, 100.0);
     read_id();
+    check_reset_values("after power-up from a random state");
     basic_setup(1);
     lane_skew = '{random.range(0, 8), random.range(0, 8), random.range(0, 8), random.range(0, 8)};
     c = make_settings(1, 3);
