@@ -1458,17 +1458,18 @@ with ``rx_window`` set by Front end timing in the interface.
        4 fired every 830 cycles, L = 100, ``rx_window`` 200, ``avg_count`` 4
        and decimation 4, with no trigger missed and six sets of one slot
        each (see Throughput)
-     - 1.0
+     - 0.7
    * - ``capacity``
      - one sample per core cycle at 80 MHz, every frame taken whole
-     - 0.4
+     - 0.5
    * - ``resets``
      - ``presetn`` in mid-traffic and inside a write, each lane reset alone,
        ``core_rst_n`` in the middle of a record, memories kept
-     - 0.9
+     - 0.8
    * - ``reset_lengths``
      - from a random start state, every reset at its minimum length alone and
-       together, at every point of an APB transfer, lane 1's reset and
+       together with every register's reset value read after the first, at
+       every point of an APB transfer, lane 1's reset and
        ``core_rst_n`` at twelve and eight points over three lane cycles of
        mid-frame traffic, each followed by checked frames, and ``core_rst_n``
        at eight release pointers of lane 1 with that lane left unread until it
@@ -1477,40 +1478,62 @@ with ``rx_window`` set by Front end timing in the interface.
    * - ``lane_errors``
      - 16 words of skew, lost and stray markers, a frame cut short, an
        overflow on every lane, a lane reset at every word of the skew window
-     - 2.2
+     - 2.0
    * - ``sparse``
      - six slots at a repeat count of 2 and ``avg_count`` 2, each firing
        answered 190 cycles after it, a trigger inside every window and none
        after the last slot, so that every set drains without further input
        (DR-01, DR-06)
-     - 1.8
+     - 1.1
    * - ``decimation``
      - every decimation, gate and scale corners, dropped sets, settings
        written while running
-     - 1.4
+     - 1.1
    * - ``sequencer``
      - random triggers, hold-offs and window at their limits, loop and range,
        every element and crosstalk distance
-     - 4.9
+     - 5.0
    * - ``apb``
      - reset values of every register, ``FIRE_LATENCY`` included, field
        masks, refused accesses, sticky bits and ``irq``
-     - 0.3
+     - 0.2
    * - ``test_mode``
      - outputs held in test mode, a scan shift, and the return to functional
        operation
-     - 0.8
+     - 0.7
    * - ``gain``
      - gain curves with slopes and clamping, a realignment in mid-frame (SR-3)
-     - 0.5
+     - 0.4
    * - ``slot_mixing``
      - every averaging set holds the frames of one firing slot after a
        realignment (SR-1), and the review's cases SR-1b to SR-1g
-     - 1.7
+     - 1.6
+   * - ``lane_reset_unread``
+     - ``lane_rst_n1`` at eight release pointers and phases with lane 1 left
+       unread, at 80 and at 128 MHz, each followed by checked frames (see
+       Lane reset with a lane unread); fails on the 1.0 RTL
+     - 0.6
+   * - ``acq_run_stop``
+     - ``acq_run`` cleared in the last frame of a set, which still gives its
+       record, and no frame taken after it (SR-1h)
+     - 0.4
+   * - ``slot_writes``
+     - slot 0 written while armed, in its receive window and while its
+       arming waits for the repetition hold-off (SR-1h); fails on the 1.0
+       RTL
+     - 0.5
+   * - ``firing_80mhz``
+     - the first part of ``slot_mixing`` and its first ``acq_run`` case with
+       the core at 80 MHz (SR-1h)
+     - 0.7
+   * - ``double_firing``
+     - frames that see two firings, left out of ``FIRE_LATENCY``, and their
+       sets and skipped frames against the model
+     - 0.6
 
 The times are the simulator's wall-clock seconds for each run in the last
-sign-off bench check, 17.7 s together against the 40 s allowed. They vary
-by about a tenth from one check to the next with the load on the machine.
+sign-off bench check, 19.6 s together against the 40 s allowed. They vary
+from one check to the next with the load on the machine, by up to a third.
 
 Slot mixing
 ~~~~~~~~~~~
@@ -1586,6 +1609,72 @@ against the model and against the outcome that the interface gives for it.
 part, and bit 15 stays 0 in the workload run and in the part at ``avg_count``
 1.
 
+Run stop, slot writes and firing at 80 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three runs take the stimulus of the first part of ``slot_mixing`` for the
+cases of SR-1h that it leaves out. Each compares its records, header slot and
+fired flag included, ``SKIPPED_FRAMES`` and ``BROKEN_SETS`` with the model, and
+the model's sets with the outcome that the interface gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Outcome
+   * - ``acq_run_stop``
+     - ``acq_run`` cleared 100 cycles into the frame of the eighth firing,
+       the last of slot 1's set, then two more firings
+     - ``acq_active`` still 1 after the write, and two records (slots 0 and
+       1), none skipped or broken
+   * - ``slot_writes``
+     - slot 0 written while armed for its second firing and in the receive
+       window of its third, then its delays alone 20 cycles after the window
+       of its fifth firing, while a repetition hold-off of 600 cycles holds
+       its arming
+     - every arming shows the contents written before it, and four sets
+       (slots 0, 1, 0 and 1)
+   * - ``firing_80mhz``
+     - the core at 80 MHz, a trigger period of 540 cycles, ``rx_window`` 200
+       and a lane 2 reset in the frame of firing 10, then ``acq_run`` set 20
+       cycles into the window of slot 1's first firing
+     - sets of slots 0, 1, 1 and 0 with one frame skipped, then sets of slots
+       1 and 0
+
+At 80 MHz the 64 cycles for which the deskew holds a stray marker are 32 lane
+words, so the lane that carries it overflows as well and ``OVERFLOWS`` counts
+one more than in ``slot_mixing``. ``firing_80mhz`` therefore loses its frame
+to a lane reset instead.
+
+``slot_writes`` fails on the 1.0 RTL at the write of the delays::
+
+    slot 0 armed at edge 19886 with en 84c1 sel db6db6db6fff delay
+    f2cac5602da3652967bff63e, expected 84c1 db6db6db6fff 3f6fc0f9cbc268cac8b28796
+
+The sequencer reads a slot once when its arming check begins, and takes the
+data as stale after a host read of the table but not after a host write. A
+write that lands while the check waits for the hold-offs is therefore not
+seen, and the slot is armed with the delays that it held before, where the
+interface (Access outcomes) asks for the new contents from the next arming. A
+copy of the sequencer that also takes the data as stale after a host write
+passes the run. The finding is TB-2 of the design review.
+
+Frames with two firings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``double_firing`` uses the same stimulus with ``rx_window`` 320. The front end
+leaves out the frames of firings 5 and 13, the second of slot 1 in the first
+and second pass, and answers firings 6 and 14 after 20 and 250 cycles instead
+of 100. Both latencies keep to Front end timing in the interface, and both
+frames see two firings. The run requires ``FIRE_LATENCY`` to lie within
+L - 8 to L + 64 of the frames with one firing, where L is 100. It also
+requires each of the two frames to break slot 1's set and to be skipped with
+the rest of the pass, which leaves sets of slot 0 only, four frames skipped
+and two sets broken. The block reads 105 to 106 cycles. A copy of the deskew
+that takes every frame with a firing into ``FIRE_LATENCY`` reads 25 to 254 and
+fails the run, and every other run passes with it.
+
 Core reset with a lane unread
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1648,6 +1737,55 @@ walk over the eight steps, its check arms only about 75 lane cycles after the
 reset, and both registers read 0 at every step. The run then resets the core
 at 128 MHz and takes two frames, which must give records equal to the model.
 
+Lane reset with a lane unread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane reset clears only the write side. The read side keeps its release
+pointer P, and from the assertion on walks it one step per core cycle to the
+read pointer, which follows the write pointer back to 0. The walk takes about
+64 - P cycles, and the full check stays off through it as under Core reset with
+a lane unread. When the deskew holds the lane during the walk, the check never
+arms if the walk ends at a fill of 16 or more (design review TB-1).
+
+``lane_reset_unread`` takes each step like the last part of ``reset_lengths``,
+with ``lane_rst_n1`` in place of ``core_rst_n``. A core reset with acquisition
+stopped is followed by 128 + k words of lane 1 (k = 0 to 7), which leave its
+release pointer from two words before 0 (P = 62) to five past it, where the
+walks are longest. ``acq_run`` is then written, and ``lane_rst_n1`` is asserted
+for 100 ns at the next edge of lane 1 plus k eighths of a lane cycle, so lane 1
+is held from its rebase on. The eight steps run at 80 MHz and then at 128 MHz,
+and each clock ends with four frames at ``avg_count`` 2 that must give records
+equal to the model. At 80 MHz the compression of a set outlasts the next
+frame, so ``avg_count`` 1 would drop sets.
+
+``OVERFLOWS`` must be nonzero and ``STATUS`` bit 8 set 48 lane cycles after the
+release, at either clock:
+
+- by its n-th edge after the release, lane 1 has written at least n - 2
+  words, since the lane's reset synchronizer takes two edges;
+- the rebase comes at most three lane edges and seven core cycles after the
+  release (6.5 lane cycles at 80 MHz), so it passes over at most five words;
+- the timeout pops lane 1 at most once every 64 cycles, which is every 20.5
+  lane cycles at 128 MHz and every 32 at 80 MHz.
+
+Lane 1 therefore holds at least n - 8 - n / 20.5 words, 33 by n = 44, and the
+overflow reaches both registers within seven core cycles, under four lane
+cycles at 80 MHz. A copy of the lane buffer whose release pointer takes the
+read pointer at once while the lane is held counts the overflow 38 lane cycles
+after the release at both clocks, and passes the run.
+
+The run fails on the 1.0 RTL at all eight steps at 80 MHz and at the first two
+at 128 MHz (P = 62 and 63), with lines such as::
+
+    lane 1 unread after lane_rst_n1 at 80 MHz, step 0: no overflow counted 48
+    lane cycles after the release
+
+A probe of lane 1 showed the walk ending at a fill of 25 to 29 words at 80 MHz
+and of 17 and 16 words at 128 MHz with P at 62 and 63, after which the lane
+wrote up to 60 words without an overflow. With P from 0 to 5 at 128 MHz the
+walk ends at a fill below 16 and the check arms. The frames after each sweep
+give their records at both clocks.
+
 Mutants that no run catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1687,4 +1825,10 @@ The skip and break event register without reset (``break_event_q``) is loaded
 from the frame start, which the core reset holds at 0, so it is 0 after the
 first core clock edge inside the reset. The reset synchronizer keeps the core
 in reset for two edges after its release, so the register is 0 before the
-register file can take the event, whatever its start value.
+register file can take the event, whatever its start value. The register file
+takes the event only under the same synchronized reset, so no port can show
+the difference. A copy of the deskew with that register's reset removed passes
+every run, ``reset_lengths`` from eight random start states (Verilator seeds 1
+to 8) included. A register that kept its start value through the reset,
+instead of loading 0, is caught in two of those eight start states by the
+reset values that ``reset_lengths`` reads after the power-up.
