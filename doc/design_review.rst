@@ -3,8 +3,8 @@ Abraxas-ACQ design review
 
 The plan was reviewed against the requirements, the revised plan once more
 (SR-1 to SR-4), and the fix of SR-1 again (SR-1a to SR-1h). TB-1 was found
-while the reset runs were strengthened. This table keeps every finding with its
-fix and the test or run that covers it.
+while the reset runs were strengthened, and TB-2 by a bench run for SR-1h. This
+table keeps every finding with its fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,8 @@ fix and the test or run that covers it.
        programmed latency window and a count of frames with two or more
        firings are not built.
      - bench runs workload, sparse and slot_mixing (``FIRE_LATENCY`` within
-       L - 8 to L + 64 of the front end's latency); bench runs apb, resets
+       L - 8 to L + 64 of the front end's latency); bench run double_firing
+       (frames with two firings left out of it); bench runs apb, resets
        and reset_lengths (reset value)
    * - SR-1e
      - One slot fired in a loop with a repeat count below ``avg_count`` gives
@@ -239,9 +240,10 @@ fix and the test or run that covers it.
      - bench run slot_mixing (frames without firing after the sequencer
        stops, a firing at the run start, lost frames at ``avg_count`` 1);
        bench runs apb, resets and reset_lengths (reset values of the new
-       registers). A set completing after ``acq_run`` falls, slot writes
-       during a pass and firings at 80 MHz are not run. The floorplan check
-       of the next placement for the utilization
+       registers); bench runs acq_run_stop (a set completing after
+       ``acq_run`` falls), slot_writes (slot writes during a pass, see TB-2)
+       and firing_80mhz (firings at 80 MHz). The floorplan check of the next
+       placement for the utilization
    * - SR-2
      - An asynchronous core reset could move a macro input inside the macro's
        hold window and damage a stored word.
@@ -274,8 +276,9 @@ fix and the test or run that covers it.
        other lanes) can end the walk at a fill of 16 or more. With the core
        at 80 MHz a probe of lane 1 ended at 22 to 25 words, the full check
        never armed, and words beyond 32 overwrote the lane's storage without
-       an overflow. At 128 MHz the deskew's 64-cycle timeout pops the lane
-       back under 16 first.
+       an overflow. At 128 MHz the walk is shorter and mostly ends under 16,
+       but not where the release pointer stands one or two words before 0,
+       which makes the walk longest.
      - medium
      - Open. Within the interface's 16 words of lane skew the fill stays under
        32, so no word is lost in operation at either clock; a lane that runs
@@ -283,6 +286,19 @@ fix and the test or run that covers it.
        its fill has once fallen under 16. A fix arms the full check from the
        core's rebase instead of the fill, a change of the lane buffer after
        RTL freeze that is not made.
-     - not covered; the probe (a copy of reset_lengths with ``lane_rst_n1`` in
-       place of ``core_rst_n``) fails on the current RTL and is not in the
-       bench
+     - bench run lane_reset_unread, which fails on the 1.0 RTL at every step
+       at 80 MHz, and at 128 MHz where the release pointer stands one or two
+       words before 0, so that the walk back is longest
+   * - TB-2
+     - The sequencer reads a slot when its arming check begins and reads it
+       again only after a host read of the table. A host write to the slot
+       while the check waits for the hold-offs is not seen, and the slot is
+       armed with its old contents, where the interface asks for the new
+       contents from the next arming.
+     - low
+     - Open. A host writes a slot during its pass only by choice, and the
+       interface tells it to write while the sequencer is stopped or outside
+       its range. A fix reads the slot again after a host write to the table,
+       as after a read, a change of the sequencer after RTL freeze that is
+       not made.
+     - bench run slot_writes, which fails on the 1.0 RTL
