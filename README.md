@@ -51,7 +51,8 @@ each commit.
 | TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 16, check_tm2 |
 | power, workload at the typical corner | none | 127.4 mW | run 16, sign-off |
 
-Closed: every unit's RTL with the slot tags, the bench (12 runs, 18 s),
+Closed: every unit's RTL with the slot tags, the bench (17 runs, 20 s, two
+of which fail on the 1.0 RTL as listed below),
 coverage (99.2% of lines, 99.0% of branches), mutants (27 of 30, and 19 of 20
 in control logic), placement on the designed floorplan and the frozen
 outline, 20 scan chains shifted in simulation, the core_clk trunk of
@@ -68,16 +69,16 @@ views read alone (`make check_views`), and the project's own checks. Open:
 - A lane's full check can stay disarmed after a lane reset when the deskew
   holds that lane's words during the release pointer's walk back (design
   review TB-1). Within the interface's 16 words of lane skew no word is lost;
-  the fix is not made. The bench probe that shows it is not in the bench.
+  the fix is not made. The bench run lane_reset_unread fails on it at 80 MHz,
+  and at 128 MHz where the release pointer stands one or two words before 0.
+- A slot written while its arming waits for the hold-offs is armed with its
+  old contents (design review TB-2); the bench run slot_writes fails on it.
 - With `avg_count` above 1, a lane error or a lost frame leaves the rest of
-  that slot's pass without records (design review SR-1b). Three cases of
-  SR-1h are not run: a set completing after `acq_run` falls, a slot written
-  during its pass, and firing with the core at 80 MHz.
+  that slot's pass without records (design review SR-1b).
 - Four mutants survive: a gain-fetch clock-gate clock inverted, bit 14 of the
   not-ready count, which no frame can reach, the skip and break event register
   without reset, and the saturation of the skipped-frame count, which needs
-  65,535 skipped frames (specification, Verification). A fault that makes
-  `FIRE_LATENCY` count frames with two firings is not caught either. The
+  65,535 skipped frames (specification, Verification). The
   reset_lengths run catches a lane buffer's release pointer without reset; to
   do so it sets `acq_run` before the wait that the interface asks of the host
   after `core_rst_n`, which the specification explains.
