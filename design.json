@@ -55,12 +55,7 @@
       "+test=apb +verilator+error+limit+100000",
       "+test=test_mode +verilator+error+limit+100000",
       "+test=gain +verilator+error+limit+100000",
-      "+test=slot_mixing +verilator+error+limit+100000",
-      "+test=lane_reset_unread +verilator+error+limit+100000",
-      "+test=acq_run_stop +verilator+error+limit+100000",
-      "+test=slot_writes +verilator+error+limit+100000",
-      "+test=firing_80mhz +verilator+error+limit+100000",
-      "+test=double_firing +verilator+error+limit+100000"
+      "+test=slot_mixing +verilator+error+limit+100000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1496,6 +1496,7 @@ module abraxas_acq_tb;
     send_frames(12, 0);
     stop_run(1);
     if (run_records != 6) fail($sformatf("%0d records of 6 at one sample per core cycle", run_records));
+    part_firing_80mhz();
   endtask
 
   // an APB write that presetn interrupts, then an access in the first cycle after presetn ends
@@ -1908,17 +1909,6 @@ module abraxas_acq_tb;
     if (run_records != 2) fail($sformatf("%0d records of 2 after the lane reset sweep", run_records));
   endtask
 
-  task automatic test_lane_reset_unread();
-    power_on_reset(500.0, 500.0, 500.0);
-    read_id();
-    basic_setup(1);
-    lane_skew = '{0, 3, 1, 2};
-    sweep_lane_reset_overflow(8, 12.5);
-    frames_after_sweep();
-    sweep_lane_reset_overflow(8, 7.8125);
-    frames_after_sweep();
-  endtask
-
   task automatic test_reset_lengths();
     acq_settings_t c;
     frame_plan p;
@@ -2006,6 +1996,12 @@ module abraxas_acq_tb;
     sweep_lane_reset(12, 1);
     sweep_core_reset(8);
     sweep_core_reset_overflow(8);
+
+    // the same with lane_rst_n1 in place of core_rst_n, at 80 and at 128 MHz
+    sweep_lane_reset_overflow(8, 12.5);
+    frames_after_sweep();
+    sweep_lane_reset_overflow(8, 7.8125);
+    frames_after_sweep();
   endtask
 
   // a frame whose lane l runs at 50 MHz from word 40 on, long enough to overflow
@@ -2352,14 +2348,14 @@ module abraxas_acq_tb;
     stop_run(1);
     expect_model("acq_run set in the window of a later firing", '{0}, 3, 0);
     check_sequencer_counts("slot mixing");
+    part_acq_run_stop();
   endtask
 
   // slots 0 and 1 at a repeat count of 4 in a loop, each firing answered 100
   // cycles after it
   task automatic slot_pair_setup(int window, int holdoff);
-    power_on_reset(500.0, 500.0, 500.0);
-    read_id();
-    basic_setup(0);
+    apb_write(CTRL, 32'h0);
+    wait_status_clear(1, 20);
     write_slot(0, random_slot(8, 4));
     write_slot(1, random_slot(72, 4));
     frontend_latency = 100;
@@ -2374,7 +2370,7 @@ module abraxas_acq_tb;
 
   // acq_run cleared in the last frame of slot 1's set: the set completes and
   // is written, and the frames of the two firings after it are not taken
-  task automatic test_acq_run_stop();
+  task automatic part_acq_run_stop();
     acq_settings_t c;
     int last;
     slot_pair_setup(300, 400);
@@ -2403,7 +2399,7 @@ module abraxas_acq_tb;
   // window of its third, then only its delays while it waits for its
   // hold-off in the next pass: each arming must take the contents written
   // before it, and each pass still forms one set of slot 0
-  task automatic test_slot_writes();
+  task automatic part_slot_writes();
     acq_settings_t c;
     bit [127:0] slot;
     slot_pair_setup(300, 600);
@@ -2440,7 +2436,7 @@ module abraxas_acq_tb;
   // the first part of slot_mixing with the core at 80 MHz; a lane reset
   // stands in for the stray marker, because at 80 MHz the 64 cycles that a
   // held marker waits are 32 lane words and overflow its lane as well
-  task automatic test_firing_80mhz();
+  task automatic part_firing_80mhz();
     acq_settings_t c;
     slot_pair_setup(200, 400);
     c = make_settings(4, 3);
@@ -2480,7 +2476,7 @@ module abraxas_acq_tb;
   // the front end leaves out the frames of firings 5 and 13, and answers the
   // next firing 20 and 250 cycles after it instead of 100, so that frames
   // with two firings lie far outside the latency of the others
-  task automatic test_double_firing();
+  task automatic part_double_firing();
     acq_settings_t c;
     bit [31:0] data;
     slot_pair_setup(320, 400);
@@ -2506,6 +2502,8 @@ module abraxas_acq_tb;
                      data[31:16]));
     stop_run(1);
     expect_model("frames of firings 5 and 13 left out", '{0, 0, 0}, 4, 2);
+    frontend_left_out.delete();
+    frontend_latency_of.delete();
   endtask
 
   // DR-01 and DR-06: the front end answers each firing long after it, with
@@ -2541,6 +2539,7 @@ module abraxas_acq_tb;
     wait_status_clear(1, 50);
     stop_run(1);
     if (run_records != 6) fail($sformatf("%0d records of 6", run_records));
+    part_double_firing();
   endtask
 
   task automatic test_decimation();
@@ -2953,6 +2952,10 @@ module abraxas_acq_tb;
     core_rst_n = 1;
     repeat (6) @(posedge pclk);
     check_reset_values("after core_rst_n");
+
+    // slot writes during a pass, with frames answering the firings
+    basic_setup(0);
+    part_slot_writes();
   endtask
 
   task automatic test_test_mode();
@@ -3108,15 +3111,11 @@ module abraxas_acq_tb;
       "workload": watchdog_us = 400.0;
       "capacity": begin
         core_period = 12.5;
-        watchdog_us = 300.0;
+        watchdog_us = 900.0;
       end
       "sequencer": watchdog_us = 3500.0;
       "reset_lengths": watchdog_us = 2000.0;
       "slot_mixing": watchdog_us = 1500.0;
-      "firing_80mhz": begin
-        core_period = 12.5;
-        watchdog_us = 1000.0;
-      end
       default: watchdog_us = 1200.0;
     endcase
     fire_log = new(core_period);
@@ -3134,11 +3133,6 @@ module abraxas_acq_tb;
       "test_mode": test_test_mode();
       "gain": test_gain();
       "slot_mixing": test_slot_mixing();
-      "lane_reset_unread": test_lane_reset_unread();
-      "acq_run_stop": test_acq_run_stop();
-      "slot_writes": test_slot_writes();
-      "firing_80mhz": test_firing_80mhz();
-      "double_firing": test_double_firing();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
