@@ -1460,12 +1460,13 @@ with ``rx_window`` set by Front end timing in the interface.
        each (see Throughput)
      - 0.7
    * - ``capacity``
-     - one sample per core cycle at 80 MHz, every frame taken whole
-     - 0.5
+     - one sample per core cycle at 80 MHz, every frame taken whole, then
+       firing at 80 MHz (see Run stop, slot writes and firing at 80 MHz)
+     - 1.2
    * - ``resets``
      - ``presetn`` in mid-traffic and inside a write, each lane reset alone,
        ``core_rst_n`` in the middle of a record, memories kept
-     - 0.8
+     - 1.0
    * - ``reset_lengths``
      - from a random start state, every reset at its minimum length alone and
        together with every register's reset value read after the first, at
@@ -1473,8 +1474,10 @@ with ``rx_window`` set by Front end timing in the interface.
        ``core_rst_n`` at twelve and eight points over three lane cycles of
        mid-frame traffic, each followed by checked frames, and ``core_rst_n``
        at eight release pointers of lane 1 with that lane left unread until it
-       overflows (see Core reset with a lane unread)
-     - 2.7
+       overflows (see Core reset with a lane unread), and the same with
+       ``lane_rst_n1`` at 80 and at 128 MHz (see Lane reset with a lane
+       unread); fails on the 1.0 RTL
+     - 3.0
    * - ``lane_errors``
      - 16 words of skew, lost and stray markers, a frame cut short, an
        overflow on every lane, a lane reset at every word of the skew window
@@ -1483,20 +1486,22 @@ with ``rx_window`` set by Front end timing in the interface.
      - six slots at a repeat count of 2 and ``avg_count`` 2, each firing
        answered 190 cycles after it, a trigger inside every window and none
        after the last slot, so that every set drains without further input
-       (DR-01, DR-06)
-     - 1.1
+       (DR-01, DR-06), then frames that see two firings (see Frames with two
+       firings)
+     - 1.5
    * - ``decimation``
      - every decimation, gate and scale corners, dropped sets, settings
        written while running
-     - 1.1
+     - 1.0
    * - ``sequencer``
      - random triggers, hold-offs and window at their limits, loop and range,
        every element and crosstalk distance
-     - 5.0
+     - 4.9
    * - ``apb``
      - reset values of every register, ``FIRE_LATENCY`` included, field
-       masks, refused accesses, sticky bits and ``irq``
-     - 0.2
+       masks, refused accesses, sticky bits and ``irq``, then slot writes
+       during a pass; fails on the 1.0 RTL
+     - 0.8
    * - ``test_mode``
      - outputs held in test mode, a scan shift, and the return to functional
        operation
@@ -1506,34 +1511,14 @@ with ``rx_window`` set by Front end timing in the interface.
      - 0.4
    * - ``slot_mixing``
      - every averaging set holds the frames of one firing slot after a
-       realignment (SR-1), and the review's cases SR-1b to SR-1g
-     - 1.6
-   * - ``lane_reset_unread``
-     - ``lane_rst_n1`` at eight release pointers and phases with lane 1 left
-       unread, at 80 and at 128 MHz, each followed by checked frames (see
-       Lane reset with a lane unread); fails on the 1.0 RTL
-     - 0.6
-   * - ``acq_run_stop``
-     - ``acq_run`` cleared in the last frame of a set, which still gives its
-       record, and no frame taken after it (SR-1h)
-     - 0.4
-   * - ``slot_writes``
-     - slot 0 written while armed, in its receive window and while its
-       arming waits for the repetition hold-off (SR-1h); fails on the 1.0
-       RTL
-     - 0.5
-   * - ``firing_80mhz``
-     - the first part of ``slot_mixing`` and its first ``acq_run`` case with
-       the core at 80 MHz (SR-1h)
-     - 0.7
-   * - ``double_firing``
-     - frames that see two firings, left out of ``FIRE_LATENCY``, and their
-       sets and skipped frames against the model
-     - 0.6
+       realignment (SR-1), the review's cases SR-1b to SR-1g, and
+       ``acq_run`` cleared in the last frame of a set (SR-1h)
+     - 1.7
 
 The times are the simulator's wall-clock seconds for each run in the last
-sign-off bench check, 19.6 s together against the 40 s allowed. They vary
-from one check to the next with the load on the machine, by up to a third.
+sign-off bench check, 19.0 s together against the 40 s allowed. They vary
+from one check to the next with the load on the machine, and one check on a
+busy machine took 27.7 s.
 
 Slot mixing
 ~~~~~~~~~~~
@@ -1612,7 +1597,7 @@ part, and bit 15 stays 0 in the workload run and in the part at ``avg_count``
 Run stop, slot writes and firing at 80 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three runs take the stimulus of the first part of ``slot_mixing`` for the
+Three parts take the stimulus of the first part of ``slot_mixing`` for the
 cases of SR-1h that it leaves out. Each compares its records, header slot and
 fired flag included, ``SKIPPED_FRAMES`` and ``BROKEN_SETS`` with the model, and
 the model's sets with the outcome that the interface gives.
@@ -1623,19 +1608,19 @@ the model's sets with the outcome that the interface gives.
    * - Run
      - Stimulus
      - Outcome
-   * - ``acq_run_stop``
+   * - ``slot_mixing``
      - ``acq_run`` cleared 100 cycles into the frame of the eighth firing,
        the last of slot 1's set, then two more firings
      - ``acq_active`` still 1 after the write, and two records (slots 0 and
        1), none skipped or broken
-   * - ``slot_writes``
+   * - ``apb``
      - slot 0 written while armed for its second firing and in the receive
        window of its third, then its delays alone 20 cycles after the window
        of its fifth firing, while a repetition hold-off of 600 cycles holds
        its arming
      - every arming shows the contents written before it, and four sets
        (slots 0, 1, 0 and 1)
-   * - ``firing_80mhz``
+   * - ``capacity``
      - the core at 80 MHz, a trigger period of 540 cycles, ``rx_window`` 200
        and a lane 2 reset in the frame of firing 10, then ``acq_run`` set 20
        cycles into the window of slot 1's first firing
@@ -1644,13 +1629,13 @@ the model's sets with the outcome that the interface gives.
 
 At 80 MHz the 64 cycles for which the deskew holds a stray marker are 32 lane
 words, so the lane that carries it overflows as well and ``OVERFLOWS`` counts
-one more than in ``slot_mixing``. ``firing_80mhz`` therefore loses its frame
-to a lane reset instead.
+one more than in ``slot_mixing``. The part in ``capacity`` therefore loses its
+frame to a lane reset instead.
 
-``slot_writes`` fails on the 1.0 RTL at the write of the delays::
+The part in ``apb`` fails on the 1.0 RTL at the write of the delays::
 
-    slot 0 armed at edge 19886 with en 84c1 sel db6db6db6fff delay
-    f2cac5602da3652967bff63e, expected 84c1 db6db6db6fff 3f6fc0f9cbc268cac8b28796
+    slot 0 armed at edge 32407 with en a575 sel db6db6db6fff delay
+    2f62bcf11c632d18e85b7f7e, expected a575 db6db6db6fff 19ad6abddb9546cc1f840297
 
 The sequencer reads a slot once when its arming check begins, and takes the
 data as stale after a host read of the table but not after a host write. A
@@ -1658,22 +1643,22 @@ write that lands while the check waits for the hold-offs is therefore not
 seen, and the slot is armed with the delays that it held before, where the
 interface (Access outcomes) asks for the new contents from the next arming. A
 copy of the sequencer that also takes the data as stale after a host write
-passes the run. The finding is TB-2 of the design review.
+passes ``apb``. The finding is TB-2 of the design review.
 
 Frames with two firings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``double_firing`` uses the same stimulus with ``rx_window`` 320. The front end
-leaves out the frames of firings 5 and 13, the second of slot 1 in the first
-and second pass, and answers firings 6 and 14 after 20 and 250 cycles instead
-of 100. Both latencies keep to Front end timing in the interface, and both
-frames see two firings. The run requires ``FIRE_LATENCY`` to lie within
+The last part of ``sparse`` uses the same stimulus with ``rx_window`` 320.
+The front end leaves out the frames of firings 5 and 13, the second of slot 1
+in the first and second pass, and answers firings 6 and 14 after 20 and 250
+cycles instead of 100. Both latencies keep to Front end timing in the interface, and both
+frames see two firings. The part requires ``FIRE_LATENCY`` to lie within
 L - 8 to L + 64 of the frames with one firing, where L is 100. It also
 requires each of the two frames to break slot 1's set and to be skipped with
 the rest of the pass, which leaves sets of slot 0 only, four frames skipped
-and two sets broken. The block reads 105 to 106 cycles. A copy of the deskew
-that takes every frame with a firing into ``FIRE_LATENCY`` reads 25 to 254 and
-fails the run, and every other run passes with it.
+and two sets broken. The block reads 104 to 105 cycles. A copy of the deskew
+that takes every frame with a firing into ``FIRE_LATENCY`` reads 24 to 256 and
+fails ``sparse``, and every other run passes with it.
 
 Core reset with a lane unread
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1718,8 +1703,8 @@ once, which zero-delay simulation cannot show.
 
 A lane is left unread only while ``acq_run`` is 1 and the lane's head is a
 marker that the other lanes do not match, and then only until the timeout of
-64 cycles pops it. The ``reset_lengths`` run therefore ends with eight steps
-in which lane 1 sends only markers and the core runs at 80 MHz, the clock of
+64 cycles pops it. The ``reset_lengths`` run therefore has eight steps in
+which lane 1 sends only markers and the core runs at 80 MHz, the clock of
 the capacity run. Each step first resets the core with acquisition stopped and
 lets lane 1 deliver 134 + k words (k = 0 to 7), so that its pointers go round
 twice and the release pointer stands k + 1 words past 0. The step then asserts
@@ -1747,7 +1732,7 @@ read pointer, which follows the write pointer back to 0. The walk takes about
 a lane unread. When the deskew holds the lane during the walk, the check never
 arms if the walk ends at a fill of 16 or more (design review TB-1).
 
-``lane_reset_unread`` takes each step like the last part of ``reset_lengths``,
+The last part of ``reset_lengths`` takes each step like the part before it,
 with ``lane_rst_n1`` in place of ``core_rst_n``. A core reset with acquisition
 stopped is followed by 128 + k words of lane 1 (k = 0 to 7), which leave its
 release pointer from two words before 0 (P = 62) to five past it, where the
@@ -1772,19 +1757,20 @@ Lane 1 therefore holds at least n - 8 - n / 20.5 words, 33 by n = 44, and the
 overflow reaches both registers within seven core cycles, under four lane
 cycles at 80 MHz. A copy of the lane buffer whose release pointer takes the
 read pointer at once while the lane is held counts the overflow 38 lane cycles
-after the release at both clocks, and passes the run.
+after the release at both clocks, and passes ``reset_lengths``.
 
-The run fails on the 1.0 RTL at all eight steps at 80 MHz and at the first two
-at 128 MHz (P = 62 and 63), with lines such as::
+The part fails on the 1.0 RTL at all eight steps at 80 MHz and at the first at
+128 MHz (P = 62), with lines such as::
 
     lane 1 unread after lane_rst_n1 at 80 MHz, step 0: no overflow counted 48
     lane cycles after the release
 
 A probe of lane 1 showed the walk ending at a fill of 25 to 29 words at 80 MHz
-and of 17 and 16 words at 128 MHz with P at 62 and 63, after which the lane
-wrote up to 60 words without an overflow. With P from 0 to 5 at 128 MHz the
-walk ends at a fill below 16 and the check arms. The frames after each sweep
-give their records at both clocks.
+and of 17 words at 128 MHz with P at 62, after which the lane wrote up to 59
+words without an overflow. With P from 63 to 5 at 128 MHz the walk ends at a
+fill below 16 and the check arms, although P = 63 failed too at another phase
+of the lane clock. The frames after each sweep give their records at both
+clocks.
 
 Mutants that no run catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
