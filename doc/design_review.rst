@@ -198,8 +198,8 @@ table keeps every finding with its fix and the test or run that covers it.
        programmed latency window and a count of frames with two or more
        firings are not built.
      - bench runs workload, sparse and slot_mixing (``FIRE_LATENCY`` within
-       L - 8 to L + 64 of the front end's latency); bench run double_firing
-       (frames with two firings left out of it); bench runs apb, resets
+       L - 8 to L + 64 of the front end's latency, and in sparse frames
+       with two firings left out of it); bench runs apb, resets
        and reset_lengths (reset value)
    * - SR-1e
      - One slot fired in a loop with a repeat count below ``avg_count`` gives
@@ -240,9 +240,9 @@ table keeps every finding with its fix and the test or run that covers it.
      - bench run slot_mixing (frames without firing after the sequencer
        stops, a firing at the run start, lost frames at ``avg_count`` 1);
        bench runs apb, resets and reset_lengths (reset values of the new
-       registers); bench runs acq_run_stop (a set completing after
-       ``acq_run`` falls), slot_writes (slot writes during a pass, see TB-2)
-       and firing_80mhz (firings at 80 MHz). The floorplan check of the next
+       registers); bench runs slot_mixing (a set completing after
+       ``acq_run`` falls), apb (slot writes during a pass, see TB-2) and
+       capacity (firings at 80 MHz). The floorplan check of the next
        placement for the utilization
    * - SR-2
      - An asynchronous core reset could move a macro input inside the macro's
@@ -286,9 +286,10 @@ table keeps every finding with its fix and the test or run that covers it.
        its fill has once fallen under 16. A fix arms the full check from the
        core's rebase instead of the fill, a change of the lane buffer after
        RTL freeze that is not made.
-     - bench run lane_reset_unread, which fails on the 1.0 RTL at every step
-       at 80 MHz, and at 128 MHz where the release pointer stands one or two
-       words before 0, so that the walk back is longest
+     - bench run reset_lengths (lane reset with a lane unread), which fails
+       on the 1.0 RTL at every step at 80 MHz, and at 128 MHz where the
+       release pointer stands one or two words before 0, so that the walk
+       back is longest
    * - TB-2
      - The sequencer reads a slot when its arming check begins and reads it
        again only after a host read of the table. A host write to the slot
@@ -301,4 +302,4 @@ table keeps every finding with its fix and the test or run that covers it.
        its range. A fix reads the slot again after a host write to the table,
        as after a read, a change of the sequencer after RTL freeze that is
        not made.
-     - bench run slot_writes, which fails on the 1.0 RTL
+     - bench run apb (slot writes during a pass), which fails on the 1.0 RTL
