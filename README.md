@@ -51,7 +51,7 @@ each commit.
 | TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 16, check_tm2 |
 | power, workload at the typical corner | none | 127.4 mW | run 16, sign-off |
 
-Closed: every unit's RTL with the slot tags, the bench (17 runs, 20 s, two
+Closed: every unit's RTL with the slot tags, the bench (12 runs, 19 s, two
 of which fail on the 1.0 RTL as listed below),
 coverage (99.2% of lines, 99.0% of branches), mutants (27 of 30, and 19 of 20
 in control logic), placement on the designed floorplan and the frozen
@@ -69,10 +69,10 @@ views read alone (`make check_views`), and the project's own checks. Open:
 - A lane's full check can stay disarmed after a lane reset when the deskew
   holds that lane's words during the release pointer's walk back (design
   review TB-1). Within the interface's 16 words of lane skew no word is lost;
-  the fix is not made. The bench run lane_reset_unread fails on it at 80 MHz,
-  and at 128 MHz where the release pointer stands one or two words before 0.
+  the fix is not made. The bench run reset_lengths fails on it at 80 MHz, and
+  at 128 MHz where the release pointer stands one or two words before 0.
 - A slot written while its arming waits for the hold-offs is armed with its
-  old contents (design review TB-2); the bench run slot_writes fails on it.
+  old contents (design review TB-2); the bench run apb fails on it.
 - With `avg_count` above 1, a lane error or a lost frame leaves the rest of
   that slot's pass without records (design review SR-1b).
 - Four mutants survive: a gain-fetch clock-gate clock inverted, bit 14 of the
