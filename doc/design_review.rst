@@ -3,8 +3,10 @@ Abraxas-ACQ design review
 
 The plan was reviewed against the requirements, the revised plan once more
 (SR-1 to SR-4), and the fix of SR-1 again (SR-1a to SR-1h). TB-1 was found
-while the reset runs were strengthened, and TB-2 by a bench run for SR-1h. This
-table keeps every finding with its fix and the test or run that covers it.
+while the reset runs were strengthened, and TB-2 by a bench run for SR-1h.
+The fixes of both, made in release 1.1, were each reviewed before the RTL
+change (TB-1a to TB-1d, TB-2a to TB-2e). This table keeps every finding with
+its fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -280,16 +282,52 @@ table keeps every finding with its fix and the test or run that covers it.
        but not where the release pointer stands one or two words before 0,
        which makes the walk longest.
      - medium
-     - Open. Within the interface's 16 words of lane skew the fill stays under
-       32, so no word is lost in operation at either clock; a lane that runs
-       faster than its neighbors after such a reset can overflow unseen until
-       its fill has once fallen under 16. A fix arms the full check from the
-       core's rebase instead of the fill, a change of the lane buffer after
-       RTL freeze that is not made.
+     - Fixed in release 1.1. While the lane is in reset the core holds its
+       release pointer at 0, which the lane's synchronizer, held in the same
+       reset, never samples, and the full check arms after the three settle
+       bits. The overflow rule holds from the eighth lane edge after the
+       reset rises (interface, Lane errors).
      - bench run reset_lengths (lane reset with a lane unread), which fails
        on the 1.0 RTL at every step at 80 MHz, and at 128 MHz where the
        release pointer stands one or two words before 0, so that the walk
-       back is longest
+       back is longest; the lane deskew unit bench (release pointer at 0
+       through every lane reset)
+   * - TB-1a
+     - The fix makes the release pointer's Gray code jump to 0 in one step,
+       which the lane deskew unit bench reported as a jump of the read pointer
+       (lane 3, seeds 1 to 3).
+     - medium
+     - The unit bench allows a jump only while the lane's synchronized reset
+       is low, and checks that the pointer stands at 0 through the reset.
+     - lane deskew unit bench, which fails on the 1.0 RTL (8 errors a seed)
+       and on the fix without the hold
+   * - TB-1b
+     - No bench run failed without the hold: a variant that only rearms the
+       full check passes the unread-lane probe but loses words with 21 held,
+       after a reset that leaves the release pointer walking from its old
+       value.
+     - medium
+     - The unit bench's check of the pointer in reset catches the variant on
+       every seed (on seed 3 only that check).
+     - lane deskew unit bench
+   * - TB-1c
+     - The specification's section on a core reset with a lane unread
+       described the 1.0 walk as the behaviour. The release pointer's reset
+       mutant no longer changes any port, since the hold clears the pointer
+       at every core reset as well.
+     - low
+     - The section names the 1.0 behaviour as such, and the mutant's
+       survival is explained under Mutants that no run catches.
+     - specification, Verification
+   * - TB-1d
+     - The specification said that the release pointer lags the read side by
+       the crossing delay at most, and that every word arriving at a fill of
+       32 is reported. After a flush or a rebase it lags by the walk too, and
+       only the first word of an episode is reported.
+     - low
+     - Reworded in the specification and the interface. The conclusion, a
+       fill never below the words held, stands.
+     - specification, Lane buffer
    * - TB-2
      - The sequencer reads a slot when its arming check begins and reads it
        again only after a host read of the table. A host write to the slot
@@ -297,9 +335,49 @@ table keeps every finding with its fix and the test or run that covers it.
        armed with its old contents, where the interface asks for the new
        contents from the next arming.
      - low
-     - Open. A host writes a slot during its pass only by choice, and the
-       interface tells it to write while the sequencer is stopped or outside
-       its range. A fix reads the slot again after a host write to the table,
-       as after a read, a change of the sequencer after RTL freeze that is
-       not made.
-     - bench run apb (slot writes during a pass), which fails on the 1.0 RTL
+     - Fixed in release 1.1. A host write to the slot under check marks the
+       slot invalid from the cycle after the write is done, also over a slot
+       read in flight, and the slot is read again. Host reads and writes to
+       other slots behave as in 1.0.
+     - bench run apb (slot writes during a pass), which fails on the 1.0 RTL;
+       the sequencer unit bench (writes at r+1 to r+3 after a slot read and
+       under a running hold-off)
+   * - TB-2a
+     - A first fix re-read the slot after every write by passing writes down
+       the host read pipeline; a read requested in the cycle of a write's
+       done then got a second done with stale data (sequencer unit bench,
+       26 errors).
+     - medium
+     - The write is recognised from ``host_done`` with the write flag, and
+       the read pipeline is as in 1.0.
+     - sequencer unit bench
+   * - TB-2b
+     - The first fix re-read after writes to any slot and invalidated on host
+       reads a cycle earlier, which delayed arming by up to 6 cycles beyond
+       the unit bench's limit.
+     - low
+     - Only a write to the slot under check forces the read, and reads keep
+       1.0's invalidation.
+     - sequencer unit bench (arming within 6 cycles after writes to another
+       slot and after reads)
+   * - TB-2c
+     - The specification claimed that 1.0 could arm with a host read's word
+       two cycles after a slot read. A simulation of 1.0 refuted it: the word
+       arrives in the cycle in which the slot is invalid.
+     - low
+     - The claim is removed.
+     - review simulation of the 1.0 sequencer (52 such grants)
+   * - TB-2d
+     - No unit test covered TB-2: the sequencer unit bench passed on 1.0.
+     - medium
+     - The unit bench writes the slot under check at r+1 to r+3 after a slot
+       read and under a running hold-off, and compares the armed outputs.
+     - sequencer unit bench, which fails on the 1.0 RTL (118 to 128 errors a
+       seed) and on the first fix
+   * - TB-2e
+     - A slot takes four 32-bit writes, and an arming between them fires a
+       mix of old and new words, which the interface's row did not say.
+     - low
+     - The interface says that each word is fired from the first arming
+       after its write completes.
+     - interface, Access outcomes

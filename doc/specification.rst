@@ -1741,7 +1741,8 @@ not apply. Started after that wait, lane 1 would be read until then and the
 walk would end at a fill of about 16. Lane 1 is then read only at each
 timeout, once every 64 core cycles, and holds 32 words within about 40 lane
 cycles of the reset. After 56 lane cycles the run requires ``OVERFLOWS`` to be
-nonzero and STATUS bit 8 to be set. With the release pointer's reset removed,
+nonzero and STATUS bit 8 to be set. On the 1.0 RTL, with the release
+pointer's reset removed,
 a copy of the lane buffer shows a fill of 28 to 32 words at the end of the
 walk over the eight steps, its check arms only about 75 lane cycles after the
 reset, and both registers read 0 at every step. The run then resets the core
@@ -1843,3 +1844,11 @@ every run, ``reset_lengths`` from eight random start states (Verilator seeds 1
 to 8) included. A register that kept its start value through the reset,
 instead of loading 0, is caught in two of those eight start states by the
 reset values that ``reset_lengths`` reads after the power-up.
+
+From release 1.1 a lane buffer's release pointer without its asynchronous
+reset changes no port either, as long as the core clock runs through the
+reset, which the minimum reset length ensures. A core reset also resets every
+lane's write side, so the lane-in-reset flag is set and the pointer is held at
+0 at the next core edge, as after a lane reset (design review TB-1c). Release
+1.0's reset_lengths steps, which killed that mutant on the 1.0 RTL, stay in
+the run for the overflow rule.
