@@ -12,7 +12,9 @@ import argparse
 import fnmatch
 import hashlib
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 sys.setrecursionlimit(200000)
@@ -116,6 +118,23 @@ class Expression:
             return ('const', int(token))
         return ('pin', token)
 
+    def build(self, literal, aig, node=None):
+        node = self.tree if node is None else node
+        kind = node[0]
+        if kind == 'pin':
+            return literal(node[1])
+        if kind == 'const':
+            return node[1]
+        if kind == 'not':
+            return self.build(literal, aig, node[1]) ^ 1
+        left = self.build(literal, aig, node[1])
+        right = self.build(literal, aig, node[2])
+        if kind == 'and':
+            return aig.conj(left, right)
+        if kind == 'or':
+            return aig.disj(left, right)
+        return aig.xor(left, right)
+
     def evaluate(self, values, mask, node=None):
         node = self.tree if node is None else node
         kind = node[0]
@@ -132,6 +151,64 @@ class Expression:
         if kind == 'or':
             return left | right
         return left ^ right
+
+
+class Aig:
+    """An and-inverter graph with structural hashing, written as binary AIGER for ABC."""
+
+    def __init__(self):
+        self.nodes = []
+        self.inputs = {}
+        self.table = {}
+
+    def input(self, name):
+        if name not in self.inputs:
+            self.nodes.append(None)
+            self.inputs[name] = 2 * len(self.nodes)
+        return self.inputs[name]
+
+    def conj(self, left, right):
+        if left > right:
+            left, right = right, left
+        if left == 0 or left == (right ^ 1):
+            return 0
+        if left == 1 or left == right:
+            return right
+        key = (left, right)
+        if key not in self.table:
+            self.nodes.append(key)
+            self.table[key] = 2 * len(self.nodes)
+        return self.table[key]
+
+    def disj(self, left, right):
+        return self.conj(left ^ 1, right ^ 1) ^ 1
+
+    def xor(self, left, right):
+        return self.disj(self.conj(left, right ^ 1), self.conj(left ^ 1, right))
+
+    def write(self, path, outputs):
+        # AIGER numbers the inputs first and then the gates, each after its fan-in
+        inputs = [index for index, node in enumerate(self.nodes) if node is None]
+        gates = [index for index, node in enumerate(self.nodes) if node is not None]
+        number = {0: 0}
+        for position, index in enumerate(inputs + gates):
+            number[2 * (index + 1)] = 2 * (position + 1)
+
+        def literal(value):
+            return number[value & ~1] | (value & 1)
+
+        with open(path, 'wb') as stream:
+            stream.write(f'aig {len(self.nodes)} {len(inputs)} 0 {len(outputs)} {len(gates)}\n'.encode())
+            for value in outputs:
+                stream.write(f'{literal(value)}\n'.encode())
+            for index in gates:
+                lhs = number[2 * (index + 1)]
+                high, low = sorted((literal(operand) for operand in self.nodes[index]), reverse=True)
+                for delta in (lhs - high, high - low):
+                    while delta & ~0x7f:
+                        stream.write(bytes([(delta & 0x7f) | 0x80]))
+                        delta >>= 7
+                    stream.write(bytes([delta]))
 
 
 PATTERNS = 4096
@@ -216,6 +293,7 @@ class Design:
         self.functions = functions
         self.expressions = {}
         self.values = {}
+        self.literals = {}
         self.sequential = sequential
         self.driver = {}
         self.loads = defaultdict(list)
@@ -300,6 +378,31 @@ class Design:
         self.values[net] = result
         return result
 
+    def literal(self, net, aig):
+        """The net in an and-inverter graph, with registers, macros and ports as its inputs."""
+        if net in self.literals:
+            return self.literals[net]
+        source = self.driver.get(net)
+        if source is None:
+            result = 0
+        elif source[0] == 'port':
+            result = aig.input('port ' + source[1])
+        else:
+            name, pin_name = source
+            master, pins = self.cells[name]
+            if self.holds_state(master):
+                if pin_name == 'Q_N':
+                    result = aig.input(f'state {register_key(name)} Q') ^ 1
+                else:
+                    result = aig.input(f'state {register_key(name)} {pin_name}')
+            else:
+                key = (master, pin_name)
+                if key not in self.expressions:
+                    self.expressions[key] = Expression(self.functions[master][pin_name])
+                result = self.expressions[key].build(lambda pin: self.literal(pins[pin], aig), aig)
+        self.literals[net] = result
+        return result
+
     def endpoints(self):
         """Input pins of every register, clock gate and macro, and every output port, with their nets."""
         points = {}
@@ -341,6 +444,7 @@ def main():
     parser.add_argument('--unit', action='append', required=True,
                         help='instances whose RTL changed, as a pattern of cell names')
     parser.add_argument('--prefix', default='eco_', help='prefix of new cell and net names')
+    parser.add_argument('--conflicts', type=int, default=100000, help="conflict limit of ABC's SAT sweep")
     parser.add_argument('--tcl', required=True, help='patch for the layout stage')
     parser.add_argument('--report', required=True)
     arguments = parser.parse_args()
@@ -387,6 +491,62 @@ def main():
                     if old.signature(old_points[point]) != new.signature(new_points[point])]
     changed = [point for point in restructured
                if old.value(old_points[point]) != new.value(new_points[point])]
+
+    # The rest are proved equal by ABC's SAT sweep on a miter of both cones. One that it does not
+    # reduce to 0 in its conflict limit is taken as changed, so that its new cone goes in.
+    alike = [point for point in restructured if point not in set(changed)]
+    aig = Aig()
+    miters = [aig.xor(old.literal(old_points[point], aig), new.literal(new_points[point], aig)) for point in alike]
+    open_points = [point for point, value in zip(alike, miters) if value != 0]
+    open_miters = [value for value in miters if value != 0]
+    unproved = []
+    if open_miters:
+        with tempfile.TemporaryDirectory() as folder:
+            miter = folder + '/miter.aig'
+            result = folder + '/miter.blif'
+            aig.write(miter, open_miters)
+            run = subprocess.run(['yosys-abc', '-c', f'read {miter}; strash; fraig -C {arguments.conflicts}; '
+                                  f'write_blif {result}'], capture_output=True, text=True)
+            if run.returncode != 0:
+                sys.exit('eco_cones: ABC failed on the miter\n' + run.stdout + run.stderr)
+            # An output that ABC drives from no input is a constant, 0 with no row or a row ' 0'. An
+            # output may also be another one through a buffer or an inverter.
+            text = open(result).read().replace('\\\n', ' ')
+            lines = text.split('\n')
+            outputs = []
+            drivers = {}
+            for index, line in enumerate(lines):
+                words = line.split()
+                if words and words[0] == '.outputs':
+                    outputs += words[1:]
+                if len(words) in (2, 3) and words[0] == '.names':
+                    rows = []
+                    for row in lines[index + 1:]:
+                        if row.startswith('.') or not row.strip():
+                            break
+                        rows.append(row.split())
+                    drivers[words[-1]] = (words[1:-1], rows)
+
+            def constant(name, depth=0):
+                if name not in drivers or depth > 100:
+                    return None
+                inputs, rows = drivers[name]
+                if not inputs:
+                    return 1 if ['1'] in rows else 0
+                if rows == [['1', '1']]:
+                    return constant(inputs[0], depth + 1)
+                if rows == [['0', '1']]:
+                    value = constant(inputs[0], depth + 1)
+                    return None if value is None else 1 - value
+                return None
+
+            if len(outputs) != len(open_points):
+                sys.exit(f'eco_cones: ABC wrote {len(outputs)} outputs for {len(open_points)} miters')
+            for name, point in zip(outputs, open_points):
+                if constant(name) != 0:
+                    unproved.append(point)
+    changed += unproved
+    proved = len(alike) - len(unproved)
     outside = sum(1 for point in new_points if point not in candidates and
                   old.signature(old_points[point]) != new.signature(new_points[point]))
     if not changed:
@@ -461,8 +621,10 @@ def main():
         stream.write(f'released netlist {arguments.released}: {len(old.cells)} cells\n')
         stream.write(f'changed netlist {arguments.changed}: {len(new.cells)} cells\n')
         stream.write(f'endpoints: {len(new_points)}, in or fed through the changed units: {len(candidates)}, '
-                     f'of these restructured: {len(restructured)}, and differing on {PATTERNS} random patterns: '
-                     f'{len(changed)}\n')
+                     f'of these restructured: {len(restructured)}\n')
+        stream.write(f'restructured endpoints differing on {PATTERNS} random patterns: '
+                     f'{len(changed) - len(unproved)}, proved equal by the SAT sweep: {proved}, '
+                     f'not proved and taken as changed: {len(unproved)}\n')
         stream.write(f'endpoints outside the units whose cone synthesis restructured: {outside} '
                      f'(kept, for the equivalence checks)\n')
         stream.write(f'cells in the new cones: {len(cells)}, nets inside them: {len(inner)}, '
