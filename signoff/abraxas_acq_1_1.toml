@@ -11,14 +11,18 @@ synth = "build/eco/synth/abraxas_acq.v"
 def = "$flow/final.def"
 gds = "$flow/final.gds"
 
+# The kit's extra DRC rules run on one core for over an hour at this size, and
+# a release leaves them out above 10,000 cells; the main rules still run.
 [decks]
 extra_rules = false
 
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the cells that the patch stage removes (its list, build/eco/patch_cells.txt); the cells it adds are
-# new and change no start cell
+reason = "the functional patch of release 1.1 removes these cells of the released cones of the lane buffers and the sequencer, whose endpoints take the new cones, and its ECO stage moves one repair buffer that it sizes up"
+# The cells that the patch stage removes (its list, build/eco/patch_cells.txt), and one repair buffer
+# that the ECO stage sized up and moved by one site, since the new cones took its net over the fanout
+# limit. The cells added are new and change no start cell.
 except = [
   "g_lane_buffer[0].u_lane_buffer._3915_",
   "g_lane_buffer[0].u_lane_buffer._3527_",
@@ -71,6 +75,21 @@ except = [
   "g_lane_buffer[3].u_lane_buffer._3145_",
   "g_lane_buffer[3].u_lane_buffer._3147_",
   "g_lane_buffer[3].u_lane_buffer._3148_",
+  "u_sequencer._32483_",
+  "u_sequencer._26504_",
+  "u_sequencer._26356_",
+  "u_sequencer._26488_",
+  "u_sequencer._26490_",
+  "u_sequencer._38646_",
+  "u_sequencer._26493_",
+  "u_sequencer._26495_",
+  "u_sequencer._26497_",
+  "u_sequencer._26499_",
+  "u_sequencer._38647_",
+  "u_sequencer._26502_",
+  "load_slew27626",
+  "u_sequencer._26486_",
+  "u_sequencer._26503_",
   "g_lane_buffer[0].u_lane_buffer._3912_",
   "g_lane_buffer[0].u_lane_buffer._3526_",
   "g_lane_buffer[0].u_lane_buffer._3533_",
@@ -126,6 +145,28 @@ except = [
   "g_lane_buffer[3].u_lane_buffer._3111_",
   "g_lane_buffer[3].u_lane_buffer._3146_",
   "rebuffer14281",
+  "u_sequencer._24322_",
+  "u_sequencer._26420_",
+  "load_slew27754",
+  "u_sequencer._26421_",
+  "load_slew27755",
+  "u_sequencer._30611_",
+  "load_slew27756",
+  "u_sequencer._26422_",
+  "load_slew27757",
+  "u_sequencer._26423_",
+  "load_slew27758",
+  "u_sequencer._26424_",
+  "rebuffer21021",
+  "load_slew27759",
+  "u_sequencer._26425_",
+  "load_slew27760",
+  "u_sequencer._30612_",
+  "load_slew27761",
+  "u_sequencer._26426_",
+  "rebuffer17421",
+  "load_slew27762",
+  "u_sequencer._26481_",
   "rebuffer14272",
   "g_lane_buffer[0].u_lane_buffer._3532_",
   "g_lane_buffer[0].u_lane_buffer._3537_",
@@ -162,6 +203,17 @@ except = [
   "g_lane_buffer[3].u_lane_buffer._3133_",
   "g_lane_buffer[3].u_lane_buffer._3118_",
   "g_lane_buffer[3].u_lane_buffer._3124_",
+  "u_sequencer._26487_",
+  "u_sequencer._26417_",
+  "u_sequencer._26489_",
+  "u_sequencer._26491_",
+  "u_sequencer._26492_",
+  "u_sequencer._26494_",
+  "rebuffer11245",
+  "u_sequencer._26496_",
+  "u_sequencer._26498_",
+  "u_sequencer._26500_",
+  "u_sequencer._26501_",
   "g_lane_buffer[0].u_lane_buffer._3531_",
   "g_lane_buffer[0].u_lane_buffer._3541_",
   "g_lane_buffer[0].u_lane_buffer._3540_",
@@ -190,6 +242,11 @@ except = [
   "g_lane_buffer[3].u_lane_buffer._3129_",
   "g_lane_buffer[3].u_lane_buffer._3128_",
   "g_lane_buffer[3].u_lane_buffer._3123_",
+  "u_sequencer._24422_",
+  "u_sequencer._26483_",
+  "u_sequencer._26416_",
+  "u_sequencer._24423_",
+  "u_sequencer._26484_",
   "g_lane_buffer[0].u_lane_buffer._3518_",
   "g_lane_buffer[0].u_lane_buffer._3149_",
   "g_lane_buffer[0].u_lane_buffer._3520_",
@@ -209,6 +266,8 @@ except = [
   "g_lane_buffer[3].u_lane_buffer._3108_",
   "g_lane_buffer[3].u_lane_buffer._3088_",
   "g_lane_buffer[3].u_lane_buffer._3117_",
+  "rebuffer13815",
+  "rebuffer16706",
   "g_lane_buffer[0].u_lane_buffer._3528_",
   "g_lane_buffer[1].u_lane_buffer._3780_",
   "g_lane_buffer[1].u_lane_buffer._3222_",
@@ -223,5 +282,5 @@ except = [
   "g_lane_buffer[1].u_lane_buffer._3528_",
   "g_lane_buffer[1].u_lane_buffer._3241_",
   "g_lane_buffer[1].u_lane_buffer._3243_",
+  "load_slew25955",
 ]
-reason = "the functional patch of release 1.1 removes these cells of the released cones of the lane buffers, whose endpoints now take the new cones"
