@@ -132,3 +132,41 @@ gives). The abstract and the shift constraints are the same files as 1.0's.
 The func constraints differ in one line, the register that the core-clock port
 budgets refer to, which the constraints choose as the one nearest the tree's
 mean arrival.
+
+With the sequencer change
+-------------------------
+
+The sequencer change of design review TB-2 (``eco/slot_reread.patch``) was
+added to the patch after this run. Its difference shows only when a host write
+hits the slot under check, a nine-bit address match with the write flag and
+``host_done``, which none of the 4,096 random patterns drew: the first try
+found the same 52 endpoints as before and left the sequencer out, which only
+the equivalence checks would then have caught. The comparison now proves the
+endpoints that the patterns do not tell apart with ABC's SAT sweep on a miter
+of both cones, and takes the ones it cannot reduce to 0 as changed::
+
+    endpoints: 63006, in or fed through the changed units: 26465, of these restructured: 9116
+    restructured endpoints differing on 4096 random patterns: 52, proved equal by the SAT sweep: 9048,
+      not proved and taken as changed: 16
+
+The 16 are the sequencer's ``slot_valid_q``, ``read1_seq_q``,
+``host_pending_q``, ``host_done``, ``table_write_q``, both table enables and
+the nine bits of ``table_addr_q``, which all depend on the re-read. The patch
+then gave::
+
+    68 endpoints disconnected from their released cones
+    293 cells added in 293 new nets
+    258 cells of the released cones removed
+    new cells legalized, largest move 149.1 um
+    467 nets to be routed again
+
+The largest move is a cell of the sequencer's new cones whose starting place,
+the mean of its neighbours, lay where the rows near the table memories are
+full. The new cones took three nets over the library's fanout limit of 8
+(``u_sequencer.state_q[0]``, ``u_sequencer.slot_q[0]`` and
+``u_regfile.table_host_req``), and the ECO stage repaired them in one round:
+9 cells new, resized or moved and 18 nets routed again, with setup and hold
+unchanged (+0.282 ns and +0.037 ns in the flow). Sign-off's frozen check
+counts 300 cells added, 258 removed, 2 resized and 1 moved (the repair buffer
+``load_slew25955``, sized up and moved by one site). The 258 removed cells and
+that buffer are named under ``except``.
