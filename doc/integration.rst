@@ -16,24 +16,32 @@ the Abraxas-ACQ specification.
 Changes from release 1.0
 ------------------------
 
-Release 1.1 fixes a data fault of release 1.0 (design review TB-1). After a
-lane reset, 1.0 armed a lane's overflow check only once the lane had held
-fewer than 16 words, so a lane left unread while the core rebased it could
-overwrite its storage without reporting an overflow. In 1.1 the core holds the
+Release 1.1 fixes two data faults of release 1.0. After a lane reset, 1.0
+armed a lane's overflow check only once the lane had held fewer than 16 words,
+so a lane left unread while the core rebased it could overwrite its storage
+without reporting an overflow (design review TB-1). In 1.1 the core holds the
 lane's release pointer at 0 while the lane is in reset, and the check arms
 three lane cycles after the lane leaves reset. The overflow rule of the
 interface (Lane errors) now holds from the eighth lane clock edge after
-``lane_rst_nN`` or ``core_rst_n`` rises. Nothing else at the ports changes, and
-the ``ID`` register still reads version 2.
+``lane_rst_nN`` or ``core_rst_n`` rises. A host write to the firing-table slot
+whose arming waited for the hold-offs was not seen in 1.0, and the slot was
+armed with its old contents (TB-2). In 1.1 such a write makes the sequencer
+read the slot again, and each word written is fired from the first arming
+after its write completes (interface, Access outcomes). Nothing else at the
+ports changes, and the ``ID`` register still reads version 2.
 
 The change was made on the released database. The ports, pins, outline,
 placement and clock tree are those of 1.0, as the sign-off's frozen check
-shows. 52 register inputs of the four lane buffers (the full check, the
-release pointer and its Gray code in each) took new logic cones: 224 cells
-were added and 203 cells of the old cones removed, no flop was added or
-removed, so the scan chains and their lengths are unchanged, and no cell of
-1.0 was moved or resized. The patch routed 349 nets again, and the router
-moved the wires of 577 nets in all.
+shows. 68 register inputs took new logic cones: the full check, the release
+pointer and its Gray code in each of the four lane buffers, and the slot's
+valid flag, the table address, enables and write, and the host handshake in
+the sequencer. 293 cells were added and 258 cells of the old cones removed.
+No flop was added or removed, so the scan chains and their lengths are
+unchanged. The ECO stage, which repaired the fanout that the new cones added
+to three nets, sized up one repair buffer and moved it by one site, and sized
+down one gate of the record unit in place. No other cell of 1.0 was moved or
+resized. The patch routed 467 nets again, and the router moved the wires of
+767 nets in all.
 
 .. list-table:: Views and what the chip reads again
    :header-rows: 1

@@ -167,6 +167,8 @@ full. The new cones took three nets over the library's fanout limit of 8
 ``u_regfile.table_host_req``), and the ECO stage repaired them in one round:
 9 cells new, resized or moved and 18 nets routed again, with setup and hold
 unchanged (+0.282 ns and +0.037 ns in the flow). Sign-off's frozen check
-counts 300 cells added, 258 removed, 2 resized and 1 moved (the repair buffer
-``load_slew25955``, sized up and moved by one site). The 258 removed cells and
-that buffer are named under ``except``.
+counts 300 cells added, 258 removed, 2 resized and 1 moved: the repair buffer
+``load_slew25955``, sized up from ``sg13g2_buf_1`` to ``sg13g2_buf_2`` and
+moved by one site, and ``u_record._3489_``, sized down from ``sg13g2_nand2_2``
+to ``sg13g2_nand2_1`` in place. The 258 removed cells and the moved buffer are
+named under ``except``. A cell resized in place is not a placement change.
