@@ -15,3 +15,19 @@ abraxas_acq,setup_slack_ns,0.328825
 abraxas_acq,synth_cells,113137
 abraxas_acq,timed_endpoints,82767
 abraxas_acq,wire_length_um,7.71537e+06
+abraxas_acq-1.1,bench_frame_cycles,512
+abraxas_acq-1.1,bench_frame_period_cycles,831
+abraxas_acq-1.1,cell_area_um2,2.36209e+06
+abraxas_acq-1.1,core_area_um2,6.35968e+06
+abraxas_acq-1.1,die_area_um2,6.62887e+06
+abraxas_acq-1.1,die_aspect,1.50074
+abraxas_acq-1.1,excepted_endpoints,855
+abraxas_acq-1.1,exceptions,21
+abraxas_acq-1.1,hold_slack_ns,0.061321
+abraxas_acq-1.1,max_delays_ns,5
+abraxas_acq-1.1,period_ns,7.8125
+abraxas_acq-1.1,power_mw,127.451
+abraxas_acq-1.1,setup_slack_ns,0.328825
+abraxas_acq-1.1,synth_cells,113150
+abraxas_acq-1.1,timed_endpoints,82767
+abraxas_acq-1.1,wire_length_um,7.71876e+06
