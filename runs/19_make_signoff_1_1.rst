@@ -8,7 +8,7 @@ the five patches in ``eco/``, synthesized it, patched the released routed
 database, ran the ECO and final stages, every own check on the patched layout
 in the patched copy, and ``signoff run signoff/abraxas_acq_1_1.toml --record``.
 It took about 53 minutes: the 1.0 flow 3 minutes, the patch 2, the own checks
-9 (the equivalence check 8 of them) and sign-off 39::
+8 (the equivalence check most of them) and sign-off 40::
 
     synth: done in 14 s          cts: done in 90 s             eco_synth: done in 18 s
     place: done in 12 s          global_route: done in 28 s    eco_cones: done in 36 s
