@@ -199,6 +199,26 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 4.10
      - 113,137
+   * - 19
+     - release 1.1, run 18's patch (commit 54c43d6)
+     - make signoff from a clean clone: 1.0 layout, patch, own checks and the whole sign-off passed
+     - +0.28
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 4.10
+     - 113,162
+   * - 20
+     - run 19's layout (commit 54c43d6)
+     - release bars of release 1.1, hand-off views of the patched layout
+     - +0.28
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 4.10
+     - 113,162
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
@@ -206,13 +226,16 @@ Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 08_core_trunk.rst, 09_frozen_signoff.rst, 10_trunk_signoff.rst,
 11_trunk_signoff.rst, 12_via_resistance_signoff.rst, 13_eco_stage.rst,
 14_views.rst (the hand-off views), 15_slot_tags_layout.rst,
-16_make_signoff.rst, 17_release.rst and 18_functional_patch.rst.
+16_make_signoff.rst, 17_release.rst, 18_functional_patch.rst,
+19_make_signoff_1_1.rst and 20_release_1_1.rst.
 
-The WNS, TNS and hold of runs 03 to 18 are the flow's own figures after
+The WNS, TNS and hold of runs 03 to 20 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted
 every via at 2 ohm (the platform's
 RC script), and its figures were optimistic: run 10's setup slack was -0.20 ns
 at sign-off against the flow's +0.17 ns. From run 12 on the flow keeps the
 technology LEF's cut resistances, as sign-off does. Sign-off's figures are in
-the records; run 16's are kept in signoff.csv, written by the sign-off
-command's ``--record``.
+the records; run 16's (``abraxas_acq``) and run 19's (``abraxas_acq-1.1``)
+are kept in signoff.csv, written by the sign-off command's ``--record``. The
+cells of runs 18 to 20 are the synthesized count of the patched sources; the
+layout keeps the released netlist with 68 cones replaced.
