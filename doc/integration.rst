@@ -56,12 +56,13 @@ resized. The patch routed 467 nets again, and the router moved the wires of
    * - layout (GDS), netlist, parasitics
      - changed in the lane buffers, read again
    * - timing models
-     - port arcs within 0.1 ps of 1.0's, the lane clocks' minimum period
+     - port arcs within 0.4 ps of 1.0's, the lane clocks' minimum period
        0.03 to 0.09 ns shorter, read again
    * - clock and Gray pointer reports
      - core and lane clocks as in 1.0 within 1 ps; the release pointers'
        wires were routed again, and their Gray spread and delay moved by up
-       to 0.02 and 0.06 ns (0.025 and 0.398 ns at most)
+       to 0.02 and 0.05 ns (0.023 and 0.393 ns at most, under the write
+       pointers' 0.072 and 0.411 ns)
 
 The chip reads the GDS, netlist, parasitics, timing models and func
 constraints of 1.1 again. The clock latencies that the neighbors balance to,
