@@ -20,8 +20,8 @@ the south-east. The picture is made by `make layout_picture`.
 ## Release 1.1
 
 Release 1.1 is the layout of release 1.0 with a functional patch, from commit
-`54c43d6`; later commits change documents, records and the wording of the
-pending list only. It fixes two data faults of 1.0 that the bench found:
+`54c43d6`; later commits change documents, records, the wording of the
+pending list and the split of the 1.1 sign-off configuration into parts only. It fixes two data faults of 1.0 that the bench found:
 
 - After a lane reset, a lane left unread while the core rebased it could
   overwrite its storage without an overflow (design review TB-1). The core
