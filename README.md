@@ -115,8 +115,9 @@ signoff/abraxas_acq.toml` judges it with the released sources.
 ## Building
 
 The flow needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow
-platform under `$FLOW_HOME`, OpenROAD, KLayout, Yosys, Verilator, the
-sign-off command `signoff`, and the team's synthesis, layout, simulation and
+platform under `$FLOW_HOME`, OpenROAD, KLayout, Yosys with its ABC
+(`yosys-abc`, which the functional patch uses to prove cones equal), Verilator,
+`patch`, the sign-off command `signoff`, and the team's synthesis, layout, simulation and
 equivalence tools, which tools/README.rst names with their versions and the
 steps each runs.
 
