@@ -306,10 +306,12 @@ Release 1.0 armed the rule only once the lane had held fewer than 16 words
 after a lane reset, so a lane left unread through the rebase could lose words
 without an overflow.
 
-With more than about six words of skew, a lost marker also overflows the
-leading lane while the held markers wait for the timeout. The outcome is the
-same, since the frame is lost either way, but ``overflows`` and ``restarts``
-count the overflow too.
+With the core at 128 MHz and more than about six words of skew, a lost marker
+also overflows the leading lane while the held markers wait for the timeout.
+With the core at 80 MHz the 64-cycle wait lasts 32 lane cycles, so a lost
+marker always overflows the leading lane. The outcome is the same, since the
+frame is lost either way, but ``overflows`` and ``restarts`` count the
+overflow too.
 
 Each of these is a restart. A frame that had started before a restart
 abandoned it has still seen its firings, which no later frame sees again. The
