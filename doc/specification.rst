@@ -1503,7 +1503,7 @@ with ``rx_window`` set by Front end timing in the interface.
        at eight release pointers of lane 1 with that lane left unread until it
        overflows (see Core reset with a lane unread), and the same with
        ``lane_rst_n1`` at 80 and at 128 MHz (see Lane reset with a lane
-       unread); fails on the 1.0 RTL
+       unread); fails on the 1.0 RTL and passes on 1.1
      - 3.0
    * - ``lane_errors``
      - 16 words of skew, lost and stray markers, a frame cut short, an
@@ -1527,7 +1527,7 @@ with ``rx_window`` set by Front end timing in the interface.
    * - ``apb``
      - reset values of every register, ``FIRE_LATENCY`` included, field
        masks, refused accesses, sticky bits and ``irq``, then slot writes
-       during a pass; fails on the 1.0 RTL
+       during a pass; fails on the 1.0 RTL and passes on 1.1
      - 0.8
    * - ``test_mode``
      - outputs held in test mode, a scan shift, and the return to functional
@@ -1659,7 +1659,8 @@ words, so the lane that carries it overflows as well and ``OVERFLOWS`` counts
 one more than in ``slot_mixing``. The part in ``capacity`` therefore loses its
 frame to a lane reset instead.
 
-The part in ``apb`` fails on the 1.0 RTL at the write of the delays::
+The part in ``apb`` passes on the 1.1 RTL (run 19) and fails on the 1.0 RTL at
+the write of the delays::
 
     slot 0 armed at edge 32407 with en a575 sel db6db6db6fff delay
     2f62bcf11c632d18e85b7f7e, expected a575 db6db6db6fff 19ad6abddb9546cc1f840297
@@ -1785,8 +1786,8 @@ cycles at 80 MHz. A copy of the lane buffer whose release pointer takes the
 read pointer at once while the lane is held counts the overflow 38 lane cycles
 after the release at both clocks, and passes ``reset_lengths``.
 
-The part fails on the 1.0 RTL at all eight steps at 80 MHz and at the first at
-128 MHz (P = 62), with lines such as::
+The part passes on the 1.1 RTL (run 19). It fails on the 1.0 RTL at all eight
+steps at 80 MHz and at the first at 128 MHz (P = 62), with lines such as::
 
     lane 1 unread after lane_rst_n1 at 80 MHz, step 0: no overflow counted 48
     lane cycles after the release
