@@ -69,7 +69,7 @@ patched layout and read each mode at each corner alone with the routed slack
 | frame cycles (bench_frame_cycles) | 512 | 512 | run 19, bench workload run |
 | macro area | 1,700,000 um2 at least | 1,735,776 um2 | run 19, sign-off |
 | TopMetal2 spacing (TM2.bR) | no violation | no TopMetal2 shape | run 19, check_tm2 |
-| power, workload at the typical corner | none | 127.4 mW | run 19, sign-off |
+| power, workload at the typical corner | none | 127.5 mW | run 19, sign-off |
 
 Closed: the fixes of TB-1 and TB-2, each reviewed before its RTL change
 (design review TB-1a to TB-1d and TB-2a to TB-2e); the bench (12 runs) with
@@ -85,10 +85,11 @@ Open:
 
 - `make check_models` misses on one of its 40 comparisons, as in 1.0: at the
   fast corner, with the input driven by `sg13g2_buf_4`, the model's
-  `res_ready` setup is 0.5 ps under the block's 22.5 ps, where 2% of the
-  figure allows 0.45 ps. The model keeps the port wire's delay for a step at
-  every slew (0.19 ps) and holds the port net as one capacitor (0.30 ps), and
-  no option of the model writer changes either (run 17).
+  `res_ready` setup is 0.5 ps under the block's 22.7 ps, where 2% of the
+  figure allows 0.45 ps (run 20). The model keeps the port wire's delay for a
+  step at every slew (0.19 ps on 1.0's layout) and holds the port net as one
+  capacitor (0.30 ps), and no option of the model writer changes either
+  (run 17).
 - With `avg_count` above 1, a lane error or a lost frame leaves the rest of
   that slot's pass without records (design review SR-1b).
 - Four mutants survive: a gain-fetch clock-gate clock inverted, bit 14 of the
