@@ -48,6 +48,12 @@ The clock report matches 1.0's within 1 ps. The Gray pointer report shows the
 release pointers, whose wires were routed again, at a spread of 0.023 ns and
 a delay of 0.393 ns at most, under the write pointers' 0.072 and 0.411 ns.
 
-Not run: the kit's extra DRC rules and the density rules on the 1.1 GDS
-(the extra rules passed on 1.0's in run 17), and ``check_views_broken`` on
-the 1.1 views.
+The kit's extra DRC rules ran on the 1.1 GDS with
+``signoff run signoff/abraxas_acq_1_1.extra_drc.toml --only drc`` (patience
+9), in the same clone at commit 84bb677, whose configuration differs from
+54c43d6's only by its split into parts::
+
+    PASS  drc          3 of 3 items passed, 7133 s
+            note: density was not checked
+
+Not run: the density rules, and ``check_views_broken`` on the 1.1 views.

@@ -100,8 +100,8 @@ Open:
 - The macro clocks arrive 0.08 ns before their registers on average, short of
   the plan's 0.2 to 0.4 ns; the macro reads meet setup all the same.
 - The density rules were not run and no metal fill is drawn; the chip fills
-  over the block (integration notes). The kit's extra DRC rules ran on the
-  1.0 layout (run 17), not on 1.1's.
+  over the block (integration notes). The kit's extra DRC rules passed on the
+  1.1 GDS (run 20).
 - The locked limits plan 220,000 cells where the requirements plan 110,000;
   `signoff/pending` lists it.
 
