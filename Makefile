@@ -11,7 +11,6 @@ include tools/flow.mk
 -include flow/signoff.mk
 -include flow/ci.mk
 -include flow/views.mk
--include flow/release.mk
 
 RTL_FILES := $(shell cat rtl/files.f)
 STAGE ?= detail_place

@@ -1,7 +1,7 @@
 include = "signoff/abraxas_acq.base.toml"
-name = "abraxas_acq"
+name = "abraxas_acq-2.0"
 
-# the extra rules take about three hours on this layout
+# the extra rules take about two hours on this layout
 patience = 9
 
 [decks]

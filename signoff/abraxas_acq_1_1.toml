@@ -1,8 +1,0 @@
-include = "signoff/abraxas_acq_1_1.base.toml"
-name = "abraxas_acq-1.1"
-patience = 3
-
-# The kit's extra DRC rules run on one core for over an hour at this size, and
-# a release leaves them out above 10,000 cells; the main rules still run.
-[decks]
-extra_rules = false
