@@ -24,13 +24,3 @@ check_tools:
 	  command -v $$tool >/dev/null || { echo "missing: $$tool"; exit 1; }; \
 	done
 .PHONY: check_tools
-
-# Release 1.1: synthesis of the patched copy of the sources, run inside it, and the layout stages on the
-# patched layout, whose results folder is the ECO's
-run_eco_synth = mkdir -p $(ECO_DIR)/synth && (cd $(ECO_SRC) && THREADS=$(THREADS) TAPS=$(TAPS) \
-  $(SYNTH) $(CURDIR)/tools/synth.tcl $(CURDIR)/$(ECO_DIR)/synth) 2>&1 | tee $(ECO_DIR)/synth/synth.log
-
-ECO_ENV = FLOW_DIR=$(ECO_DIR) THREADS=$(THREADS) NETLIST=$(ECO_NETLIST) SDC=$(SDC) ECO_HOOK=$(ECO_HOOK) \
-  ECO_START=$(FLOW_DIR)/final.odb ECO_CONES=$(ECO_DIR)/cones.tcl ECO_INPUT=$(ECO_DIR)/patch.odb
-
-run_eco_stage = $(ECO_ENV) $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(ECO_DIR)/$(1).log
