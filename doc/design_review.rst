@@ -5,8 +5,12 @@ The plan was reviewed against the requirements, the revised plan once more
 (SR-1 to SR-4), and the fix of SR-1 again (SR-1a to SR-1h). TB-1 was found
 while the reset runs were strengthened, and TB-2 by a bench run for SR-1h.
 The fixes of both, made in release 1.1, were each reviewed before the RTL
-change (TB-1a to TB-1d, TB-2a to TB-2e). This table keeps every finding with
-its fix and the test or run that covers it.
+change (TB-1a to TB-1d, TB-2a to TB-2e). The clock gates of release 2.0 were
+reviewed before the RTL change (CG-1 to CG-4), through core reset, lane reset,
+a lane error, ``acq_run`` falling in a frame, scan shift and capture, test
+mode and the core clock at 80 MHz, and in a lockstep run of the gated design
+beside release 1.1 under the bench. This table keeps every finding with its
+fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -381,3 +385,36 @@ its fix and the test or run that covers it.
      - The interface says that each word is fired from the first arming
        after its write completes.
      - interface, Access outcomes
+   * - CG-1
+     - The register file's coefficients and settings, behind gates whose
+       enables are the register writes, see no clock edge in a reset held
+       from power-up. Their asynchronous reset has no edge either in the
+       bench's two-state simulator, so ``AVG``, ``PEAK_GATE`` and
+       ``TOF_GATE`` read 0 after power-up instead of their reset values.
+     - high
+     - Each of the two enables also holds the core reset (``csr_write`` or
+       ``~rst_n``, ``coef_write`` or ``~rst_n``), and the specification
+       states the rule for every gated register with an asynchronous reset.
+     - bench run apb (reset values after power-up), which fails on the
+       gates without the reset term
+   * - CG-2
+     - The reason given for leaving the filter pipeline's stages as they are
+       quoted a third of the cycles, the share over the whole workload run;
+       a stage is clocked in 512 of each 831-cycle frame period.
+     - low
+     - The specification gives the figure per frame period. The stages load
+       in every cycle in which they are clocked, so nothing else changes.
+     - power analysis of release 1.1 (run 21)
+   * - CG-3
+     - ``coef_load`` crosses the die from the register file to the four
+       filter lanes and ends at a gate whose clock comes early.
+     - low
+     - None needed if the path meets setup with the gate's early clock; it is
+       one register to a gate with a whole cycle.
+     - sign-off slack of the 2.0 layout
+   * - CG-4
+     - Each lane tree gains a level below the 32 entry gates, about 0.3 ns of
+       insertion, against 2.7 ns allowed, and the lane data window's hold.
+     - low
+     - None; the lane insertion is measured.
+     - clock report and sign-off slack of the 2.0 layout

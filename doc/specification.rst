@@ -408,7 +408,8 @@ The stages are:
 Each lane registers its own copy of the coefficients at its input, so the
 wire from the register file has a whole cycle. The copy lags by one cycle,
 which does no harm because coefficients change only while acquisition is
-stopped.
+stopped. It is clocked only when the register file's ``coef_load`` asks for it
+(see Clock gates).
 
 Every stage after the delay line carries its own valid bit, which is also the
 enable of that stage's clock gate (``clock_gate``, with ``test_enable`` on
@@ -663,6 +664,84 @@ constrained as given under Clock-domain crossings.
 
 ``test_mode`` and ``scan_en`` are constant within a mode and are set by case
 analysis in each mode's constraints.
+
+Clock gates
+~~~~~~~~~~~
+
+Registers that hold their value in most cycles sit behind clock gates. Every
+gate is a ``clock_gate`` (``sg13g2_slgcp_1``, whose latch takes the enable
+while the clock is low) with ``test_enable`` on ``scan_en``, so every gated
+flip-flop shifts in scan shift and captures under its functional enable. A
+gate's enable is the condition under which its registers load, so they hold
+exactly the values that an ungated design with that load condition would hold.
+The latch keeps a change of the enable in the high phase of the clock away from
+the gated clock, so an enable that changes at an asynchronous reset assertion
+gives no glitch. A register with an asynchronous reset behind a gate has the
+reset in the gate's enable, so that it sees a clock edge in reset even where
+the reset is held from power-up.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Gate
+     - Count
+     - Registers held
+     - Enable, and why it is safe
+   * - ``u_input_gate`` to ``u_write_gate`` of each filter lane
+     - 28
+     - the stages of the filter pipeline
+     - each stage's valid bit (DR-01); a stage loads only with a step
+   * - gain fetch gates
+     - 34
+     - the gain words of each channel and the host read register
+     - the fetch's word and host strobes
+   * - ``g_end[e].u_rep_gate``, ``g_end[e].u_xt_gate`` of the sequencer
+     - 256
+     - ``rep_end_q`` and ``xt_end_q`` of element e, 16 bits each
+     - FIRE with element e fired, and FIRE with e inside the crosstalk
+       distance (``near_q``). These are the only cycles that write an end
+       time, and the busy flag that the end time clears is set in the same
+       cycle.
+   * - ``g_entry[i].u_entry_gate`` of each lane buffer, on its lane clock
+     - 128
+     - ``storage_q``, word i of the lane's 32
+     - the lane is not full and its write pointer is at word i, the only
+       cycle that writes the word. In lane reset the pointer is 0, so word 0
+       keeps loading as before.
+   * - ``u_coef_gate`` of each filter lane
+     - 4
+     - the lane's copy of the coefficients
+     - ``coef_load``: the register file's ``coef_load_q``, set in the cycle
+       after each coefficient write and, by the core reset, from the reset
+       until one cycle after it. The register file's coefficients change
+       only at such an edge, so the copy still equals them one cycle late.
+   * - ``u_coef_gate`` of the register file
+     - 1
+     - ``coef_q``
+     - a coefficient write, or the core reset
+   * - ``u_settings_gate`` of the register file
+     - 1
+     - the settings written through the control and settings registers
+       (``acq_run``, ``seq_run``, ``seq_loop``, the interrupt enables,
+       averaging, decimation, A-scan shift, gates, threshold, slots, window,
+       hold-offs and crosstalk distance)
+     - a write to a control or settings register, or the core reset; no
+       other logic writes them
+   * - ``u_tracker_gate`` of each compression slice
+     - 4
+     - the peak, time-of-flight and A-scan rings of the four channels
+     - ``stage_valid_q``; the rings turn only on a valid input. The peak
+       compare and update stays one cycle from ``peak_magnitude_q[0]`` to
+       the ring's input, and its hold multiplexer leaves the loop.
+
+The new gates of release 2.0 hold about 9,000 flip-flops. Together with those
+of release 1.1, about 13,100 of the 16,300 core flip-flops and 800 of the 830
+of each lane sit behind a gate. The delay line, pairs, products and groups of
+the filter lanes load in each cycle in which their gates open (a step, 512 in
+each 831-cycle frame period), so they gain nothing from a finer gate. The
+sequencer's busy flags change at every expiry and are left free. The record's
+merge buffer shifts in every cycle and is left free as well.
 
 Resets
 ------
