@@ -127,6 +127,7 @@ module abraxas_acq #(
   logic [15:0]           xt_holdoff;
   logic [3:0]            xt_distance;
   logic [NCOEF*16-1:0]   coef;
+  logic                  coef_load;
 
   // lane buffers
   logic [3:0]        head_valid;
@@ -149,7 +150,8 @@ module abraxas_acq #(
       .head_data      (head_data[lane]),
       .pop            (head_pop[lane]),
       .overflow_event (overflow_event[lane]),
-      .rebase_event   (rebase_event[lane])
+      .rebase_event   (rebase_event[lane]),
+      .scan_en        (scan_en)
     );
   end
 
@@ -273,6 +275,7 @@ module abraxas_acq #(
       .clk              (clk),
       .rst_n            (rst_n),
       .coef             (coef),
+      .coef_load        (coef_load),
       .step_valid       (step_valid),
       .step_channel     (step_channel),
       .step_index       (step_index),
@@ -334,7 +337,8 @@ module abraxas_acq #(
       .peak_magnitude (peak_magnitude[lane]),
       .peak_index     (peak_index[lane]),
       .tof_index      (tof_index[lane]),
-      .tof_found      (tof_found[lane])
+      .tof_found      (tof_found[lane]),
+      .scan_en        (scan_en)
     );
   end
 
@@ -433,7 +437,8 @@ module abraxas_acq #(
     .host_addr            (table_host_addr),
     .host_wdata           (table_host_wdata),
     .host_done            (table_host_done),
-    .host_rdata           (table_host_rdata)
+    .host_rdata           (table_host_rdata),
+    .scan_en              (scan_en)
   );
 
   // outputs held quiet in test mode
@@ -482,6 +487,7 @@ module abraxas_acq #(
     .xt_holdoff           (xt_holdoff),
     .xt_distance          (xt_distance),
     .coef                 (coef),
+    .coef_load            (coef_load),
     .acq_active           (acq_active),
     .seq_active           (seq_active),
     .seq_slot             (seq_slot),
@@ -512,7 +518,8 @@ module abraxas_acq #(
     .table_host_wdata     (table_host_wdata),
     .table_host_done      (table_host_done),
     .table_host_rdata     (table_host_rdata),
-    .irq                  (irq_core)
+    .irq                  (irq_core),
+    .scan_en              (scan_en)
   );
 
   apb_bridge u_apb_bridge (

@@ -22,7 +22,8 @@ module compress_slice (
   output logic [127:0] peak_magnitude,
   output logic [27:0]  peak_index,
   output logic [27:0]  tof_index,
-  output logic [3:0]   tof_found
+  output logic [3:0]   tof_found,
+  input  logic         scan_en
 );
 
   // magnitude stage
@@ -119,14 +120,23 @@ module compress_slice (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid_q) begin
-      peak_magnitude_q <= {peak_magnitude_next, peak_magnitude_q[3:1]};
-      peak_index_q     <= {peak_index_next, peak_index_q[3:1]};
-      tof_found_q      <= {tof_found_next, tof_found_q[3:1]};
-      tof_index_q      <= {tof_index_next, tof_index_q[3:1]};
-      ascan_max_q      <= {ascan_max_next, ascan_max_q[3:1]};
-    end
+  // The rings turn only on valid inputs, so they sit behind a clock gate on the registered valid
+  // bit. The gate also takes the hold multiplexer out of the peak loop.
+  logic tracker_clk;
+
+  clock_gate u_tracker_gate (
+    .clk         (clk),
+    .enable      (stage_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (tracker_clk)
+  );
+
+  always_ff @(posedge tracker_clk) begin
+    peak_magnitude_q <= {peak_magnitude_next, peak_magnitude_q[3:1]};
+    peak_index_q     <= {peak_index_next, peak_index_q[3:1]};
+    tof_found_q      <= {tof_found_next, tof_found_q[3:1]};
+    tof_index_q      <= {tof_index_next, tof_index_q[3:1]};
+    ascan_max_q      <= {ascan_max_next, ascan_max_q[3:1]};
   end
 
   // group complete

@@ -7,6 +7,7 @@ module filter_lane #(
   input  logic                                rst_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic [(TAPS / 2 + TAPS % 2)*16-1:0] coef,
+  input  logic                                coef_load,
   input  logic                                step_valid,
   input  logic [1:0]                          step_channel,
   input  logic [6:0]                          step_index,
@@ -37,10 +38,19 @@ module filter_lane #(
   // Each lane registers its own copy so that the long wire from the register
   // file has a whole cycle. The copy lags by one cycle, which does no harm
   // because the register file takes coefficient writes only while acquisition
-  // is stopped.
+  // is stopped. It is clocked only in the cycle after a write and around the
+  // core reset, when coef_load is 1.
+  logic                coef_clk;
   logic [NCOEF*16-1:0] coef_q;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (coef_load),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     coef_q <= coef;
   end
 

@@ -9,7 +9,8 @@ module lane_buffer (
   output logic [24:0] head_data,
   input  logic        pop,
   output logic        overflow_event,
-  output logic        rebase_event
+  output logic        rebase_event,
+  input  logic        scan_en
 );
 
   function automatic logic [5:0] to_gray(input logic [5:0] value);
@@ -71,10 +72,23 @@ module lane_buffer (
   // against this lane's own reset epoch once the settle bits have passed.
   assign lane_full = full_check_q && lane_fill == 6'd32;
 
-  always_ff @(posedge lane_clk) begin
-    if (!lane_full) begin
-      storage[lane_write_pointer_q[4:0]] <= lane_data;
+  // each entry sits behind its own clock gate, opened only in the cycle that writes it
+  for (genvar entry = 0; entry < 32; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [24:0] storage_q;
+
+    clock_gate u_entry_gate (
+      .clk         (lane_clk),
+      .enable      (!lane_full && lane_write_pointer_q[4:0] == 5'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage_q <= lane_data;
     end
+
+    assign storage[entry] = storage_q;
   end
 
   always_ff @(posedge lane_clk or negedge lane_rst_n) begin

@@ -30,6 +30,7 @@ module regfile #(
   output logic [15:0]         xt_holdoff,
   output logic [3:0]          xt_distance,
   output logic [(TAPS/2+TAPS%2)*16-1:0] coef,
+  output logic                coef_load,
 
   input  logic                acq_active,
   input  logic                seq_active,
@@ -64,7 +65,8 @@ module regfile #(
   input  logic                table_host_done,
   input  logic [31:0]         table_host_rdata,
 
-  output logic                irq
+  output logic                irq,
+  input  logic                scan_en
 );
 
   localparam int NCOEF = TAPS / 2 + TAPS % 2;
@@ -114,7 +116,19 @@ module regfile #(
   assign acq_start = csr_write & (csr_index == 6'h00) & host_wdata[0] & ~acq_run;
   assign seq_start = csr_write & (csr_index == 6'h00) & host_wdata[1] & ~seq_run;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The settings change only on register writes, so they are clocked only then. The gates of the
+  // settings and the coefficients also open in reset, so that the reset is seen at a clock edge
+  // even where it is held from power-up without an edge of its own.
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (csr_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       acq_run <= 1'b0;
       seq_run <= 1'b0;
@@ -134,7 +148,7 @@ module regfile #(
       rep_holdoff <= '0;
       xt_holdoff <= '0;
       xt_distance <= '0;
-    end else if (csr_write) begin
+    end else begin
       case (csr_index)
         6'h00: begin
           acq_run <= host_wdata[0];
@@ -170,17 +184,37 @@ module regfile #(
   end
 
   // coefficients
+  // The filter lanes copy them one cycle later behind their own gates. coef_load_q opens those
+  // gates in the cycle after each write, and from the core reset until one cycle after it.
+  logic                   coef_clk;
   logic [NCOEF-1:0][15:0] coef_q;
+  logic                   coef_load_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (coef_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_q <= '0;
-    end else if (coef_write) begin
+    end else begin
       coef_q[coef_index] <= host_wdata[15:0];
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_load_q <= 1'b1;
+    end else begin
+      coef_load_q <= coef_write;
+    end
+  end
+
   assign coef = coef_q;
+  assign coef_load = coef_load_q;
 
   // sticky status, an event wins over a clear in the same cycle
   assign sticky_events = {skip_event | break_event, fire_event, missed_trigger_event, record_event, drop_event,

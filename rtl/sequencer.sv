@@ -26,7 +26,8 @@ module sequencer (
   input  logic [10:0] host_addr,
   input  logic [31:0] host_wdata,
   output logic        host_done,
-  output logic [31:0] host_rdata
+  output logic [31:0] host_rdata,
+  input  logic        scan_en
 );
 
   typedef enum logic [2:0] {
@@ -219,8 +220,8 @@ module sequencer (
   logic [15:0]        compare_time_q;
   logic [15:0]        rep_end_time_q;
   logic [15:0]        xt_end_time_q;
-  logic [127:0][15:0] rep_end_q;
-  logic [127:0][15:0] xt_end_q;
+  logic [127:0][15:0] rep_end;
+  logic [127:0][15:0] xt_end;
   logic [127:0]       rep_busy_q;
   logic [127:0]       xt_busy_q;
   logic               conflict_q;
@@ -274,27 +275,55 @@ module sequencer (
       for (int e = 0; e < 128; e++) begin
         if (state_q == FIRE && fired_elements[e]) begin
           rep_busy_q[e] <= rep_end_time_q != compare_time_q;
-        end else if (rep_end_q[e] == compare_time_q) begin
+        end else if (rep_end[e] == compare_time_q) begin
           rep_busy_q[e] <= 1'b0;
         end
         if (state_q == FIRE && near_q[e]) begin
           xt_busy_q[e] <= xt_end_time_q != compare_time_q;
-        end else if (xt_end_q[e] == compare_time_q) begin
+        end else if (xt_end[e] == compare_time_q) begin
           xt_busy_q[e] <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 128; e++) begin
-      if (state_q == FIRE && fired_elements[e]) begin
-        rep_end_q[e] <= rep_end_time_q;
-      end
-      if (state_q == FIRE && near_q[e]) begin
-        xt_end_q[e] <= xt_end_time_q;
-      end
+  // Each element's end times load only in the FIRE cycle that starts its hold-off, so they sit behind
+  // clock gates whose enables are those load conditions. Most of the time no end time loads at all.
+  logic firing;
+
+  assign firing = state_q == FIRE;
+
+  for (genvar e = 0; e < 128; e++) begin : g_end
+    logic rep_clk;
+    logic xt_clk;
+
+    clock_gate u_rep_gate (
+      .clk         (clk),
+      .enable      (firing & fired_elements[e]),
+      .test_enable (scan_en),
+      .gated_clk   (rep_clk)
+    );
+
+    clock_gate u_xt_gate (
+      .clk         (clk),
+      .enable      (firing & near_q[e]),
+      .test_enable (scan_en),
+      .gated_clk   (xt_clk)
+    );
+
+    logic [15:0] rep_end_q;
+    logic [15:0] xt_end_q;
+
+    always_ff @(posedge rep_clk) begin
+      rep_end_q <= rep_end_time_q;
     end
+
+    always_ff @(posedge xt_clk) begin
+      xt_end_q <= xt_end_time_q;
+    end
+
+    assign rep_end[e] = rep_end_q;
+    assign xt_end[e] = xt_end_q;
   end
 
   // arming check, one cycle behind the counters and the slot data

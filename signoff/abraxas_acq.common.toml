@@ -62,7 +62,7 @@ reason = "each lane reset clears the core-side synchronizer of the lane's reset 
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane_buffer[*].u_lane_buffer.storage"]
+from = ["g_lane_buffer[*].u_lane_buffer.g_entry[*].storage_q"]
 to = ["g_lane_buffer[*].u_lane_buffer.head_data_q"]
 reason = "a lane word is taken only after the synchronized write pointer has passed it"
 

@@ -131,6 +131,7 @@ module apb_regfile_tb;
     .xt_holdoff           (xt_holdoff),
     .xt_distance          (xt_distance),
     .coef                 (coef),
+    .coef_load            (),
     .acq_active           (acq_active),
     .seq_active           (seq_active),
     .seq_slot             (seq_slot),
@@ -161,7 +162,8 @@ module apb_regfile_tb;
     .table_host_wdata     (table_host_wdata),
     .table_host_done      (table_host_done),
     .table_host_rdata     (table_host_rdata),
-    .irq                  (irq_core)
+    .irq                  (irq_core),
+    .scan_en              (1'b0)
   );
 
   int errors = 0;

@@ -33,6 +33,8 @@ module filter_lane_tb;
   logic                read_buffer = 1'b0;
   logic [8:0]          read_addr = '0;
   logic [NCOEF*16-1:0] coef = '0;
+  logic [NCOEF*16-1:0] coef_before = '0;
+  logic                coef_load;
 
   logic             gain_ready;
   logic [3:0][15:0] lane_gain;
@@ -60,6 +62,14 @@ module filter_lane_tb;
     .scan_en       (1'b0)
   );
 
+  // the register file's load strobe: from the reset to one cycle after it, and one cycle after
+  // each change of the coefficients
+  always_ff @(posedge clk) begin
+    coef_before <= coef;
+  end
+
+  assign coef_load = !rst_n || coef != coef_before;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     filter_lane #(
       .TAPS (TAPS)
@@ -67,6 +77,7 @@ module filter_lane_tb;
       .clk              (clk),
       .rst_n            (rst_n),
       .coef             (coef),
+      .coef_load        (coef_load),
       .step_valid       (step_valid),
       .step_channel     (step_channel),
       .step_index       (step_index),

@@ -120,7 +120,8 @@ module lane_deskew_tb;
       .head_data      (head_data[lane]),
       .pop            (pop[lane]),
       .overflow_event (overflow_event[lane]),
-      .rebase_event   (rebase_event[lane])
+      .rebase_event   (rebase_event[lane]),
+      .scan_en        (1'b0)
     );
 
     // Gray pointers change one bit at a time

@@ -87,7 +87,8 @@ module record_tb;
       .peak_magnitude (peak_magnitude[lane]),
       .peak_index     (peak_index[lane]),
       .tof_index      (tof_index[lane]),
-      .tof_found      (tof_found[lane])
+      .tof_found      (tof_found[lane]),
+      .scan_en        (1'b0)
     );
   end
 

@@ -30,6 +30,7 @@ module sequencer_tb;
   logic [31:0] host_wdata = '0;
   logic        host_done;
   logic [31:0] host_rdata;
+  logic        scan_en = 1'b0;
 
   always #3.90625 clk = ~clk;
 
