@@ -12,9 +12,9 @@ unit_tests:
 	$(SIM) sim $(UNIT_MODELS) rtl/clock_gate.sv rtl/sram_tp512x32.sv rtl/sram_sp512x32.sv rtl/gain_fetch.sv \
 	  rtl/filter_lane.sv tests/unit/filter_lane_tb.sv --top filter_lane_tb --seed $(UNIT_SEED)
 	$(SIM) sim -f tests/unit/lane_deskew.f --top lane_deskew_tb --seed $(UNIT_SEED)
-	$(SIM) sim $(UNIT_MODELS) rtl/sram_sp512x64.sv rtl/sequencer.sv tests/unit/sequencer_tb.sv --top sequencer_tb \
+	$(SIM) sim $(UNIT_MODELS) rtl/clock_gate.sv rtl/sram_sp512x64.sv rtl/sequencer.sv tests/unit/sequencer_tb.sv --top sequencer_tb \
 	  --seed $(UNIT_SEED)
-	$(SIM) sim rtl/synchronizer.sv rtl/regfile.sv rtl/apb_bridge.sv tests/unit/apb_regfile_tb.sv --top apb_regfile_tb \
+	$(SIM) sim tests/scan/sg13g2_slgcp_1.sv rtl/clock_gate.sv rtl/synchronizer.sv rtl/regfile.sv rtl/apb_bridge.sv tests/unit/apb_regfile_tb.sv --top apb_regfile_tb \
 	  --seed $(UNIT_SEED)
-	$(SIM) sim $(UNIT_MODELS) rtl/compress_slice.sv rtl/record.sv rtl/sram_tp512x32.sv tests/unit/record_tb.sv \
+	$(SIM) sim $(UNIT_MODELS) rtl/clock_gate.sv rtl/compress_slice.sv rtl/record.sv rtl/sram_tp512x32.sv tests/unit/record_tb.sv \
 	  --top record_tb --seed $(UNIT_SEED)
