@@ -87,6 +87,8 @@ proc parent_net {net} {
 # trees
 set tree_options [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
+set gated_tree_options [list -buf_list $cts_gated_buffers -root_buf $cts_gated_root_buffer \
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
 if {$core_trunk} {
   source [file dirname [info script]]/clock_trunk.tcl
   # The nets behind the clock gates and multiplexers get their trees first. Gates whose trees are
@@ -98,7 +100,7 @@ if {$core_trunk} {
   }]
   puts "clock trunk: trees behind [llength $gated_nets] gates and multiplexers first,\
     then on [llength $root_nets] taps and clock ports"
-  clock_tree_synthesis {*}$tree_options -clk_nets $gated_nets
+  clock_tree_synthesis {*}$gated_tree_options -clk_nets $gated_nets
   feed_slow_gates
   clock_tree_synthesis {*}$tree_options -clk_nets $root_nets
   balance_leaves

@@ -179,8 +179,11 @@ note "violations on extracted wires, before the ECO"
 report_figures [list before $before]
 report_violations "before the ECO"
 
-# a clean layout goes on as it came
+# a clean layout goes on as it came, unless power is to be recovered
 set due [failing $before 1]
+if {$eco_recover_power > 0} {
+  lappend due power
+}
 if {[llength $due] == 0} {
   note "nothing to repair, the routed database is passed on unchanged"
   file copy -force $input_db $results_dir/eco.odb
@@ -257,6 +260,12 @@ for {set round 1} {$round <= $rounds && [llength $due] > 0} {incr round} {
   remove_fillers
   global_route -start_incremental
   set_max_transition $flow_max_transition [current_design]
+  # Power first, since the downsizing can leave slews and hold for the repairs below to mend. It
+  # keeps the setup slack of every path above the margin, beyond the flow's own.
+  if {"power" in $due} {
+    repair_timing -recover_power $eco_recover_power -setup_margin $eco_power_margin
+    note "round $round: power recovered on [format %.0f $eco_recover_power]% of the paths with slack"
+  }
   if {"electrical" in $due} {
     repair_design
   }
