@@ -1881,10 +1881,20 @@ clocks.
 Mutants that no run catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four mutants survive the mutant check, three of the 30 drawn over all
-modules and one of the 20 in control logic. Three of them change no port in
-RTL simulation, and the fourth only after far more frames than a run can
-send.
+On the release 2.0 RTL the mutant check draws five mutants that the bench's
+runs do not catch, three of the 30 drawn over all modules and two of the 20 in
+control logic. The extra testbench ``tests/bench/abraxas_acq_extra_tb.sv``
+catches one of them: lane 0's clock multiplexer with its select stuck at 0,
+which leaves that lane on ``lane_clk0`` in test mode. Its ``test_clock`` run
+holds every clock port but ``core_clk`` low in test mode and sees a marker on
+each lane alone counted through the APB registers, so lane 0 shows no restart
+and no overflow with the mutant. Its ``core_reset`` runs cut a frame with a
+core reset of the minimum length at 16 places and phases and compare the sets
+around it with the model. That testbench counts in the development runs of
+the mutant check, not at a release. Four mutants then survive, and none of them
+changes a port in RTL simulation within the bench's runs, as below. The
+gain-fetch gate with its clock inverted, a survivor of release 1.1, is not
+drawn on the 2.0 RTL, and the reasoning for it still holds.
 
 A gain-fetch word gate with its clock inverted (``u_word_gate`` of bank 1,
 channel 5) loads its word register at the falling edge inside the load cycle
@@ -1924,6 +1934,17 @@ every run, ``reset_lengths`` from eight random start states (Verilator seeds 1
 to 8) included. A register that kept its start value through the reset,
 instead of loading 0, is caught in two of those eight start states by the
 reset values that ``reset_lengths`` reads after the power-up.
+
+The filter lane's ``line_valid_q`` without its reset (lane 2, drawn on the
+2.0 RTL) is loaded from ``capture_valid_q``, which the core reset holds at 0,
+so it is 0 after the first core edge inside the reset, as for
+``break_event_q``. Before that edge a stale 1 can only open the gate of the
+next stage's data registers, whose valid bit the reset holds at 0, and those
+registers are loaded again with their valid bit before anything reads them.
+The ``core_reset`` runs of the extra testbench, on the mutant's netlist, gave
+the same trace at every port as the design through 192 core resets at random
+words and phases (eight seeds, four of them from random start states), while
+the register was still 1 just after the reset asserted in 122 of them.
 
 From release 1.1 a lane buffer's release pointer without its asynchronous
 reset changes no port either, as long as the core clock runs through the

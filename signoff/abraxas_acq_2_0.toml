@@ -7,6 +7,17 @@ patience = 3
 [decks]
 extra_rules = false
 
+# the extra runs count for the development checks of coverage and mutants, not at a release
+[[extra_bench]]
+top = "abraxas_acq_extra_tb"
+files = ["model/abraxas_model.sv", "tb/abraxas_tb_pkg.sv", "tests/bench/abraxas_acq_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=test_clock +verilator+error+limit+100000",
+  "+test=core_reset +verilator+error+limit+100000",
+  "+test=core_reset +seed=2 +verilator+error+limit+100000 +verilator+rand+reset+2"
+]
+
 [[goal]]
 figure = "power_mw"
 max = 100
