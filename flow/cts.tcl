@@ -87,20 +87,29 @@ proc parent_net {net} {
 # trees
 set tree_options [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
-set gated_tree_options [list -buf_list $cts_gated_buffers -root_buf $cts_gated_root_buffer \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
 if {$core_trunk} {
   source [file dirname [info script]]/clock_trunk.tcl
   # The nets behind the clock gates and multiplexers get their trees first. Gates whose trees are
   # slow then hang from feeders on the trunk, and the trees on the taps and the other clock ports,
   # built last, count the time behind each remaining gate. The taps and feeders are evened out last.
+  # The trees behind the gates come before those behind the clock multiplexers, which hold the lane
+  # buffers' word gates, so that each multiplexer's tree counts the time behind its gates.
   set root_nets [concat [lmap net $tap_nets {$net getName}] $other_clock_nets]
-  set gated_nets [lmap name $trunk_clock_nets {
-    expr {$name in $root_nets ? [continue] : $name}
-  }]
-  puts "clock trunk: trees behind [llength $gated_nets] gates and multiplexers first,\
+  set gate_nets {}
+  set mux_nets {}
+  foreach name $trunk_clock_nets {
+    if {$name in $root_nets} continue
+    set driver [driver_iterm [$block findNet $name]]
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      lappend gate_nets $name
+    } else {
+      lappend mux_nets $name
+    }
+  }
+  puts "clock trunk: trees behind [llength $gate_nets] gates, then [llength $mux_nets] multiplexers,\
     then on [llength $root_nets] taps and clock ports"
-  clock_tree_synthesis {*}$gated_tree_options -clk_nets $gated_nets
+  clock_tree_synthesis {*}$tree_options -clk_nets $gate_nets
+  clock_tree_synthesis {*}$tree_options -clk_nets $mux_nets
   feed_slow_gates
   clock_tree_synthesis {*}$tree_options -clk_nets $root_nets
   balance_leaves

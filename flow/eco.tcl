@@ -28,7 +28,8 @@ if {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne ""} {
 read_db $input_db
 set_opt_config {*}$optimization_settings
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+set sdc_file $::env(SDC)
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/rc.tcl
 dict for {name resistance} $lef_cut_resistance {
@@ -48,7 +49,7 @@ proc extract_wires {} {
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
-  read_sdc $::env(SDC)
+  read_sdc $::sdc_file
   set_propagated_clock [all_clocks]
 }
 
@@ -179,15 +180,10 @@ note "violations on extracted wires, before the ECO"
 report_figures [list before $before]
 report_violations "before the ECO"
 
-# a clean layout goes on as it came, unless power is to be recovered
+# power is recovered in the first round of the functional mode
 set due [failing $before 1]
 if {$eco_recover_power > 0} {
   lappend due power
-}
-if {[llength $due] == 0} {
-  note "nothing to repair, the routed database is passed on unchanged"
-  file copy -force $input_db $results_dir/eco.odb
-  exit
 }
 
 # cells and the pins of each net, to find what a round changed
@@ -252,8 +248,25 @@ lassign $route_layers bottom_layer top_layer
 # runs the electrical repair if any pin is over a limit, even one that repair leaves alone, and the
 # repair then also takes down the slews between the flow's limit and the library's. Later rounds mend
 # only what the round before left on pins that repair can change, mostly hold on the new wires.
+# The scan shift mode follows with its own constraints, which hold the functional inputs to the
+# tester's budget and clock every tree from the test clock. Its rounds mend hold and what else fails
+# there, such as the lane inputs into the lane buffer words, whose gated clocks come late.
 set rounds 3
 set figures $before
+foreach mode {func shift} {
+if {$mode eq "shift"} {
+  # the timer keeps one mode here, so the functional figures are those before the shift rounds, and
+  # the final stage and sign-off time both modes on the result
+  set func_after $figures
+  set_mode shift
+  set sdc_file $shift_sdc
+  extract_wires
+  set shift_before [violations]
+  note "\nviolations on extracted wires in scan shift, before its rounds"
+  report_figures [list before $shift_before]
+  set figures $shift_before
+  set due [failing $shift_before 0]
+}
 for {set round 1} {$round <= $rounds && [llength $due] > 0} {incr round} {
   set places_before [cell_places]
   set pins_before [net_pins]
@@ -264,7 +277,7 @@ for {set round 1} {$round <= $rounds && [llength $due] > 0} {incr round} {
   # keeps the setup slack of every path above the margin, beyond the flow's own.
   if {"power" in $due} {
     repair_timing -recover_power $eco_recover_power -setup_margin $eco_power_margin
-    note "round $round: power recovered on [format %.0f $eco_recover_power]% of the paths with slack"
+    note "$mode round $round: power recovered on [format %.0f $eco_recover_power]% of the paths with slack"
   }
   if {"electrical" in $due} {
     repair_design
@@ -279,7 +292,7 @@ for {set round 1} {$round <= $rounds && [llength $due] > 0} {incr round} {
 
   set cells [changed_cells $places_before]
   if {[llength $cells] == 0 && [llength [changed_nets $pins_before]] == 0} {
-    note "round $round: the repairs changed nothing"
+    note "$mode round $round: the repairs changed nothing"
     break
   }
 
@@ -321,7 +334,7 @@ for {set round 1} {$round <= $rounds && [llength $due] > 0} {incr round} {
   set removed [llength [lmap name [dict keys $places_before] {
     expr {[$block findInst $name] eq "NULL" ? $name : [continue]}
   }]]
-  note "round $round: [llength $cells] cells new, resized or moved, $removed removed, [dict size $nets] nets routed again"
+  note "$mode round $round: [llength $cells] cells new, resized or moved, $removed removed, [dict size $nets] nets routed again"
   global_route -end_incremental
 
   # fill before the route, as in the routed stage
@@ -338,14 +351,20 @@ for {set round 1} {$round <= $rounds && [llength $due] > 0} {incr round} {
   set figures [violations]
   set due [failing $figures 0]
 }
+if {$mode eq "shift"} {
+  set shift_after $figures
+}
+}
 
 if {![file exists $results_dir/eco.odb]} {
   note "the routed database is passed on unchanged"
   file copy -force $input_db $results_dir/eco.odb
 }
 note "\nviolations on extracted wires, before and after the ECO"
-report_figures [list before $before after $figures]
+report_figures [list before $before after $func_after]
+note "\nviolations on extracted wires in scan shift, before and after its rounds"
+report_figures [list before $shift_before after $shift_after]
 if {[llength $held_violators] > 0} {
   note "\nleft on held cells and nets: [join $held_violators {, }]"
 }
-report_violations "after the ECO"
+report_violations "after the ECO, in scan shift"

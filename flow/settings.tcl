@@ -92,14 +92,8 @@ set fast_lib_files [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m
 foreach master $macro_masters {
   lappend fast_lib_files $pdk_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
-# Below the taps and the ports a tree spans at most a tap's cell, where a buf_8 drives a cluster; with
-# buf_16 in the list the tree builder took it for most levels, at twice the power (run 22).
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer sg13g2_buf_16
-# Behind a clock gate the tree starts from the gate, a drive 1 cell, and serves a few registers: its root
-# is a small buffer, which loads the gate less, and the tree takes no buffer larger than 4.
-set cts_gated_buffers {sg13g2_buf_4 sg13g2_buf_2}
-set cts_gated_root_buffer sg13g2_buf_4
 # the library's fanout limit of 8 binds the clock nets too
 set cts_cluster_size 8
 set cts_max_skew 0.15
@@ -129,6 +123,8 @@ set hold_margin 0.1
 # The routes take most of that margin (0.01 ns was left at the fast corner on a trial of run 15), so the
 # ECO repairs every end whose hold slack on the extracted wires is under this floor (ns).
 set eco_hold_floor 0.03
+# the scan shift mode's constraints, which the ECO stage repairs too
+set shift_sdc [file normalize [file join [file dirname [info script]] .. constraints shift.sdc]]
 # Power recovery in the ECO stage: cells on paths with more setup slack than the margin (ns) are sized
 # down, on this share of those paths (percent; 0 leaves the stage to repairs alone).
 set eco_recover_power [expr {[info exists ::env(ECO_RECOVER_POWER)] ? $::env(ECO_RECOVER_POWER) : 100}]
