@@ -11,6 +11,7 @@ include tools/flow.mk
 -include flow/signoff.mk
 -include flow/ci.mk
 -include flow/views.mk
+-include flow/grid.mk
 
 RTL_FILES := $(shell cat rtl/files.f)
 STAGE ?= detail_place
@@ -79,7 +80,7 @@ $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb FORCE
 	$(call step,detail_route,flow/detail_route.tcl flow/rc.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/global_route.odb.sum,$(call run_stage,detail_route))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/detail_route.odb FORCE
-	$(call step,eco,flow/eco.tcl $(ECO_HOOK) flow/rc.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_route.odb.sum,$(call run_stage,eco),ECO_RECOVER_POWER=$(ECO_RECOVER_POWER))
+	$(call step,eco,flow/eco.tcl $(ECO_HOOK) flow/rc.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC) $(FLOW_DIR)/detail_route.odb.sum,$(call run_stage,eco),ECO_RECOVER_POWER=$(ECO_RECOVER_POWER))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb FORCE
 	$(call step,final,flow/final.tcl flow/rc.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/eco.odb.sum,$(call run_stage,final))

@@ -1,4 +1,5 @@
-include = "signoff/abraxas_acq.base.toml"
+# the IR drop is measured from the feed points of the chip's TopMetal2 straps (integration notes, Power)
+include = ["signoff/abraxas_acq.base.toml", "signoff/abraxas_acq.sources.toml"]
 name = "abraxas_acq-2.0"
 patience = 3
 
