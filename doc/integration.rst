@@ -2,9 +2,12 @@ Abraxas-ACQ integration notes
 =============================
 
 Abraxas-ACQ is delivered as one flat hard block, ``abraxas_acq``, in IHP
-SG13G2. These notes describe release 1.1, the layout of release 1.0 (commit
-3acadd8, runs 16 and 17) with a functional patch of the lane buffers (runs 18
-to 20). Where a figure differs between the releases, both are given. The die is 3,154.08 x 2,101.68 um, a rectangle 1.5
+SG13G2. These notes describe release 2.0, a new layout of the function of
+release 1.1 with clock gates that cut its power (runs 21 to 25). Release 1.1
+was the layout of release 1.0 (commit 3acadd8, runs 16 and 17) with a
+functional patch of the lane buffers and the sequencer (runs 18 to 20). Where
+a figure differs between the releases, the older one is given in the section
+on the change. The die is 3,154.08 x 2,101.68 um, a rectangle 1.5
 wide to 1 high fixed at RTL freeze, with the core about 25 um inside it, and
 the LEF view carries it. Signals use Metal1 to Metal5, the block's supply pins
 are TopMetal1 straps, and TopMetal2 is left entirely to the chip.
@@ -13,8 +16,138 @@ The ports, formats, registers and reset behaviour are specified in the
 Abraxas-ACQ interface. The block's internal budgets, trees and floorplan are in
 the Abraxas-ACQ specification.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
+
+Release 2.0 has the function, ports, pins, registers and timing budgets of
+release 1.1, and the ``ID`` register still reads version 2. Registers that
+hold their value in most cycles now sit behind clock gates: the sequencer's
+end times, the lane buffers' words, the coefficient copies, the register
+file's coefficients and settings, and the compression slices' trackers
+(specification, Clock gates). It is a new synthesis, placement, clock tree and
+route in the same outline, so the chip reads every view again.
+
+.. list-table:: Workload power at the typical corner (sign-off)
+   :header-rows: 1
+
+   * - Part
+     - 1.1 (mW)
+     - 2.0 (mW)
+   * - flip-flops
+     - 72.70
+     - 44.11
+   * - clock network
+     - 38.05
+     - 30.55
+   * - other logic
+     - 13.19
+     - 12.93
+   * - memories
+     - 3.52
+     - 3.52
+   * - total
+     - 127.45
+     - 91.11
+
+By unit, the sequencer's registers went from 25.3 to 7.1 mW, the compression
+slices' from 6.3 to 1.7 mW, the lane buffers' from 6.4 to 4.6 mW and the
+register file's from 2.5 to 1.1 mW; the filter lanes (21.7 mW) are the
+largest part left (runs 21 and 22).
+
+.. list-table:: Clock latencies, release 1.1 and 2.0 (ns)
+   :header-rows: 1
+
+   * - Clock and corner
+     - Mean insertion, 1.1
+     - Mean insertion, 2.0
+     - Latest, 2.0
+     - Skew, 2.0
+   * - ``core_clk``, slow
+     - 2.341
+     - 2.558
+     - 2.715
+     - 0.279
+   * - ``core_clk``, fast
+     - 1.079
+     - 1.173
+     - 1.272
+     - 0.201
+   * - lane clocks, slow
+     - 1.184 to 1.329
+     - 1.288 to 1.512
+     - 1.338 to 1.561
+     - 0.105 to 0.207
+   * - lane clocks, fast
+     - 0.534 to 0.607
+     - 0.571 to 0.670
+     - 0.593 to 0.698
+     - 0.046 to 0.091
+   * - ``pclk``, slow
+     - 1.005
+     - 0.956
+     - 0.961
+     - 0.010
+
+The pulser and DMA neighbors balance their trees to the new mean insertion of
+the core tree, about 0.22 ns (slow) and 0.09 ns (fast) later than in 1.1. The
+memory clock pins arrive 0.048 ns (slow) and 0.012 ns (fast) before the core
+registers' mean. The lane trees grew by about 0.1 to 0.2 ns behind the word
+gates, and the lane data window at the pins (2 to 10 ns) is unchanged. The
+scan chains hold 19,675 flip-flops, one more in the core domain (the register
+file's coefficient load register), with the same chain lengths of at most
+1,084.
+
+The timing models moved with the later core tree and the gated lane words.
+The figures below are the largest of each arc's table over the ports of the
+group, from the models of the two releases (``make views``):
+
+.. list-table:: Timing model figures that moved, slow corner (ns)
+   :header-rows: 1
+
+   * - Ports and arc
+     - 1.1
+     - 2.0
+   * - ``core_clk`` clock tree path, latest
+     - 2.748
+     - 2.985
+   * - ``tx_fire``, ``tx_delay``, clock to output
+     - 4.785, 4.836
+     - 5.116, 5.165
+   * - ``tx_mux_sel``, ``tx_mux_en``, clock to output
+     - 5.647, 5.594
+     - 5.924, 5.630
+   * - ``res_data``, ``res_valid``, ``res_last``, clock to output
+     - 4.806, 4.962, 4.715
+     - 5.076, 5.044, 4.941
+   * - ``tx_trigger`` setup, hold
+     - -0.480, 1.912
+     - -0.787, 2.231
+   * - ``res_ready`` setup, hold
+     - 0.819, 1.915
+     - 0.837, 2.063
+   * - ``lane_data0`` .. ``lane_data3`` hold
+     - 0.910 to 1.224
+     - 1.128 to 1.454
+   * - ``lane_data0`` .. ``lane_data3`` setup
+     - 2.086 to 2.916
+     - 1.420 to 2.277
+   * - lane clocks' minimum period
+     - 8.579 to 9.492
+     - 6.156 to 6.924
+   * - ``prdata`` clock to output
+     - 4.043
+     - 3.387
+
+Every port stays inside its budget at both corners (sign-off's slack and
+port checks, run 24). At the fast corner the same arcs moved by half as much
+or less.
+
+The chip must now also provide the block's supply straps on TopMetal2 as the
+Power section gives, since the block's IR drop is measured from their
+crossings with its TopMetal1 straps.
+
+Changes from release 1.0 to 1.1
+-------------------------------
 
 Release 1.1 fixes two data faults of release 1.0. After a lane reset, 1.0
 armed a lane's overflow check only once the lane had held fewer than 16 words,
@@ -165,9 +298,8 @@ Clocks
 
 The pulser and DMA neighbors time their core-clock interfaces against the
 block's core tree latency. They balance their own trees to the mean insertion
-delay of the block's core tree at each corner. The release layout's clock
-report (run 16, identical to run 15's layout) gives, from the clock port to the
-registers' clock pins:
+delay of the block's core tree at each corner. The release 2.0 layout's clock
+report (run 24) gives, from the clock port to the registers' clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -179,36 +311,36 @@ registers' clock pins:
      - Skew (ns)
    * - ``core_clk``
      - slow
-     - 2.341
-     - 2.467
-     - 0.292
+     - 2.558
+     - 2.715
+     - 0.279
    * - ``core_clk``
      - fast
-     - 1.079
-     - 1.205
-     - 0.233
+     - 1.173
+     - 1.272
+     - 0.201
    * - ``lane_clk0`` .. ``lane_clk3``
      - slow
-     - 1.184 to 1.329
-     - 1.204 to 1.394
-     - 0.034 to 0.158
+     - 1.288 to 1.512
+     - 1.338 to 1.561
+     - 0.105 to 0.207
    * - ``lane_clk0`` .. ``lane_clk3``
      - fast
-     - 0.534 to 0.607
-     - 0.555 to 0.661
-     - 0.025 to 0.096
+     - 0.571 to 0.670
+     - 0.593 to 0.698
+     - 0.046 to 0.091
    * - ``pclk``
      - slow
-     - 1.005
-     - 1.010
-     - 0.023
+     - 0.956
+     - 0.961
+     - 0.010
    * - ``pclk``
      - fast
-     - 0.441
-     - 0.446
-     - 0.018
+     - 0.419
+     - 0.423
+     - 0.012
 
-The memory clock pins arrive 0.079 ns (slow) and 0.028 ns (fast) before the
+The memory clock pins arrive 0.048 ns (slow) and 0.012 ns (fast) before the
 core registers' mean, inside the block's skew. The hand-off view
 ``abraxas_acq_clocks.rpt`` holds the same report for both modes.
 
@@ -217,8 +349,8 @@ lane timing is referenced to each lane clock at its port, so the lane trees'
 latency does not enter the neighbor's budget. The neighbor must hold each
 ``lane_dataN`` valid from 2 ns to 10 ns after the rising edge of
 ``lane_clkN`` at the block's pins, at both corners. The block's capture
-registers see that edge 1.2 to 1.4 ns later at the slow corner and 0.53 to
-0.66 ns later at the fast corner, which the block's own budgets already hold. In scan shift the block ignores
+registers see that edge 1.3 to 1.6 ns later at the slow corner and 0.57 to
+0.70 ns later at the fast corner, which the block's own budgets already hold. In scan shift the block ignores
 ``lane_clkN`` and ``pclk``, and the test clock on ``core_clk`` drives every
 chain.
 
@@ -281,7 +413,7 @@ the block holds ``tx_fire``, ``tx_mux_en``, ``res_valid`` and ``irq`` at 0 and
 ignores ``res_ready``, so shifting never fires a pulser or offers a word to the
 DMA neighbor. ``scan_out`` is 0 in functional operation.
 
-There are 20 chains of 19,674 flip-flops in all: ``scan_in[0]`` to
+There are 20 chains of 19,675 flip-flops in all: ``scan_in[0]`` to
 ``scan_in[14]`` and the matching outputs hold the core domain in chains of
 1,083 or 1,084, chains 15 to 18 hold lanes 0 to 3 with 832 each, and chain 19
 the pclk domain with 91. At the 25 MHz shift rate one load of the longest chain
@@ -300,10 +432,59 @@ TopMetal2 straps and rings over it keep the kit's TM2.bR spacing (5 um between
 lines where one is wider than 5 um and they run side by side for over 50 um)
 on their own.
 
-The block's static IR drop is at most 3% per rail, measured from its
-TopMetal1 pins at the slow corner with the activity of the bench's workload
-run. The chip's drop down to those pins adds to it and needs its own share of
-the chip's limit.
+Chip supply straps
+~~~~~~~~~~~~~~~~~~
+
+The chip feeds the block from its own TopMetal2 straps, which run east to west
+across the whole block. A TopVia2 array joins each strap to every TopMetal1
+strap of the same net that it crosses, so each TopMetal1 strap is fed every
+100 um along its length. The block's static IR drop is measured from these
+crossings, and the chip must provide the straps below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - layer and direction
+     - TopMetal2, horizontal, over the full width of the block
+   * - width
+     - 10 um
+   * - pitch
+     - 100 um between straps of one net, so that VDD and VSS alternate every
+       50 um
+   * - position
+     - VDD centred at y = 50 + 100k um and VSS at y = 100 + 100k um above the
+       block's origin (the lower left corner of its outline)
+   * - vias
+     - a TopVia2 array at every crossing with a TopMetal1 strap of the same
+       net, filling the 4 x 10 um crossing (2 x 5 cuts)
+
+Over the block this gives 21 VDD straps (y = 50 to 2,050 um) and 20 VSS
+straps (y = 100 to 2,000 um) that cross its TopMetal1 straps, with 1,302 VDD
+and 1,240 VSS crossings. Neighbouring straps are 40 um apart, well over the
+5 um that TM2.bR asks beside a line wider than 5 um. The straps cover 20% of
+the block's area on TopMetal2, so the chip's fill must make up the kit's
+minimum TopMetal2 density.
+
+The block draws about 76 mA on each rail (91 mW at 1.2 V on the workload run).
+A TopMetal1 strap (4 um, 5.25 mohm per um) drops only a few microvolts between
+two feed rows 100 um apart, so the block's drop rests on its lower layers and
+via stacks, and the pitch is set by the chip's own drop along its straps. A
+10 um TopMetal2 strap fed from both ends of the block drops about 0.2% across
+it (an estimate, not measured), twice that at a 200 um
+pitch. Each crossing carries under 0.2 mA, far below the limit of its ten
+TopVia2 cuts.
+
+The block's static IR drop is at most 3% per rail, measured by sign-off from
+these crossings (``signoff/abraxas_acq.sources.toml``, written by
+``make power_sources`` from the routed DEF and held to it by ``make
+check_power_sources``) at the typical corner with the activity of the bench's
+workload run. Release 2.0 gives 0.05% on VDD and 0.06% on VSS (run 24). The
+chip's drop down to the crossings adds to it and needs its own share of the
+chip's limit. No supply segment of the block is over the kit's DC current
+density limit (``make check_current_density``, worst ratio 0.2 in a Metal1
+cell pin).
 
 Fill, density and models
 ------------------------

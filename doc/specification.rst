@@ -1161,8 +1161,10 @@ Metal4 supply stripes of each flat macro, and upright TopMetal1 straps, which
 are the block's supply pins. The three upright macros have their Metal4
 stripes running east to west, parallel to Metal5, so each gets a grid of Metal5
 straps over its stripes, ``VDDARRAY!`` included, joined to TopMetal1 straps at
-a pitch of 60 um or less (finding DR-13). The static IR drop is at most 3% per
-rail, measured from the TopMetal1 pins. TopMetal2 is left to the chip.
+a pitch of 60 um or less (finding DR-13). TopMetal2 is left to the chip, which
+feeds the block from horizontal TopMetal2 straps through TopVia2 arrays where
+they cross the TopMetal1 straps (integration notes, Power). The static IR drop
+is at most 3% per rail, measured from those crossings.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -1228,10 +1230,13 @@ and their keep-outs, which the tree stage derives from the floorplan and
 ``make check_trunk`` checks on the routed design. Below each tap the tree
 builder forms clusters of at most 8, the library's fanout limit.
 
-The 62 clock gates carry about 7,300 of the 16,135 core registers, and a
-gate's own tree takes up to 1.4 ns where its registers spread over a filter
-lane. So each gate stands at the median point of its registers, the trees
-behind the gates and the clock multiplexers are built first, and every gate
+The 328 core clock gates of release 2.0 carry about 13,100 of the 16,256 core
+registers (62 gates and about 7,300 registers in 1.1), and a gate's own tree
+takes up to 1.4 ns where its registers spread over a filter lane, and 0.6 to
+0.75 ns behind the sequencer's small gates. So each gate stands at the median
+point of its registers, the trees behind the gates are built first, then
+those behind the clock multiplexers, which count the time behind the lane
+buffers' word gates, and every gate
 or multiplexer whose tree takes more than 0.4 ns is fed from the trunk net
 that reaches it first, on a feeder of buffers at most 600 um apart. The tap
 trees, built next, balance their own gates. Each tap, fed gate and
@@ -1269,7 +1274,8 @@ As built (run 12, slow corner, extracted), the trunk reaches the root in
 1.06 ns and the tap outputs in 1.64 to 1.96 ns, delay cells included, and the
 registers see 2.57 ns of insertion at most and 0.35 ns of skew, SRAM clock
 pins included. With the slot tags (run 16) the registers see 2.47 ns at most
-and 0.29 ns of skew.
+and 0.29 ns of skew. With the gates of release 2.0, 52 feeders serve the slow
+gates, and the registers see 2.72 ns at most and 0.28 ns of skew (run 24).
 
 Macro clock pins join the tree one level above the leaves that clock the
 registers talking to that macro: each hangs, behind a buffer of its own, on
@@ -1287,7 +1293,10 @@ Lane and pclk trees
 
 Each lane tree stays in the west strip at its band's height. Its insertion is
 the port buffer (0.15 ns), the clock multiplexer (0.30 ns), three levels for
-about 800 sinks (0.66 ns) and up to 0.5 mm of wire (0.1 ns), 1.2 ns in all. The
+about 800 sinks (0.66 ns) and up to 0.5 mm of wire (0.1 ns), 1.2 ns in all.
+From release 2.0 the 800 storage registers sit behind 32 word gates, whose
+trees add about 0.3 ns, and the tree balances the remaining registers to them
+(1.34 to 1.56 ns, run 24). The
 target is short because the lane data is valid only 2 ns after the clock at the
 port: every 0.1 ns of insertion beyond about 1.8 ns would cost hold padding on
 all 100 data inputs (see Timing at the slow corner). The pclk tree serves about

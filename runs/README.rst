@@ -219,6 +219,46 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 4.10
      - 113,162
+   * - 21
+     - release 1.1 rebuilt in a clean clone of d251cca
+     - make signoff: every figure of run 19; SIGNOFF FAIL on the lock alone; power analysis
+     - +0.28
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 4.10
+     - 113,150
+   * - 22
+     - release 2.0 RTL (clock gates), flow trials t1, t2, A, B, C
+     - power trials on routed layouts: 91.2 to 90.1 mW; C kept (91.1 mW)
+     - +0.11
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 3.83
+     - 93,815
+   * - 23
+     - run 21's layout, fed at the chip's TopMetal2 crossings
+     - power and IR drop only: 0.049% and 0.059%; current density checked
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.10
+     - 113,150
+   * - 24
+     - release 2.0 (commit 6709a91)
+     - make signoff from a clean clone: layout, own checks and the whole sign-off passed, 91.1 mW
+     - +0.11
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 3.83
+     - 93,815
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
@@ -227,15 +267,16 @@ Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 11_trunk_signoff.rst, 12_via_resistance_signoff.rst, 13_eco_stage.rst,
 14_views.rst (the hand-off views), 15_slot_tags_layout.rst,
 16_make_signoff.rst, 17_release.rst, 18_functional_patch.rst,
-19_make_signoff_1_1.rst and 20_release_1_1.rst.
+19_make_signoff_1_1.rst, 20_release_1_1.rst, 21_power_analysis_1_1.rst,
+22_power_trials.rst, 23_grid_feed_points.rst and 24_make_signoff_2_0.rst.
 
-The WNS, TNS and hold of runs 03 to 20 are the flow's own figures after
+The WNS, TNS and hold of runs 03 to 24 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted
 every via at 2 ohm (the platform's
 RC script), and its figures were optimistic: run 10's setup slack was -0.20 ns
 at sign-off against the flow's +0.17 ns. From run 12 on the flow keeps the
 technology LEF's cut resistances, as sign-off does. Sign-off's figures are in
-the records; run 16's (``abraxas_acq``) and run 19's (``abraxas_acq-1.1``)
-are kept in signoff.csv, written by the sign-off command's ``--record``. The
+the records; run 16's (``abraxas_acq``), run 19's (``abraxas_acq-1.1``) and
+run 24's (``abraxas_acq-2.0``) are kept in signoff.csv, written by the sign-off command's ``--record``. The
 cells of runs 18 to 20 are the synthesized count of the patched sources; the
 layout keeps the released netlist with 68 cones replaced.

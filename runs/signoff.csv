@@ -31,3 +31,19 @@ abraxas_acq-1.1,setup_slack_ns,0.328825
 abraxas_acq-1.1,synth_cells,113150
 abraxas_acq-1.1,timed_endpoints,82767
 abraxas_acq-1.1,wire_length_um,7.71876e+06
+abraxas_acq-2.0,bench_frame_cycles,512
+abraxas_acq-2.0,bench_frame_period_cycles,831
+abraxas_acq-2.0,cell_area_um2,2.29919e+06
+abraxas_acq-2.0,core_area_um2,6.35968e+06
+abraxas_acq-2.0,die_area_um2,6.62887e+06
+abraxas_acq-2.0,die_aspect,1.50074
+abraxas_acq-2.0,excepted_endpoints,855
+abraxas_acq-2.0,exceptions,21
+abraxas_acq-2.0,hold_slack_ns,0.053864
+abraxas_acq-2.0,max_delays_ns,5
+abraxas_acq-2.0,period_ns,7.8125
+abraxas_acq-2.0,power_mw,91.1053
+abraxas_acq-2.0,setup_slack_ns,0.149881
+abraxas_acq-2.0,synth_cells,93815
+abraxas_acq-2.0,timed_endpoints,83560
+abraxas_acq-2.0,wire_length_um,7.30374e+06
