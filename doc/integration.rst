@@ -480,11 +480,11 @@ The block's static IR drop is at most 3% per rail, measured by sign-off from
 these crossings (``signoff/abraxas_acq.sources.toml``, written by
 ``make power_sources`` from the routed DEF and held to it by ``make
 check_power_sources``) at the typical corner with the activity of the bench's
-workload run. Release 2.0 gives 0.05% on VDD and 0.06% on VSS (run 24). The
+workload run. Release 2.0 gives 0.070% on VDD and 0.078% on VSS (run 24). The
 chip's drop down to the crossings adds to it and needs its own share of the
 chip's limit. No supply segment of the block is over the kit's DC current
-density limit (``make check_current_density``, worst ratio 0.2 in a Metal1
-cell pin).
+density limit (``make check_current_density``, worst ratio 0.42, in the
+Metal1 supply pin of a clock buffer, run 24).
 
 Fill, density and models
 ------------------------
