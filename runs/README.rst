@@ -259,6 +259,16 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 3.83
      - 93,815
+   * - 25
+     - run 24's layout (commit 6709a91)
+     - release bars of release 2.0, CI from a clean clone, hand-off views, extra DRC rules
+     - +0.11
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 3.83
+     - 93,815
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
@@ -268,7 +278,7 @@ Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 14_views.rst (the hand-off views), 15_slot_tags_layout.rst,
 16_make_signoff.rst, 17_release.rst, 18_functional_patch.rst,
 19_make_signoff_1_1.rst, 20_release_1_1.rst, 21_power_analysis_1_1.rst,
-22_power_trials.rst, 23_grid_feed_points.rst and 24_make_signoff_2_0.rst.
+22_power_trials.rst, 23_grid_feed_points.rst, 24_make_signoff_2_0.rst and 25_release_2_0.rst.
 
 The WNS, TNS and hold of runs 03 to 24 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted

@@ -35,7 +35,12 @@ requirement on the chip.
 In a clean clone of `6709a91` with an empty build folder under `/var/cache`,
 `make THREADS=8 signoff` rebuilt the layout, ran every own check and
 `signoff run --record` with `signoff/abraxas_acq_2_0.toml`, and ended with
-SIGNOFF PASS and every own check passing, in 29 minutes (run 24).
+SIGNOFF PASS and every own check passing, in 29 minutes (run 24). On the
+same layout `signoff run --release` gave SIGNOFF PASS (30 passed; not
+applicable: frozen, rebuilt, levels, faults), `make views check_views` built
+the hand-off views and read each mode at each corner alone, and the kit's
+extra DRC rules were started once on the release GDS, with no result yet when this was written (run 25). Later commits change documents and
+records only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -157,7 +162,9 @@ check, the feed points against the routed straps, the current density check
 on its bad case, the hand-off views read alone, the early sign-off and the
 floorplan check. It ends with a line `ci: N passed, N failed`. The current
 density check on the real supply currents needs the full sign-off, so it runs
-in `make signoff` only.
+in `make signoff` only. In a clean clone of commit `99aa0bd`, with an empty
+home and build folder, it passed all 19 steps in 19 minutes and rebuilt run
+24's DEF byte for byte (run 25).
 
 ## Documents
 
