@@ -494,7 +494,7 @@ standard cells, and no decap cells. No metal, Activ or GatPoly fill is drawn,
 and the kit's density rules have not been run on the block: the chip fills
 over the block and checks density on the whole die. The kit's main DRC rules
 and LVS pass on the block's GDS, and its extra rules, run once on the release
-GDS, found no marker (run 17).
+GDS, found no marker (run 17 for release 1.0, run 25 for release 2.0).
 
 The twelve SRAMs are the kit's macros, taken as black boxes: their LEF
 abstracts and Liberty views at the slow, typical and fast corners, with the

@@ -54,5 +54,12 @@ Extra DRC rules
 ---------------
 
 ``signoff run signoff/abraxas_acq_2_0.extra_drc.toml --only drc`` (extra rules
-on, patience 9) was started on the release GDS after the release run; it had
-not ended when this record was written.
+on, patience 9) ran on the release GDS after the release run, alone on the
+machine, and passed in 7,904 s::
+
+    PASS  drc          3 of 3 items passed, 7904 s
+            note: density was not checked
+
+Each of the deck's parts (the main tables, the wells, the front and back end,
+and six parts of extra rules, each on one core) ended with no error: all 292
+rule lines of their logs count 0 errors. The longest part took 7,442 s.

@@ -39,7 +39,7 @@ SIGNOFF PASS and every own check passing, in 29 minutes (run 24). On the
 same layout `signoff run --release` gave SIGNOFF PASS (30 passed; not
 applicable: frozen, rebuilt, levels, faults), `make views check_views` built
 the hand-off views and read each mode at each corner alone, and the kit's
-extra DRC rules were started once on the release GDS, with no result yet when this was written (run 25). Later commits change documents and
+extra DRC rules passed on the release GDS with no marker, in 7,904 s (run 25). Later commits change documents and
 records only.
 
 | Target | Limit | Measured | Source |
@@ -77,7 +77,8 @@ Closed: the power goal; the clock gates and their review; the bench (12 runs)
 on the locked 1.1 testbench, coverage (99.2% of lines, 99.0% of branches) and
 mutants (28 of 30, 18 of 20 in control logic); an extra testbench of the top
 for a survivor of the 2.0 draw; equivalence of the routed netlist with the
-RTL; DRC (main rules) and LVS; the clock and Gray pointer reports; the IR drop
+RTL; DRC (main rules) and LVS; the release bars; the kit's extra DRC rules;
+the hand-off views read alone; the clock and Gray pointer reports; the IR drop
 from the chip's feed points and the current density check; the project's own
 checks. Run 22 keeps the table of what each power idea gained.
 
