@@ -9,8 +9,12 @@ change (TB-1a to TB-1d, TB-2a to TB-2e). The clock gates of release 2.0 were
 reviewed before the RTL change (CG-1 to CG-4), through core reset, lane reset,
 a lane error, ``acq_run`` falling in a frame, scan shift and capture, test
 mode and the core clock at 80 MHz, and in a lockstep run of the gated design
-beside release 1.1 under the bench. This table keeps every finding with its
-fix and the test or run that covers it.
+beside release 1.1 under the bench. The spare-cell plan of release 2.1 was
+reviewed before the layout change (SP-1 to SP-18), through a new flip-flop in
+the core and in a lane domain, a change in the densest filter area, a new
+gated register, scan shift after a spare joins the logic and the sign-off
+checks on a layout with spares. This table keeps every finding with its fix
+and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -418,3 +422,135 @@ fix and the test or run that covers it.
      - low
      - None; the lane insertion is measured.
      - clock report and sign-off slack of the 2.0 layout
+   * - SP-1
+     - A new core flip-flop for a sequencer qualifier hung on any nearby
+       leaf with a free slot: of the 1,548 such leaves in 2.0 most are behind
+       clock gates, and the register would load only while that gate is
+       open.
+     - high
+     - The spare takes a leaf of the same clock as its neighbours in the
+       changed netlist (the ungated tree, or the same gate). The ECO stage
+       walks up from a neighbour's clock pin through buffers and picks among
+       the leaves below (579 ungated ones have a free slot).
+     - specification, Spare cells, Clocks; drill (run 27)
+   * - SP-2
+     - Rewiring a ``dont_touch`` spare stops the database, and the plan did
+       not say when the setting is cleared; after an ECO the floorplan
+       check's spare items would fail.
+     - high
+     - The ECO stage clears ``dont_touch`` on the spares that it uses; the
+       floorplan check reads the layout before any ECO.
+     - drill (run 27)
+   * - SP-3
+     - The ECO stage of the flow removes and places fill, resizes and
+       legalizes, so it cannot carry a metal-only change.
+     - high
+     - A separate stage (Metal-only ECO) that moves and sizes nothing, and
+       fails if any cell moved, changed, came or went.
+     - drill (run 27), sign-off frozen check
+   * - SP-4
+     - The frozen check's clock tree item fails when a sink is added.
+     - medium
+     - The ECO's configuration keeps the clock tree only where no sink is
+       added; the drill's adds one and leaves it out.
+     - drill configuration
+   * - SP-5
+     - A spare that drives a reset, clock or test input could disturb scan
+       shift; the lost test coverage was not stated, and the scan simulation
+       reads the placed design only.
+     - medium
+     - The specification states the rule and that such bits are untested; the
+       scan shift simulation and four-state check run again on the patched
+       layout.
+     - drill (run 27): scan shift simulation on the patched layout
+   * - SP-6
+     - A new gated group on the spare clock gate: the reset term of its
+       enable, its table row and its unbalanced delay were not covered.
+     - medium
+     - The specification gives the rules; the ECO stage's slack decides.
+     - specification, Spare cells, Clocks
+   * - SP-7
+     - The densest filter tiles got one group, because the two-group
+       threshold was taken on the area of global placement; a detour of
+       400 to 480 um through small spares costs 0.35 to 0.55 ns.
+     - medium
+     - Groups per tile follow the area grown by 20% (up to three); the
+       specification gives the detour cost and the use of ``buf_4`` on long
+       legs, and the ECO stage fails on negative slack.
+     - spares report and floorplan check (run 26)
+   * - SP-8
+     - The distance limit was measured two ways, to a site before
+       legalization and to a group's centre after, with 6 um to spare, so a
+       small change of placement flipped the result.
+     - medium
+     - One measure, register to the nearest spare flip-flop in the legalized
+       layout, judged by the floorplan check alone.
+     - floorplan check (run 26), seen failing with a low limit
+   * - SP-9
+     - A lane-domain flip-flop was to come from the west strip, where half
+       of the lane registers do not lie; a lane register read by the core is
+       a new crossing; pclk was not covered.
+     - medium
+     - The group nearest a free leaf of that lane; a new crossing needs a
+       two-flip-flop synchronizer from the spares, its constraints and a
+       crossing entry, or new base layers. pclk has 4 free leaves, and the
+       drill uses one.
+     - specification, Spare cells, Clocks; drill (run 27)
+   * - SP-10
+     - The sequencer's groups cannot carry a change per element, and its
+       region is the most congested.
+     - low
+     - The specification states the capacity; a wider change needs new base
+       layers.
+     - specification, Spare cells, Capacity
+   * - SP-11
+     - How a used spare pairs with its RTL register in equivalence was not
+       stated, and renaming it would break the frozen check.
+     - medium
+     - The spare keeps its name and is paired by function.
+     - drill (run 27): sign-off equiv and rtl on the patched layout
+   * - SP-12
+     - A spare flip-flop on a macro input must have no asynchronous reset,
+       and a spare used without reset is X after reset.
+     - low
+     - The specification states the macro rule; the four-state check runs on
+       the patched layout.
+     - specification, Spare cells, Clocks
+   * - SP-13
+     - The timer lists the spare flip-flops as unclocked, which could hide a
+       real unclocked register.
+     - low
+     - The clock report counts spares on their ties apart and fails on any
+       other clock pin that reaches no clock port.
+     - clock report (run 26)
+   * - SP-14
+     - The whole flow had not run with ``dont_touch`` spares past their
+       stage.
+     - low
+     - Run 26 builds and signs off the 2.1 layout with them.
+     - run 26
+   * - SP-15
+     - Ties are over a quarter of the group, no cell serves a hold fix, and a
+       scan flip-flop that is never stitched seemed of no use.
+     - low
+     - A delay cell joins each group; the scan flip-flop's multiplexer serves
+       as the enable of a new register; the usable cells are counted apart.
+     - specification, Spare cells, Group
+   * - SP-16
+     - Some groups start in a macro's pin keep-out, where global placement
+       left cells, and legalization moves them up to 73 um.
+     - low
+     - The specification describes the legalized place.
+     - floorplan check (keep-outs) on the 2.1 layout
+   * - SP-17
+     - The spares change placement everywhere, so 2.1 is a new layout, and a
+       long stub to a leaf delays more than a few picoseconds.
+     - low
+     - 2.1 is signed off in full; the ECO stage reports the clock of the new
+       register's paths and every domain is judged again.
+     - runs 26 and 27
+   * - SP-18
+     - The Size section still gave the 1.1 cell count.
+     - low
+     - Updated with the 2.0 count.
+     - specification, Size

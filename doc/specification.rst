@@ -1536,9 +1536,231 @@ freeze (2.216 + 1.736 mm2 over 6.360 mm2) to about 62.3%, or from run 12's
 62.3% to about 62.5%, inside the floorplan check's 3 points. Placed on the
 frozen outline (run 15), the floorplan check reads 62.5%.
 
+From release 2.0, whose clock gates removed the enable multiplexers,
+synthesis gives 93,815 cells (run 24). Release 2.1 adds the spare groups
+(Spare cells) in the layout.
+
 The cell areas count a flip-flop as 63.5 um2 and another cell as 9.07 um2, as
 under Floorplan. The memories add 1.736 mm2. Clock tree, hold and repair
 buffers are not in the estimate.
+
+Spare cells
+-----------
+
+From release 2.1 the layout holds groups of unconnected spare cells, so that a
+change found after the base layers are made can be carried by the metal layers
+alone. Such a change takes its gates and flip-flops from the groups near the
+logic that it joins, rewires existing cells where that suffices, and moves no
+placed cell, filler or tap. The stage that does this is described under
+Metal-only ECO below.
+
+Group
+~~~~~
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 1 each
+     - inversion at two drives
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - repeater, a stronger driver for a changed or lengthened net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - two-input terms, any function with the inverters
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an and-or or or-and term in one stage, the usual shape of an enable or
+       select change
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compare or parity bit
+   * - ``sg13g2_mux2_1``
+     - 1
+     - select term, or the hold multiplexer of a new register with an enable
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold delay on a changed path
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - flip-flop with reset
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - flip-flop with reset, the design's own flip-flop, whose scan
+       multiplexer also serves as the enable of a new register (``SCE`` as the
+       enable, ``SCD`` as the new data, ``Q`` back to ``D``)
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - clock gate with test enable, the design's own gate, for a new gated
+       register group
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 and 4
+     - the group's input ties
+
+The logic cells are the smallest drive of each function, except for the
+strong inverter and buffer, which can drive a net that a change lengthens. The
+kinds follow the changes that a metal-only fix usually carries: a term added to
+an enable or a select, a register bit added to a pipeline or a status field, a
+register group behind a new clock gate, or a hold fix. A change that needs
+more cells of a kind than one group holds takes them from the next groups.
+
+Every input is tied by the group's own tie cells. The inputs of the NAND, the
+AOI and the XOR are tied high and all others low, so that every output rests
+at a known value: the flip-flops are held in reset with their clock low, and
+the clock gate's ``GATE``, ``SCE`` and ``CLK`` are low. A tie cell drives at
+most 7 inputs, inside the library's fanout limit of 8. Outputs are left
+unconnected. Five of the 19 cells are ties, so 14 cells of a group can be used.
+
+Placement
+~~~~~~~~~
+
+The stage ``spares`` runs after global placement and before detailed
+placement. It divides the core into tiles 300 um wide and an eighth of the
+core high, so that each lane band holds two rows of tiles. A tile gets one
+group for each 50,000 um2 of cell area that it holds, at most three and at
+least one if it holds any logic. The area is that of global placement grown
+by the 20% that the clock trees and repair add (``cell_growth``), so that the
+densest filter-lane tiles, which reach 52,000 um2 in the routed layout, get
+two groups. Several groups in a tile split its cells into equal slices by x.
+A group starts at the placed cell nearest the area centroid of its slice, and
+detailed placement legalizes it with the rest of the design, which can move it
+by up to about 75 um, out of a keep-out among others. Tiles taken by macros get
+none.
+
+.. list-table:: Spare groups by region, placement trial on the release 2.0 netlist
+   :header-rows: 1
+
+   * - Region (by the group's start, on the first die's region bounds)
+     - Groups
+   * - west strip, x below 200 um (lane buffers, deskew, lane trees)
+     - 7
+   * - lane bands 0 to 3 (filter lanes, compression slices)
+     - 20, 20, 19 and 16
+   * - north-east (sequencer)
+     - 13
+   * - east (record)
+     - 4
+   * - south-east (register file, bridge, gain fetch)
+     - 10
+   * - block
+     - 109
+
+The 109 groups hold 2,071 cells, 218 of them flip-flops, in 33,621 um2: 2.0%
+of the placed cells and 2.2% of the 93,815 synthesized ones. That raises the
+utilization by about 0.5 points. The floorplan check fails when a register
+lies more than 300 um, x plus y, from the nearest spare flip-flop in the
+legalized layout. Run 26 gives the figure for the 2.1 layout.
+
+The spare cells and their tie nets are set ``dont_touch``, so that repair, the
+tree builder and power recovery leave them alone. Their names begin with
+``spare_g`` and the group's number (``spare_g017_nand2_1``,
+``spare_g017_tielo2_net``). A used spare keeps its name, because the frozen
+check takes a renamed cell for one removed and another added.
+
+Capacity
+~~~~~~~~
+
+A group is one gate of each kind, so a change that repeats per bit or per
+element soon runs past the groups of its region: the sequencer's 13 groups hold
+26 flip-flops and 13 multiplexers, against 128 elements. A change of one
+common term, with a flip-flop or two and a few gates, fits. A wider one needs
+new base layers.
+
+A spare 250 um from the logic that it joins adds about 500 um of wire to the
+path through it. With the small drives of the group that costs about 0.35 to
+0.55 ns at the slow corner, more than the setup slack of the densest filter
+paths (0.14 ns in run 26). On such a path the change uses the group's
+``buf_4`` on the long leg, or it is not metal-only. The ECO stage times the
+patched layout in both modes and fails on negative slack.
+
+Clocks
+~~~~~~
+
+Spare flip-flops are not clock sinks: their clock pins are tied low, so that
+they draw no clock power and add nothing to the trees. A change that uses one
+moves its clock pin from the tie net to a leaf net of the same clock as the
+register's neighbours in the changed netlist: a leaf of the ungated tree for an
+ungated register, or one behind the same clock gate for a gated one. A leaf of
+any other gate would clock the register only when that gate is open. The leaf
+must drive 7 sinks or fewer, for the fanout limit of 8. In the release 2.0
+layout 579 ungated leaves have such a free slot: 513 of core_clk, 62 of the
+lane clocks and 4 of pclk. The stage picks the free leaf nearest the spare.
+The new pin adds 2.7 fF and its wire to that leaf's load, which delays the
+leaf's other sinks by a few picoseconds on a short wire and more on a long
+one. The ECO stage reports the new register's paths with their clock, and the
+clock report and sign-off judge every domain again after the change. The
+register's reset pin goes to a reset net of the same reset as its neighbours,
+found the same way.
+
+A lane-domain flip-flop comes from the group nearest a free leaf of that lane,
+wherever the lane's registers lie. A new flip-flop that is read in another
+clock domain is a new crossing: it needs a synchronizer of two more spare
+flip-flops, its constraints and a crossing entry in the sign-off
+configuration, or new base layers.
+
+A new gated group uses the spare clock gate with ``CLK`` on an ungated leaf,
+``SCE`` on a scan enable net of a nearby gate, and ``GATE`` from the new
+logic. Its enable must take the reset term of the section Clock gates where
+its registers have an asynchronous reset, and the gate gets a row in that
+section's table. Its delay is not balanced against the tree, so the ECO stage's
+setup and hold figures for its registers decide whether it can be used.
+
+A spare flip-flop that drives a macro input takes no reset (``RESET_B`` on a
+high tie), as for every register there (Memories).
+
+Test
+~~~~
+
+The spares sit in no scan chain: the scan stitch skips them, and their scan
+inputs and scan enables stay tied low. A spare flip-flop that joins the logic
+stays outside the chains, so the chains, their lengths and scan shift are
+unchanged, and the new bit is neither loaded nor observed by scan. The ECO
+record counts such bits as untested. A change that lets a spare drive a reset,
+a clock, ``scan_en`` or ``test_mode`` could disturb shift, so the scan shift
+simulation and the four-state check run again on the patched layout.
+
+Checks
+~~~~~~
+
+- The floorplan check counts the spare groups and their flip-flops apart from
+  the design's, and fails on a spare that is not ``dont_touch``, a spare input
+  off its group's tie nets, or a register more than 300 um from a spare
+  flip-flop. It reads the layout before any ECO, which clears ``dont_touch``
+  on the spares that it uses.
+- The clock report counts the spare flip-flops whose clocks are on their tie
+  nets, and fails on any other clock pin that reaches no clock port.
+- The scan shift simulation counts the chained flip-flops without the spares.
+- The project's equivalence check and sign-off's compare registers and
+  outputs. An unused spare reads only tie cells and drives nothing, so no
+  compared point depends on it. A used spare flip-flop is paired with its
+  register in the changed netlist by its function, since its name is the
+  spare's.
+- Sign-off's structure check sees tie cells on the spare inputs and open
+  outputs, which need no entry.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The stage starts from the routed 2.1 database and a changed copy of the RTL
+(patches in ``eco/NAME/``). It synthesizes the copy, compares the two
+netlists endpoint by endpoint (register, clock gate and macro inputs, output
+ports) by simulation on random patterns, and takes the cones of the endpoints
+that differ and of the registers that the change adds. Each cone is cut where
+one of its nets equals a net of the released netlist, which a SAT sweep
+proves, and the rest is mapped by synthesis onto the combinational kinds of a
+group. The layout stage puts each cell on the nearest free spare of its kind,
+moves the changed endpoints onto the new logic (for an output port, the input
+of its port buffer), joins each input to the nearest copy of its signal with a
+load to spare, clears ``dont_touch`` on the spares that it uses, routes the
+changed nets alone and checks that no cell moved, changed, came or went. It
+then times the patched layout in both modes on extracted wires. Its sign-off
+configuration freezes the base layers, placement, ports, pins, pin order and
+outline against the routed 2.1 DEF, and the clock tree where no sink is added,
+and gives the changed RTL's netlist for equivalence.
 
 Verification
 ------------
