@@ -18,3 +18,23 @@ unit_tests:
 	  --seed $(UNIT_SEED)
 	$(SIM) sim $(UNIT_MODELS) rtl/clock_gate.sv rtl/compress_slice.sv rtl/record.sv rtl/sram_tp512x32.sv tests/unit/record_tb.sv \
 	  --top record_tb --seed $(UNIT_SEED)
+
+# refused access irq drill, on the patched copy and on the released bridge
+DRILL_SRC ?= build/drill/src
+drill_sources = tests/scan/sg13g2_slgcp_1.sv $(1)/clock_gate.sv $(1)/synchronizer.sv $(1)/regfile.sv $(1)/apb_bridge.sv \
+  eco/drill/refused_irq_tb.sv
+DRILL_RELEASED_LOG = build/drill/refused_irq_released.log
+
+.PHONY: drill_unit_test drill_unit_test_released
+
+drill_unit_test:
+	$(SIM) sim $(call drill_sources,$(DRILL_SRC)/rtl) --top refused_irq_tb --seed $(UNIT_SEED)
+
+# the released bridge must fail a check of the testbench
+drill_unit_test_released:
+	@mkdir -p $(dir $(DRILL_RELEASED_LOG))
+	@if $(SIM) sim $(call drill_sources,rtl) --top refused_irq_tb --seed $(UNIT_SEED) > $(DRILL_RELEASED_LOG) 2>&1; then \
+	  echo "refused_irq_tb passed on the released rtl/, see $(DRILL_RELEASED_LOG)"; exit 1; fi
+	@grep 'refused_irq check failed' $(DRILL_RELEASED_LOG) || { echo "no failed check in $(DRILL_RELEASED_LOG)"; exit 1; }
+	@! grep 'refused_irq PASS' $(DRILL_RELEASED_LOG)
+	@echo "refused_irq_tb fails on the released rtl/ as expected"
