@@ -12,6 +12,7 @@ include tools/flow.mk
 -include flow/ci.mk
 -include flow/views.mk
 -include flow/grid.mk
+-include flow/metal_eco.mk
 
 RTL_FILES := $(shell cat rtl/files.f)
 STAGE ?= detail_place
@@ -21,13 +22,14 @@ KLAYOUT = klayout
 run_merge = $(KLAYOUT) -zz -r scripts/merge_gds.py -rd input_def=$(1) -rd output_gds=$(2) 2>&1 | tee $(FLOW_DIR)/gds.log
 run_report = $(FLOW_ENV) MODE=$(2) MODE_SDC=$(3) $(PNR) -exit scripts/$(1).tcl 2>&1 | tee $(FLOW_DIR)/$(1)_$(2).log
 
-.PHONY: synth floorplan pdn scan_swap place detail_place cts global_route detail_route eco final gds \
+.PHONY: synth floorplan pdn scan_swap place spares detail_place cts global_route detail_route eco final gds \
   clock_report gray_report picture check_floorplan check_trunk FORCE
 
 synth: build/synth/$(DESIGN).v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan_swap: $(FLOW_DIR)/scan_swap.odb
+spares: $(FLOW_DIR)/spares.odb
 place detail_place: $(FLOW_DIR)/detail_place.odb
 cts: $(FLOW_DIR)/cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
@@ -67,8 +69,11 @@ $(FLOW_DIR)/scan_swap.odb: $(FLOW_DIR)/pdn.odb FORCE
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan_swap.odb FORCE
 	$(call step,place,flow/place.tcl flow/rc.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/scan_swap.odb.sum,$(call run_stage,place))
 
-$(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/place.odb FORCE
-	$(call step,detail_place,flow/detail_place.tcl flow/rc.tcl flow/scan_stitch.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/place.odb.sum,$(call run_stage,detail_place))
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/place.odb FORCE
+	$(call step,spares,flow/spares.tcl flow/settings.tcl $(FLOW_DIR)/place.odb.sum,$(call run_stage,spares))
+
+$(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/spares.odb FORCE
+	$(call step,detail_place,flow/detail_place.tcl flow/rc.tcl flow/scan_stitch.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/spares.odb.sum,$(call run_stage,detail_place))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/detail_place.odb FORCE
 	$(call step,cts,flow/cts.tcl flow/rc.tcl flow/clock_trunk.tcl flow/macros.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_place.odb.sum,$(call run_stage,cts),CORE_TRUNK=$(CORE_TRUNK))

@@ -156,6 +156,8 @@ proc median {values} {
 set moved_gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || [$inst isFixed]} continue
+  # spare gates drive nothing
+  if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
   set registers [gated_registers [[$inst findITerm GCLK] getNet]]
   if {[llength $registers] <= $cts_cluster_size} continue
   set xs {}

@@ -8,7 +8,7 @@ foreach lef $lef_files {
 foreach lib $slow_lib_files {
   read_liberty $lib
 }
-read_db $results_dir/place.odb
+read_db $results_dir/spares.odb
 set_opt_config {*}$optimization_settings
 read_sdc $::env(SDC)
 set_max_transition $flow_max_transition [current_design]

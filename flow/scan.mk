@@ -19,7 +19,7 @@ scan_netlist: $(SCAN_DB)
 scan_sim: scan_netlist
 	printf '%s\n' tests/scan/scan_tb.sv tests/scan/sg13g2_slgcp_1.sv $(SCAN_DIR)/cells.v $(SCAN_DIR)/macros.v \
 	  $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/files.f
-	$(call run_scan_sim,$(SCAN_DIR)/files.f,$(SCAN_DIR)/chains.txt,$$(grep -c '^ *sg13g2_sdf' $(SCAN_DIR)/netlist.v),$(SCAN_DIR)/scan_sim.log)
+	$(call run_scan_sim,$(SCAN_DIR)/files.f,$(SCAN_DIR)/chains.txt,$$(grep '^ *sg13g2_sdf' $(SCAN_DIR)/netlist.v | grep -vc ' spare_g'),$(SCAN_DIR)/scan_sim.log)
 	@grep -q '^scan shift PASS' $(SCAN_DIR)/scan_sim.log
 
 # the same run on a copy with one flop left out of its chain must fail
@@ -27,6 +27,6 @@ scan_sim_broken: scan_netlist
 	python3 tests/scan/break_chain.py $(SCAN_DIR)/netlist.v $(SCAN_DIR)/broken.v | tee $(SCAN_DIR)/scan_sim_broken.log
 	printf '%s\n' tests/scan/scan_tb.sv tests/scan/sg13g2_slgcp_1.sv $(SCAN_DIR)/cells.v $(SCAN_DIR)/macros.v \
 	  $(SCAN_DIR)/broken.v > $(SCAN_DIR)/broken.f
-	! { $(call run_scan_sim,$(SCAN_DIR)/broken.f,$(SCAN_DIR)/chains.txt,$$(grep -c '^ *sg13g2_sdf' $(SCAN_DIR)/broken.v),$(SCAN_DIR)/broken_run.log); }
+	! { $(call run_scan_sim,$(SCAN_DIR)/broken.f,$(SCAN_DIR)/chains.txt,$$(grep '^ *sg13g2_sdf' $(SCAN_DIR)/broken.v | grep -vc ' spare_g'),$(SCAN_DIR)/broken_run.log); }
 	@grep -q '^scan shift FAIL' $(SCAN_DIR)/broken_run.log
 	@cat $(SCAN_DIR)/broken_run.log >> $(SCAN_DIR)/scan_sim_broken.log

@@ -37,11 +37,11 @@ proc clock_root {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# scan flops by clock domain, with their centres
+# scan flops by clock domain, with their centres, spares aside
 set root_of_net [dict create]
 set domain_flops [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} {
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]

@@ -87,6 +87,23 @@ set clock_ports {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 pclk}
 # placement
 set place_density 0.70
 
+# spare cells
+# Tiles are a width (um) by an eighth of the core, two to a lane band. A tile gets a group for each
+# share of cell area (um2, grown by cell_growth) that it holds, up to three, and every register must
+# lie within the distance limit (um, x plus y) of a spare flip-flop once placed.
+set spare_prefix spare_
+set spare_group_masters {
+  sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1
+  sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_dlygate4sd3_1 sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_slgcp_1
+}
+set spare_tie_high_masters {sg13g2_nand2_1 sg13g2_a21oi_1 sg13g2_xor2_1}
+set spare_tile_width 300
+set spare_tile_rows 8
+set spare_area_per_group 50000
+set spare_tie_fanout 7
+set spare_distance_limit 300
+
 # clock tree
 set fast_lib_files [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $macro_masters {
@@ -127,7 +144,7 @@ set eco_hold_floor 0.03
 set shift_sdc [file normalize [file join [file dirname [info script]] .. constraints shift.sdc]]
 # Power recovery in the ECO stage: cells on paths with more setup slack than the margin (ns) are sized
 # down, on this share of those paths (percent; 0 leaves the stage to repairs alone).
-set eco_recover_power [expr {[info exists ::env(ECO_RECOVER_POWER)] ? $::env(ECO_RECOVER_POWER) : 100}]
+set eco_recover_power [expr {[info exists ::env(ECO_RECOVER_POWER)] ? $::env(ECO_RECOVER_POWER) : 0}]
 set eco_power_margin 0.1
 # routing took up to 0.11 ns of the hold slack into the SRAMs, so their clock pins get more
 set macro_hold_uncertainty 0.15

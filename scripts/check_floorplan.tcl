@@ -357,6 +357,70 @@ foreach region $regions {
       [expr {100 * $density}] [expr {100 * $max_region_density}]]
 }
 
+# spare groups, their ties and their reach
+# These hold for the layout before any metal-only change, which joins spares to the logic.
+set spare_groups [dict create]
+set spare_flops {}
+set untied {}
+set touchable 0
+foreach inst $cells {
+  set name [$inst getName]
+  if {![regexp "^${spare_prefix}(g\\d+)_" $name -> group]} {
+    continue
+  }
+  dict incr spare_groups $group
+  set master [$inst getMaster]
+  if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+    lappend spare_flops [$inst getBBox]
+  }
+  if {![$inst isDoNotTouch]} {
+    incr touchable
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match ${spare_prefix}${group}_tie* [$net getName]]} {
+      lappend untied "$name/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set spare_points [lmap box $spare_flops {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}]
+set worst_reach 0
+set worst_register ""
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL" || [string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest inf
+  foreach point $spare_points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $worst_reach} {
+    set worst_reach $nearest
+    set worst_register [$inst getName]
+  }
+}
+set reach_um [expr {$worst_reach eq "inf" ? "inf" : [to_microns $worst_reach]}]
+set spare_count [::tcl::mathop::+ 0 {*}[dict values $spare_groups]]
+report [expr {[dict size $spare_groups] > 0 && $touchable == 0}] spare_groups \
+  "[dict size $spare_groups] spare groups, $spare_count cells, [llength $spare_flops] flip-flops, $touchable of them not dont_touch"
+report [expr {$untied eq {}}] spare_ties \
+  "spare inputs off their group's tie nets: [expr {$untied eq {} ? "none" : [lrange $untied 0 9]}] ([llength $untied])"
+report [expr {$reach_um ne "inf" && $reach_um <= $spare_distance_limit}] spare_reach \
+  [format "farthest register from a spare flip-flop: %s um (%s), %s um at most" $reach_um $worst_register \
+    $spare_distance_limit]
+
 # scan flops and chains
 # the net that drives a net through buffers and pairs of inverters, or NULL if an odd number of inverters lies between
 proc buffered_source {net} {
@@ -388,6 +452,9 @@ set scan_flops 0
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
   if {[dict exists $scan_flop_map $master]} {
     incr plain
   } elseif {[lsearch -exact [dict values $scan_flop_map] $master] >= 0} {

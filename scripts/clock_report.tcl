@@ -82,13 +82,18 @@ foreach tree $trees {
   set registers($tree) {}
   set macro_pins($tree) {}
 }
+# spare flip-flops stay off the trees with their clock pins tied, until an ECO joins one to a leaf
 set orphans {}
+set idle_spares 0
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_property [get_property $pin instance] ref_name]
   if {[string match *lgcp* $cell] || ![get_property $pin is_register_clock]} continue
   set tree [tree_of_net [get_nets -quiet -of_objects $pin]]
   if {$tree in $trees} {
     lappend registers($tree) $pin
+  } elseif {[string match ${spare_prefix}* [get_full_name $pin]]
+            && [string match ${spare_prefix}*_tie* [get_full_name [get_nets -quiet -of_objects $pin]]]} {
+    incr idle_spares
   } else {
     lappend orphans $pin
   }
@@ -256,6 +261,7 @@ foreach corner {slow fast} {
 }
 
 say ""
+say "$idle_spares spare flip-flops with their clock pins on their group's tie nets"
 if {[llength $orphans]} {
   say "[llength $orphans] clock pins reach no clock port: [lrange [lmap pin $orphans {get_full_name $pin}] 0 9]"
   set failed 1
