@@ -460,8 +460,8 @@ and the test or run that covers it.
        reads the placed design only.
      - medium
      - The specification states the rule and that such bits are untested; the
-       scan shift simulation and four-state check run again on the patched
-       layout.
+       scan shift simulation runs again on the patched layout and the
+       four-state check on the changed RTL.
      - drill (run 27): scan shift simulation on the patched layout
    * - SP-6
      - A new gated group on the spare clock gate: the reset term of its
@@ -514,7 +514,7 @@ and the test or run that covers it.
        and a spare used without reset is X after reset.
      - low
      - The specification states the macro rule; the four-state check runs on
-       the patched layout.
+       the changed RTL.
      - specification, Spare cells, Clocks
    * - SP-13
      - The timer lists the spare flip-flops as unclocked, which could hide a

@@ -1721,7 +1721,8 @@ stays outside the chains, so the chains, their lengths and scan shift are
 unchanged, and the new bit is neither loaded nor observed by scan. The ECO
 record counts such bits as untested. A change that lets a spare drive a reset,
 a clock, ``scan_en`` or ``test_mode`` could disturb shift, so the scan shift
-simulation and the four-state check run again on the patched layout.
+simulation runs again on the patched layout, and the four-state check on the
+changed RTL.
 
 Checks
 ~~~~~~

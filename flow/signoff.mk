@@ -3,7 +3,7 @@ SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS = check_flow equivalence clock_report gray_report check_floorplan check_trunk scan_sim fourstate \
   unit_tests check_macro_inputs check_tm2 check_power_sources check_current_density_bad
 
-.PHONY: signoff own_checks layout_picture
+.PHONY: signoff own_checks layout_picture spare_picture
 
 # the project's own checks on the final layout; each runs even when an earlier one fails
 own_checks: gds
@@ -26,3 +26,10 @@ signoff: gds
 layout_picture: gds
 	$(MAKE) picture STAGE=final
 	convert $(FLOW_DIR)/final.png -resize 640x -colors 64 doc/images/layout_routed.png
+
+# the same picture with a circle round each spare group
+spare_picture: gds
+	$(MAKE) picture STAGE=final
+	$(PYTHON) scripts/spare_marks.py $(FLOW_DIR)/final.def --width 1200 --output $(FLOW_DIR)/spare_marks.txt
+	convert $(FLOW_DIR)/final.png -fill none -stroke '#ff2020' -strokewidth 3 -draw "$$(cat $(FLOW_DIR)/spare_marks.txt)" \
+	  -resize 800x -colors 64 doc/images/layout_spares.png

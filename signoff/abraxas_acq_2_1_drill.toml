@@ -16,4 +16,5 @@ gds = "build/drill/flow/final.gds"
 [frozen]
 start = "build/drill/start.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1"]
 reason = "a metal-only change: the drill's cells are spares of the start layout, and only wires and vias change"
