@@ -264,6 +264,23 @@ dict for {heading objects} $gaps {
         fail no_input_delay "$object has no input delay and starts untimed paths"
       }
     }
+  } elseif {[regexp {unclocked register/latch pins} $heading]} {
+    # spare flip-flops keep their clock pins on their group's tie nets until an ECO uses them
+    set spares 0
+    set unclocked {}
+    foreach object $objects {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $object]]
+      if {[string match ${spare_prefix}* $object] && $net ne ""
+          && [string match ${spare_prefix}*_tie* [get_full_name $net]]} {
+        incr spares
+      } else {
+        lappend unclocked $object
+      }
+    }
+    lappend notes "$spares spare flip-flops with their clock pins on their group's tie nets"
+    if {$unclocked ne {}} {
+      fail setup_check "$heading [lrange $unclocked 0 9]"
+    }
   } else {
     fail setup_check "$heading [lrange $objects 0 9]"
   }
