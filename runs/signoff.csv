@@ -47,3 +47,19 @@ abraxas_acq-2.0,setup_slack_ns,0.149881
 abraxas_acq-2.0,synth_cells,93815
 abraxas_acq-2.0,timed_endpoints,83560
 abraxas_acq-2.0,wire_length_um,7.30374e+06
+abraxas_acq-2.1,bench_frame_cycles,512
+abraxas_acq-2.1,bench_frame_period_cycles,831
+abraxas_acq-2.1,cell_area_um2,2.34041e+06
+abraxas_acq-2.1,core_area_um2,6.35968e+06
+abraxas_acq-2.1,die_area_um2,6.62887e+06
+abraxas_acq-2.1,die_aspect,1.50074
+abraxas_acq-2.1,excepted_endpoints,855
+abraxas_acq-2.1,exceptions,21
+abraxas_acq-2.1,hold_slack_ns,0.051169
+abraxas_acq-2.1,max_delays_ns,5
+abraxas_acq-2.1,period_ns,7.8125
+abraxas_acq-2.1,power_mw,92.0871
+abraxas_acq-2.1,setup_slack_ns,0.206933
+abraxas_acq-2.1,synth_cells,93815
+abraxas_acq-2.1,timed_endpoints,83560
+abraxas_acq-2.1,wire_length_um,7.50609e+06
