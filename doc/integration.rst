@@ -2,8 +2,10 @@ Abraxas-ACQ integration notes
 =============================
 
 Abraxas-ACQ is delivered as one flat hard block, ``abraxas_acq``, in IHP
-SG13G2. These notes describe release 2.0, a new layout of the function of
-release 1.1 with clock gates that cut its power (runs 21 to 25). Release 1.1
+SG13G2. These notes describe release 2.1, a new layout of the function of
+release 2.0 with spare cells for metal-only changes (runs 26 to 28). Release
+2.0 was a new layout of the function of release 1.1 with clock gates that cut
+its power (runs 21 to 25). Release 1.1
 was the layout of release 1.0 (commit 3acadd8, runs 16 and 17) with a
 functional patch of the lane buffers and the sequencer (runs 18 to 20). Where
 a figure differs between the releases, the older one is given in the section
@@ -16,8 +18,102 @@ The ports, formats, registers and reset behaviour are specified in the
 Abraxas-ACQ interface. The block's internal budgets, trees and floorplan are in
 the Abraxas-ACQ specification.
 
-Changes from release 1.1
+Changes from release 2.0
 ------------------------
+
+Release 2.1 has the function, ports, pins, registers, clocks and timing
+budgets of release 2.0, and the same outline. It is a new placement, clock
+tree and route of the same netlist with 109 groups of spare cells among the
+logic (specification, Spare cells), so the chip reads every view again.
+
+.. list-table:: What the spares cost (sign-off, runs 24 and 26)
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - spare cells
+     - none
+     - 2,071 in 109 groups, 218 of them flip-flops, 33,621 um2
+   * - utilization
+     - 60.2%
+     - 60.8%
+   * - setup slack, slow corner
+     - +0.150 ns
+     - +0.207 ns
+   * - hold slack, fast corner
+     - +0.054 ns
+     - +0.051 ns
+   * - workload power, typical corner
+     - 91.11 mW
+     - 92.09 mW
+
+A group holds an inverter and a buffer of two drives each, a NAND, a NOR, an
+AOI, an OAI, an XOR, a multiplexer, a delay cell, a flip-flop with reset, a
+scan flip-flop with reset, a clock gate and its own tie cells. The groups
+follow the placed logic, one or more to each 300 um tile that holds any: 7 in
+the west strip, 15 to 20 in each lane band, 13 by the sequencer, 4 by the
+record and 10 in the south-east by the register file, bridge and gain fetch.
+Every register lies within 273 um (x plus y) of a spare flip-flop. Their
+inputs are tied, their outputs open and their clocks tied low, so they draw
+no switching power and add nothing to the clock trees.
+
+A metal-only change of the block (specification, Spare cells) joins spare
+cells to the logic and reroutes the changed nets on Metal1 to Metal5 and
+Via1 to Via4. It leaves every cell, filler and tap where it is, so the masks
+of the wells, active areas, gate poly, implants and contacts are unchanged,
+and so are TopVia1 and TopMetal1, which carry the block's supply straps, and
+the chip's TopVia2 and TopMetal2. The block's pins, outline and ports stay as
+they are, and so does its LEF. Its timing models and SPEF change with the
+rerouted nets and must be read again, and a change that adds a clock sink
+moves that clock's figures slightly. The drill of run 27 changed 25 nets and
+moved the ``pclk`` insertion by 4 ps.
+
+The timing models moved with the new placement and trees. The figures below
+are the largest of each arc's table over the ports of the group, from the
+models of the two releases (``make views``, runs 25 and 28):
+
+.. list-table:: Timing model figures, slow corner (ns)
+   :header-rows: 1
+
+   * - Ports and arc
+     - 2.0
+     - 2.1
+   * - ``core_clk`` clock tree path, latest
+     - 2.985
+     - 3.014
+   * - ``tx_fire``, ``tx_delay``, clock to output
+     - 5.116, 5.165
+     - 4.945, 4.993
+   * - ``tx_mux_sel``, ``tx_mux_en``, clock to output
+     - 5.924, 5.630
+     - 6.077, 5.606
+   * - ``res_data``, ``res_valid``, ``res_last``, clock to output
+     - 5.076, 5.044, 4.941
+     - 4.876, 5.187, 4.900
+   * - ``tx_trigger`` setup, hold
+     - -0.787, 2.231
+     - -0.714, 2.186
+   * - ``res_ready`` setup, hold
+     - 0.837, 2.063
+     - 0.326, 2.220
+   * - ``lane_data0`` .. ``lane_data3`` setup, hold
+     - 2.277, 1.454
+     - 2.140, 1.406
+   * - lane clocks' minimum period
+     - 6.156 to 6.924
+     - 6.185 to 7.071
+   * - ``prdata`` clock to output
+     - 3.387
+     - 3.374
+
+Every port stays inside its budget at both corners (sign-off's slack and port
+checks, run 26). The core tree's mean insertion is 2.590 ns at the slow corner
+and 1.187 ns at the fast one (2.0: 2.558 and 1.173), which the pulser and DMA
+neighbors balance to. The scan chains are those of 2.0 in length and count.
+
+Changes from release 1.1 to 2.0
+-------------------------------
 
 Release 2.0 has the function, ports, pins, registers and timing budgets of
 release 1.1, and the ``ID`` register still reads version 2. Registers that
@@ -467,7 +563,8 @@ and 1,240 VSS crossings. Neighbouring straps are 40 um apart, well over the
 the block's area on TopMetal2, so the chip's fill must make up the kit's
 minimum TopMetal2 density.
 
-The block draws about 76 mA on each rail (91 mW at 1.2 V on the workload run).
+The block draws about 77 mA on each rail (92 mW at 1.2 V on the workload run),
+and about 86 mA at the fast corner (113 mW at 1.32 V).
 A TopMetal1 strap (4 um, 5.25 mohm per um) drops only a few microvolts between
 two feed rows 100 um apart, so the block's drop rests on its lower layers and
 via stacks, and the pitch is set by the chip's own drop along its straps. A
@@ -480,11 +577,14 @@ The block's static IR drop is at most 3% per rail, measured by sign-off from
 these crossings (``signoff/abraxas_acq.sources.toml``, written by
 ``make power_sources`` from the routed DEF and held to it by ``make
 check_power_sources``) at the typical corner with the activity of the bench's
-workload run. Release 2.0 gives 0.070% on VDD and 0.078% on VSS (run 24). The
-chip's drop down to the crossings adds to it and needs its own share of the
-chip's limit. No supply segment of the block is over the kit's DC current
-density limit (``make check_current_density``, worst ratio 0.42, in the
-Metal1 supply pin of a clock buffer, run 24).
+workload run. Release 2.1 gives 0.06% (0.72 mV) on VDD and 0.07% (0.84 mV)
+on VSS (run 26). At the fast corner, where the workload draws the most power,
+it gives 0.059% (0.78 mV) and 0.070% (0.92 mV) (run 28); at the slow corner
+the workload draws less. The chip's drop down to the crossings adds to it and
+needs its own share of the chip's limit. No supply segment of the block is over
+the kit's DC current density limit (``make check_current_density``, worst
+ratio 0.40, in the Metal1 supply pin of a cell near (1,495, 1,077) um,
+run 26).
 
 Fill, density and models
 ------------------------

@@ -1631,7 +1631,7 @@ detailed placement legalizes it with the rest of the design, which can move it
 by up to about 75 um, out of a keep-out among others. Tiles taken by macros get
 none.
 
-.. list-table:: Spare groups by region, placement trial on the release 2.0 netlist
+.. list-table:: Spare groups by region in the 2.1 layout (run 26)
    :header-rows: 1
 
    * - Region (by the group's start, on the first die's region bounds)
@@ -1653,7 +1653,8 @@ The 109 groups hold 2,071 cells, 218 of them flip-flops, in 33,621 um2: 2.0%
 of the placed cells and 2.2% of the 93,815 synthesized ones. That raises the
 utilization by about 0.5 points. The floorplan check fails when a register
 lies more than 300 um, x plus y, from the nearest spare flip-flop in the
-legalized layout. Run 26 gives the figure for the 2.1 layout.
+legalized layout. In the 2.1 layout (run 26) the farthest register lies
+272 um from one.
 
 The spare cells and their tie nets are set ``dont_touch``, so that repair, the
 tree builder and power recovery leave them alone. Their names begin with
@@ -1672,8 +1673,8 @@ new base layers.
 
 A spare 250 um from the logic that it joins adds about 500 um of wire to the
 path through it. With the small drives of the group that costs about 0.35 to
-0.55 ns at the slow corner, more than the setup slack of the densest filter
-paths (0.14 ns in run 26). On such a path the change uses the group's
+0.55 ns at the slow corner, more than the block's worst setup slack (0.21 ns
+at sign-off, run 26). On such a path the change uses the group's
 ``buf_4`` on the long leg, or it is not metal-only. The ECO stage times the
 patched layout in both modes and fails on negative slack.
 
@@ -1733,7 +1734,9 @@ Checks
   flip-flop. It reads the layout before any ECO, which clears ``dont_touch``
   on the spares that it uses.
 - The clock report counts the spare flip-flops whose clocks are on their tie
-  nets, and fails on any other clock pin that reaches no clock port.
+  nets, and fails on any other clock pin that reaches no clock port. The
+  check of the hand-off views does the same with the timer's unclocked
+  register pins.
 - The scan shift simulation counts the chained flip-flops without the spares.
 - The project's equivalence check and sign-off's compare registers and
   outputs. An unused spare reads only tie cells and drives nothing, so no
