@@ -269,6 +269,36 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 3.83
      - 93,815
+   * - 26
+     - release 2.1 (commit 8acbc36), 109 spare groups
+     - make signoff from a clean clone: layout, own checks and the whole sign-off passed, 92.1 mW
+     - +0.18
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 3.86
+     - 93,815
+   * - 27
+     - run 26's layout with the drill's change on spares
+     - metal-only ECO stage, drill checks, sign-off of the drill without the function group
+     - +0.18
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 3.86
+     - 93,885 (changed RTL)
+   * - 28
+     - run 26's layout (commit 8acbc36)
+     - release bars of release 2.1, power and IR at the fast corner, CI from a clean clone, hand-off views, extra DRC rules
+     - +0.18
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 3.86
+     - 93,815
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
@@ -278,15 +308,16 @@ Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 14_views.rst (the hand-off views), 15_slot_tags_layout.rst,
 16_make_signoff.rst, 17_release.rst, 18_functional_patch.rst,
 19_make_signoff_1_1.rst, 20_release_1_1.rst, 21_power_analysis_1_1.rst,
-22_power_trials.rst, 23_grid_feed_points.rst, 24_make_signoff_2_0.rst and 25_release_2_0.rst.
+22_power_trials.rst, 23_grid_feed_points.rst, 24_make_signoff_2_0.rst, 25_release_2_0.rst,
+26_make_signoff_2_1.rst, 27_metal_eco_drill.rst and 28_release_2_1.rst.
 
-The WNS, TNS and hold of runs 03 to 24 are the flow's own figures after
+The WNS, TNS and hold of runs 03 to 28 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted
 every via at 2 ohm (the platform's
 RC script), and its figures were optimistic: run 10's setup slack was -0.20 ns
 at sign-off against the flow's +0.17 ns. From run 12 on the flow keeps the
 technology LEF's cut resistances, as sign-off does. Sign-off's figures are in
 the records; run 16's (``abraxas_acq``), run 19's (``abraxas_acq-1.1``) and
-run 24's (``abraxas_acq-2.0``) are kept in signoff.csv, written by the sign-off command's ``--record``. The
+run 24's (``abraxas_acq-2.0``) and run 26's (``abraxas_acq-2.1``) are kept in signoff.csv, written by the sign-off command's ``--record``. The
 cells of runs 18 to 20 are the synthesized count of the patched sources; the
 layout keeps the released netlist with 68 cones replaced.
