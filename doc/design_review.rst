@@ -474,9 +474,11 @@ and the test or run that covers it.
        threshold was taken on the area of global placement; a detour of
        400 to 480 um through small spares costs 0.35 to 0.55 ns.
      - medium
-     - Groups per tile follow the area grown by 20% (up to three); the
-       specification gives the detour cost and the use of ``buf_4`` on long
-       legs, and the ECO stage fails on negative slack.
+     - Groups per tile follow the area grown by 20% (up to three), which
+       gives 28 tiles two groups; the tile named in the finding held too
+       little at global placement and keeps one, which the specification
+       states. The specification gives the detour cost and the use of
+       ``buf_4`` on long legs, and the ECO stage fails on negative slack.
      - spares report and floorplan check (run 26)
    * - SP-8
      - The distance limit was measured two ways, to a site before

@@ -1623,9 +1623,12 @@ placement. It divides the core into tiles 300 um wide and an eighth of the
 core high, so that each lane band holds two rows of tiles. A tile gets one
 group for each 50,000 um2 of cell area that it holds, at most three and at
 least one if it holds any logic. The area is that of global placement grown
-by the 20% that the clock trees and repair add (``cell_growth``), so that the
-densest filter-lane tiles, which reach 52,000 um2 in the routed layout, get
-two groups. Several groups in a tile split its cells into equal slices by x.
+by the 20% that the clock trees and repair add (``cell_growth``), and 28
+tiles get two groups in the 2.1 layout. The growth is not even: the densest
+filter-lane tile of the review (x 925 to 1,225 um, y 1,050 to 1,306 um), whose
+cells fill 52,000 um2 in the routed 2.0 layout, held too little at global
+placement for a second group and keeps one. Several groups in a tile split its
+cells into equal slices by x.
 A group starts at the placed cell nearest the area centroid of its slice, and
 detailed placement legalizes it with the rest of the design, which can move it
 by up to about 75 um, out of a keep-out among others. Tiles taken by macros get
