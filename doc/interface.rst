@@ -368,6 +368,20 @@ two's complement). A set is complete when the last write of its last frame has
 retired. Each lane has two buffers, used in turn. The averaged value is not
 divided; the host scales it by ``avg_count``.
 
+Sets of a slot are laid on a grid of set boundaries, so that every set of a
+slot covers the same repeat numbers in every pass. Each firing is at a
+boundary or not, whether a run is on or not and whether a frame answers it or
+not. The first firing of a slot (repeat number 0) is a boundary, unless the
+firing before it was of the same slot. Any other firing is a boundary when it
+comes n firings after the last boundary, where n is ``avg_count`` as it stood
+at the firing of that boundary (0 counts as 1). The first firing after
+``core_rst_n`` is a boundary. With ``avg_count`` unchanged over a pass, the
+boundaries of a slot are therefore the repeat numbers 0, ``avg_count``,
+2 ``avg_count`` and so on. A slot that follows itself, as with ``start_slot``
+equal to ``end_slot`` and ``seq_loop`` 1, or when ``seq_run`` is cleared and
+set again with the last slot fired as ``start_slot``, carries the count into
+its next pass, and its boundaries keep their spacing across the passes.
+
 When a frame starts, the block decides whether it continues the set in
 progress, begins a new set or is skipped. A frame continues when the frame
 that started before it was averaged and either
@@ -378,41 +392,73 @@ that started before it was averaged and either
 
 In the first case the sequencer's order makes the frame the next firing of the
 same slot. The first firing of the set's own slot follows that slot's last
-firing when the slot follows itself, as with ``start_slot`` equal to
-``end_slot`` and ``seq_loop`` 1, or when ``seq_run`` is cleared and set again
-with the set's slot as ``start_slot``. A frame can begin a set when it answers
-the first firing of a slot (repeat number 0), when it is without firing, or,
-whatever it answers, when ``avg_count`` is 0 or 1.
+firing only when the slot follows itself. A frame can begin a set when it is
+without firing, when the firing that it answers is at a boundary, or, whatever
+it answers, when ``avg_count`` is 0 or 1.
 
 A frame that continues the set in progress is added to it. A frame that does
 not breaks the set: the set's frames are discarded, ``broken_sets`` counts one,
 and the frame begins a new set if it can and is skipped otherwise. With no set
 in progress (after a completed set, a restart or the start of the run) a frame
-that continues or can begin starts a new set, and any other frame is skipped.
-A skipped frame is received and checked for lane errors like any other but is
-not averaged, and ``skipped_frames`` counts it. No frame continues after a
-restart or the start of a run. Every set that begins takes its length from
-``avg_count`` (0 counts as 1) at its first frame, also a set begun by a break,
-and keeps it to its end.
+that can begin starts a new set, and any other frame is skipped. A skipped
+frame is received and checked for lane errors like any other but is not
+averaged, and ``skipped_frames`` counts it. An abandoned frame is not counted
+as skipped. No frame continues after a restart or the start of a run. Every
+set that begins takes its length from ``avg_count`` (0 counts as 1) at its
+first frame, also a set begun by a break, and keeps it to its end.
 
-A set of a slot therefore begins only at the slot's first firing while
-``avg_count`` is above 1. This keeps every set of a slot over the same repeat
-numbers in every pass, and has a cost: after a restart, a break or a lost
-frame, the rest of that slot's pass is skipped. For example, slot 5 at a
-repeat count of 64 with ``avg_count`` 4 and a marker error in the frame of
-repeat 1 loses repeats 2 to 63 (62 frames skipped), and the next set begins at
-the first firing of slot 6. At ``avg_count`` 1 every frame can begin a set, so
-only the abandoned frame is lost.
+After a restart, a break or a lost frame with ``avg_count`` above 1, the
+frames up to the next boundary of the slot are skipped, and a set begins at
+that boundary. For example, slot 5 at a repeat count of 64 with ``avg_count``
+4 and a marker error in the frame of repeat 1 abandons that frame and
+discards the set of repeats 0 and 1. The frames of repeats 2 and 3 are
+skipped (``skipped_frames`` counts 2, ``broken_sets`` nothing, ``restarts``
+and ``marker_errors`` one each), and the sets of repeats 4 to 7 and on to 60
+to 63 are averaged, so the error costs one set of four frames. Release 2.1
+and earlier began a set only at a slot's first firing, so the same error lost
+repeats 2 to 63 (62 frames skipped, 16 sets lost). The ``ID`` register's
+version field tells the two rules apart (3 for the boundaries given here).
+At ``avg_count`` 0 or 1 every frame can begin a set, as before, so only the
+abandoned frame is lost.
+
+A frame that sees two or more firings (a lost frame) answers the last of them
+and breaks the set in progress. It begins a set when that last firing is at a
+boundary. When the frame of a boundary is itself lost or abandoned, or a
+restart lasts past a boundary, the frames are skipped up to the boundary after
+it. Frames lost past the slot's last repeat are skipped up to the first firing
+of the next slot, which is a boundary, or, for a slot that follows itself, up
+to the next boundary of the carried count.
 
 A slot with repeat count r gives r / ``avg_count`` sets in each pass when r is
 a multiple of ``avg_count``. Otherwise the last r mod ``avg_count`` frames of
-the pass break their set when the next slot is another one, and a slot with r
-below ``avg_count`` then gives no set. A slot that follows itself continues its
-sets from one pass into the next, so there r need not be a multiple. In the
-example of the finding, with slots 0 and 1 at a repeat count of 4 and
-``avg_count`` 4, a marker error in the third frame of slot 0 abandons that
-frame and discards the set. The fourth frame of slot 0 is skipped, and the four
-frames of slot 1 form the next set, whose header carries slot 1.
+the pass begin a set at the last boundary, which the next slot's first frame
+breaks when that slot is another one, and a slot with r below ``avg_count``
+then gives no set. A slot that follows itself continues its sets from one pass
+into the next, so there r need not be a multiple. With r = 6 and
+``avg_count`` 4, for example, its sets take repeats 0 to 3, then 4, 5, 0 and 1
+of the next pass, then 2 to 5, and a restart in any of them skips to the next
+of those three starts. In the example of the finding, with slots 0 and 1 at a
+repeat count of 4 and ``avg_count`` 4, a marker error in the third frame of
+slot 0 abandons that frame and discards the set. The fourth frame of slot 0 is
+skipped, and the four frames of slot 1 form the next set, whose header
+carries slot 1.
+
+A write of ``avg_count`` in mid-pass leaves the set in progress at its length
+and moves the boundaries from the next boundary on. That boundary still lies
+at the spacing read at the last one, and from it the new value applies. A set
+that begins at it takes the new value, so the sets stay on the grid. A write
+that lands between a boundary's firing and the start of that firing's frame
+gives the set begun there the new length while the grid keeps the old spacing
+up to the next boundary. The set then ends early, and the frames up to that
+boundary are skipped, or ends late, and the frames up to the boundary after
+it are skipped. From that boundary on, sets and grid agree again. Clearing
+``seq_run`` changes no boundary. Setting it again starts at ``start_slot``,
+whose first firing is a boundary unless it is the slot fired last.
+
+The old rule is not kept as a choice. A host that wants whole passes drops
+the sets of a pass after an error itself, since each record carries its slot
+and the counters show the loss, and a mode bit would take a register and its
+decode from the spare cells of the layout for no gain in data.
 
 When a set completes and the compression unit is free, the set is compressed,
 and the next set accumulates in the other buffer. When the compression unit
@@ -430,15 +476,16 @@ a new set.
      - Sets
    * - ``avg_count`` written
      - none
-     - taken by the next set that begins, whatever begins it; the set in
-       progress keeps its length
+     - taken by the next set that begins, whatever begins it, and by the
+       boundaries from the next one on; the set in progress keeps its length
    * - decimation or another compression setting written
      - none
      - none
    * - ``seq_run`` set
      - the sequencer starts at ``start_slot`` with repeat number 0
-     - the frame of that firing begins a set and breaks a set in progress,
-       unless it continues a set of the same slot
+     - that firing is a boundary unless ``start_slot`` is the slot fired
+       last; its frame breaks a set in progress unless it continues a set of
+       the same slot
    * - ``seq_run`` cleared
      - no firing after the one in progress
      - a frame without firing that follows breaks a set of frames with
@@ -796,7 +843,7 @@ Any other address, and a coefficient beyond M - 1, is refused with
    * - 0x0FC
      - ``ID``
      - RO
-     - [31:16] 0xACA5, [15:8] ``TAPS``, [7:0] 2 (version)
+     - [31:16] 0xACA5, [15:8] ``TAPS``, [7:0] 3 (version)
      - constant
 
 The counters ``SET_COUNT`` to ``MARKER_ERRORS``, ``RECORDS``,
@@ -841,7 +888,8 @@ progress is discarded. ``acq_active`` stays 1 until the frame and any
 compression have ended.
 
 Settings read by the data path while running are shadowed.
-``avg_count`` takes effect at the first frame of the next set that begins. Decimation,
+``avg_count`` takes effect at the first frame of the next set that begins,
+and for the set boundaries at the next boundary (Averaging). Decimation,
 ``ascan_shift``, both gates and ``tof_threshold`` take effect at the start of
 the next compression. ``start_slot``, ``end_slot`` and ``seq_loop`` are taken
 when ``seq_run`` is set and each time the sequencer returns to ``start_slot``.

@@ -242,6 +242,17 @@ frame. When ``acq_run`` rises, ``firings_q`` takes 2 if ``window_running`` is
 of the window, and a frame that counts two firings can neither continue a set
 nor begin one with a wrong tag.
 
+The set boundaries of the interface are counted at the firings in
+``grid_count_q`` (8 bits), and ``tag_boundary_q`` holds whether the last
+firing was at a boundary. When ``fire_event`` is 1, the firing is a boundary
+when ``fire_first`` is 1 and ``seq_slot`` differs from ``tag_slot_q``, which
+still holds the slot of the firing before, or when ``grid_count_q`` is at most
+1. A boundary loads ``grid_count_q`` with ``avg_count`` and any other firing
+counts it down by one. Both registers take the core reset as 0, so the first
+firing after it is a boundary. The count runs whether ``acq_run`` is 1 or not,
+and no restart, break or run start touches it, since it follows the firings
+and not the frames.
+
 Two more registers describe the frame that started last: ``chain_q`` is 1 when
 it was averaged, and ``chain_fired_q`` when it also answered a firing. A
 restart and the start of a run clear ``chain_q``. At a frame start, with fired
@@ -251,7 +262,7 @@ meaning ``firings_q`` is not 0:
   ``chain_fired_q`` is 0, or it is fired, ``chain_fired_q`` is 1,
   ``firings_q`` is 1, and ``tag_first_q`` is 0 or ``tag_slot_q`` equals
   ``set_slot_q``;
-- the frame can begin a set when it is not fired, ``tag_first_q`` is 1 or
+- the frame can begin a set when it is not fired, ``tag_boundary_q`` is 1 or
   ``avg_count`` is at most 1.
 
 One bit stands in for the repeat number because of the sequencer's order. A
@@ -263,7 +274,17 @@ follow a firing of its own slot when that slot follows itself, which the
 9-bit comparison with ``set_slot_q`` finds. It is the cheapest test of the
 rule: ``set_slot_q`` is already held for the header, and a flag for the last
 repeat of a slot would need a register in the sequencer and in the deskew and
-the comparison all the same.
+the comparison all the same. The boundary test compares ``seq_slot`` with
+``tag_slot_q`` in the same way at the firing.
+
+Release 2.1 let a frame begin a set at a slot's first firing only, and also
+began a set with a frame that continued the chain after a completed set. In
+2.2 a fired frame begins a set only at a boundary. With ``avg_count``
+unchanged, a set that began at a boundary ends at the firing before the next
+one, so the frame after it is at a boundary and the two rules agree there.
+They differ after a write of ``avg_count`` that lands between a boundary's
+firing and its frame, where 2.1 would have begun sets off the grid for the
+rest of the pass.
 
 .. list-table:: Decision at a frame start
    :header-rows: 1
@@ -285,15 +306,11 @@ the comparison all the same.
      - no
      - set broken, and the frame is skipped
    * - no
-     - yes
      -
-     - a new set begins with the frame
-   * - no
-     - no
      - yes
      - a new set begins with the frame
    * - no
-     - no
+     -
      - no
      - the frame is skipped
 
