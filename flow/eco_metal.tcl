@@ -115,6 +115,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a cell by its netlist name; the database keeps bus brackets escaped
+proc find_cell {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_metal: no cell $name in the layout"
+  }
+  return $inst
+}
+
 # loads of a net, its driver and the buffers below it
 proc loads {net} {
   set count [llength [$net getBTerms]]
@@ -181,25 +193,102 @@ proc net_centre {net} {
 
 # Of the nets that carry a signal, the one nearest a point with a load to spare under the fanout
 # limit; a clock or reset leaf is searched from the top of its buffer tree.
-proc nearest_net {nets point} {
-  set best NULL
+proc nearest_pin {net point} {
+  set best {}
   set best_distance 0
-  foreach net $nets {
-    if {[loads $net] >= 8 || [$net isDoNotTouch]} {
-      continue
-    }
-    set distance [distance [net_centre $net] $point]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
+  foreach iterm [$net getITerms] {
+    set place [centre [$iterm getInst]]
+    set distance [distance $place $point]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $place
       set best_distance $distance
     }
   }
-  if {$best eq "NULL"} {
-    error "eco_metal: no net among [llength $nets] with a load to spare near [microns [lindex $point 0]] [microns [lindex $point 1]]"
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set distance [distance $place $point]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $place
+      set best_distance $distance
+    }
   }
-  return $best
+  list $best $best_distance
 }
 
+# Of the copies of a signal, the one whose nearest pin lies closest to a point. A copy beyond the reach
+# limit gets a spare buffer beside that pin, and where every copy has the fanout limit of loads, a
+# spare buffer takes over the load nearest to it; a clock or reset leaf is searched from the top of its
+# buffer tree.
+proc nearest_net {nets point} {
+  set best NULL
+  set best_distance 0
+  set full NULL
+  set full_distance 0
+  foreach net $nets {
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    lassign [nearest_pin $net $point] place distance
+    if {$place eq {}} {
+      continue
+    }
+    if {[loads $net] >= $::eco_fanout_limit} {
+      if {$full eq "NULL" || $distance < $full_distance} {
+        set full $net
+        set full_distance $distance
+        set full_place $place
+      }
+    } elseif {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_place $place
+    }
+  }
+  if {$best ne "NULL" && $best_distance <= $::eco_reach_limit * $::units} {
+    return $best
+  }
+  if {$best ne "NULL" && ($full eq "NULL" || $best_distance <= $full_distance)} {
+    return [buffer_branch $best $best_place $point]
+  }
+  if {$full ne "NULL"} {
+    return [buffer_branch $full $full_place $point]
+  }
+  error "eco_metal: no copy among [llength $nets] nets to join near [microns [lindex $point 0]] [microns [lindex $point 1]]"
+}
+
+# a spare buffer beside a pin of the net, driving a new branch; on a net at its fanout limit the
+# buffer also takes over the load nearest to it
+proc buffer_branch {net place point} {
+  set buffer [take_spare {sg13g2_buf_4 sg13g2_buf_1} $place]
+  $buffer setDoNotTouch 0
+  set branch [odb::dbNet_create $::block eco_net_branch_[llength $::branches]]
+  if {[loads $net] >= $::eco_fanout_limit} {
+    set moved NULL
+    set moved_distance 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential]} {
+        continue
+      }
+      set distance [distance [centre [$iterm getInst]] [centre $buffer]]
+      if {$moved eq "NULL" || $distance < $moved_distance} {
+        set moved $iterm
+        set moved_distance $distance
+      }
+    }
+    if {$moved eq "NULL"} {
+      error "eco_metal: no load of [$net getName] can move behind a buffer"
+    }
+    connect_pin [$moved getInst] [[$moved getMTerm] getName] $branch
+  }
+  connect_pin $buffer A $net
+  connect_pin $buffer X $branch
+  lappend ::branches [format "%-22s %-16s %-34s %8s um %8s um" [$buffer getName] [[$buffer getMaster] getName] \
+    "branch of [$net getName]" [microns [distance [centre $buffer] $place]] [microns [distance [centre $buffer] $point]]]
+  return $branch
+}
+
+set branches {}
 set new_nets [dict create]
 set added_outputs [dict create]
 set used {}
@@ -241,15 +330,12 @@ proc resolve {reference point group} {
       return [nearest_net [repeated_nets $net] $point]
     }
     pin {
-      set inst [$::block findInst [lindex $reference 1]]
-      if {$inst eq "NULL"} {
-        error "eco_metal: no cell [lindex $reference 1] in the layout"
-      }
+      set inst [find_cell [lindex $reference 1]]
       set net [[$inst findITerm [lindex $reference 2]] getNet]
       return [nearest_net [repeated_nets $net] $point]
     }
     leaf {
-      set inst [$::block findInst [lindex $reference 1]]
+      set inst [find_cell [lindex $reference 1]]
       set net [unbuffered [[$inst findITerm [lindex $reference 2]] getNet]]
       set leaves {}
       foreach candidate [repeated_nets $net] {
@@ -260,15 +346,35 @@ proc resolve {reference point group} {
           }
         }
       }
-      return [nearest_net $leaves $point]
+      return [nearest_leaf $leaves $point]
     }
   }
   error "eco_metal: unknown reference $reference"
 }
 
+# a clock or reset leaf takes no buffer: the nearest leaf net with a load to spare
+proc nearest_leaf {nets point} {
+  set best NULL
+  set best_distance 0
+  foreach net $nets {
+    if {[loads $net] >= $::eco_fanout_limit || [$net isDoNotTouch]} {
+      continue
+    }
+    lassign [nearest_pin $net $point] place distance
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco_metal: no leaf among [llength $nets] with a load to spare"
+  }
+  return $best
+}
+
 proc nearest_net_ties {nets} {
   foreach net $nets {
-    if {[loads $net] < 8} {
+    if {[loads $net] < $::eco_fanout_limit} {
       return $net
     }
   }
@@ -280,26 +386,33 @@ proc nearest_net_ties {nets} {
 proc reference_place {reference} {
   switch -- [lindex $reference 0] {
     pin - leaf {
-      return [centre [$::block findInst [lindex $reference 1]]]
+      return [centre [find_cell [lindex $reference 1]]]
     }
   }
   return {}
 }
 
-proc take_spare {master point} {
+# the nearest free spare of one of the masters; an inverter or buffer may take the other size of its group
+proc take_spare {masters point} {
+  if {[llength $masters] == 1 && [dict exists $::eco_alternates [lindex $masters 0]]} {
+    lappend masters [dict get $::eco_alternates [lindex $masters 0]]
+  }
   set best NULL
   set best_distance 0
-  set candidates [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}]
-  foreach inst $candidates {
-    set distance [distance [centre $inst] $point]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  foreach master $masters {
+    set candidates [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}]
+    foreach inst $candidates {
+      set distance [distance [centre $inst] $point]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
     }
   }
   if {$best eq "NULL"} {
-    error "eco_metal: no free spare $master"
+    error "eco_metal: no free spare $masters"
   }
+  set master [[$best getMaster] getName]
   dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $best]
   lappend ::used $best
   return $best
@@ -334,7 +447,7 @@ proc target_place {endpoint} {
   if {[lindex $endpoint 0] eq "port"} {
     return [net_centre [[$::block findBTerm [lindex $endpoint 1]] getNet]]
   }
-  centre [$::block findInst [lindex $endpoint 1]]
+  centre [find_cell [lindex $endpoint 1]]
 }
 
 set points {}
@@ -431,7 +544,7 @@ foreach target $eco_targets {
     set inst [$iterm getInst]
     set pin_name A
   } else {
-    set inst [$block findInst [lindex $endpoint 1]]
+    set inst [find_cell [lindex $endpoint 1]]
     set pin_name [lindex $endpoint 2]
   }
   set net [resolve $reference [centre $inst] ""]
@@ -485,6 +598,10 @@ extract_wires
 set after(func) [slacks]
 note "\nspares used: [llength $used], with the farthest layout driver that each reads, and the distance from the patch centre (x plus y)"
 foreach line $joined {
+  note "  $line"
+}
+note "\nspare buffers on far or full nets: [llength $branches], with the distance from the net's pin and from the load"
+foreach line $branches {
   note "  $line"
 }
 note "\nnets routed again: [dict size $touched]"

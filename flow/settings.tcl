@@ -103,6 +103,11 @@ set spare_tile_rows 8
 set spare_area_per_group 50000
 set spare_tie_fanout 7
 set spare_distance_limit 300
+# A metal-only change adds no load to a net whose nearest pin lies beyond the reach (um, x plus y) or
+# that has the fanout limit of loads; a spare buffer is put in instead.
+set eco_reach_limit 300
+set eco_fanout_limit 8
+set eco_alternates {sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4}
 
 # clock tree
 set fast_lib_files [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]

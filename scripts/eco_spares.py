@@ -326,6 +326,8 @@ class Design:
                 else:
                     self.loads[net].append((name, pin_name))
         self.signatures = {}
+        self.substitute = {}
+        self.substitute_design = None
 
     def holds_state(self, master):
         return master in self.sequential or master.startswith('RM_')
@@ -387,7 +389,9 @@ class Design:
         if net in self.literals:
             return self.literals[net]
         source = self.driver.get(net)
-        if source is None:
+        if net in self.substitute:
+            result = self.substitute_design.literal(self.substitute[net], aig)
+        elif source is None:
             result = 0
         elif source[0] == 'port':
             result = aig.input('port ' + source[1])
@@ -454,6 +458,35 @@ def liberty_cells(paths):
     return names
 
 
+# spare cells of each kind in a group; the second inverter is the larger one, which the layout stage
+# takes where no small one is free
+GROUP_SUPPLY = {'sg13g2_inv_1': 2, 'sg13g2_buf_1': 2}
+
+
+def write_kind_library(path, weights, output):
+    """A copy of the Liberty file with only the spare kinds, each at the area of its weight."""
+    lines = []
+    depth = 0
+    cell = None
+    keep = True
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+            if match and depth == 1:
+                cell = match.group(1)
+                keep = cell in weights
+            if cell is None or keep:
+                if cell is not None and re.match(r'\s*area\s*:', line):
+                    line = re.sub(r'area\s*:\s*[0-9.eE+-]+', f'area : {weights[cell]:.3f}', line)
+                lines.append(line)
+            depth += line.count('{') - line.count('}')
+            if cell is not None and depth == 1:
+                cell = None
+                keep = True
+    with open(output, 'w') as stream:
+        stream.writelines(lines)
+
+
 def verilog_expression(node, name_of):
     kind = node[0]
     if kind == 'pin':
@@ -470,12 +503,20 @@ def verilog_expression(node, name_of):
 def prove_equal(pairs, old, new, conflicts):
     """The pairs (new net, old net) that ABC's SAT sweep proves equal."""
     aig = Aig()
+    # literals belong to one graph
+    old.literals = {}
+    new.literals = {}
     miters = [aig.xor(new.literal(new_net, aig), old.literal(old_net, aig)) for new_net, old_net in pairs]
-    proved = [pair for pair, value in zip(pairs, miters) if value == 0]
-    open_pairs = [pair for pair, value in zip(pairs, miters) if value != 0]
-    open_miters = [value for value in miters if value != 0]
-    if not open_miters:
-        return proved
+    return [pair for pair, zero in zip(pairs, sweep(aig, miters, conflicts)) if zero]
+
+
+def sweep(aig, miters, conflicts):
+    """For each miter, whether ABC's SAT sweep proves it 0."""
+    open_index = [index for index, value in enumerate(miters) if value != 0]
+    zero = [value == 0 for value in miters]
+    if not open_index:
+        return zero
+    open_miters = [miters[index] for index in open_index]
     with tempfile.TemporaryDirectory() as folder:
         miter = folder + '/miter.aig'
         result = folder + '/miter.blif'
@@ -500,9 +541,189 @@ def prove_equal(pairs, old, new, conflicts):
                 rows.append(row.strip())
             if rows in ([], ['0']):
                 constants.add(words[1])
-    if len(outputs) != len(open_pairs):
-        sys.exit(f'eco_spares: ABC wrote {len(outputs)} outputs for {len(open_pairs)} miters')
-    return proved + [pair for name, pair in zip(outputs, open_pairs) if name in constants]
+    if len(outputs) != len(open_miters):
+        sys.exit(f'eco_spares: ABC wrote {len(outputs)} outputs for {len(open_miters)} miters')
+    for name, index in zip(outputs, open_index):
+        zero[index] = name in constants
+    return zero
+
+
+COMMUTATIVE = ('sg13g2_nand2', 'sg13g2_nor2', 'sg13g2_and2', 'sg13g2_or2', 'sg13g2_xor2', 'sg13g2_xnor2',
+               'sg13g2_nand3', 'sg13g2_nor3', 'sg13g2_and3', 'sg13g2_or3', 'sg13g2_nand4', 'sg13g2_nor4',
+               'sg13g2_and4', 'sg13g2_or4')
+
+
+def through_buffers(design, net):
+    while True:
+        source = design.driver.get(net)
+        if source is None or source[0] == 'port':
+            return net
+        master, pins = design.cells[source[0]]
+        if function_of(master) not in BUFFERS:
+            return net
+        net = pins['A']
+
+
+DELTA_FORMS = (('or', 0), ('or', 1), ('and', 0), ('and', 1), ('xor', 0))
+
+
+def find_deltas(old, new, points, conflicts, twins, limit=400):
+    """Changed endpoints whose new function is the released one joined by one gate with a released net
+    that the new cone also holds, such as a term added to a read multiplexer. Returns, for each such
+    endpoint, the form (operation, inversion of the second input) and the released net."""
+    directions = old.directions
+    old_points = old.endpoints()
+    new_points = new.endpoints()
+    trials = []
+    for point in points:
+        candidates = []
+        pending = [new_points[point]]
+        seen = set()
+        while pending and len(seen) < limit:
+            net = pending.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            twin = twins(net)
+            if twin is not None and twin != old_points[point]:
+                candidates.append(twin)
+            source = new.driver.get(net)
+            if source is None or source[0] == 'port':
+                continue
+            master, pins = new.cells[source[0]]
+            if new.holds_state(master):
+                continue
+            pending += [n for p, n in sorted(pins.items()) if directions[master][bus_base(p)] != 'output']
+        for candidate in dict.fromkeys(candidates):
+            for form in DELTA_FORMS:
+                trials.append((point, form, candidate))
+    if not trials:
+        return {}
+    aig = Aig()
+    old.literals = {}
+    new.literals = {}
+    miters = []
+    for point, (operation, inverted), candidate in trials:
+        released = old.literal(old_points[point], aig)
+        other = old.literal(candidate, aig) ^ inverted
+        joined = {'or': aig.disj, 'and': aig.conj, 'xor': aig.xor}[operation](released, other)
+        miters.append(aig.xor(joined, new.literal(new_points[point], aig)))
+    zero = sweep(aig, miters, conflicts)
+    old.literals = {}
+    new.literals = {}
+    deltas = {}
+    for (point, form, candidate), proved in zip(trials, zero):
+        if proved and point not in deltas:
+            deltas[point] = (form, candidate)
+    return deltas
+
+
+def rectify(old, new, points, conflicts):
+    """Released nets whose driver the change replaces, found where the cones of the changed endpoints
+    first differ in structure, and proved by a SAT sweep of every endpoint that the replacements reach.
+    Returns the replacements (released net: changed net) and the endpoints left to patch whole."""
+    directions = old.directions
+
+    def walk(old_net, new_net, found, seen):
+        old_net = through_buffers(old, old_net)
+        new_net = through_buffers(new, new_net)
+        if (old_net, new_net) in seen or old.signature(old_net) == new.signature(new_net):
+            return True
+        seen.add((old_net, new_net))
+        old_source = old.driver.get(old_net)
+        new_source = new.driver.get(new_net)
+        if (old_source is not None and new_source is not None and old_source[0] != 'port'
+                and new_source[0] != 'port'):
+            old_master, old_pins = old.cells[old_source[0]]
+            new_master, new_pins = new.cells[new_source[0]]
+            if (not old.holds_state(old_master) and not new.holds_state(new_master)
+                    and function_of(old_master) == function_of(new_master) and old_source[1] == new_source[1]):
+                inputs = sorted(pin for pin in old_pins if directions[old_master][bus_base(pin)] != 'output')
+                pairs = [(old_pins[pin], new_pins[pin]) for pin in inputs]
+                if function_of(old_master) in COMMUTATIVE:
+                    # inputs that synthesis swapped pair up by structure
+                    unmatched = [new_pins[pin] for pin in inputs]
+                    pairs = []
+                    for pin in inputs:
+                        twin = next((net for net in unmatched
+                                     if new.signature(net) == old.signature(old_pins[pin])), None)
+                        if twin is not None:
+                            unmatched.remove(twin)
+                            pairs.append((old_pins[pin], twin))
+                    rest = [old_pins[pin] for pin in inputs if not any(pair[0] == old_pins[pin] for pair in pairs)]
+                    pairs += list(zip(rest, unmatched))
+                return all(walk(old_input, new_input, found, seen) for old_input, new_input in pairs)
+        if old_net in found and found[old_net] != new_net:
+            return False
+        found[old_net] = new_net
+        return True
+
+    def reached_endpoints(nets):
+        """Endpoints of the released netlist in the fan-out of nets."""
+        reached = set()
+        pending = list(nets)
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin_name in old.loads.get(net, []):
+                if load == 'port':
+                    reached.add(('port', pin_name))
+                    continue
+                master, pins = old.cells[load]
+                if old.holds_state(master):
+                    reached.add((register_key(load), pin_name))
+                    continue
+                for output_pin, output_net in pins.items():
+                    if directions[master][bus_base(output_pin)] == 'output':
+                        pending.append(output_net)
+        return reached
+
+    old_points = old.endpoints()
+    new_points = new.endpoints()
+    whole = set()
+    for round_number in range(8):
+        replacements = {}
+        walks = {}
+        for point in points:
+            if point in whole:
+                continue
+            found = {}
+            if walk(old_points[point], new_points[point], found, set()) and all(
+                    replacements.get(net, found[net]) == found[net] for net in found):
+                replacements.update(found)
+                walks[point] = found
+            else:
+                whole.add(point)
+        # a released net that feeds a replacement's own cone cannot be replaced
+        reached = reached_endpoints(replacements) - whole
+        old.substitute = replacements
+        old.substitute_design = new
+        aig = Aig()
+        old.literals = {}
+        new.literals = {}
+        checked = sorted(point for point in reached if point in new_points)
+        miters = [aig.xor(old.literal(old_points[point], aig), new.literal(new_points[point], aig))
+                  for point in checked]
+        missing = sorted(point for point in reached if point not in new_points)
+        zero = sweep(aig, miters, conflicts) if miters else []
+        old.substitute = {}
+        old.literals = {}
+        new.literals = {}
+        failing = [point for point, proved in zip(checked, zero) if not proved] + missing
+        if not failing:
+            return replacements, sorted(whole), reached
+        # the changed endpoints whose walks gave a replacement that reaches a failing endpoint are patched whole
+        failing_set = set(failing)
+        culprits = [point for point, found in walks.items()
+                    if reached_endpoints(found) & failing_set]
+        if not culprits:
+            sys.exit('eco_spares: replacements fail at endpoints outside the changed ones: ' +
+                     ' '.join(f'{key} {pin}' for key, pin in failing[:10]))
+        whole.update(culprits)
+    sys.exit('eco_spares: the replacements did not settle in eight rounds')
 
 
 def main():
@@ -543,6 +764,7 @@ def main():
     old_points = old.endpoints()
     new_points = new.endpoints()
     changed = []
+    unsettled = []
     for point in sorted(new_points):
         key, pin_name = point
         if key in added:
@@ -551,12 +773,61 @@ def main():
             sys.exit(f'eco_spares: endpoint {point} is not in the released netlist')
         elif old.value(old_points[point]) != new.value(new_points[point]):
             changed.append(point)
+        elif old.signature(old_points[point]) != new.signature(new_points[point]):
+            unsettled.append(point)
+
+    # Random patterns rarely reach logic behind a wide decode, such as a frame start or a register
+    # address, so an endpoint whose cone differs in structure is equal only once the SAT sweep proves it.
+    pairs = [(new_points[point], old_points[point]) for point in unsettled]
+    proved = set(prove_equal(pairs, old, new, arguments.conflicts)) if pairs else set()
+    found_by_proof = [point for point, pair in zip(unsettled, pairs) if pair not in proved]
+    changed = sorted(changed + found_by_proof)
     if not changed:
         sys.exit('eco_spares: the netlists do not differ at any endpoint')
+
+    # The change goes in where the cones first differ: the loads of each replaced released net move to
+    # the changed logic, and an endpoint whose replacements fail the proof is patched whole.
+    points = [point for point in changed if point[0] not in added]
+    first_twin = {}
+    for net in old.driver:
+        if old.driver[net][0] == 'port' or not old.holds_state(old.cells[old.driver[net][0]][0]):
+            first_twin.setdefault(old.signature(net), net)
+    deltas = find_deltas(old, new, points, arguments.conflicts, lambda net: first_twin.get(new.signature(net)))
+    points = [point for point in points if point not in deltas]
+    replacements, whole, reached = rectify(old, new, points, arguments.conflicts)
+
+    # released nets that a replacement feeds without a register between may not serve as cut points,
+    # or the patch would close a loop
+    tainted = set()
+    pending = list(replacements)
+    while pending:
+        net = pending.pop()
+        if net in tainted:
+            continue
+        tainted.add(net)
+        for load, _ in old.loads.get(net, []):
+            if load != 'port' and not old.holds_state(old.cells[load][0]):
+                master, pins = old.cells[load]
+                pending += [n for p, n in pins.items() if directions[master][bus_base(p)] == 'output']
+
+    # a one-gate change reads released nets that the replacements must leave as they are
+    old_points_all = old.endpoints()
+    for point, (form, candidate) in deltas.items():
+        cone = set()
+        for net in (old_points_all[point], candidate):
+            old.cone(net, cone)
+        driven = set()
+        for name in cone:
+            master, pins = old.cells[name]
+            driven.update(net for pin_name, net in pins.items() if directions[master][bus_base(pin_name)] == 'output')
+        if driven & tainted or {old_points_all[point], candidate} & tainted:
+            sys.exit(f'eco_spares: the one-gate change of {point} reads nets that a replacement changes')
 
     # nets of the released netlist by their values, for the cut
     old_nets = defaultdict(list)
     for net, source in old.driver.items():
+        if net in tainted:
+            continue
         if source[0] == 'port' or not old.holds_state(old.cells[source[0]][0]):
             old_nets[old.value(net)].append(net)
     # clock and reset pins of an added register take a leaf of the net that a sibling register is on
@@ -583,7 +854,20 @@ def main():
         return None
 
     # a net that synthesis drives from logic, before one behind a buffer that repair may remove
+    # A net of the same structure is the first choice: random patterns rarely set logic behind a frame
+    # start, so its values match many released nets.
+    old_by_structure = {}
+    for values in old_nets.values():
+        for old_net in values:
+            old_by_structure.setdefault(old.signature(old_net), old_net)
+
     def value_match(net):
+        twin = old_by_structure.get(new.signature(net))
+        if twin is not None and (net, twin) not in rejected:
+            return twin
+        # a net whose first candidates all failed the proof is built anew
+        if sum(1 for pair in rejected if pair[0] == net) >= 3:
+            return None
         candidates = [old_net for old_net in old_nets.get(new.value(net), []) if (net, old_net) not in rejected]
         candidates.sort(key=lambda old_net: (old.driver[old_net][0] != 'port' and
                                              function_of(old.cells[old.driver[old_net][0]][0]) in BUFFERS, old_net))
@@ -591,10 +875,10 @@ def main():
 
     # the cut: every net in the cones that the released netlist holds too, once proved
     rejected = set()
-    for attempt in range(4):
+    for attempt in range(12):
         matches = {}
         cells = set()
-        pending = [new_points[point] for point in changed]
+        pending = [new_points[point] for point in whole] + sorted(set(replacements.values()))
         for key in added:
             master, pins = new.cells[new.keys[key]]
             for pin_name, net in pins.items():
@@ -625,14 +909,17 @@ def main():
             break
         rejected.update(unproved)
     else:
-        sys.exit('eco_spares: the cut still holds unproved nets after four rounds')
+        sys.exit('eco_spares: the cut still holds unproved nets after twelve rounds')
 
     def layout_ref(net):
+        if net.startswith('delta '):
+            return None
         edge = edge_of(net)
         if edge is not None:
             return edge
         if net in matches:
-            source = old.driver[matches[net]]
+            # synthesis buffers may be gone from the layout, so their input stands for them
+            source = old.driver[through_buffers(old, matches[net])]
             if source[0] == 'port':
                 return ('port', source[1])
             return ('pin', source[0], source[1])
@@ -657,13 +944,46 @@ def main():
             body.append(f'  assign {wire(net)} = ' +
                         verilog_expression(expression.tree, lambda pin: wire(pins[pin])) + ';')
     targets = []
-    for point in changed:
+    for point in whole:
         key, pin_name = point
-        if key in added:
-            continue
         net = new_points[point]
         target = ('port', pin_name) if key == 'port' else ('pin', old.keys[key], pin_name)
         targets.append((target, net))
+
+    # one gate joins the released endpoint net with another released net
+    delta_wires = []
+    for point, ((operation, inverted), candidate) in sorted(deltas.items()):
+        key, pin_name = point
+        net = f'delta {key} {pin_name}'
+        operands = []
+        for released in (old_points_all[point], candidate):
+            source = old.driver[through_buffers(old, released)]
+            inputs[wire('released ' + released)] = ('port', source[1]) if source[0] == 'port' else \
+                ('pin', source[0], source[1])
+            operands.append(wire('released ' + released))
+        symbol = {'or': '|', 'and': '&', 'xor': '^'}[operation]
+        body.append(f'  assign {wire(net)} = {operands[0]} {symbol} {"~" if inverted else ""}{operands[1]};')
+        delta_wires.append(wire(net))
+        target = ('port', pin_name) if key == 'port' else ('pin', old.keys[key], pin_name)
+        targets.append((target, net))
+
+    # the loads of a replaced net, seen through the buffers of the released netlist
+    def final_loads(net):
+        result = []
+        for load, pin_name in old.loads.get(net, []):
+            if load == 'port':
+                result.append(('port', pin_name))
+                continue
+            master, pins = old.cells[load]
+            if function_of(master) in BUFFERS:
+                result += final_loads(next(n for p, n in pins.items() if directions[master][bus_base(p)] == 'output'))
+            else:
+                result.append(('pin', load, pin_name))
+        return result
+
+    for old_net, new_net in sorted(replacements.items()):
+        for target in final_loads(old_net):
+            targets.append((target, new_net))
     added_pins = []
     for key in added:
         master, pins = new.cells[new.keys[key]]
@@ -678,7 +998,8 @@ def main():
                 added_pins.append((key, pin_name, ('leaf', siblings[0], pin_name)))
             else:
                 added_pins.append((key, pin_name, net))
-    for net in [net for _, net in targets] + [net for _, _, net in added_pins if isinstance(net, str)]:
+    cone_outputs = [net for _, net in targets] + [net for _, _, net in added_pins if isinstance(net, str)]
+    for net in sorted(set(cone_outputs)):
         reference = layout_ref(net)
         if reference is not None:
             inputs[wire(net)] = reference
@@ -686,6 +1007,7 @@ def main():
         body.append(f'  assign {wire(net)}_out = {wire(net)};')
 
     mapped_cells = []
+    mapping_log = []
     with tempfile.TemporaryDirectory() as folder:
         source = folder + '/cone.v'
         with open(source, 'w') as stream:
@@ -695,18 +1017,36 @@ def main():
             for name in sorted(outputs):
                 stream.write(f'  output {name};\n')
             for name in sorted({wire(net) for name_ in cells for pin_name, net in new.cells[name_][1].items()
-                                if directions[new.cells[name_][0]][bus_base(pin_name)] == 'output'}):
+                                if directions[new.cells[name_][0]][bus_base(pin_name)] == 'output'} | set(delta_wires)):
                 stream.write(f'  wire {name};\n')
             stream.write('\n'.join(body) + '\nendmodule\n')
-        dont_use = ' '.join(f'-dont_use {cell}' for cell in liberty_cells(arguments.liberty[:1]) if cell not in kinds)
-        script = (f'read_verilog {source}; synth -top cone -flatten; '
-                  f'abc -liberty {arguments.liberty[0]} {dont_use}; opt_clean -purge; '
-                  f'write_json {folder}/cone.json')
-        run = subprocess.run(['yosys', '-q', '-p', script], capture_output=True, text=True,
-                             env=dict(os.environ, TMPDIR='/tmp'))
-        if run.returncode != 0:
-            sys.exit('eco_spares: Yosys failed on the cones\n' + run.stdout + run.stderr)
-        design = json.load(open(folder + '/cone.json'))['modules']['cone']
+        # Each group holds one of every kind and two inverters, so the mapping that needs the fewest
+        # groups wins: a kind in short supply is made dearer and the cones are mapped again.
+        weights = {kind: 1.0 for kind in kinds}
+        best = None
+        for attempt in range(8):
+            library = folder + f'/spare_kinds_{attempt}.lib'
+            write_kind_library(arguments.liberty[0], weights, library)
+            script = (f'read_verilog {source}; synth -top cone -flatten; '
+                      f'abc -liberty {library} -script +strash;dch,-f;map,-a;topo; opt_clean -purge; '
+                      f'write_json {folder}/cone_{attempt}.json')
+            run = subprocess.run(['yosys', '-q', '-p', script], capture_output=True, text=True,
+                                 env=dict(os.environ, TMPDIR='/tmp'))
+            if run.returncode != 0:
+                sys.exit('eco_spares: Yosys failed on the cones\n' + run.stdout + run.stderr)
+            mapped = json.load(open(folder + f'/cone_{attempt}.json'))['modules']['cone']
+            counts = defaultdict(int)
+            for cell in mapped['cells'].values():
+                counts[cell['type']] += 1
+            need = {kind: counts[kind] / GROUP_SUPPLY.get(kind, 1) for kind in kinds}
+            groups = max(need.values())
+            mapping_log.append(f'mapping {attempt + 1}: {sum(counts.values())} cells, {groups:.0f} groups at least, ' +
+                               ' '.join(f'{kind} {counts[kind]}' for kind in kinds if counts[kind]))
+            if best is None or (groups, sum(counts.values())) < best[0]:
+                best = ((groups, sum(counts.values())), mapped)
+            scarce = max(need, key=need.get)
+            weights[scarce] *= 1.5
+        design = best[1]
     # a bit that an input port carries is that input, whatever else it is named
     bit_name = {}
     for name, net in design['netnames'].items():
@@ -764,15 +1104,35 @@ def main():
     with open(arguments.report, 'w') as stream:
         stream.write(f'released netlist {arguments.released}: {len(old.cells)} cells\n')
         stream.write(f'changed netlist {arguments.changed}: {len(new.cells)} cells\n')
-        stream.write(f'endpoints: {len(new_points)}, differing or added: {len(changed)}\n')
+        stream.write(f'endpoints: {len(new_points)}, differing or added: {len(changed)}, '
+                     f'of another structure but equal on the random patterns: {len(unsettled)}, '
+                     f'of which the SAT sweep did not prove equal: {len(found_by_proof)}\n')
         stream.write(f'added registers: {" ".join(added) if added else "none"}\n')
         stream.write(f'cells in the new cones below the cut: {len(cells)}, nets cut at released nets: '
                      f'{len(matches)} (proved equal), rejected by the proof: {len(rejected)}\n')
         stream.write(f'spare cells for the cones: {len(mapped_cells)} ' +
                      ' '.join(f'{kind} {mapped_cells.count(kind)}' for kind in sorted(set(mapped_cells))) + '\n\n')
+        stream.write('\n'.join(mapping_log) + '\n')
+        stream.write(f'endpoints changed by one gate with a released net: {len(deltas)}\n')
+        for point, ((operation, inverted), candidate) in sorted(deltas.items()):
+            stream.write(f'  {point[0]} {point[1]} = released {operation} {"not " if inverted else ""}{candidate}\n')
+        stream.write(f'released nets replaced: {len(replacements)}, moving {len(targets) - len(whole)} loads; '
+                     f'endpoints patched whole: {len(whole)}; endpoints that the replacements reach, '
+                     f'proved equal to the changed netlist: {len(reached)}\n\n')
         stream.write('differing endpoints\n')
         for key, pin_name in changed:
             stream.write(f'  {key} {pin_name}\n')
+        stream.write('\nreplaced released nets (released = changed) and the loads that move\n')
+        for old_net, new_net in sorted(replacements.items()):
+            stream.write(f'  {old_net} = {new_net}: ' +
+                         ' '.join('/'.join(target[1:]) for target, net in targets if net == new_net) + '\n')
+        stream.write('\nendpoints patched whole\n')
+        for key, pin_name in whole:
+            stream.write(f'  {key} {pin_name}\n')
+        stream.write('\ncells of the changed netlist in the new cones\n')
+        for name in sorted(cells):
+            master, pins = new.cells[name]
+            stream.write(f'  {name} {master} ' + ' '.join(f'{p}={n}' for p, n in sorted(pins.items())) + '\n')
         stream.write('\nnets cut at released nets\n')
         for net, old_net in sorted(matches.items()):
             stream.write(f'  {net} = {old_net}\n')
