@@ -358,8 +358,30 @@ foreach region $regions {
 }
 
 # spare groups, their ties and their reach
-# These hold for the layout before any metal-only change, which joins spares to the logic.
+# A metal-only change puts a spare to use by taking its clock pin, or any input of a gate, off its
+# group's tie nets. From then on it is checked as logic: a flip-flop counts as a register in the reach
+# and in the scan items, and the tie and dont_touch items, which hold only for free spares, count it.
+proc tied {iterm group} {
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && [string match ${::spare_prefix}${group}_tie* [$net getName]]}]
+}
+
+proc spare_in_use {inst group} {
+  set clock [$inst findITerm CLK]
+  if {[[$inst getMaster] isSequential] && $clock ne "NULL"} {
+    return [expr {![tied $clock $group]}]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![tied $iterm $group]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set spare_groups [dict create]
+set free_spares [dict create]
+set used_spares {}
 set spare_flops {}
 set untied {}
 set touchable 0
@@ -369,6 +391,11 @@ foreach inst $cells {
     continue
   }
   dict incr spare_groups $group
+  if {[spare_in_use $inst $group]} {
+    lappend used_spares $name
+    continue
+  }
+  dict set free_spares $name 1
   set master [$inst getMaster]
   if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
     lappend spare_flops [$inst getBBox]
@@ -377,11 +404,7 @@ foreach inst $cells {
     incr touchable
   }
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match ${spare_prefix}${group}_tie* [$net getName]]} {
+    if {[$iterm isInputSignal] && ![tied $iterm $group]} {
       lappend untied "$name/[[$iterm getMTerm] getName]"
     }
   }
@@ -391,10 +414,14 @@ set spare_points [lmap box $spare_flops {
 }]
 set worst_reach 0
 set worst_register ""
+set used_registers 0
 foreach inst $cells {
   set master [$inst getMaster]
-  if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL" || [string match ${spare_prefix}* [$inst getName]]} {
+  if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL" || [dict exists $free_spares [$inst getName]]} {
     continue
+  }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr used_registers
   }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -414,12 +441,14 @@ foreach inst $cells {
 set reach_um [expr {$worst_reach eq "inf" ? "inf" : [to_microns $worst_reach]}]
 set spare_count [::tcl::mathop::+ 0 {*}[dict values $spare_groups]]
 report [expr {[dict size $spare_groups] > 0 && $touchable == 0}] spare_groups \
-  "[dict size $spare_groups] spare groups, $spare_count cells, [llength $spare_flops] flip-flops, $touchable of them not dont_touch"
+  "[dict size $spare_groups] spare groups, $spare_count cells, [llength $used_spares] in use;\
+ of the free ones [llength $spare_flops] flip-flops, $touchable not dont_touch"
 report [expr {$untied eq {}}] spare_ties \
-  "spare inputs off their group's tie nets: [expr {$untied eq {} ? "none" : [lrange $untied 0 9]}] ([llength $untied])"
+  "free spare inputs off their group's tie nets: [expr {$untied eq {} ? "none" : [lrange $untied 0 9]}]\
+ ([llength $untied]), spares in use left out: [llength $used_spares]"
 report [expr {$reach_um ne "inf" && $reach_um <= $spare_distance_limit}] spare_reach \
-  [format "farthest register from a spare flip-flop: %s um (%s), %s um at most" $reach_um $worst_register \
-    $spare_distance_limit]
+  [format "farthest register from a free spare flip-flop: %s um (%s), %s um at most (registers on spares in use: %d)" \
+    $reach_um $worst_register $spare_distance_limit $used_registers]
 
 # scan flops and chains
 # the net that drives a net through buffers and pairs of inverters, or NULL if an odd number of inverters lies between
@@ -450,13 +479,15 @@ set plain 0
 set unlinked 0
 set scan_flops 0
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set plain_names {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match ${spare_prefix}* [$inst getName]]} {
+  if {[dict exists $free_spares [$inst getName]]} {
     continue
   }
   if {[dict exists $scan_flop_map $master]} {
     incr plain
+    lappend plain_names [$inst getName]
   } elseif {[lsearch -exact [dict values $scan_flop_map] $master] >= 0} {
     incr scan_flops
     if {[buffered_source [[$inst findITerm SCE] getNet]] ne $enable_net} {
@@ -464,7 +495,8 @@ foreach inst $cells {
     }
   }
 }
-report [expr {$plain == 0 && $scan_flops > 0}] scan_flops "$scan_flops scan flops, $plain flops without scan"
+report [expr {$plain == 0 && $scan_flops > 0}] scan_flops \
+  "$scan_flops scan flops, $plain flops without scan[expr {$plain_names eq {} ? "" : " ([lrange $plain_names 0 9])"}]"
 report [expr {$unlinked == 0}] scan_enable "$unlinked scan flops whose SCE is not on the scan enable tree"
 
 # clock port behind a clock pin, through buffers, clock gates and the functional input of clock muxes
