@@ -31,3 +31,15 @@ check_macro_inputs: $(MACRO_NETLIST)
 	@mkdir -p $(CHECK_DIR)
 	FLOW_DIR=$(FLOW_DIR) CHECK_NETLIST=$(MACRO_NETLIST) CHECK_REPORT=$(CHECK_DIR)/macro_inputs.rpt \
 	  $(OPENROAD) scripts/check_macro_inputs.tcl < /dev/null 2>&1 | tee $(CHECK_DIR)/macro_inputs.log
+
+# the layers that differ between a released GDS and the final one, for a mask order; fails where a
+# layer below Metal1 differs
+MASK_BEFORE ?=
+MASK_AFTER ?= $(FLOW_DIR)/final.gds
+
+.PHONY: mask_list
+
+mask_list:
+	@test -n "$(MASK_BEFORE)" || { echo "mask_list: give MASK_BEFORE, the GDS of the release before"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/mask_list.py $(MASK_BEFORE) $(MASK_AFTER) $(CHECK_DIR)/mask_list.txt --threads $(THREADS)

@@ -1,4 +1,4 @@
-SIGNOFF_CONFIG ?= signoff/$(DESIGN)_2_1.toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_2_2.toml
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS = check_flow equivalence clock_report gray_report check_floorplan check_trunk scan_sim fourstate \
   unit_tests check_macro_inputs check_tm2 check_power_sources check_current_density_bad

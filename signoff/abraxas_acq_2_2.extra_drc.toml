@@ -1,5 +1,5 @@
 include = "signoff/abraxas_acq.base.toml"
-name = "abraxas_acq-2.1"
+name = "abraxas_acq-2.2"
 
 # the extra rules take about two hours on this layout
 patience = 9

@@ -1,6 +1,6 @@
 # the IR drop is measured from the feed points of the chip's TopMetal2 straps (integration notes, Power)
 include = ["signoff/abraxas_acq.base.toml", "signoff/abraxas_acq.sources.toml"]
-name = "abraxas_acq-2.1"
+name = "abraxas_acq-2.2"
 patience = 3
 
 # The kit's extra DRC rules run on one core for over an hour at this size, and

@@ -3,7 +3,7 @@
 module refused_irq_tb;
 
   localparam int TAPS = 24;
-  localparam logic [31:0] ID_VALUE = {16'hACA5, 8'(TAPS), 8'h02};
+  localparam logic [31:0] ID_VALUE = {16'hACA5, 8'(TAPS), 8'h03};
 
   logic        pclk = 1'b0;
   logic        presetn = 1'b0;
