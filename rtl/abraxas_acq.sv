@@ -187,6 +187,7 @@ module abraxas_acq #(
   logic             fire_event;
   logic             fire_first;
   logic             window_running;
+  logic             start_pending;
   logic [8:0]       seq_slot;
 
   deskew u_deskew (
@@ -198,6 +199,7 @@ module abraxas_acq #(
     .fire_first         (fire_first),
     .fire_slot          (seq_slot),
     .window_running     (window_running),
+    .start_pending      (start_pending),
     .head_valid         (head_valid),
     .head_data          (head_data),
     .pop                (head_pop),
@@ -431,6 +433,7 @@ module abraxas_acq #(
     .fire_event           (fire_event),
     .fire_first           (fire_first),
     .window_running       (window_running),
+    .start_pending        (start_pending),
     .missed_trigger_event (missed_trigger_event),
     .host_req             (table_host_req),
     .host_write           (table_host_write),

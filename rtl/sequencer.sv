@@ -20,6 +20,7 @@ module sequencer (
   output logic        fire_event,
   output logic        fire_first,
   output logic        window_running,
+  output logic        start_pending,
   output logic        missed_trigger_event,
   input  logic        host_req,
   input  logic        host_write,
@@ -494,6 +495,7 @@ module sequencer (
   end
 
   assign seq_active = state_q != IDLE;
+  assign start_pending = start_pending_q;
   assign window_running = state_q == WINDOW;
 
 endmodule

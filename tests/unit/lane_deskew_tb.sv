@@ -169,6 +169,7 @@ module lane_deskew_tb;
     .fire_first         (1'b0),
     .fire_slot          (9'd0),
     .window_running     (1'b0),
+    .start_pending      (1'b0),
     .head_valid         (head_valid),
     .head_data          (head_data),
     .pop                (pop),

@@ -23,6 +23,7 @@ module sequencer_tb;
   logic        fire_event;
   logic        fire_first;
   logic        window_running;
+  logic        start_pending;
   logic        missed_trigger_event;
   logic        host_req = 1'b0;
   logic        host_write = 1'b0;
