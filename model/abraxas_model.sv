@@ -12,11 +12,13 @@ package abraxas_model_pkg;
     bit [31:0]   tof_threshold;
   } acq_settings_t;
 
-  // firings that a frame saw, and the slot and repeat number of the last
+  // firings that a frame saw, and the slot, repeat number and set boundary
+  // of the last
   typedef struct {
     int firings;
     int slot;
     int repeat_number;
+    bit boundary;
   } frame_tag_t;
 
   // one frame as sent on the four lanes, with its filter output and its tag
@@ -28,7 +30,7 @@ package abraxas_model_pkg;
 
     function new(int id);
       this.id = id;
-      tag = '{firings: 0, slot: 0, repeat_number: 0};
+      tag = '{firings: 0, slot: 0, repeat_number: 0, boundary: 0};
     endfunction
 
     // lane word 2n carries channels 0 and 1 of index n, word 2n + 1 channels 2 and 3
@@ -207,6 +209,8 @@ package abraxas_model_pkg;
       realtime fire_time;
       int slot;
       int repeat_number;
+      bit boundary;
+      int counts;
     } firing_t;
 
     firing_t pending[$];
@@ -216,17 +220,35 @@ package abraxas_model_pkg;
     real latency_low;
     real latency_high;
 
+    // set boundaries, counted at every firing whether a run is on or not;
+    // core_rst_n and a sequencer start begin them again
+    bit after_reset;
+    bit after_start;
+    int previous_slot;
+    int spacing;
+    int since_boundary;
+
     function new(real core_period);
       this.core_period = core_period;
       fired_once = 0;
-      clear();
+      core_reset();
     endfunction
 
-    // core_rst_n: earlier firings are seen by no frame
+    // earlier firings are seen by no frame
     function void clear();
       pending.delete();
       latency_low = 0;
       latency_high = -1;
+    endfunction
+
+    // core_rst_n: the sequencer and the grid start again as well
+    function void core_reset();
+      clear();
+      after_reset = 1;
+      after_start = 0;
+      previous_slot = 0;
+      spacing = 1;
+      since_boundary = 0;
     endfunction
 
     // acq_run rising: earlier firings are seen by no frame, except the one
@@ -239,26 +261,50 @@ package abraxas_model_pkg;
       end
     endfunction
 
-    function void fire(realtime fire_time, int slot, int repeat_number);
+    // seq_run set: the next firing is a boundary, on any slot, and counts as
+    // two firings for its frame
+    function void seq_start();
+      after_start = 1;
+    endfunction
+
+    // A firing is a boundary after core_rst_n, after a sequencer start, at
+    // repeat 0 of a slot other than the one fired before, and avg_count
+    // firings after the last boundary, counted with avg_count as it stood at
+    // that boundary's firing. Returns whether the firing is a boundary.
+    function bit fire(realtime fire_time, int slot, int repeat_number, int avg_count);
       firing_t f;
       f.fire_time = fire_time;
       f.slot = slot;
       f.repeat_number = repeat_number;
+      f.counts = after_start ? 2 : 1;
+      f.boundary = after_reset || after_start || (repeat_number == 0 && slot != previous_slot) ||
+                   since_boundary + 1 >= spacing;
+      if (f.boundary) begin
+        spacing = (avg_count == 0) ? 1 : avg_count;
+        since_boundary = 0;
+      end else begin
+        since_boundary++;
+      end
+      after_reset = 0;
+      after_start = 0;
+      previous_slot = slot;
       pending.push_back(f);
       last = f;
       fired_once = 1;
+      return f.boundary;
     endfunction
 
     // a frame starts whose marker arrived on its last lane at marker_time
     function frame_tag_t frame_start(realtime marker_time, output bit uncertain);
       frame_tag_t tag;
       real latency;
-      tag = '{firings: 0, slot: 0, repeat_number: 0};
+      tag = '{firings: 0, slot: 0, repeat_number: 0, boundary: 0};
       uncertain = 0;
       while (pending.size() > 0 && pending[0].fire_time <= marker_time - 8.0 * core_period) begin
-        tag.firings++;
+        tag.firings += pending[0].counts;
         tag.slot = pending[0].slot;
         tag.repeat_number = pending[0].repeat_number;
+        tag.boundary = pending[0].boundary;
         latency = (marker_time - pending[0].fire_time) / core_period;
         void'(pending.pop_front());
       end
@@ -285,8 +331,9 @@ package abraxas_model_pkg;
     FRAME_SKIPPED
   } frame_action_t;
 
-  // set boundaries, decided at each frame start from the frame's tag; every
-  // set that begins takes avg_count as its length
+  // set decisions at each frame start from the frame's tag; with no set in
+  // progress a frame that continues the chain also begins one, and every set
+  // that begins takes avg_count as its length
   class set_builder;
     bit chain;
     bit chain_fired;
@@ -313,7 +360,7 @@ package abraxas_model_pkg;
     function void restart();
       chain = 0;
       chain_fired = 0;
-      set_tag = '{firings: 0, slot: 0, repeat_number: 0};
+      set_tag = '{firings: 0, slot: 0, repeat_number: 0, boundary: 0};
       set_frames.delete();
       action = FRAME_SKIPPED;
       broke = 0;
@@ -326,7 +373,7 @@ package abraxas_model_pkg;
       fired = tag.firings != 0;
       if (fired) continues = chain && chain_fired && tag.firings == 1 && (tag.repeat_number != 0 || tag.slot == set_tag.slot);
       else continues = chain && !chain_fired;
-      begins = !fired || tag.repeat_number == 0 || avg_count <= 1;
+      begins = !fired || tag.boundary || avg_count <= 1;
       broke = 0;
 
       if (set_frames.size() > 0 && continues) begin

@@ -425,6 +425,11 @@ module abraxas_acq_tb;
   int        records_cut = 0;
   int        records_total = 0;
 
+  // sequencer starts counted by the bench, and the start of each answered
+  // firing, so that a record can be held to the frames of one start
+  int        seq_starts = 0;
+  int        plan_start [int];
+
   function automatic bit next_ready();
     case (ready_mode)
       0: return 1'b1;
@@ -480,11 +485,17 @@ module abraxas_acq_tb;
     return mismatches;
   endfunction
 
-  // frames of consecutive firings of one slot, none of them damaged on the lanes
+  function automatic int start_of(int id);
+    return plan_start.exists(id) ? plan_start[id] : -1;
+  endfunction
+
+  // frames of consecutive firings of one slot and one sequencer start, none
+  // of them damaged on the lanes
   function automatic bit one_slot(int ids [$]);
     foreach (ids[i]) begin
       if (plans[ids[i]].taken == 0 || plans[ids[i]].slot != plans[ids[0]].slot) return 0;
       if (plans[ids[i]].firing != plans[ids[0]].firing + i) return 0;
+      if (start_of(ids[i]) != start_of(ids[0])) return 0;
     end
     return 1;
   endfunction
@@ -493,8 +504,9 @@ module abraxas_acq_tb;
     string names;
     names = "";
     foreach (ids[i])
-      names = {names, (i == 0) ? "" : ", ", $sformatf("firing %0d (slot %0d repeat %0d)", plans[ids[i]].firing,
-                                                       plans[ids[i]].slot, plans[ids[i]].repeat_index)};
+      names = {names, (i == 0) ? "" : ", ", $sformatf("firing %0d (slot %0d repeat %0d, start %0d)",
+                                                       plans[ids[i]].firing, plans[ids[i]].slot,
+                                                       plans[ids[i]].repeat_index, start_of(ids[i]))};
     return names;
   endfunction
 
@@ -508,7 +520,7 @@ module abraxas_acq_tb;
     int count;
     count = cfg.avg_count;
 
-    for (int f = slot_next; f + count <= plans.size() && f < slot_next + 4 * count; f++) begin
+    for (int f = slot_next; f + count <= plans.size() && f < slot_next + 8 * count; f++) begin
       ids.delete();
       for (int i = 0; i < count; i++) ids.push_back(f + i);
       if (!one_slot(ids)) continue;
@@ -521,7 +533,7 @@ module abraxas_acq_tb;
       end
     end
 
-    for (int f = slot_next; f < plans.size() && f < slot_next + 4 * count; f++) begin
+    for (int f = slot_next; f < plans.size() && f < slot_next + 8 * count; f++) begin
       ids.delete();
       for (int i = f; i < plans.size() && ids.size() < count; i++) if (plans[i].taken != 0) ids.push_back(i);
       if (ids.size() < count) break;
@@ -529,7 +541,7 @@ module abraxas_acq_tb;
       if (count_mismatches(words, expected, 0, 2) == 0) begin
         slot_next = ids[count - 1] + 1;
         mixed_sets++;
-        fail($sformatf("set %0d mixes slots: %s", words[1], frame_names(ids)));
+        fail($sformatf("set %0d mixes slots or sequencer starts: %s", words[1], frame_names(ids)));
         return -1;
       end
     end
@@ -670,6 +682,21 @@ module abraxas_acq_tb;
   bit [31:0]    reg_ctrl = 0;
   int           reg_avg = 4;
 
+  // A frame start or a firing at a set boundary while a write of avg_count
+  // is in flight may take either value, so the bench cannot model it.
+  bit           avg_write_open = 0;
+  int           avg_write_value = 0;
+  realtime      avg_write_start = 0;
+  realtime      last_marker_time = -1.0e9;
+
+  // a firing while a write that sets seq_run is in flight may or may not be
+  // the first after the start
+  bit           seq_start_open = 0;
+
+  function automatic bit avg_changing();
+    return avg_write_open && ((avg_write_value == 0) ? 1 : avg_write_value) != ((reg_avg == 0) ? 1 : reg_avg);
+  endfunction
+
   // front end: every firing is answered by one frame, whose marker reaches
   // the last lane frontend_latency cycles after the firing
   bit           frontend_on = 0;
@@ -678,7 +705,14 @@ module abraxas_acq_tb;
   int           frontend_firing = 0;
   int           fault_firing = -1;
   bit           fault_lane_reset = 0;
+
+  // more faults by firing: a stray marker on lane 3, or a marker lost on
+  // lane 2, so that the markers held on the other lanes time out
+  localparam int FAULT_STRAY = 1;
+  localparam int FAULT_TIMEOUT = 2;
+  int           fault_at [int];
   bit           frontend_left_out [int];
+
   int           frontend_latency_of [int];
 
   function automatic void frontend_answer(int slot, int repeat_index, realtime fire_time);
@@ -697,6 +731,7 @@ module abraxas_acq_tb;
     p.slot = slot;
     p.repeat_index = repeat_index;
     p.firing = frontend_firing;
+    plan_start[p.data.id] = seq_starts;
     p.start_time = fire_time + latency * core_period - latest * 25.0 - 12.5;
     if (frontend_firing == fault_firing && fault_lane_reset) begin
       p.event_lane = 2;
@@ -704,7 +739,11 @@ module abraxas_acq_tb;
       p.reset_lane = 2;
       p.taken = 0;
       p.restarts = 1;
-    end else if (frontend_firing == fault_firing) begin
+    end else if (fault_at.exists(frontend_firing) && fault_at[frontend_firing] == FAULT_TIMEOUT) begin
+      p.drop_marker_lane = 2;
+      p.taken = 0;
+      p.restarts = 1;
+    end else if (frontend_firing == fault_firing || fault_at.exists(frontend_firing)) begin
       p.extra_marker_lane = 3;
       p.extra_marker_word = 60;
       p.taken = 0;
@@ -726,6 +765,9 @@ module abraxas_acq_tb;
     tag = fire_log.frame_start(marker_time, uncertain);
     if (uncertain)
       fail($sformatf("frame %0d: a firing falls inside its tag window, so the bench cannot tell its tag", p.data.id));
+    if (avg_changing())
+      fail($sformatf("frame %0d: avg_count is written as it starts, so the bench cannot tell its set", p.data.id));
+    last_marker_time = marker_time;
     p.data.tag = tag;
     p.modelled = 1;
     if (tag.firings != 0) model_fired_frames++;
@@ -809,7 +851,7 @@ module abraxas_acq_tb;
       seq_run_model = 0;
       armed_before = 0;
       window_end = 0;
-      fire_log.clear();
+      fire_log.core_reset();
       reg_ctrl = 0;
       reg_avg = 4;
       holdoff = new();
@@ -836,7 +878,12 @@ module abraxas_acq_tb;
         if (tx_armed) fail($sformatf("tx_armed still 1 at edge %0d, t+2 of a firing", cycle));
         holdoff.fire(fire_slot, cycle, reg_rep, reg_xt, reg_xt_distance);
         window_end = cycle + reg_rx_window;
-        fire_log.fire($realtime - core_period / 2.0, armed_index, slot_order.fired);
+        if (seq_start_open)
+          fail($sformatf("firing at edge %0d while seq_run is being set, so the bench cannot tell %s", cycle,
+                         "whether it is the first after the start"));
+        if (fire_log.fire($realtime - core_period / 2.0, armed_index, slot_order.fired, reg_avg) && avg_changing())
+          fail($sformatf("firing at edge %0d is a set boundary while avg_count is written, so the bench cannot tell %s",
+                         cycle, "the spacing"));
         if (frontend_on) frontend_answer(armed_index, slot_order.fired, $realtime - core_period / 2.0);
         slot_order.after_firing(slot_repeat(fire_slot), reg_start, reg_end, reg_loop);
         firings_model++;
@@ -998,6 +1045,11 @@ module abraxas_acq_tb;
       apb_done = 0;
       seq_rises = 0;
       seq_falls = 0;
+      if (apb_write_bit && apb_address == AVG) begin
+        avg_write_open = 1;
+        avg_write_value = apb_wdata[7:0];
+        avg_write_start = $realtime;
+      end
       acq_rises = apb_kind == APB_WRITE && apb_address == CTRL && apb_wdata[0] && !reg_ctrl[0];
       window_before = window_running_now();
       if (apb_kind == APB_WRITE && apb_address == CTRL) begin
@@ -1006,6 +1058,9 @@ module abraxas_acq_tb;
         seq_stopping = seq_falls;
         reg_loop = apb_wdata[2];
         if (seq_rises) begin
+          seq_starts++;
+          fire_log.seq_start();
+          seq_start_open = 1;
           slot_order.start(reg_start, reg_end, apb_wdata[2]);
           seq_run_model = 1;
           missed_model = 0;
@@ -1064,6 +1119,9 @@ module abraxas_acq_tb;
           if (!apb_done || apb_error) begin
             fail($sformatf("write of %08h to %04h: %s", apb_wdata, apb_address, apb_done ? "refused" : "not completed"));
           end else begin
+            if (apb_address == AVG && avg_changing() && run_open && reg_ctrl[0] &&
+                last_marker_time + 64.0 * core_period >= avg_write_start)
+              fail("avg_count written as a frame starts, so the bench cannot tell its set");
             note_write(apb_address, apb_wdata);
             if (acq_rises) begin
               if (window_running_now() != window_before)
@@ -1090,6 +1148,8 @@ module abraxas_acq_tb;
         end
         default: ;
       endcase
+      avg_write_open = 0;
+      seq_start_open = 0;
       apb_request = 0;
     end
   end
@@ -1174,7 +1234,7 @@ module abraxas_acq_tb;
   task automatic read_id();
     bit [31:0] id;
     apb_read(ID, id);
-    if (id[31:16] != 16'hACA5 || id[7:0] != 8'd2) fail($sformatf("ID reads %08h", id));
+    if (id[31:16] != 16'hACA5 || id[7:0] != 8'd3) fail($sformatf("ID reads %08h", id));
     taps = id[15:8];
     if (taps < 8 || taps > 32) begin
       fail($sformatf("ID gives %0d taps, outside 8 to 32", taps));
@@ -1717,7 +1777,7 @@ module abraxas_acq_tb;
         end
       end else if (done && !error) begin
         if (address == ID) begin
-          if (data[31:16] != 16'hACA5 || data[15:8] != 8'(taps) || data[7:0] != 8'd2)
+          if (data[31:16] != 16'hACA5 || data[15:8] != 8'(taps) || data[7:0] != 8'd3)
             fail($sformatf("read of ID with %s reset at %0.1f ns returned %08h without pslverr",
                            core_side ? "core" : "APB", offset, data));
         end else if (!allowed(word, data)) begin
@@ -2192,13 +2252,15 @@ module abraxas_acq_tb;
     int amplitude;
     int distance;
     f = new(plans.size());
-    amplitude = 500 + 350 * repeat_index;
+    amplitude = (repeat_index <= 4) ? 500 + 350 * repeat_index : 300 + 140 * repeat_index;
     for (int ch = 0; ch < 16; ch++) begin
       centre = 20 + (60 * slot) % 100 + ch;
       for (int n = 0; n < 128; n++) begin
         f.sample[ch][n] = random.range(-40, 40);
         distance = (n > centre) ? n - centre : centre - n;
         if (distance < 8) f.sample[ch][n] += (((n / 2) % 2) ? -1 : 1) * amplitude * (8 - distance) / 8;
+        if (f.sample[ch][n] > 2047) f.sample[ch][n] = 2047;
+        if (f.sample[ch][n] < -2048) f.sample[ch][n] = -2048;
       end
     end
     model.filter_frame(f);
@@ -2226,6 +2288,7 @@ module abraxas_acq_tb;
     expected = "";
     foreach (model_set_slots[i]) got = {got, $sformatf(" %0d", model_set_slots[i])};
     foreach (slots[i]) expected = {expected, $sformatf(" %0d", slots[i])};
+    $display("%s: model gives sets of slots%s, %0d skipped, %0d broken", what, got, sets.skipped_frames, sets.broken_sets);
     if (got != expected || sets.skipped_frames != skipped || sets.broken_sets != broken)
       fail($sformatf("%s: model gives sets of slots%s, %0d skipped, %0d broken; expected slots%s, %0d, %0d", what, got,
                      sets.skipped_frames, sets.broken_sets, expected, skipped, broken));
@@ -2349,6 +2412,11 @@ module abraxas_acq_tb;
     expect_model("acq_run set in the window of a later firing", '{0}, 3, 0);
     check_sequencer_counts("slot mixing");
     part_acq_run_stop();
+    part_boundary_errors();
+    part_slot_follows_itself();
+    part_avg_written();
+    part_sequencer_restart();
+    part_start_at_frame_start();
   endtask
 
   // slots 0 and 1 at a repeat count of 4 in a loop, each firing answered 100
@@ -2366,6 +2434,345 @@ module abraxas_acq_tb;
     apb_write(XT_DISTANCE, 2);
     apb_write(SLOTS, {7'd0, 9'd1, 7'd0, 9'd0});
     lane_skew = '{0, 2, 5, 3};
+  endtask
+
+  // slots first to last with the front end answering each firing 100 cycles
+  // after it
+  task automatic grid_setup(int first, int last);
+    apb_write(CTRL, 32'h0);
+    wait_status_clear(1, 20);
+    frontend_latency = 100;
+    frontend_shape = 2;
+    apb_write(RX_WINDOW, 300);
+    apb_write(REP_HOLDOFF, 400);
+    apb_write(XT_HOLDOFF, 200);
+    apb_write(XT_DISTANCE, 2);
+    apb_write(SLOTS, {7'd0, 9'(last), 7'd0, 9'(first)});
+    lane_skew = '{0, 2, 5, 3};
+  endtask
+
+  // the counters of a run still in progress against the model, between frames
+  task automatic check_counts_now(string what);
+    wait_records(model_sets, 20000);
+    wait_result_idle(200, 20000);
+    apb_check(SET_COUNT, model_sets, 32'hFFFF_FFFF, {what, ": sets"});
+    apb_check(RECORDS, run_records, 32'hFFFF_FFFF, {what, ": records"});
+    apb_check(RESTARTS, build_restarts, 32'hFFFF, {what, ": restarts"});
+    apb_check(MARKER_ERRORS, build_markers, 32'hFFFF, {what, ": marker errors"});
+    apb_check(SKIPPED_FRAMES, sets.skipped_frames, 32'hFFFF_FFFF, {what, ": skipped frames"});
+    apb_check(BROKEN_SETS, sets.broken_sets, 32'hFFFF_FFFF, {what, ": broken sets"});
+  endtask
+
+  // wait until the frame of the last firing has started and is well inside
+  task automatic wait_last_frame_inside();
+    int last;
+    last = plans.size() - 1;
+    while (plans[last].lanes_started < 4) wait_cycles(10);
+    wait_cycles(200);
+  endtask
+
+  task automatic wait_last_frame_received();
+    int last;
+    last = plans.size() - 1;
+    while (plans[last].lanes_done < 4) wait_cycles(10);
+    wait_cycles(20);
+  endtask
+
+  // Slot 5 at a repeat count of 12 and slot 6 at 4 in a loop, avg_count 4,
+  // boundaries at repeats 0, 4 and 8. Pass 1: a stray marker in repeat 1
+  // (the finding's case) skips repeats 2 and 3, one in the last frame of
+  // the set of repeats 8 to 11 skips nothing, and slot 6's last frame is left
+  // out, so slot 5's next first frame sees two firings, breaks slot 6's set
+  // and begins one. Pass 2: a stray marker in the first frame of the set of
+  // repeats 4 to 7 skips the other three, two in one set (repeats 9 and 10)
+  // skip the last two, and slot 6's third frame is left out, so its last
+  // frame sees two firings, breaks the set and is skipped. Pass 3: lost
+  // markers time out in repeats 3 and 4, across a boundary, so the frame of
+  // repeat 5 sees two firings and is skipped with 6 and 7.
+  task automatic part_boundary_errors();
+    acq_settings_t c;
+    int matched;
+    write_slot(5, random_slot(16, 12));
+    write_slot(6, random_slot(88, 4));
+    grid_setup(5, 6);
+    c = make_settings(4, 3);
+    start_run(c, 0, 0);
+    matched = one_slot_sets;
+    slot_sets = 1;
+    frontend_on = 1;
+    frontend_firing = 0;
+    fault_at = '{1: FAULT_STRAY, 11: FAULT_STRAY, 20: FAULT_STRAY, 25: FAULT_STRAY, 26: FAULT_STRAY,
+                 35: FAULT_TIMEOUT, 36: FAULT_TIMEOUT};
+    frontend_left_out[15] = 1;
+    frontend_left_out[30] = 1;
+    apb_write(CTRL, 32'h7);
+    fire_periodic(48, 830);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    frontend_on = 0;
+    stop_run(1);
+    slot_sets = 0;
+    expect_model("lane errors and lost frames around set boundaries", '{5, 5, 5, 6}, 11, 2);
+    if (one_slot_sets - matched != 4)
+      fail($sformatf("%0d of 4 records matched to one slot's frames around set boundaries", one_slot_sets - matched));
+    fault_at.delete();
+    frontend_left_out.delete();
+  endtask
+
+  // Slot 0 alone in a loop at a repeat count of 6 with avg_count 4, so that
+  // its sets run on from one pass into the next (repeats 0 to 3, 4 to 1, 2
+  // to 5). A stray marker in repeat 5 skips repeats 0 and 1 of the next pass,
+  // and one in repeat 1 of the third pass skips repeat 2. core_rst_n comes
+  // while that frame is skipped, and the run after it must see its first
+  // firing as a boundary although slot 0 is also the reset value of the slot
+  // last fired; the same after a scan shift.
+  task automatic part_slot_follows_itself();
+    acq_settings_t c;
+    write_slot(0, random_slot(8, 6));
+    grid_setup(0, 0);
+    c = make_settings(4, 3);
+    start_run(c, 0, 0);
+    frontend_on = 1;
+    frontend_firing = 0;
+    fault_at = '{5: FAULT_STRAY, 13: FAULT_STRAY};
+    apb_write(CTRL, 32'h7);
+    fire_periodic(15, 830);
+    wait_last_frame_inside();
+    check_counts_now("slot 0 following itself");
+    expect_model("slot 0 following itself at a repeat count of 6", '{0, 0}, 3, 0);
+
+    // core_rst_n in the skipped frame of firing 14
+    frontend_on = 0;
+    run_open = 0;
+    core_reset_pulse(150.0);
+    repeat (6) @(posedge pclk);
+    wait_cycles(10);
+    check_reset_values("core_rst_n while a frame is skipped");
+    program_coefs();
+    grid_setup(0, 0);
+    start_run(c, 0, 0);
+    frontend_on = 1;
+    frontend_firing = 0;
+    fault_at = '{5: FAULT_STRAY};
+    apb_write(CTRL, 32'h7);
+    fire_periodic(7, 830);
+    wait_last_frame_inside();
+    check_counts_now("slot 0 after core_rst_n");
+    expect_model("slot 0 after core_rst_n", '{0}, 1, 0);
+
+    // a scan shift in the skipped frame of firing 6, then core_rst_n; the
+    // memories are loaded again
+    frontend_on = 0;
+    run_open = 0;
+    @(posedge core_clk);
+    #(1.0);
+    test_mode = 1;
+    scan_en = 1;
+    for (int i = 0; i < 400; i++) begin
+      @(negedge core_clk);
+      scan_in = 20'(random.next());
+    end
+    scan_en = 0;
+    wait_cycles(10);
+    core_rst_n = 0;
+    wait_cycles(20);
+    core_rst_n = 1;
+    wait_cycles(20);
+    test_mode = 0;
+    scan_in = 0;
+    repeat (8) @(posedge pclk);
+    wait_cycles(16);
+    check_reset_values("scan shift while a frame is skipped");
+    program_gain(0);
+    program_coefs();
+    write_slot(0, random_slot(8, 6));
+    grid_setup(0, 0);
+    start_run(c, 0, 0);
+    frontend_on = 1;
+    frontend_firing = 0;
+    fault_at.delete();
+    apb_write(CTRL, 32'h7);
+    fire_periodic(4, 830);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    frontend_on = 0;
+    stop_run(1);
+    expect_model("slot 0 after a scan shift and core_rst_n", '{0}, 0, 0);
+  endtask
+
+  // Slot 8 alone in a loop at a repeat count of 12, avg_count 4, with the
+  // first firing a boundary after the sequencer start. avg_count is written
+  // to 2 between firings 1 and 2: the set of firings 0 to 3 keeps its
+  // length, and the boundaries from firing 4 on are 2 apart, so after a
+  // stray marker in firing 5 a set begins at firing 6 at once. It is written
+  // back to 4 after firing 6, a boundary, before that firing's frame starts:
+  // the set begun there takes four frames (6 to 9) while the boundaries lie
+  // at 8, 12 and 16, and the sets after it run off the boundaries (10 to 13,
+  // then 14) until a stray marker in firing 14 skips firing 15. Written as 0
+  // before firing 16 and as 2 after that firing's frame has started, it makes
+  // firing 17 a boundary too, since 0 counts as 1, and after a stray marker
+  // in firing 18 the set of firings 19 and 20 begins two firings after it.
+  task automatic part_avg_written();
+    acq_settings_t c;
+    write_slot(8, random_slot(112, 12));
+    grid_setup(8, 8);
+    c = make_settings(4, 3);
+    start_run(c, 0, 0);
+    frontend_on = 1;
+    frontend_firing = 0;
+    fault_at = '{5: FAULT_STRAY, 14: FAULT_STRAY, 18: FAULT_STRAY};
+    apb_write(CTRL, 32'h7);
+    fire_periodic(2, 830);
+    wait_cycles(400);
+    apb_write(AVG, {22'd0, 2'(c.dec_code), 8'd2});
+    fire_periodic(5, 830);
+    wait_cycles(10);
+    apb_write(AVG, {22'd0, 2'(c.dec_code), 8'd4});
+    if (cycle > last_fire_cycle + 80) fail("bench: avg_count written too late for the frame of firing 6");
+    fire_periodic(9, 830);
+    wait_cycles(400);
+    apb_write(AVG, {22'd0, 2'(c.dec_code), 8'd0});
+    fire_periodic(1, 830);
+    wait_cycles(400);
+    apb_write(AVG, {22'd0, 2'(c.dec_code), 8'd2});
+    fire_periodic(4, 830);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    frontend_on = 0;
+    stop_run(1);
+    fault_at.delete();
+    expect_model("avg_count written in mid-pass and between a boundary and its frame",
+                 '{8, 8, 8, 8, 8}, 1, 0);
+  endtask
+
+  // the sequencer of a run stopped by clearing seq_run, with the frame of
+  // its last firing received
+  task automatic stop_sequencer();
+    apb_write(CTRL, reg_ctrl & ~32'h2);
+    wait_status_clear(1, 20);
+    wait_last_frame_inside();
+  endtask
+
+  // Slot 9 alone in a loop at a repeat count of 6, avg_count 4 (SB-1, SB-2).
+  // seq_run is cleared after firing 4, which began a set at repeat 4, and
+  // set again with acq_run kept 1: the first firing after the start is a
+  // boundary and counts as two firings, so its frame breaks that set and
+  // begins one at repeat 0 (firings 5 to 8). Then the slot stops after
+  // repeats 4 and 5 (firings 9 and 10, a set in progress), is rewritten and
+  // started again; no record may hold frames of both starts. Last, the run
+  // ends after firings 15 and 16 (repeats 4 and 5), so that the count from
+  // the boundary of firing 15 has not run out, and acq_run and seq_run are
+  // set in one write on slot 9 again: the first frame begins the first set.
+  task automatic part_sequencer_restart();
+    acq_settings_t c;
+    int matched;
+    int first;
+    write_slot(9, random_slot(56, 6));
+    grid_setup(9, 9);
+    c = make_settings(4, 3);
+    start_run(c, 0, 0);
+    matched = one_slot_sets;
+    slot_sets = 1;
+    frontend_on = 1;
+    frontend_firing = 0;
+    apb_write(CTRL, 32'h7);
+    fire_periodic(5, 830);
+    stop_sequencer();
+    apb_write(CTRL, 32'h7);
+    fire_periodic(4, 830);
+    wait_last_frame_received();
+    check_counts_now("seq_run set again in mid-pass");
+    expect_model("seq_run cleared and set again on a slot that follows itself", '{9, 9}, 0, 1);
+    if (model_sets == 2) begin
+      first = model_first[1];
+      if (plans[first].firing != 5 || plans[first].repeat_index != 0)
+        fail($sformatf("bench: the set after the start begins at firing %0d, repeat %0d", plans[first].firing,
+                       plans[first].repeat_index));
+    end
+
+    // slot 9 rewritten while stopped (SB-2)
+    fire_periodic(2, 830);
+    stop_sequencer();
+    write_slot(9, random_slot(64, 6));
+    apb_write(CTRL, 32'h7);
+    fire_periodic(6, 830);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    frontend_on = 0;
+    stop_run(1);
+    expect_model("slot 9 rewritten while the sequencer is stopped", '{9, 9, 9}, 0, 2);
+
+    // acq_run and seq_run set in one write on the slot fired last
+    prepare_run(c, 0, 0);
+    slot_sets = 1;
+    frontend_on = 1;
+    apb_write(CTRL, 32'h7);
+    fire_periodic(4, 830);
+    apb_write(CTRL, 32'h1);
+    wait_status_clear(1, 20);
+    frontend_on = 0;
+    stop_run(1);
+    slot_sets = 0;
+    expect_model("acq_run and seq_run set together on the slot fired last", '{9}, 0, 0);
+    if (one_slot_sets - matched != 4)
+      fail($sformatf("%0d of 4 records matched to frames of one slot and one sequencer start", one_slot_sets - matched));
+    check_sequencer_counts("sequencer restarts");
+  endtask
+
+  // The first firing after a sequencer start in the very cycle in which a
+  // frame without firing starts: that frame does not see it, and the next
+  // frame must count it twice. A firing and its frame first measure the
+  // cycles from a firing to a frame start (FIRE_LATENCY). Frames without
+  // firing are then sent at whole multiples of 125 ns after that frame, so on
+  // the same phase of the lane clocks, and three starts fire one cycle apart
+  // around their frame starts. Every later frame is without firing or answers
+  // a first firing, so FIRE_LATENCY must keep the calibration reading.
+  task automatic part_start_at_frame_start();
+    acq_settings_t c;
+    bit [31:0] calibrated;
+    bit [31:0] data;
+    longint calibration_edge;
+    realtime calibration_start;
+    longint shift;
+    longint target;
+    frame_plan p;
+    write_slot(10, random_slot(32, 20));
+    grid_setup(10, 10);
+    c = make_settings(255, 3);
+    start_run(c, 1, 0);
+    frontend_on = 1;
+    frontend_firing = 0;
+    apb_write(CTRL, 32'h7);
+    fire_periodic(2, 830);
+    calibration_edge = last_fire_cycle;
+    calibration_start = plans[plans.size() - 1].start_time;
+    stop_sequencer();
+    apb_read(FIRE_LATENCY, calibrated);
+    if (calibrated[15:0] != calibrated[31:16] || calibrated[15:0] > 200)
+      fail($sformatf("FIRE_LATENCY %0d to %0d after one frame with one firing", calibrated[15:0], calibrated[31:16]));
+
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      shift = 16 * (80 + 160 * attempt);
+      p = make_frame(0);
+      p.start_time = calibration_start + shift * core_period;
+      commit(p);
+      target = calibration_edge + calibrated[15:0] + shift + attempt - 1;
+      while (cycle < target - 300) @(posedge core_clk);
+      apb_write(CTRL, 32'h7);
+      wait_armed(200);
+      while (cycle < target - 5) @(posedge core_clk);
+      trigger_pulse();
+      if (last_fire_cycle != target)
+        fail($sformatf("bench: first firing at edge %0d, aimed at %0d", last_fire_cycle, target));
+      apb_write(CTRL, 32'h5);
+      wait_status_clear(1, 20);
+    end
+
+    wait_lanes_idle();
+    wait_cycles(100);
+    apb_check(FIRE_LATENCY, calibrated, 32'hFFFF_FFFF, "first firings after a start in the cycle of a frame start");
+    frontend_on = 0;
+    stop_run(1);
   endtask
 
   // acq_run cleared in the last frame of slot 1's set: the set completes and
@@ -2941,7 +3348,7 @@ module abraxas_acq_tb;
     presetn = 0;
     #(100.0);
     presetn = 1;
-    apb_check(ID, {16'hACA5, 8'(taps), 8'h02}, 32'hFFFF_FFFF, "first access after presetn on an idle bus");
+    apb_check(ID, {16'hACA5, 8'(taps), 8'h03}, 32'hFFFF_FFFF, "first access after presetn on an idle bus");
 
     // any access while the core domain is in reset is refused
     core_rst_n = 0;
@@ -3006,7 +3413,7 @@ module abraxas_acq_tb;
 
     // presetn has no effect: accesses on the test clock still complete
     presetn = 0;
-    apb_check(ID, {16'hACA5, 8'(taps), 8'h02}, 32'hFFFF_FFFF, "ID with presetn low in test mode");
+    apb_check(ID, {16'hACA5, 8'(taps), 8'h03}, 32'hFFFF_FFFF, "ID with presetn low in test mode");
     apb_read(RESTARTS, restarts[0]);
     presetn = 1;
 
@@ -3115,7 +3522,7 @@ module abraxas_acq_tb;
       end
       "sequencer": watchdog_us = 3500.0;
       "reset_lengths": watchdog_us = 2000.0;
-      "slot_mixing": watchdog_us = 1500.0;
+      "slot_mixing": watchdog_us = 3000.0;
       default: watchdog_us = 1200.0;
     endcase
     fire_log = new(core_period);

@@ -359,7 +359,7 @@ module abraxas_acq_extra_tb;
   task automatic read_id();
     bit [31:0] id;
     apb_read(ID, id);
-    if (id[31:16] != 16'hACA5 || id[7:0] != 8'd2) fail($sformatf("ID reads %08h", id));
+    if (id[31:16] != 16'hACA5 || id[7:0] != 8'd3) fail($sformatf("ID reads %08h", id));
     taps = id[15:8];
     if (taps < 8 || taps > 32) begin
       fail($sformatf("ID gives %0d taps, outside 8 to 32", taps));

@@ -407,7 +407,7 @@ module apb_regfile_tb;
     check_all_registers();
     check_settings_ports();
     check_register(14'h004, 32'h0, 1'b0);
-    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h02}, 1'b0);
+    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h03}, 1'b0);
     for (int round = 0; round < 3; round++) begin
       foreach (rw_registers[i]) begin
         logic [31:0] value;
@@ -438,7 +438,7 @@ module apb_regfile_tb;
     check_register(14'h04C, 32'h0506, 1'b0);
     check_register(14'h050, 32'h0708, 1'b0);
     check_register(14'h05C, 32'h1A5, 1'b0);
-    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h02}, 1'b0);
+    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h03}, 1'b0);
     check_register(14'h004, 32'h3, 1'b0);
     acq_active = 1'b0;
     seq_active = 1'b0;
@@ -582,7 +582,7 @@ module apb_regfile_tb;
     #0.5 rst_n = 1'b1;
     reset_model();
     wait (u_bridge.core_ready);
-    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h02}, 1'b0);
+    check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h03}, 1'b0);
 
     // APB reset alone in each phase of an access, with a slow table answer
     for (int offset = 0; offset < 24; offset++) begin
@@ -607,7 +607,7 @@ module apb_regfile_tb;
       write_register(addr, 32'h600D_0000 + 32'(offset), 1'b0);
       check_register(addr, 32'h600D_0000 + 32'(offset), 1'b0);
       if (addr == 14'h01C) register_model[14'h01C] = 32'h600D_0000 + 32'(offset);
-      check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h02}, 1'b0);
+      check_register(14'h0FC, {16'hACA5, 8'(TAPS), 8'h03}, 1'b0);
     end
     check_all_registers();
 
