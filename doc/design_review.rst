@@ -13,8 +13,13 @@ beside release 1.1 under the bench. The spare-cell plan of release 2.1 was
 reviewed before the layout change (SP-1 to SP-18), through a new flip-flop in
 the core and in a lane domain, a change in the densest filter area, a new
 gated register, scan shift after a spare joins the logic and the sign-off
-checks on a layout with spares. This table keeps every finding with its fix
-and the test or run that covers it.
+checks on a layout with spares. The set boundaries of release 2.2, the fix of
+SR-1b, were reviewed before the layout work (SB-1 to SB-6), through a marker
+error in the first, a middle and the last frame of a set, a time-out across a
+boundary, two errors in one set, a break at a slot's last repeat, a slot that
+follows itself, ``avg_count`` written in mid-pass, and core reset and scan
+shift during skipped frames. This table keeps every finding with its fix and
+the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -180,13 +185,18 @@ and the test or run that covers it.
        away: 62 frames at a repeat count of 64, and 254 at ``avg_count`` 1
        and a repeat count of 255.
      - medium
-     - The rule that a restarted set begins only at a slot's first firing is
-       kept, so that sets of a slot always cover the same repeat numbers. Any
-       frame may begin a set when ``avg_count`` is 0 or 1. With ``avg_count``
-       above 1 the rest of the pass is still skipped after an error, as the
-       interface states.
+     - Any frame may begin a set when ``avg_count`` is 0 or 1 (release 1.0).
+       Release 2.2 lays the sets on set boundaries, the repeat numbers that
+       are multiples of ``avg_count`` or the count that a slot following
+       itself carries, so after an error only the frames up to the next
+       boundary are skipped; ``ID`` reads version 3. Reviewed as SB-1 to
+       SB-6.
      - bench run slot_mixing (marker error in mid-pass at ``avg_count`` 4
-       and at 1)
+       and at 1; the finding's example at a repeat count of 12; errors in the
+       first, a middle and the last frame of a set; a time-out across a
+       boundary; two errors in one set; a break at a slot's last repeat; a
+       slot that follows itself at a repeat count of 6; ``avg_count`` written
+       in mid-pass; core reset and scan shift during skipped frames)
    * - SR-1c
      - Setting ``acq_run`` while the sequencer fires labels the echo of the
        firing in flight as a frame without firing (slot 0, bit 27 clear).
@@ -556,3 +566,55 @@ and the test or run that covers it.
      - low
      - Updated with the 2.0 count.
      - specification, Size
+   * - SB-1
+     - A sequencer start on the slot fired last carried the count of the
+       earlier pass, so its first firing was no boundary: at a repeat count of
+       6 and ``avg_count`` 4, repeats 0 and 1 were skipped, and after a change
+       of ``avg_count`` up to 253 frames.
+     - medium
+     - The first firing after ``seq_run`` is set is a boundary on any slot
+       (``fresh_q``, from the sequencer's pending start). The count carries
+       only on the loop return of a slot that follows itself.
+     - bench run slot_mixing (a slot that follows itself, stopped and started
+       again; a start with ``acq_run`` in the same write)
+   * - SB-2
+     - After a stop, a write of the slot and a start on the same slot, the set
+       in progress continued across the stop, and one record averaged the old
+       and the new contents with no counter moving.
+     - medium
+     - The first firing after a start counts as two firings for its frame,
+       which therefore breaks the set in progress and begins a new one.
+     - bench run slot_mixing (the slot rewritten while stopped, no record
+       mixing frames from before and after the stop)
+   * - SB-3
+     - The model, the testbenches' ``ID`` checks (version 2), the bench runs
+       (no repeat count above ``avg_count``), this table and the integration
+       notes still followed release 2.1.
+     - medium
+     - The model's firing log gives each firing its boundary; the bench
+       reads version 3 and has parts with boundaries in mid-pass; the
+       documents are updated.
+     - the bench's twelve runs on the 2.2 RTL; run 30
+   * - SB-4
+     - The interface said that an abandoned frame is not counted as skipped,
+       but a frame skipped at its start and then abandoned by its own marker
+       error stays counted.
+     - low
+     - The interface says so.
+     - bench run slot_mixing (two errors in one set)
+   * - SB-5
+     - The interface's example gave ``RESTARTS`` 1 for a marker error; a stray
+       marker on one lane gives 2, since the kept marker times out.
+     - low
+     - Example corrected.
+     - bench run slot_mixing (the finding's example)
+   * - SB-6
+     - A write of ``avg_count`` between a boundary's firing and the start of
+       its frame can make a set end past the slot's last repeat, where the
+       next slot breaks it; the interface gave no outcome for it.
+     - low
+     - The interface gives the outcome (the sets of the rest of that pass run
+       off the boundaries, and a set still in progress at the slot's last
+       repeat is broken) and asks the host to write ``avg_count`` while the
+       sequencer is stopped.
+     - none: the bench fails a run on such a write rather than model it

@@ -746,9 +746,10 @@ unchanged, and bits [31:28] stay 0. Version 2 also adds ``SKIPPED_FRAMES``,
 holds the frames of one slot only, so each pass through a slot gives
 r / ``avg_count`` records, and repeat counts are chosen as multiples of
 ``avg_count`` unless one slot is fired on its own in a loop. With
-``avg_count`` above 1, a lane error or a lost frame leaves the rest of that
-slot's pass without records, and the slot fields of the records show which
-slot lost them. The header carries no frame, skip or break count, so the host
+``avg_count`` above 1, a lane error or a lost frame leaves the frames up to
+the slot's next set boundary without records in version 3 (release 2.2), and
+the rest of the slot's pass in version 2, and the slot fields of the records
+show which slot lost them. The header carries no frame, skip or break count, so the host
 reads these per run from the registers.
 
 A lane error counts in ``restarts``. A frame that the front end leaves out

@@ -371,16 +371,16 @@ divided; the host scales it by ``avg_count``.
 Sets of a slot are laid on a grid of set boundaries, so that every set of a
 slot covers the same repeat numbers in every pass. Each firing is at a
 boundary or not, whether a run is on or not and whether a frame answers it or
-not. The first firing of a slot (repeat number 0) is a boundary, unless the
-firing before it was of the same slot. Any other firing is a boundary when it
-comes n firings after the last boundary, where n is ``avg_count`` as it stood
-at the firing of that boundary (0 counts as 1). The first firing after
-``core_rst_n`` is a boundary. With ``avg_count`` unchanged over a pass, the
-boundaries of a slot are therefore the repeat numbers 0, ``avg_count``,
-2 ``avg_count`` and so on. A slot that follows itself, as with ``start_slot``
-equal to ``end_slot`` and ``seq_loop`` 1, or when ``seq_run`` is cleared and
-set again with the last slot fired as ``start_slot``, carries the count into
-its next pass, and its boundaries keep their spacing across the passes.
+not. The first firing after ``core_rst_n`` and the first firing after
+``seq_run`` is set are boundaries. The first firing of a slot (repeat number 0)
+is a boundary, unless the firing before it was of the same slot. Any other
+firing is a boundary when it comes n firings after the last boundary, where n
+is ``avg_count`` as it stood at the firing of that boundary (0 counts as 1).
+With ``avg_count`` unchanged over a pass, the boundaries of a slot are
+therefore the repeat numbers 0, ``avg_count``, 2 ``avg_count`` and so on. A
+slot that follows itself, with ``start_slot`` equal to ``end_slot`` and
+``seq_loop`` 1, carries the count into its next pass, and its boundaries keep
+their spacing across the passes.
 
 When a frame starts, the block decides whether it continues the set in
 progress, begins a new set or is skipped. A frame continues when the frame
@@ -392,7 +392,9 @@ that started before it was averaged and either
 
 In the first case the sequencer's order makes the frame the next firing of the
 same slot. The first firing of the set's own slot follows that slot's last
-firing only when the slot follows itself. A frame can begin a set when it is
+firing only when the slot follows itself. The first firing after ``seq_run`` is
+set counts as two firings for its frame, so that frame never continues a set
+from before the stop, even on the same slot. A frame can begin a set when it is
 without firing, when the firing that it answers is at a boundary, or, whatever
 it answers, when ``avg_count`` is 0 or 1.
 
@@ -400,23 +402,25 @@ A frame that continues the set in progress is added to it. A frame that does
 not breaks the set: the set's frames are discarded, ``broken_sets`` counts one,
 and the frame begins a new set if it can and is skipped otherwise. With no set
 in progress (after a completed set, a restart or the start of the run) a frame
-that can begin starts a new set, and any other frame is skipped. A skipped
-frame is received and checked for lane errors like any other but is not
-averaged, and ``skipped_frames`` counts it. An abandoned frame is not counted
-as skipped. No frame continues after a restart or the start of a run. Every
-set that begins takes its length from ``avg_count`` (0 counts as 1) at its
-first frame, also a set begun by a break, and keeps it to its end.
+that continues or can begin starts a new set, and any other frame is skipped.
+A skipped frame is received and checked for lane errors like any other but is
+not averaged, and ``skipped_frames`` counts it, also when a restart then
+abandons it. A frame that was averaged and is abandoned is not counted as
+skipped. No frame continues after a restart or the start of a run. Every set
+that begins takes its length from ``avg_count`` (0 counts as 1) at its first
+frame, also a set begun by a break, and keeps it to its end.
 
 After a restart, a break or a lost frame with ``avg_count`` above 1, the
 frames up to the next boundary of the slot are skipped, and a set begins at
 that boundary. For example, slot 5 at a repeat count of 64 with ``avg_count``
-4 and a marker error in the frame of repeat 1 abandons that frame and
+4 and a stray marker in the frame of repeat 1 abandons that frame and
 discards the set of repeats 0 and 1. The frames of repeats 2 and 3 are
-skipped (``skipped_frames`` counts 2, ``broken_sets`` nothing, ``restarts``
-and ``marker_errors`` one each), and the sets of repeats 4 to 7 and on to 60
-to 63 are averaged, so the error costs one set of four frames. Release 2.1
-and earlier began a set only at a slot's first firing, so the same error lost
-repeats 2 to 63 (62 frames skipped, 16 sets lost). The ``ID`` register's
+skipped (``skipped_frames`` counts 2 and ``broken_sets`` nothing;
+``marker_errors`` counts one, and ``restarts`` two, since the kept marker
+word then times out, see Lane errors), and the sets of repeats 4 to 7 and on
+to 60 to 63 are averaged, so the error costs one set of four frames. Release
+2.1 and earlier began a set only at a slot's first firing, so the same error
+lost repeats 2 to 63 (62 frames skipped, 16 sets lost). The ``ID`` register's
 version field tells the two rules apart (3 for the boundaries given here).
 At ``avg_count`` 0 or 1 every frame can begin a set, as before, so only the
 abandoned frame is lost.
@@ -446,19 +450,21 @@ carries slot 1.
 A write of ``avg_count`` in mid-pass leaves the set in progress at its length
 and moves the boundaries from the next boundary on. That boundary still lies
 at the spacing read at the last one, and from it the new value applies. A set
-that begins at it takes the new value, so the sets stay on the grid. A write
-that lands between a boundary's firing and the start of that firing's frame
-gives the set begun there the new length while the grid keeps the old spacing
-up to the next boundary. The set then ends early, and the frames up to that
-boundary are skipped, or ends late, and the frames up to the boundary after
-it are skipped. From that boundary on, sets and grid agree again. Clearing
-``seq_run`` changes no boundary. Setting it again starts at ``start_slot``,
-whose first firing is a boundary unless it is the slot fired last.
+that begins at it takes the new value, so the sets stay on the boundaries. A
+write that lands between a boundary's firing and the start of that firing's
+frame gives the set begun there the new length while the boundaries keep the
+old spacing up to the next one. The sets of the rest of that pass then run off
+the boundaries, since a frame that follows a completed set begins the next one,
+until a restart, a break or the next slot's first firing, and a set still in
+progress at the slot's last repeat is broken by the next slot. The host avoids
+this by writing ``avg_count`` while the sequencer is stopped. Clearing
+``seq_run`` changes no boundary, and setting it again makes the first firing
+a boundary, on whichever slot.
 
 The old rule is not kept as a choice. A host that wants whole passes drops
 the sets of a pass after an error itself, since each record carries its slot
-and the counters show the loss, and a mode bit would take a register and its
-decode from the spare cells of the layout for no gain in data.
+and the counters show the loss, and a mode bit would add a register, its
+decode and a second decision path to the deskew for no gain in data.
 
 When a set completes and the compression unit is free, the set is compressed,
 and the next set accumulates in the other buffer. When the compression unit
@@ -483,16 +489,16 @@ a new set.
      - none
    * - ``seq_run`` set
      - the sequencer starts at ``start_slot`` with repeat number 0
-     - that firing is a boundary unless ``start_slot`` is the slot fired
-       last; its frame breaks a set in progress unless it continues a set of
-       the same slot
+     - that firing is a boundary and counts as two firings for its frame,
+       which breaks a set in progress and begins a new set
    * - ``seq_run`` cleared
      - no firing after the one in progress
      - a frame without firing that follows breaks a set of frames with
        firings
    * - return to ``start_slot`` with ``seq_loop`` 1
      - repeat number 0 of ``start_slot``, also when it equals ``end_slot``
-     - as for ``seq_run`` set
+     - that firing is a boundary, unless ``start_slot`` equals ``end_slot``,
+       whose count carries on; its frame breaks a set of another slot
    * - ``acq_run`` set
      - firings made before are seen by no frame, except the firing whose
        receive window runs, which counts as two
@@ -852,8 +858,9 @@ to 1. ``MISSED_TRIGGERS`` and ``FIRINGS`` clear when ``seq_run`` changes from
 0 to 1. The 16-bit counters stop at 65535.
 
 ``FIRE_LATENCY`` takes every frame that saw exactly one firing, skipped frames
-included, and counts the cycles from edge t + 2 of that firing to the frame's
-start, stopping at 65535. It returns to its reset value, which reads as no
+included (the frame of the first firing after ``seq_run`` is set counts that
+firing twice and is not taken), and counts the cycles from edge t + 2 of that
+firing to the frame's start, stopping at 65535. It returns to its reset value, which reads as no
 frame yet, when ``acq_run`` rises. For a front end whose marker reaches the
 last lane L cycles after the firing, both figures lie between L - 8 and
 L + 64, so the host can check L against ``rx_window`` (Front end timing). A

@@ -233,25 +233,33 @@ counter was 0 at the firing. ``seq_slot`` holds the fired slot until the next
 slot is armed, at least ``rx_window`` + 6 cycles later. ``window_running`` is
 1 while the state is the receive window, from t + 2 to t + 2 +
 ``rx_window``. When ``fire_event`` is 1 the deskew takes ``seq_slot`` into
-``tag_slot_q`` and ``fire_first`` into ``tag_first_q``, whether a run is on or
-not, and counts the firing in ``firings_q``, which stops at 2. The count is
+``tag_slot_q`` and whether the firing is at a set boundary into
+``tag_first_q``, whether a run is on or not, and counts the firing in
+``firings_q``, which stops at 2. The register keeps its name from release 2.1,
+when it held ``fire_first``, because the first firing of a slot after another
+slot is always a boundary. The count is
 seen from t + 3. A frame start sets ``firings_q`` to 1 when ``fire_event`` is
-1 in the same cycle and to 0 otherwise, so that firing counts for the next
-frame. When ``acq_run`` rises, ``firings_q`` takes 2 if ``window_running`` is
+1 in the same cycle (2 for the first firing after a start, below) and to 0
+otherwise, so that firing counts for the next frame. When ``acq_run`` rises, ``firings_q`` takes 2 if ``window_running`` is
 1 in that cycle and 0 otherwise. The tag registers then still hold the firing
 of the window, and a frame that counts two firings can neither continue a set
 nor begin one with a wrong tag.
 
 The set boundaries of the interface are counted at the firings in
-``grid_count_q`` (8 bits), and ``tag_boundary_q`` holds whether the last
-firing was at a boundary. When ``fire_event`` is 1, the firing is a boundary
+``grid_count_q`` (8 bits). When ``fire_event`` is 1, the firing is a boundary
 when ``fire_first`` is 1 and ``seq_slot`` differs from ``tag_slot_q``, which
-still holds the slot of the firing before, or when ``grid_count_q`` is at most
-1. A boundary loads ``grid_count_q`` with ``avg_count`` and any other firing
-counts it down by one. Both registers take the core reset as 0, so the first
-firing after it is a boundary. The count runs whether ``acq_run`` is 1 or not,
-and no restart, break or run start touches it, since it follows the firings
-and not the frames.
+still holds the slot of the firing before, when ``grid_count_q`` is at most 1,
+or when ``fresh_q`` is 1. A boundary loads ``grid_count_q`` with ``avg_count``
+and any other firing counts it down by one. ``fresh_q`` follows the
+sequencer's ``start_pending_q`` (1 from ``seq_run`` rising until the start is
+taken) and stays 1 until the next ``fire_event``, so the first firing after a
+start is a boundary on any slot. That firing also counts as two in
+``firings_q``, whether or not a frame starts in the same cycle, so its frame
+can neither continue a set from before the stop nor enter ``FIRE_LATENCY``.
+All three registers take the core reset as 0, so the first firing after it is
+a boundary. The count runs whether ``acq_run`` is 1 or not, and no restart,
+break or run start touches it, since it follows the firings and not the
+frames.
 
 Two more registers describe the frame that started last: ``chain_q`` is 1 when
 it was averaged, and ``chain_fired_q`` when it also answered a firing. A
@@ -262,7 +270,7 @@ meaning ``firings_q`` is not 0:
   ``chain_fired_q`` is 0, or it is fired, ``chain_fired_q`` is 1,
   ``firings_q`` is 1, and ``tag_first_q`` is 0 or ``tag_slot_q`` equals
   ``set_slot_q``;
-- the frame can begin a set when it is not fired, ``tag_boundary_q`` is 1 or
+- the frame can begin a set when it is not fired, ``tag_first_q`` is 1 or
   ``avg_count`` is at most 1.
 
 One bit stands in for the repeat number because of the sequencer's order. A
@@ -275,16 +283,15 @@ follow a firing of its own slot when that slot follows itself, which the
 rule: ``set_slot_q`` is already held for the header, and a flag for the last
 repeat of a slot would need a register in the sequencer and in the deskew and
 the comparison all the same. The boundary test compares ``seq_slot`` with
-``tag_slot_q`` in the same way at the firing.
+``tag_slot_q`` in the same way at the firing. With ``tag_first_q`` holding the
+boundary, the continue rule stays as it was: a boundary in mid-pass is of the
+set's own slot, a first firing that is not a boundary only follows its own
+slot, and a first firing of another slot is always a boundary.
 
-Release 2.1 let a frame begin a set at a slot's first firing only, and also
-began a set with a frame that continued the chain after a completed set. In
-2.2 a fired frame begins a set only at a boundary. With ``avg_count``
-unchanged, a set that began at a boundary ends at the firing before the next
-one, so the frame after it is at a boundary and the two rules agree there.
-They differ after a write of ``avg_count`` that lands between a boundary's
-firing and its frame, where 2.1 would have begun sets off the grid for the
-rest of the pass.
+With ``avg_count`` unchanged, a set that began at a boundary ends at the firing
+before the next one, so every set of a slot stays on its boundaries. After a
+restart, a break or a lost frame the decision skips frames until a firing at a
+boundary, which is the whole change of release 2.2 in this table.
 
 .. list-table:: Decision at a frame start
    :header-rows: 1
@@ -510,7 +517,9 @@ two cycles, inside the five-cycle limit of the Abraxas-ACQ requirements. ``fire_
 pulses at t + 2, ``missed_trigger_event`` on a dropped trigger, and ``seq_slot``
 shows the slot armed or last fired. ``fire_first`` is registered with
 ``fire_event`` from the repeat counter, and is 1 when the counter was 0 at the
-firing. ``window_running`` decodes the receive-window state. The counter clears whenever a new slot is taken, on a return to
+firing. ``window_running`` decodes the receive-window state, and
+``start_pending`` gives the deskew ``start_pending_q``, which is 1 from
+``seq_run`` rising until the start is taken. The counter clears whenever a new slot is taken, on a return to
 ``start_slot`` and when the sequencer starts, so that every pass through a slot
 begins at repeat number 0.
 
@@ -1698,6 +1707,12 @@ at sign-off, run 26). On such a path the change uses the group's
 ``buf_4`` on the long leg, or it is not metal-only. The ECO stage times the
 patched layout in both modes and fails on negative slack.
 
+Release 2.2's set boundaries were such a wider change. An 8-bit counter with
+load and enable, a 9-bit slot comparison and the ID bit mapped onto 160 spare
+gates and 9 flip-flops, against 2 groups within 300 um of the deskew's tag
+registers and 8 within 500 um, and the patch placed on the nearest 32 groups
+missed setup by 21 ns (run 29). It was built on new base layers instead.
+
 Clocks
 ~~~~~~
 
@@ -1769,22 +1784,42 @@ Checks
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-The stage starts from the routed 2.1 database and a changed copy of the RTL
-(patches in ``eco/NAME/``). It synthesizes the copy, compares the two
+The stage starts from the routed database and a changed copy of the RTL
+(patches in ``eco/NAME/``). It synthesizes the copy and compares the two
 netlists endpoint by endpoint (register, clock gate and macro inputs, output
-ports) by simulation on random patterns, and takes the cones of the endpoints
-that differ and of the registers that the change adds. Each cone is cut where
-one of its nets equals a net of the released netlist, which a SAT sweep
-proves, and the rest is mapped by synthesis onto the combinational kinds of a
-group. The layout stage puts each cell on the nearest free spare of its kind,
-moves the changed endpoints onto the new logic (for an output port, the input
-of its port buffer), joins each input to the nearest copy of its signal with a
-load to spare, clears ``dont_touch`` on the spares that it uses, routes the
-changed nets alone and checks that no cell moved, changed, came or went. It
-then times the patched layout in both modes on extracted wires. Its sign-off
-configuration freezes the base layers, placement, ports, pins, pin order and
-outline against the routed 2.1 DEF, and the clock tree where no sink is added,
-and gives the changed RTL's netlist for equivalence.
+ports), first by simulation on random patterns. An endpoint whose cone differs
+in structure but not on the patterns is then proved equal or found changed by
+a SAT sweep, since random patterns rarely set logic behind a frame start or a
+register address.
+
+For each changed endpoint the stage walks the released and changed cones
+together from the endpoint and puts the change in where they first differ:
+the loads of that released net move to the changed logic, once a SAT sweep
+of every endpoint that the moved loads reach proves it equal to the changed
+netlist. An endpoint where that fails gets its whole cone. The changed logic,
+and the cones of the registers that the change adds, are cut where a net
+equals a net of the released netlist, again proved by the SAT sweep, and the
+rest is mapped onto the combinational kinds of a group. The mapping gives
+every kind a unit cost, raises the cost of the kind in shortest supply and
+maps again, eight times, and keeps the mapping that needs the fewest groups.
+
+The layout stage puts each cell on the nearest free spare of its kind, or of
+the other size of a group's inverter or buffer, and moves the changed loads
+onto the new logic (for an output port, the input of its port buffer). Each
+input joins the copy of its signal whose nearest pin lies closest. A copy whose
+nearest pin lies beyond 300 um gets a spare buffer beside that pin to drive
+the long wire, and where every copy has eight loads a spare buffer takes over
+the load nearest to it. A clock or reset pin joins the nearest leaf with a
+load to spare of the tree that a neighbouring register's pin is on. The stage
+clears ``dont_touch`` on the spares that it uses, routes the changed nets
+alone and checks that no cell moved, changed, came or went. It then times the
+patched layout in both modes on extracted wires and fails on negative slack.
+It does not stitch a new register into a scan chain or repair hold with a
+spare delay cell, and the floorplan check fails a layout with a used plain
+spare flip-flop. A sign-off configuration of a metal-only change freezes the
+base layers, placement, ports, pins, pin order and outline against the start
+DEF, and the clock tree where no sink is added, and gives the changed RTL's
+netlist for equivalence.
 
 Verification
 ------------
@@ -1872,14 +1907,18 @@ with ``rx_window`` set by Front end timing in the interface.
      - 0.4
    * - ``slot_mixing``
      - every averaging set holds the frames of one firing slot after a
-       realignment (SR-1), the review's cases SR-1b to SR-1g, and
-       ``acq_run`` cleared in the last frame of a set (SR-1h)
-     - 1.7
+       realignment (SR-1), the review's cases SR-1b to SR-1g, ``acq_run``
+       cleared in the last frame of a set (SR-1h), and the set boundaries of
+       release 2.2 with the review's cases SB-1 to SB-6 (see Slot mixing)
+     - 9.3
 
-The times are the simulator's wall-clock seconds for each run in the last
-sign-off bench check, 19.0 s together against the 40 s allowed. They vary
-from one check to the next with the load on the machine, and one check on a
-busy machine took 27.7 s.
+The times are the simulator's wall-clock seconds for each run in a sign-off
+bench check of release 2.1's bench, 19.0 s together against the 40 s that the
+check allows without a note, except ``slot_mixing``, whose time is from the
+2.2 bench. They vary with the load on the machine. On the machine of release
+2.2, with four runs side by side, the 2.1 bench took 40.9 s and the 2.2 bench
+47.5 s, 9.3 s of it ``slot_mixing``, so the check notes that gate-level
+simulation and mutants run slower.
 
 Slot mixing
 ~~~~~~~~~~~
@@ -1950,6 +1989,63 @@ against the model and against the outcome that the interface gives for it.
      - ``acq_run`` set 20 cycles into the receive window of slot 1's second
        firing
      - slot 1's last three frames skipped, then one set of slot 0
+   * - SR-1b, SB-4, SB-5
+     - slots 5 and 6 at repeat counts of 12 and 4 in a loop, ``avg_count`` 4,
+       48 firings; stray markers on lane 3 in firings 1, 11, 20, 25 and 26,
+       lane 2's marker lost in firings 35 and 36, and the frames of firings
+       15 and 30 left out
+     - sets of firings 4 to 7, 16 to 19 and 40 to 43 (slot 5) and 44 to 47
+       (slot 6), 11 frames skipped, two sets broken, ``RESTARTS`` 12 and
+       ``MARKER_ERRORS`` 5; four records also matched from their data
+   * - SR-1b
+     - slot 0 alone in a loop at a repeat count of 6 and ``avg_count`` 4,
+       15 firings, stray markers in firings 5 and 13, then ``core_rst_n`` in
+       the skipped frame of firing 14
+     - sets of firings 0 to 3 and 8 to 11, firings 6, 7 and 14 skipped
+   * - SR-1b
+     - the same slot after ``core_rst_n``, seven firings with a stray marker
+       in firing 5, then a scan shift and ``core_rst_n`` in the skipped frame
+       of firing 6, and four firings
+     - a set of firings 0 to 3 with firing 6 skipped, then one set
+   * - SR-1b, SB-6
+     - slot 8 alone in a loop at a repeat count of 12, 21 firings,
+       ``avg_count`` written from 4 to 2 between firings 1 and 2, to 4 after
+       firing 6 and before its frame, to 0 before firing 16 and to 2 after
+       firing 16's frame starts; stray markers in firings 5, 14 and 18
+     - sets of firings 0 to 3, 6 to 9, 10 to 13, 16, and 19 and 20, firing
+       15 skipped, none broken
+   * - SB-1
+     - slot 9 alone in a loop at a repeat count of 6 and ``avg_count`` 4,
+       ``seq_run`` cleared after firing 4 and set again with ``acq_run`` kept
+       at 1, then four firings
+     - the first frame after the start breaks the set begun at repeat 4 and
+       begins one at repeat 0, so sets of firings 0 to 3 and 5 to 8 and
+       ``BROKEN_SETS`` 1
+   * - SB-2
+     - two more firings (repeats 4 and 5), ``seq_run`` cleared, slot 9
+       rewritten and ``seq_run`` set again, six firings
+     - the set of repeats 4 and 5 broken, then a set of firings 11 to 14;
+       every record matches the frames of one sequencer start from its data
+   * - SB-1
+     - ``acq_run`` and ``seq_run`` set in one write on slot 9, the slot fired
+       last, before the count from its last boundary has run out
+     - one set of firings 0 to 3, none skipped
+   * - SB-1
+     - slot 10 at ``avg_count`` 255, one firing to measure ``FIRE_LATENCY``,
+       then three sequencer starts whose first firings fall in the cycle of a
+       frame start without firing and one cycle either side
+     - ``FIRE_LATENCY`` keeps its reading, since each first firing after a
+       start counts twice
+
+The parts of release 2.2 scale the interface's example of a repeat count of
+64 down to 12 and 6. Each checks every record and the counters against the
+model and against the outcome that the interface gives. The bench fails a run
+instead of modelling an ``avg_count`` write that is still on its way at a
+boundary's firing or at a frame's marker, and a firing while a write that sets
+``seq_run`` is on its way, since it cannot tell the core edge at which the
+write lands. A set that ends late past a slot's last repeat, the third outcome
+of review finding SB-6, is not reached, because the part that writes
+``avg_count`` fires one slot in a loop.
 
 ``STATUS`` bit 15 and ``irq`` through its enable are checked after the first
 part, and bit 15 stays 0 in the workload run and in the part at ``avg_count``
@@ -2135,6 +2231,21 @@ clocks.
 
 Mutants that no run catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check draws no mutant in the set-boundary logic of release 2.2.
+Twenty-one mutants of its terms were run by hand through the twelve runs in
+the simulator: the slot comparison, the at-most-1 test, the load of
+``avg_count``, the count-down, ``fresh_q`` in the boundary and in
+``firings_q``, the boundary into ``tag_first_q`` and the version field.
+Eighteen fail a run, and three are equal at the ports: the reset values of
+``fresh_q`` and ``grid_count_q``, and ``fire_first`` in the slot term of the
+boundary. ``seq_run`` clears with ``core_rst_n``, so every firing after a
+reset comes after a sequencer start and is a boundary through ``fresh_q``
+whatever those reset values are, and a firing that is not the first of its
+slot always follows a firing of the same slot. The frame-start term of
+``firings_q`` failed no run at first, and the last part of the 2.2 table above
+was added for it. It catches the mutant with one cycle to spare on either
+side, and would reach the case no more if the frame start moved by two cycles.
 
 On the release 2.0 RTL the mutant check draws five mutants that the bench's
 runs do not catch, three of the 30 drawn over all modules and two of the 20 in
