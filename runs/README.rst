@@ -299,6 +299,16 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 3.86
      - 93,815
+   * - 29
+     - run 26's layout rebuilt (same DEF) with the 2.2 change on spares
+     - metal-only ECO stage: 226 spares, stopped on negative slack; 2.2 goes to a new layout
+     - -21.21
+     - not read
+     - +0.03
+     - 0
+     - 0
+     - 3.86
+     - 94,013 (changed RTL)
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
@@ -309,7 +319,8 @@ Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 16_make_signoff.rst, 17_release.rst, 18_functional_patch.rst,
 19_make_signoff_1_1.rst, 20_release_1_1.rst, 21_power_analysis_1_1.rst,
 22_power_trials.rst, 23_grid_feed_points.rst, 24_make_signoff_2_0.rst, 25_release_2_0.rst,
-26_make_signoff_2_1.rst, 27_metal_eco_drill.rst and 28_release_2_1.rst.
+26_make_signoff_2_1.rst, 27_metal_eco_drill.rst, 28_release_2_1.rst and
+29_metal_eco_set_boundary.rst.
 
 The WNS, TNS and hold of runs 03 to 28 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted
