@@ -63,3 +63,19 @@ abraxas_acq-2.1,setup_slack_ns,0.206933
 abraxas_acq-2.1,synth_cells,93815
 abraxas_acq-2.1,timed_endpoints,83560
 abraxas_acq-2.1,wire_length_um,7.50609e+06
+abraxas_acq-2.2,bench_frame_cycles,512
+abraxas_acq-2.2,bench_frame_period_cycles,831
+abraxas_acq-2.2,cell_area_um2,2.35363e+06
+abraxas_acq-2.2,core_area_um2,6.35968e+06
+abraxas_acq-2.2,die_area_um2,6.62887e+06
+abraxas_acq-2.2,die_aspect,1.50074
+abraxas_acq-2.2,excepted_endpoints,855
+abraxas_acq-2.2,exceptions,21
+abraxas_acq-2.2,hold_slack_ns,0.047131
+abraxas_acq-2.2,max_delays_ns,5
+abraxas_acq-2.2,period_ns,7.8125
+abraxas_acq-2.2,power_mw,93.7413
+abraxas_acq-2.2,setup_slack_ns,0.120195
+abraxas_acq-2.2,synth_cells,94626
+abraxas_acq-2.2,timed_endpoints,83605
+abraxas_acq-2.2,wire_length_um,7.41654e+06
