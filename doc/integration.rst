@@ -18,8 +18,98 @@ The ports, formats, registers and reset behaviour are specified in the
 Abraxas-ACQ interface. The block's internal budgets, trees and floorplan are in
 the Abraxas-ACQ specification.
 
-Changes from release 2.0
-------------------------
+Changes from release 2.1 to 2.2
+-------------------------------
+
+Release 2.2 changes the averaging-set decision and the ``ID`` register's
+version field, and nothing else of the function, ports, pins, clocks, port
+budgets or outline. A host driver sees:
+
+- After a restart, a break or a lost frame with ``avg_count`` above 1, only
+  the frames up to the slot's next set boundary are skipped, and sets resume
+  there (interface, Averaging). At a repeat count of 64 and ``avg_count`` 4 a
+  lane error costs one set instead of the rest of the pass.
+  ``SKIPPED_FRAMES`` and ``BROKEN_SETS`` count as before, and a frame that is
+  skipped and then abandoned stays counted.
+- The first firing after ``seq_run`` is set is a set boundary on any slot and
+  counts as two firings for its frame, which therefore never continues a set
+  from before the stop and is not taken into ``FIRE_LATENCY``.
+- A write of ``avg_count`` takes effect for the boundaries at the next
+  boundary. Written while the sequencer runs, within a frame's latency of a
+  boundary's firing, it can leave the rest of that pass's sets off the
+  boundaries, so a driver writes it while the sequencer is stopped.
+- ``ID`` bits [7:0] read 3. A driver that follows the 2.1 rule can tell the
+  blocks apart there. The old rule is not selectable.
+
+The change did not fit the spare cells of the 2.1 layout (runs 29 and 30):
+it needs about 160 gates and 9 flip-flops next to the deskew, where eight
+spare groups lie within 500 um. Release 2.2 is therefore a new synthesis,
+placement, clock tree and route of the changed RTL with the 2.1 flow, spares
+included, in the same outline with the same pins. Every mask changes, and the
+chip reads every view again. The layer-by-layer comparison of the two GDS
+files (``make mask_list``, KLayout) finds these layers different:
+
+.. list-table:: Layers that differ between the 2.1 and 2.2 GDS (polygons of the merged XOR)
+   :header-rows: 1
+
+   * - Layers
+     - Differing polygons
+   * - Activ, GatPoly, Cont
+     - 764,851; 884,317; 6,626,682
+   * - pSD, NWell
+     - 40,642; 40,299
+   * - Metal1 (drawing, pin), Metal2, Metal3, Metal4, Metal5
+     - 1,206,675 and 763,148; 725,480; 415,720; 122,106; 39,557
+   * - Via1, Via2, Via3, Via4
+     - 788,780; 795,475; 174,315; 86,904
+   * - Recog.diode
+     - 2
+
+TopVia1, TopMetal1 and the block's outline are the same in both.
+
+The timing models moved with the new placement and trees. The figures are the
+largest of each arc's table over the ports of the group, from the models of
+the two releases (``make views``, runs 28 and 30):
+
+.. list-table:: Timing model figures, slow corner (ns)
+   :header-rows: 1
+
+   * - Ports and arc
+     - 2.1
+     - 2.2
+   * - ``core_clk`` clock tree path, latest
+     - 3.014
+     - 3.057
+   * - ``core_clk`` minimum period
+     - 7.635
+     - 7.727
+   * - ``tx_fire``, ``tx_delay``, clock to output
+     - 4.945, 4.993
+     - 5.173, 5.152
+   * - ``tx_mux_sel``, ``tx_mux_en``, clock to output
+     - 6.077, 5.606
+     - 5.921, 6.097
+   * - ``res_data``, ``res_valid``, ``res_last``, clock to output
+     - 4.876, 5.187, 4.900
+     - 5.132, 5.173, 5.026
+   * - ``tx_trigger`` setup, hold
+     - -0.714, 2.186
+     - -0.650, 2.241
+   * - ``res_ready`` setup, hold
+     - 0.326, 2.220
+     - 0.458, 2.118
+   * - ``lane_data0`` .. ``lane_data3`` setup, hold
+     - 2.140, 1.406
+     - 2.371, 1.442
+   * - lane clocks' minimum period
+     - 6.185 to 7.071
+     - 6.710 to 7.126
+   * - ``prdata`` clock to output
+     - 3.374
+     - 3.329
+
+Changes from release 2.0 to 2.1
+-------------------------------
 
 Release 2.1 has the function, ports, pins, registers, clocks and timing
 budgets of release 2.0, and the same outline. It is a new placement, clock

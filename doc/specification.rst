@@ -1564,7 +1564,8 @@ frozen outline (run 15), the floorplan check reads 62.5%.
 
 From release 2.0, whose clock gates removed the enable multiplexers,
 synthesis gives 93,815 cells (run 24). Release 2.1 adds the spare groups
-(Spare cells) in the layout.
+(Spare cells) in the layout. The set boundaries of release 2.2 bring the
+count to 94,626 (run 30).
 
 The cell areas count a flip-flop as 63.5 um2 and another cell as 9.07 um2, as
 under Floorplan. The memories add 1.736 mm2. Clock tree, hold and repair
@@ -1683,7 +1684,9 @@ of the placed cells and 2.2% of the 93,815 synthesized ones. That raises the
 utilization by about 0.5 points. The floorplan check fails when a register
 lies more than 300 um, x plus y, from the nearest spare flip-flop in the
 legalized layout. In the 2.1 layout (run 26) the farthest register lies
-272 um from one.
+272 um from one. The 2.2 layout (run 30) has 105 groups of 1,995 cells, 210 of
+them flip-flops, since the groups follow the placed cell area, and its
+farthest register lies 264 um from a spare flip-flop.
 
 The spare cells and their tie nets are set ``dont_touch``, so that repair, the
 tree builder and power recovery leave them alone. Their names begin with
