@@ -309,6 +309,16 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 3.86
      - 94,013 (changed RTL)
+   * - 30
+     - release 2.2 (commit 8e35cc7), set boundaries, 105 spare groups
+     - make signoff from a clean clone: layout, own checks and the whole sign-off passed, 93.7 mW
+     - +0.09
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 3.87
+     - 94,626
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
@@ -319,8 +329,8 @@ Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 16_make_signoff.rst, 17_release.rst, 18_functional_patch.rst,
 19_make_signoff_1_1.rst, 20_release_1_1.rst, 21_power_analysis_1_1.rst,
 22_power_trials.rst, 23_grid_feed_points.rst, 24_make_signoff_2_0.rst, 25_release_2_0.rst,
-26_make_signoff_2_1.rst, 27_metal_eco_drill.rst, 28_release_2_1.rst and
-29_metal_eco_set_boundary.rst.
+26_make_signoff_2_1.rst, 27_metal_eco_drill.rst, 28_release_2_1.rst,
+29_metal_eco_set_boundary.rst and 30_make_signoff_2_2.rst.
 
 The WNS, TNS and hold of runs 03 to 28 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted
@@ -329,6 +339,7 @@ RC script), and its figures were optimistic: run 10's setup slack was -0.20 ns
 at sign-off against the flow's +0.17 ns. From run 12 on the flow keeps the
 technology LEF's cut resistances, as sign-off does. Sign-off's figures are in
 the records; run 16's (``abraxas_acq``), run 19's (``abraxas_acq-1.1``) and
-run 24's (``abraxas_acq-2.0``) and run 26's (``abraxas_acq-2.1``) are kept in signoff.csv, written by the sign-off command's ``--record``. The
+run 24's (``abraxas_acq-2.0``), run 26's (``abraxas_acq-2.1``) and run 30's
+(``abraxas_acq-2.2``) are kept in signoff.csv, written by the sign-off command's ``--record``. The
 cells of runs 18 to 20 are the synthesized count of the patched sources; the
 layout keeps the released netlist with 68 cones replaced.
