@@ -319,6 +319,16 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 3.87
      - 94,626
+   * - 31
+     - run 30's layout (commit 8e35cc7)
+     - release bars of release 2.2, power and IR at the fast corner, CI from a clean clone, hand-off views, mask list, extra DRC rules
+     - +0.09
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 3.87
+     - 94,626
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
@@ -330,7 +340,8 @@ Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 19_make_signoff_1_1.rst, 20_release_1_1.rst, 21_power_analysis_1_1.rst,
 22_power_trials.rst, 23_grid_feed_points.rst, 24_make_signoff_2_0.rst, 25_release_2_0.rst,
 26_make_signoff_2_1.rst, 27_metal_eco_drill.rst, 28_release_2_1.rst,
-29_metal_eco_set_boundary.rst and 30_make_signoff_2_2.rst.
+29_metal_eco_set_boundary.rst, 30_make_signoff_2_2.rst and
+31_release_2_2.rst.
 
 The WNS, TNS and hold of runs 03 to 28 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted
