@@ -69,7 +69,7 @@ TopVia1, TopMetal1 and the block's outline are the same in both.
 
 The timing models moved with the new placement and trees. The figures are the
 largest of each arc's table over the ports of the group, from the models of
-the two releases (``make views``, runs 28 and 30):
+the two releases (``make views``, runs 28 and 31):
 
 .. list-table:: Timing model figures, slow corner (ns)
    :header-rows: 1
@@ -107,6 +107,13 @@ the two releases (``make views``, runs 28 and 30):
    * - ``prdata`` clock to output
      - 3.374
      - 3.329
+
+Every port stays inside its budget at both corners (sign-off's slack and port
+checks, run 30). The core tree's mean insertion is 2.605 ns at the slow corner
+and 1.188 ns at the fast one (2.1: 2.590 and 1.187), which the pulser and DMA
+neighbors balance to. The scan chains hold 19,684 flip-flops, nine more than
+2.1, in chains of at most 1,085. The workload draws 93.7 mW at the typical
+corner and 114.9 mW at the fast one (2.1: 92.1 and 112.9).
 
 Changes from release 2.0 to 2.1
 -------------------------------
