@@ -76,7 +76,7 @@ Every own check passed on the new layout::
     spare_reach: farthest register from a free spare flip-flop: 263.82 um ... 300 um at most
     scan_lengths: core chains of 1084 to 1085 flops (1300 at most), lane and pclk chains 832 832 832 832 91
     scan shift PASS: 20 chains, 19684 flops, 2170 cycles
-    eqcheck Verdict: EQUIVALENT (exit 0)
+    equivalence of the routed netlist with the RTL: equivalent (exit 0)
     fourstate: PASS, 11 outputs known after reset
     check_tm2: PASS, 0 TopMetal2 shapes, 0 TM2.bR sites
 
