@@ -2,14 +2,11 @@ Abraxas-ACQ integration notes
 =============================
 
 Abraxas-ACQ is delivered as one flat hard block, ``abraxas_acq``, in IHP
-SG13G2. These notes describe release 2.1, a new layout of the function of
-release 2.0 with spare cells for metal-only changes (runs 26 to 28). Release
-2.0 was a new layout of the function of release 1.1 with clock gates that cut
-its power (runs 21 to 25). Release 1.1
-was the layout of release 1.0 (commit 3acadd8, runs 16 and 17) with a
-functional patch of the lane buffers and the sequencer (runs 18 to 20). Where
-a figure differs between the releases, the older one is given in the section
-on the change. The die is 3,154.08 x 2,101.68 um, a rectangle 1.5
+SG13G2. These notes describe release 2.2, the function of release 2.1 with
+averaging sets that begin at set boundaries, on a new layout (runs 29 to 31).
+Release history lists the earlier releases and how each is rebuilt. Where a
+figure differs between the releases, the older one is given in the section on
+the change. The die is 3,154.08 x 2,101.68 um, a rectangle 1.5
 wide to 1 high fixed at RTL freeze, with the core about 25 um inside it, and
 the LEF view carries it. Signals use Metal1 to Metal5, the block's supply pins
 are TopMetal1 straps, and TopMetal2 is left entirely to the chip.
@@ -18,17 +15,107 @@ The ports, formats, registers and reset behaviour are specified in the
 Abraxas-ACQ interface. The block's internal budgets, trees and floorplan are in
 the Abraxas-ACQ specification.
 
+Release history
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Content
+     - Commit
+     - Runs
+   * - 2.2
+     - the function of 2.1 with averaging sets that begin at set boundaries
+       and ``ID`` version 3, on a new layout with spare cells
+     - ``8e35cc7``
+     - 29 to 31
+   * - 2.1
+     - the function of 2.0 on a new layout with 109 groups of spare cells
+     - ``8acbc36``
+     - 26 to 28
+   * - 2.0
+     - the function of 1.1 with clock gates, which cut the workload power from
+       127.5 to 91.1 mW, on a new layout without spares
+     - ``6709a91``
+     - 21 to 25
+   * - 1.1
+     - the layout of 1.0 with a functional patch of the lane buffers and the
+       sequencer
+     - ``d251cca``, layout ``54c43d6``
+     - 18 to 20
+   * - 1.0
+     - the first released layout, ``ID`` version 2
+     - ``3acadd8``
+     - 16 and 17
+
+A release is rebuilt in a clean clone of its commit with an empty build
+folder by ``make THREADS=8 signoff``, which runs sign-off with that commit's
+own configuration (``signoff/abraxas_acq_2_2.toml`` for 2.2). Runs repeat
+exactly at a fixed thread count, and the release figures are from
+``THREADS=8``.
+
+For release 2.2, in a clean clone of ``8e35cc7`` with an empty build folder
+under ``/var/cache``, ``make THREADS=8 signoff`` rebuilt the layout, ran every
+own check, the project's equivalence check included, and ``signoff run
+--record`` with ``signoff/abraxas_acq_2_2.toml``. It ended with SIGNOFF PASS
+(29 passed; not applicable: frozen, rebuilt, levels, faults) in 37 minutes
+(run 30). The bench's 12 runs, coverage and mutants passed on the 2.2 RTL, and
+21 hand-made mutants of the new terms were run through the bench. On the same
+layout ``signoff run --release`` gave SIGNOFF PASS (30 passed; not applicable:
+frozen, rebuilt, levels, faults), the power and IR drop were measured at the
+fast corner, ``make views check_views`` built the hand-off views and read each
+mode at each corner alone, and the kit's extra DRC rules passed on the 2.2
+GDS with no marker in 7,938 s (run 31). In a clean clone of ``43755a7``, with
+an empty home and build folder, CI passed all 21 steps in 17 minutes, rebuilt
+run 30's DEF byte for byte and ran the metal-only stage on the drill's change
+on the 2.2 layout (run 31). The commits from ``8e35cc7`` to ``1e09c55`` change
+documents, records, pictures and the pending list only.
+
+Release 2.1 is rebuilt in a clean clone of ``8acbc36``, or of ``919f617``,
+whose later commits change documents and records, with
+``signoff/abraxas_acq_2_1.toml`` of that commit. This took 44 minutes in run
+26, and run 29 rebuilt its DEF byte for byte. The metal-only ECO drill
+(``make drill``) and the attempt at 2.2 as a metal-only change (``make
+metal_eco ECO_NAME=set_boundary`` at ``c13c516``) run on that layout.
+
+Release 2.0 is rebuilt in a clean clone of ``6709a91`` with
+``signoff/abraxas_acq_2_0.toml`` of that commit, which took 29 minutes in run
+24.
+
+The sources of release 1.1 are folded into ``rtl/``, ``tb/`` and ``tests/``
+from release 2.0 on, and its patch flow is gone from main. A clean clone of
+``d251cca`` or ``54c43d6`` rebuilds it, in 53 minutes in run 19 and about 45
+minutes beside other runs in run 21. Release 1.1 synthesizes to 113,150 cells
+(run 19) and draws 127.5 mW. Release 1.0 is rebuilt the same way in a clone of
+``3acadd8``.
+
+A clone of 1.1 or 1.0 placed beside the lock of the specification's limits
+fails the sign-off's lock item, because the lock now holds the 1.1 testbench
+with its 1.1 parts at ``tb/`` and the clone's ``tb/`` is older. Run 21 ended
+with SIGNOFF FAIL on that item alone, every other check passing with run 19's
+figures, and ``signoff lock`` in a clone of ``3acadd8`` fails on the same
+file.
+
 Changes from release 2.1 to 2.2
 -------------------------------
 
-Release 2.2 changes the averaging-set decision and the ``ID`` register's
-version field, and nothing else of the function, ports, pins, clocks, port
-budgets or outline. A host driver sees:
+Release 2.2 changes the averaging-set decision, so that an error costs the
+set it hits and not the rest of the slot's pass (design review SR-1b), and the
+``ID`` register's version field. Nothing else of the function, ports, pins,
+clocks, port budgets, the five-cycle trigger-to-strobe latency or the outline
+changes, and the locked limits and the power goal are those of 2.1. Sets of a
+slot are laid on set boundaries, the repeat numbers that are multiples of
+``avg_count`` or the count that a slot following itself carries into its next
+pass. The rule is specified in the interface (Averaging) and was reviewed
+before the layout work (design review SB-1 to SB-6), and the model and the
+bench's ``slot_mixing`` run check it. A host driver sees:
 
 - After a restart, a break or a lost frame with ``avg_count`` above 1, only
   the frames up to the slot's next set boundary are skipped, and sets resume
   there (interface, Averaging). At a repeat count of 64 and ``avg_count`` 4 a
-  lane error costs one set instead of the rest of the pass.
+  lane error in repeat 1 costs one set of 4 frames, where 2.1 lost all 16 sets
+  of the pass.
   ``SKIPPED_FRAMES`` and ``BROKEN_SETS`` count as before, and a frame that is
   skipped and then abandoned stays counted.
 - The first firing after ``seq_run`` is set is a set boundary on any slot and
@@ -41,13 +128,17 @@ budgets or outline. A host driver sees:
 - ``ID`` bits [7:0] read 3. A driver that follows the 2.1 rule can tell the
   blocks apart there. The old rule is not selectable.
 
-The change did not fit the spare cells of the 2.1 layout (runs 29 and 30):
-it needs about 160 gates and 9 flip-flops next to the deskew, where eight
-spare groups lie within 500 um. Release 2.2 is therefore a new synthesis,
-placement, clock tree and route of the changed RTL with the 2.1 flow, spares
-included, in the same outline with the same pins. Every mask changes, and the
-chip reads every view again. The layer-by-layer comparison of the two GDS
-files (``make mask_list``, KLayout) finds these layers different:
+The change did not fit the spare cells of the 2.1 layout (runs 29 and 30): it
+needs about 160 gates and 9 flip-flops next to the deskew's tag registers,
+where eight spare groups lie within 500 um. Run 29 put it on the rebuilt 2.1
+layout, whose start DEF equals run 26's, and placed on the nearest 32 groups
+it missed setup by 21 ns. The patches of that attempt stay at commit
+``c13c516``, and what it added to the metal-only stage stays in the flow.
+Release 2.2 is therefore a new synthesis, placement, clock tree and route of
+the changed RTL with the 2.1 flow, spares included, in the same outline with
+the same pins. Every mask changes, and the chip reads every view again. The
+layer-by-layer comparison of the two GDS files (``make mask_list``, KLayout)
+finds these layers different:
 
 .. list-table:: Layers that differ between the 2.1 and 2.2 GDS (polygons of the merged XOR)
    :header-rows: 1
@@ -65,7 +156,9 @@ files (``make mask_list``, KLayout) finds these layers different:
    * - Recog.diode
      - 2
 
-TopVia1, TopMetal1 and the block's outline are the same in both.
+TopVia1, TopMetal1 and the block's outline are the same in both. The mask
+list's rule that no layer below Metal1 may differ therefore fails, as it must
+for a new layout.
 
 The timing models moved with the new placement and trees. The figures are the
 largest of each arc's table over the ports of the group, from the models of
@@ -114,6 +207,16 @@ and 1.188 ns at the fast one (2.1: 2.590 and 1.187), which the pulser and DMA
 neighbors balance to. The scan chains hold 19,684 flip-flops, nine more than
 2.1, in chains of at most 1,085. The workload draws 93.7 mW at the typical
 corner and 114.9 mW at the fast one (2.1: 92.1 and 112.9).
+
+The 2.2 layout holds 1,995 spare cells in 105 groups of the same make-up as
+in 2.1, none of them used, since the groups follow the placed cell area. Every
+register lies within 264 um (x plus y) of a spare flip-flop (run 30).
+
+.. figure:: images/layout_spares.png
+   :width: 100%
+
+   The 2.2 layout with a circle round each spare group (``make
+   spare_picture``, run 30).
 
 Changes from release 2.0 to 2.1
 -------------------------------
@@ -856,3 +959,52 @@ set in progress (``BROKEN_SETS``) or is skipped (``SKIPPED_FRAMES``). With
 frame then shows only as ``RECORDS`` and ``DROPPED_SETS`` together falling
 short of ``FIRINGS``. The block has no counter of frames that saw two or more
 firings.
+
+Open items
+----------
+
+These items of release 2.2 are open:
+
+- Release 2.2 is not a metal-only change. The spare cells near the deskew
+  could not carry it (run 29), so the chip needs a full mask set.
+- ``make check_models`` misses on 1 of its 40 comparisons on the 2.2 layout
+  (2.1: 2), ``lane_data0`` setup at the fast corner with the input driven by
+  ``sg13g2_buf_4``, by 1.2 ps on a figure whose 2% allows 0.6 ps. The model
+  holds a port's net as one capacitor and its wire's delay as for a step, and
+  no option of the model writer changes either (runs 17, 25, 28 and 31).
+- Four mutants survive (specification, Mutants that no run catches): bit 14 of
+  the not-ready count, the skipped-frame saturation, and two registers without
+  reset whose difference no port can show (``break_event_q`` and the filter
+  lane's ``line_valid_q``). A fifth, lane 0's clock multiplexer select, is
+  caught only by the extra testbench, which a release does not count. Three
+  hand-made mutants of the new terms are equal at the ports (the reset values
+  of ``fresh_q`` and ``grid_count_q``, and ``fire_first`` in the slot term).
+- The bench fails a run rather than model an ``avg_count`` write that lands
+  near a boundary's firing or a frame start, or a firing while a write that
+  sets ``seq_run`` is on its way. The outcome of review finding SB-6 (a set
+  ending past a slot's last repeat) is not reached. One part catches its
+  mutant only while the frame start stays within a cycle of where it is now.
+- The bench takes 51 s in Verilator, over the 40 s after which sign-off notes
+  that gate-level simulation and mutants run slower.
+- The macro clocks arrive 0.028 ns before their registers on average (run
+  30), short of the plan's 0.2 to 0.4 ns. The macro reads meet setup all the
+  same.
+- The density rules were not run and no metal fill is drawn, because the chip
+  fills over the block (Fill, density and models). The chip's own drop along
+  its straps is an estimate, and the IR drop was measured at the typical and
+  fast corners, not at the slow one, which draws the least power.
+- The metal-only ECO stage proves unsettled endpoints with a SAT sweep, puts a
+  change in where the cones first differ, balances the kinds and buffers far
+  or full nets. It does not yet stitch a new register into a scan chain,
+  repair hold with a spare delay cell or build a synchronizer for a new
+  crossing, and the floorplan check fails a layout with a used plain spare
+  flip-flop. The drill still puts its register on a plain spare flip-flop, and
+  its sign-off (run 27) left out the function group.
+- The densest filter-lane tile keeps one spare group, since its cells grew
+  after global placement, where the groups are counted (specification, Spare
+  cells, Placement; design review SP-7).
+- Not tried for power: a gate for the sequencer's end-time sums (about
+  2.6 mW) and for the record's merge buffer (about 1 mW), and smaller feeder
+  repeaters (about 2 mW) (run 22).
+- The locked limits plan 220,000 cells where the requirements plan 110,000,
+  and ``signoff/pending`` lists it.
