@@ -43,3 +43,36 @@ mask_list:
 	@test -n "$(MASK_BEFORE)" || { echo "mask_list: give MASK_BEFORE, the GDS of the release before"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/mask_list.py $(MASK_BEFORE) $(MASK_AFTER) $(CHECK_DIR)/mask_list.txt --threads $(THREADS)
+
+# hold-repair cells of the routed design by the pins that end their chains, by unit, and by the mode
+# whose hold checks fail without them
+HOLD_DB ?= $(FLOW_DIR)/final.odb
+HOLD_SPEF ?= $(FLOW_DIR)/final.spef
+HOLD_CASE = tests/cases/hold_cells_bad
+
+.PHONY: hold_cells hold_cells_bad
+
+run_hold_cells = $(FLOW_ENV) MODE=$(1) MODE_SDC=$(2) HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) CHECK_DIR=$(CHECK_DIR) \
+  $(PNR) -exit scripts/hold_cells.tcl < /dev/null 2>&1 | tee $(CHECK_DIR)/hold_cells_$(1).log
+
+hold_cells:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/hold_cells_func.dat $(CHECK_DIR)/hold_cells_shift.dat $(CHECK_DIR)/hold_cells.rpt $(CHECK_DIR)/hold_cells.csv
+	$(call run_hold_cells,func,$(SDC))
+	$(call run_hold_cells,shift,$(SHIFT_SDC))
+	$(call run_hold_cells,summary,)
+
+# passes only when the script stops on the case's hold cell that drives no load (exit status 1)
+hold_cells_bad:
+	@mkdir -p $(CHECK_DIR)/hold_cells_bad
+	@status=0; \
+	$(FLOW_ENV) MODE=func MODE_SDC=$(HOLD_CASE)/constraints.sdc HOLD_DB=$(HOLD_CASE)/netlist.v \
+	  HOLD_SPEF=$(HOLD_CASE)/parasitics.spef HOLD_TOP=hold_case CHECK_DIR=$(CHECK_DIR)/hold_cells_bad \
+	  $(PNR) -exit scripts/hold_cells.tcl < /dev/null > $(CHECK_DIR)/hold_cells_bad.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^hold cells: FAIL, hold2 (sg13g2_dlygate4sd3_1) drives no load' $(CHECK_DIR)/hold_cells_bad.log; then \
+	  echo "hold_cells_bad: PASS, the script stopped on hold2 of $(HOLD_CASE)"; \
+	else \
+	  tail -n 5 $(CHECK_DIR)/hold_cells_bad.log; \
+	  echo "hold_cells_bad: FAIL, exit status $$status on $(HOLD_CASE), where 1 and a hold cell that drives no load are expected"; \
+	  exit 1; \
+	fi
