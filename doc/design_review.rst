@@ -432,6 +432,35 @@ the test or run that covers it.
      - low
      - None; the lane insertion is measured.
      - clock report and sign-off slack of the 2.0 layout
+   * - CG-5
+     - A gate on the sequencer's end-time sums that opens in FIRE, the cycle
+       that reads them, loads them at the edge that leaves FIRE. The end
+       times and busy flags of each firing then take the sums of the firing
+       before, and the next arming check sees hold-offs that end at the
+       wrong time. In a lockstep run of that enable against the 2.2
+       sequencer the sums differed in the first FIRE cycle and the busy
+       flags 33 cycles later.
+     - high
+     - The gate opens in the cycle before FIRE, ARMED with a trigger rise
+       (``fire_next``), which is the only way into FIRE, and in the core
+       reset. A hold-off written in that cycle, a trigger rise with
+       ``seq_run`` falling, and a core reset in ARMED were worked through
+       and give the sums of 2.2 in every FIRE cycle.
+     - function group of sign-off on the 2.3 RTL (bench, coverage,
+       mutants); lockstep simulation of the 2.2 and 2.3 sequencers with
+       every port compared in every cycle; k-induction proof that in FIRE
+       each sum equals ``time_q`` plus its hold-off in the cycle before
+   * - CG-6
+     - A gate on the record's merge buffer (224 bits, 1.2 mW in run 21)
+       has no ``scan_en`` for its test input, because the record unit has
+       none. With the test input at 0 the buffer would not shift while its
+       enable is low, which breaks the scan chains through it.
+     - high
+     - None in 2.3. The gate needs a ``scan_en`` input on the record unit
+       and its connection at the top. An enable without a gate saves almost
+       nothing, since the buffer's power is in its clock pins (a load share
+       of 0.01 in run 21).
+     - not applicable, no gate is added
    * - SP-1
      - A new core flip-flop for a sequencer qualifier hung on any nearby
        leaf with a free slot: of the 1,548 such leaves in 2.0 most are behind

@@ -729,6 +729,16 @@ the reset is held from power-up.
        distance (``near_q``). These are the only cycles that write an end
        time, and the busy flag that the end time clears is set in the same
        cycle.
+   * - ``u_sum_gate`` of the sequencer
+     - 1
+     - the end-time sums ``rep_end_time_q`` and ``xt_end_time_q``, 16 bits
+       each
+     - ``fire_next`` (ARMED with a trigger rise), or the core reset. Only the
+       end times and busy flags of the fired and near elements read the
+       sums, and only in FIRE. FIRE follows no state but ARMED with a
+       trigger rise, so in every FIRE cycle each sum equals ``time_q`` plus
+       its hold-off in the cycle before, as when the sums loaded in every
+       cycle.
    * - ``g_entry[i].u_entry_gate`` of each lane buffer, on its lane clock
      - 128
      - ``storage_q``, word i of the lane's 32
@@ -766,8 +776,12 @@ of release 1.1, about 13,100 of the 16,300 core flip-flops and 800 of the 830
 of each lane sit behind a gate. The delay line, pairs, products and groups of
 the filter lanes load in each cycle in which their gates open (a step, 512 in
 each 831-cycle frame period), so they gain nothing from a finer gate. The
-sequencer's busy flags change at every expiry and are left free. The record's
-merge buffer shifts in every cycle and is left free as well.
+sequencer's busy flags change at every expiry and are left free. Release 2.3
+adds ``u_sum_gate``, so the sums change once per firing instead of in every
+cycle and the D pins of the 4,096 gated end-time bits stay still between
+firings. The record's merge buffer shifts in every cycle and is left free as
+well, because the record unit has no ``scan_en`` for a gate's test input
+(design review CG-6).
 
 Resets
 ------

@@ -257,12 +257,31 @@ module sequencer (
       near_q <= '0;
       time_q <= '0;
       compare_time_q <= '0;
-      rep_end_time_q <= '0;
-      xt_end_time_q <= '0;
     end else begin
       near_q <= near_elements;
       time_q <= time_q + 16'd1;
       compare_time_q <= time_q;
+    end
+  end
+
+  // end-time sums
+  // They are read only in FIRE, so they load only at the edge into FIRE and the end-time D pins
+  // stay still otherwise. The gate also opens in reset, so that the reset is seen at a clock edge.
+  logic fire_next;
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (fire_next | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rep_end_time_q <= '0;
+      xt_end_time_q <= '0;
+    end else begin
       rep_end_time_q <= time_q + rep_holdoff;
       xt_end_time_q <= time_q + xt_holdoff;
     end
@@ -357,6 +376,7 @@ module sequencer (
   end
 
   assign trigger_rise = trigger_q & ~trigger_prev_q;
+  assign fire_next = (state_q == ARMED) & trigger_rise;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
