@@ -456,11 +456,15 @@ the test or run that covers it.
        none. With the test input at 0 the buffer would not shift while its
        enable is low, which breaks the scan chains through it.
      - high
-     - None in 2.3. The gate needs a ``scan_en`` input on the record unit
-       and its connection at the top. An enable without a gate saves almost
-       nothing, since the buffer's power is in its clock pins (a load share
-       of 0.01 in run 21).
-     - not applicable, no gate is added
+     - The record unit takes ``scan_en`` from the top for the gate's test
+       input. The gate opens at a capture and while more than one word is
+       left to drain; an enable that stops one word earlier leaves a word
+       out of the group.
+     - function group of sign-off on the 2.3 RTL (bench, coverage,
+       mutants); the record's unit testbench; k-induction proof that every
+       word due out while the buffer drains equals the word captured, which
+       fails with the earlier stop; the scan shift simulation on the 2.3
+       layout
    * - SP-1
      - A new core flip-flop for a sequencer qualifier hung on any nearby
        leaf with a free slot: of the 1,548 such leaves in 2.0 most are behind

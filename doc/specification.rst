@@ -739,6 +739,15 @@ the reset is held from power-up.
        trigger rise, so in every FIRE cycle each sum equals ``time_q`` plus
        its hold-off in the cycle before, as when the sums loaded in every
        cycle.
+   * - ``u_merge_gate`` of the record
+     - 1
+     - the merge buffer ``merge_q``, seven words of 32 bits
+     - a capture (``ascan_valid``), or more than one word left to drain
+       (``drain_q`` above 1). Words 1 to 7 of a group enter at the capture
+       and shift one place a cycle while they drain. Once at most one word
+       is left, the write register takes ``merge_q[0]``, which no longer
+       shifts, and the rest of the buffer is read again only after the next
+       capture loads it.
    * - ``g_entry[i].u_entry_gate`` of each lane buffer, on its lane clock
      - 128
      - ``storage_q``, word i of the lane's 32
@@ -779,9 +788,8 @@ each 831-cycle frame period), so they gain nothing from a finer gate. The
 sequencer's busy flags change at every expiry and are left free. Release 2.3
 adds ``u_sum_gate``, so the sums change once per firing instead of in every
 cycle and the D pins of the 4,096 gated end-time bits stay still between
-firings. The record's merge buffer shifts in every cycle and is left free as
-well, because the record unit has no ``scan_en`` for a gate's test input
-(design review CG-6).
+firings, and ``u_merge_gate``, for which the record unit takes ``scan_en``
+(design review CG-6), so the merge buffer holds between groups.
 
 Resets
 ------

@@ -396,7 +396,8 @@ module abraxas_acq #(
     .res_data            (res_data),
     .res_valid           (res_valid_q),
     .res_last            (res_last),
-    .res_ready           (res_ready & ~test_mode)
+    .res_ready           (res_ready & ~test_mode),
+    .scan_en             (scan_en)
   );
 
   // firing sequencer

@@ -52,7 +52,8 @@ module record (
   output logic [31:0]       res_data,
   output logic              res_valid,
   output logic              res_last,
-  input  logic              res_ready
+  input  logic              res_ready,
+  input  logic              scan_en
 );
 
   typedef enum logic [2:0] {
@@ -179,15 +180,23 @@ module record (
 
   // merge buffer
   // Word 0 of a group goes straight to the write register and words 1 to 7
-  // shift out behind it. Only word 7 has no hold, because the next capture is
-  // at least eight cycles away.
+  // shift out behind it. The buffer is clocked only at a capture and while a
+  // word other than the one being written remains, so it holds between groups.
   logic [255:0]     ascan_words;
   logic [6:0][31:0] merge_q;
   logic [2:0]       drain_q;
+  logic             merge_clk;
 
   assign ascan_words = ascan_value;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (ascan_valid | (drain_q > 3'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
     for (int i = 0; i < 6; i++) begin
       merge_q[i] <= ascan_valid ? ascan_words[32*(i+1) +: 32] : merge_q[i+1];
     end

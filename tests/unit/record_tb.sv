@@ -145,7 +145,8 @@ module record_tb;
     .res_data            (res_data),
     .res_valid           (res_valid),
     .res_last            (res_last),
-    .res_ready           (res_ready)
+    .res_ready           (res_ready),
+    .scan_en             (1'b0)
   );
 
   // reference records
