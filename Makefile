@@ -23,7 +23,7 @@ run_merge = $(KLAYOUT) -zz -r scripts/merge_gds.py -rd input_def=$(1) -rd output
 run_report = $(FLOW_ENV) MODE=$(2) MODE_SDC=$(3) $(PNR) -exit scripts/$(1).tcl 2>&1 | tee $(FLOW_DIR)/$(1)_$(2).log
 
 .PHONY: synth floorplan pdn scan_swap place spares detail_place cts global_route detail_route eco final gds \
-  clock_report gray_report picture check_floorplan check_trunk FORCE
+  clock_report gray_report picture check_floorplan check_scan check_trunk FORCE
 
 synth: build/synth/$(DESIGN).v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -73,10 +73,10 @@ $(FLOW_DIR)/spares.odb: $(FLOW_DIR)/place.odb FORCE
 	$(call step,spares,flow/spares.tcl flow/settings.tcl $(FLOW_DIR)/place.odb.sum,$(call run_stage,spares))
 
 $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/spares.odb FORCE
-	$(call step,detail_place,flow/detail_place.tcl flow/rc.tcl flow/scan_stitch.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/spares.odb.sum,$(call run_stage,detail_place))
+	$(call step,detail_place,flow/detail_place.tcl flow/rc.tcl flow/scan_stitch.tcl flow/scan_link.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/spares.odb.sum,$(call run_stage,detail_place))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/detail_place.odb FORCE
-	$(call step,cts,flow/cts.tcl flow/rc.tcl flow/clock_trunk.tcl flow/macros.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_place.odb.sum,$(call run_stage,cts),CORE_TRUNK=$(CORE_TRUNK))
+	$(call step,cts,flow/cts.tcl flow/rc.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/scan_link.tcl flow/macros.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_place.odb.sum,$(call run_stage,cts),CORE_TRUNK=$(CORE_TRUNK))
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb FORCE
 	$(call step,global_route,flow/global_route.tcl flow/rc.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/cts.odb.sum,$(call run_stage,global_route))
@@ -108,6 +108,10 @@ FLOORPLAN_DB ?= $(FLOW_DIR)/detail_place.odb
 
 check_floorplan: $(FLOORPLAN_DB)
 	$(call run_check,$(FLOORPLAN_DB),$(FLOW_DIR)/check_floorplan.log)
+
+# the scan items again on the routed design, whose chains the tree stage ordered and repair padded
+check_scan: $(FLOW_DIR)/final.odb
+	CHECK_ITEMS="scan_*" $(call run_check,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/check_scan.log)
 
 # the core clock trunk's buffers, sites and rule on the routed design
 check_trunk: $(FLOW_DIR)/final.odb

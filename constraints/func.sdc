@@ -71,6 +71,14 @@ set_false_path -hold -from $reset_ports
 # so it is held at a constant.
 set_case_analysis 0 [get_ports scan_in*]
 
+# No flip-flop reads its scan data pin while scan_en is low, and scan_en is tied low
+# in operation, so the hold checks into those pins are cut in this mode; the scan
+# shift mode times them. The floorplan check proves the premise on the routed design:
+# every flop is a scan flop and its scan enable is on the scan_en tree. Spare flops
+# keep the check, since a metal-only change may use a spare's scan input as logic.
+set scan_data [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SCD && full_name !~ spare_*"]
+set_false_path -hold -to $scan_data
+
 # crossings
 set synchronizers [get_pins -hierarchical *stage1_q*/D]
 set lane_words [get_cells -hierarchical *storage*]

@@ -76,3 +76,23 @@ hold_cells_bad:
 	  echo "hold_cells_bad: FAIL, exit status $$status on $(HOLD_CASE), where 1 and a hold cell that drives no load are expected"; \
 	  exit 1; \
 	fi
+
+# The functional constraints cut hold into the scan data pins on the premise that every scan enable is on
+# the scan_en tree; the floorplan check's scan_enable item must fail on a copy with one enable tied high.
+SCAN_ENABLE_CASE = tests/cases/scan_enable_cut
+
+.PHONY: check_scan_enable_bad
+
+check_scan_enable_bad: $(FLOW_DIR)/final.odb
+	@mkdir -p $(CHECK_DIR)/scan_enable_cut
+	$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/final.odb CASE_DB=$(CHECK_DIR)/scan_enable_cut/cut.odb \
+	  $(PNR) -exit $(SCAN_ENABLE_CASE)/cut.tcl > $(CHECK_DIR)/scan_enable_cut/cut.log 2>&1 \
+	  || { tail -n 5 $(CHECK_DIR)/scan_enable_cut/cut.log; exit 1; }
+	@status=0; CHECK_ITEMS=scan_enable $(call run_check,$(CHECK_DIR)/scan_enable_cut/cut.odb,$(CHECK_DIR)/scan_enable_cut/check.log) \
+	  > /dev/null || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL scan_enable: 1 scan flops whose SCE' $(CHECK_DIR)/scan_enable_cut/check.log; then \
+	  echo "check_scan_enable_bad: PASS, the floorplan check failed on one tied scan enable"; \
+	else \
+	  echo "check_scan_enable_bad: FAIL, exit status $$status, where a failed scan_enable item is expected"; \
+	  exit 1; \
+	fi

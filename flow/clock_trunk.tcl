@@ -374,7 +374,7 @@ proc location_microns {inst} {
 
 # buffers from a trunk net's driver to a point: one beside the driver, repeaters at most the
 # repeater distance apart along the way, x first, and the last at the point; returns the last
-proc trunk_path {name source to} {
+proc trunk_path {name source to {master {}}} {
   global trunk_repeater_distance
   lassign [location_microns [[driver_iterm $source] getInst]] from_x from_y
   lassign $to to_x to_y
@@ -391,7 +391,7 @@ proc trunk_path {name source to} {
       set x $to_x
       set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $run)}]
     }
-    set net [trunk_buffer ${name}_$index [legal_site $x $y] $net]
+    set net [trunk_buffer ${name}_$index [legal_site $x $y] $net $master]
   }
   return [[driver_iterm $net] getInst]
 }
@@ -402,7 +402,7 @@ proc trunk_path {name source to} {
 # of buffers from the trunk net whose arrival, with the path's estimated delay, reaches them first.
 proc feed_slow_gates {} {
   global tap_nets trunk_nets block trunk_feeder_latency trunk_feeder_span
-  global trunk_repeater_distance trunk_stage_delay cts_cluster_size leaves
+  global trunk_repeater_distance trunk_stage_delay cts_cluster_size leaves trunk_feeder_buffer
   estimate_parasitics -placement
   set slow {}
   foreach net $tap_nets {
@@ -470,7 +470,7 @@ proc feed_slow_gates {} {
     if {$source eq "NULL"} {
       error "no trunk net has room for a feeder"
     }
-    set feeder [trunk_path core_trunk_feeder_$index $source [list $centre_x $centre_y]]
+    set feeder [trunk_path core_trunk_feeder_$index $source [list $centre_x $centre_y] $trunk_feeder_buffer]
     set feeder_net [[$feeder findITerm X] getNet]
     foreach gate $group {
       set load [lindex $gate 0]

@@ -54,17 +54,6 @@ proc load_count {net} {
   expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
 }
 
-# a net that reaches the port through buffers alone, past no clock gate
-proc ungated {net} {
-  while {[set driver [driver_iterm $net]] ne "NULL"} {
-    if {![is_buffer [$driver getInst]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 1
-}
-
 proc iterm_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -73,15 +62,6 @@ proc iterm_location {iterm} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   list $x $y
-}
-
-# net driving a net through one buffer, or NULL
-proc parent_net {net} {
-  set driver [driver_iterm $net]
-  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-    return NULL
-  }
-  [[$driver getInst] findITerm A] getNet
 }
 
 # trees
@@ -117,92 +97,252 @@ if {$core_trunk} {
   clock_tree_synthesis {*}$tree_options
 }
 
-# nets that drive register clock pins through buffers alone, and above them, level by level, the
-# nets whose loads are all buffers of the level below
-set level [dict create]
-foreach net [$block getNets] {
-  set driver [driver_iterm $net]
-  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
-  foreach sink [$net getITerms] {
-    set master [[$sink getInst] getMaster]
-    if {[$sink isInputSignal] && [$master isSequential] && ![$master isBlock]
-        && [[$sink getMTerm] getName] eq "CLK"} {
-      dict set level [$net getName] $net
-      break
-    }
-  }
+# macro clocks
+# Each macro clock pin hangs, behind a buffer of its own, on the core tree net whose arrival brings
+# it the planned offset ahead of the earliest register that reads the macro, but no earlier than the
+# skew limit allows against the latest core register. The buffer stands beside the net's driver.
+# Pins that miss their target by more than the tolerance are moved, round by round, with the delay
+# that their buffer and wire showed.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin_name} {
+  get_property [get_pins $pin_name] arrival_max_rise
 }
-for {set step 0} {$step < $macro_clock_levels} {incr step} {
-  set above [dict create]
-  dict for {name net} $level {
-    set parent [parent_net $net]
-    if {$parent eq "NULL" || [dict exists $above [$parent getName]]} continue
-    set whole 1
-    foreach load [$parent getITerms] {
-      if {[$load isOutputSignal]} continue
-      set inst [$load getInst]
-      if {![is_buffer $inst] || ![dict exists $level [[[$inst findITerm X] getNet] getName]]} {
-        set whole 0
-        break
+
+# the core tree's nets, down from the port through buffers and delay cells alone
+set core_tree_nets {}
+set core_registers {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {$pending ne {}} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend core_tree_nets $net
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[is_buffer $inst]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
       }
     }
-    if {$whole} {
-      dict set above [$parent getName] $parent
+  }
+}
+# every core register, behind gates too, for the latest arrival
+proc clock_sinks {net} {
+  set pins {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *clock_mux* [$inst getName]]} continue
+    if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+      lappend pins [$inst getName]/[[$load getMTerm] getName]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pins {*}[clock_sinks [$output getNet]]
+      }
     }
   }
-  set level $above
+  return $pins
 }
-set candidates {}
-dict for {name net} $level {
-  # the trunk's own nets are held, and keep their loads
-  if {[ungated $net] && ![$net isDoNotTouch]} {
-    dict set candidates $name $net
-  }
+set latest_register 0
+foreach pin [clock_sinks [[$block findBTerm core_clk] getNet]] {
+  if {[string match ${spare_prefix}* $pin]} continue
+  set latest_register [expr {max($latest_register, [arrival $pin])}]
 }
-puts "macro clock: [dict size $candidates] nets $macro_clock_levels levels above the register leaves"
 
-# each macro clock pin goes on the net above a read register's leaf if that has a free slot, else
-# on the nearest such net that has one
-set macro_index 0
+# registers that take a macro's read data, through logic of a few levels
+proc read_registers {macro} {
+  set registers [dict create]
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  for {set level 0} {$level < 8 && $nets ne {}} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          if {[[$load getMTerm] getName] eq "D"} {
+            dict set registers [$inst getName] $inst
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  dict values $registers
+}
+
+set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
+set candidates {}
+foreach net $core_tree_nets {
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} continue
+  lassign [iterm_location $driver] x y
+  lappend candidates [list $net [arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
+    [to_microns $x] [to_microns $y]]
+}
+puts [format "macro clock: %d core tree nets, latest register %.3f ns" [llength $candidates] $latest_register]
+
+# nets on the clock path of a register, up to the port
+proc clock_path_nets {register} {
+  set nets {}
+  set net [[$register findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lappend nets [$net getName]
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input NULL
+    foreach name {A CLK A0} {
+      if {[set input [$inst findITerm $name]] ne "NULL"} break
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $nets
+}
+
+# targets
+# A net on the read registers' own clock path is preferred, since the clock paths of the macro and
+# its registers then part only there, and the derates weigh on the rest alone.
+set pins {}
 foreach iterm $macro_clocks {
   set inst [$iterm getInst]
-  set chosen NULL
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    foreach load [[$output getNet] getITerms] {
-      set register [$load getInst]
-      if {$register eq $inst || ![[$register getMaster] isSequential]} continue
-      set net [[$register findITerm CLK] getNet]
-      for {set step 0} {$step < $macro_clock_levels && $net ne "NULL"} {incr step} {
-        set net [parent_net $net]
-      }
-      if {$net ne "NULL" && [dict exists $candidates [$net getName]] && [load_count $net] < $cts_cluster_size} {
-        set chosen $net
-        break
-      }
-    }
-    if {$chosen ne "NULL"} break
+  set readers [read_registers $inst]
+  if {$readers eq {}} {
+    error "macro clock: [$inst getName] has no read register"
   }
-  if {$chosen eq "NULL"} {
-    lassign [iterm_location $iterm] pin_x pin_y
-    set nearest Inf
-    dict for {name net} $candidates {
+  set earliest Inf
+  set shared [dict create]
+  foreach register $readers {
+    set earliest [expr {min($earliest, [arrival [$register getName]/CLK])}]
+    foreach name [clock_path_nets $register] {
+      dict set shared $name 1
+    }
+  }
+  set floor [expr {$latest_register - $macro_clock_skew_room}]
+  set target [expr {max($earliest - $macro_clock_offset, $floor)}]
+  lassign [iterm_location $iterm] x y
+  lappend pins [dict create iterm $iterm name [$inst getName]/[[$iterm getMTerm] getName] \
+    target $target floor $floor earliest $earliest x [to_microns $x] y [to_microns $y] correction 0.0 shared $shared]
+}
+
+set macro_index 0
+for {set round 0} {$round < 4} {incr round} {
+  set placed {}
+  foreach pin $pins {
+    if {[dict exists $pin buffer]} {
+      lappend placed $pin
+      continue
+    }
+    set best {}
+    set best_cost Inf
+    foreach candidate $candidates {
+      lassign $candidate net net_arrival x y
       if {[load_count $net] >= $cts_cluster_size} continue
-      lassign [iterm_location [driver_iterm $net]] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set chosen $net
+      set distance [expr {abs($x - [dict get $pin x]) + abs($y - [dict get $pin y])}]
+      if {$distance > $macro_clock_reach} continue
+      set predicted [expr {$net_arrival + $macro_clock_delay + $macro_clock_wire_delay * $distance \
+        + [dict get $pin correction]}]
+      set cost [expr {abs($predicted - [dict get $pin target]) + 1e-4 * $distance}]
+      if {![dict exists $pin shared [$net getName]]} {
+        set cost [expr {$cost + $macro_clock_apart_cost}]
+      }
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $net $net_arrival $x $y $predicted]
       }
     }
+    if {$best eq {}} {
+      error "macro clock: no core tree net with a free load within $macro_clock_reach um of [dict get $pin name]"
+    }
+    lassign $best net net_arrival x y predicted
+    set name macro_clock_buffer_[incr macro_index]
+    set buffer [odb::dbInst_create $block $macro_clock_master $name]
+    lassign [legal_site $x $y] site_x site_y
+    $buffer setLocation [to_dbu $site_x] [to_dbu $site_y]
+    $buffer setPlacementStatus PLACED
+    connect_held [$buffer findITerm A] $net
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    [dict get $pin iterm] connect $output
+    dict set pin buffer $buffer
+    dict set pin net_arrival $net_arrival
+    dict set pin predicted $predicted
+    lappend placed $pin
   }
-  # a buffer of its own keeps the macro pin's load off the registers' branch
-  $iterm connect $chosen
-  set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
-    -buffer_name macro_clock_buffer_$macro_index -net_name macro_clock_net_$macro_index
-  incr macro_index
-  puts "macro clock: $pin_name from [$chosen getName]"
+  set pins $placed
+
+  estimate_parasitics -placement
+  set moved 0
+  set placed {}
+  foreach pin $pins {
+    set measured [arrival [dict get $pin name]]
+    dict set pin measured $measured
+    set error [expr {$measured - [dict get $pin target]}]
+    set below [expr {$measured < [dict get $pin floor]}]
+    set missed [expr {abs($error) > $macro_clock_tolerance || $below}]
+    if {$missed && $round == 3} {
+      # the last round takes what lies within the plan's window and above the floor
+      if {$below || abs($error) > $macro_clock_window} {
+        error [format "macro clock: %s at %.3f ns misses its target %.3f ns by over %.2f ns (not before %.3f ns)" \
+          [dict get $pin name] $measured [dict get $pin target] $macro_clock_window [dict get $pin floor]]
+      }
+      set missed 0
+    }
+    if {$missed} {
+      # the buffer and its wire gave another delay than predicted: try again with that difference
+      dict set pin correction [expr {[dict get $pin correction] + $measured - [dict get $pin predicted]}]
+      set buffer [dict get $pin buffer]
+      set output [[$buffer findITerm X] getNet]
+      [dict get $pin iterm] disconnect
+      set input [$buffer findITerm A]
+      set held [$input getNet]
+      if {[$held isDoNotTouch]} {
+        unset_dont_touch [$held getName]
+        odb::dbInst_destroy $buffer
+        set_dont_touch [$held getName]
+      } else {
+        odb::dbInst_destroy $buffer
+      }
+      odb::dbNet_destroy $output
+      dict unset pin buffer
+      incr moved
+    }
+    lappend placed $pin
+  }
+  set pins $placed
+  puts "macro clock: round $round, $moved pins moved"
+  if {!$moved} break
+}
+foreach pin $pins {
+  set source [[[[dict get $pin buffer] findITerm A] getNet] getName]
+  puts [format "macro clock: %-60s target %.3f ns, read registers from %.3f, measured %.3f, offset %.3f, from %s%s" \
+    [dict get $pin name] [dict get $pin target] [dict get $pin earliest] [dict get $pin measured] \
+    [expr {[dict get $pin earliest] - [dict get $pin measured]}] $source \
+    [expr {[dict exists $pin shared $source] ? " (on the read registers' path)" : ""}]]
 }
 
 # small trees
@@ -231,6 +371,9 @@ foreach net $roots {
   }
 }
 
+# scan chains in the order of the tree
+source [file dirname [info script]]/scan_order.tcl
+
 # constraints against the tree, read with the wires estimated, since the port budgets refer to the
 # register nearest the tree's mean arrival when they are read
 estimate_parasitics -placement
@@ -238,13 +381,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_max_transition $flow_max_transition [current_design]
-# more hold margin into the SRAMs
-set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins -hierarchical {*/A_CLK */B_CLK}]
 
 # slews and loads, then setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin_cts
 detailed_placement
 check_placement -verbose
 

@@ -18,12 +18,9 @@ set ::clock_tree_built 1
 # The port budgets refer to the register nearest the tree's mean arrival, picked when the constraints
 # are read, so they are read again once the routes give the wires.
 proc constrain {} {
-  global macro_hold_uncertainty
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   set_max_transition $::flow_max_transition [current_design]
-  # more hold margin into the SRAMs
-  set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins -hierarchical {*/A_CLK */B_CLK}]
 }
 constrain
 source [file dirname [info script]]/rc.tcl
@@ -50,7 +47,7 @@ constrain
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -hold -skip_buffer_removal -setup_margin $route_setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -skip_buffer_removal -setup_margin $route_setup_margin -hold_margin $hold_margin_route
 detailed_placement
 
 # the whole route again, which leaves less overflow than an incremental one

@@ -1,5 +1,5 @@
 SCAN_DIR ?= build/scan
-SCAN_DB ?= $(FLOW_DIR)/detail_place.odb
+SCAN_DB ?= $(FLOW_DIR)/final.odb
 SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_SEED ?= 1
 

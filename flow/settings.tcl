@@ -74,6 +74,11 @@ set scan_gate_master sg13g2_and2_1
 set scan_delay_master sg13g2_dlygate4sd3_1
 set test_mode_port test_mode
 set scan_hop_limit 100
+# After the clock tree each chain is taken in bands of early clock arrival at the fast corner (ns), latest
+# first. A shift link has about 0.19 ns of hold room there (clock-to-output 0.14 ns, a scan data hold
+# time of -0.1 ns, 0.05 ns of uncertainty), and the derates on the clock paths that two flops do not
+# share take up to 0.07 ns of it.
+set scan_band_width 0.05
 
 # optimization
 # Repair may size and buffer but rebuilds no logic and copies no register,
@@ -119,8 +124,22 @@ set cts_root_buffer sg13g2_buf_16
 # the library's fanout limit of 8 binds the clock nets too
 set cts_cluster_size 8
 set cts_max_skew 0.15
-set macro_clock_levels 2
-set macro_clock_buffer sg13g2_buf_4
+# Macro clock pins come this far (ns, slow corner) ahead of the earliest register that reads them, and
+# at most the skew room before the latest core register, which keeps 0.1 ns of the skew limit for
+# extraction. A macro clock buffer is first taken to give the delay below, and its wire the delay a um;
+# pins within the tolerance of their target stay, the others move on with the delay that they showed.
+set macro_clock_buffer sg13g2_buf_8
+set macro_clock_offset 0.3
+set macro_clock_skew_room 0.5
+set macro_clock_reach 600
+set macro_clock_delay 0.15
+set macro_clock_wire_delay 0.0002
+set macro_clock_tolerance 0.06
+# after the last round a pin may miss its target by the plan's half window (0.2 to 0.4 ns early), and no more
+set macro_clock_window 0.1
+# a net off the read registers' clock path counts as this much (ns) further from the target, about the
+# derates on the clock paths that the macro and its registers do not share
+set macro_clock_apart_cost 0.1
 # core clock on a trunk of placed buffers to taps, with the tree builder below each tap
 set core_trunk [expr {[info exists ::env(CORE_TRUNK)] ? $::env(CORE_TRUNK) : 0}]
 set trunk_buffer sg13g2_buf_16
@@ -130,6 +149,9 @@ set trunk_repeater_distance 600
 # gates whose own trees take longer (ns) go on feeders from the trunk, up to a cluster each within the
 # span (um), on trunk nets with fewer loads than a cluster; a trunk stage takes about the delay (ns)
 set trunk_feeder_latency 0.4
+# Feeders carry one cluster of gates each, so they take a smaller buffer than the trunk: the 200 or so
+# feeder buffers switch in every cycle, and buf_16 there cost about 4.6 mW (run 22).
+set trunk_feeder_buffer sg13g2_buf_8
 set trunk_feeder_span 400
 set trunk_stage_delay 0.15
 # cells that even out the taps, with a first guess of their delay (ns), and how close is even
@@ -141,7 +163,12 @@ set trunk_balance_tolerance 0.04
 # long wires came 0.4 ns slower in sign-off's extraction than in the flow's (run 10)
 set flow_max_transition 1.0
 set setup_margin 0.1
-set hold_margin 0.1
+# Hold margins by stage. Against extraction on the routed 2.2 layout, the placement estimates of hold
+# slack at the fast corner came out 0.05 ns too high for 1% of the ends and 0.11 ns for 0.1% (run 33),
+# and after global routing the worst end lost 0.10 ns (run 30). The margins cover the 99th percentile;
+# the rest is for the ECO stage, on the extracted wires.
+set hold_margin_cts 0.05
+set hold_margin_route 0.05
 # The routes take most of that margin (0.01 ns was left at the fast corner on a trial of run 15), so the
 # ECO repairs every end whose hold slack on the extracted wires is under this floor (ns).
 set eco_hold_floor 0.03
@@ -151,8 +178,6 @@ set shift_sdc [file normalize [file join [file dirname [info script]] .. constra
 # down, on this share of those paths (percent; 0 leaves the stage to repairs alone).
 set eco_recover_power [expr {[info exists ::env(ECO_RECOVER_POWER)] ? $::env(ECO_RECOVER_POWER) : 0}]
 set eco_power_margin 0.1
-# routing took up to 0.11 ns of the hold slack into the SRAMs, so their clock pins get more
-set macro_hold_uncertainty 0.15
 
 # global route
 set route_layers {Metal2 Metal5}

@@ -11,7 +11,26 @@ set block [ord::get_db_block]
 set failures 0
 set tolerance 0.01
 
+# CHECK_ITEMS names the items that this database is held to (glob patterns); the rest are listed as
+# not checked here, so that the routed design can be held to the scan items alone
+set check_items [expr {[info exists ::env(CHECK_ITEMS)] ? $::env(CHECK_ITEMS) : "*"}]
+set checked 0
+set not_checked {}
+
 proc report {ok name detail} {
+  set wanted 0
+  foreach pattern $::check_items {
+    if {[string match $pattern $name]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
+    if {$name ni $::not_checked} {
+      lappend ::not_checked $name
+    }
+    return
+  }
+  incr ::checked
   if {$ok} {
     puts "PASS $name: $detail"
   } else {
@@ -534,7 +553,7 @@ proc scan_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|and2|dlygate4sd3)_} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|and2|dlygate4sd[123])_} [[$driver getMaster] getName]]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]
@@ -608,7 +627,10 @@ report [expr {$too_long eq {}}] scan_lengths \
 report [expr {$bad_tails eq {}}] scan_tails \
   "chains ending on a synchronizer's first stage: [expr {$bad_tails eq {} ? "none" : $bad_tails}]"
 
-puts "floorplan check: $failures failed"
-if {$failures > 0} {
+if {$not_checked ne {}} {
+  puts "not checked on this database: $not_checked"
+}
+puts "floorplan check: $checked items, $failures failed"
+if {$failures > 0 || $checked == 0} {
   exit 1
 }

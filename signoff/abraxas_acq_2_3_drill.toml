@@ -1,7 +1,7 @@
-# the metal-only ECO drill on release 2.2: the changed RTL's netlist against the patched layout, with
+# the metal-only ECO drill on release 2.3: the changed RTL's netlist against the patched layout, with
 # every cell, filler and tap of the start layout in its place
 include = ["signoff/abraxas_acq.common.toml", "signoff/abraxas_acq.sources.toml"]
-name = "abraxas_acq-2.2-drill"
+name = "abraxas_acq-2.3-drill"
 design = "build/drill/design.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 include = "signoff/abraxas_acq.base.toml"
-name = "abraxas_acq-2.2"
+name = "abraxas_acq-2.3"
 
 # the extra rules take about two hours on this layout
 patience = 9
