@@ -193,7 +193,6 @@ proc read_registers {macro} {
   dict values $registers
 }
 
-set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
 set candidates {}
 foreach net $core_tree_nets {
   set driver [driver_iterm $net]
@@ -245,52 +244,118 @@ foreach iterm $macro_clocks {
   set target [expr {max($earliest - $macro_clock_offset, $floor)}]
   lassign [iterm_location $iterm] x y
   lappend pins [dict create iterm $iterm name [$inst getName]/[[$iterm getMTerm] getName] \
-    target $target floor $floor earliest $earliest x [to_microns $x] y [to_microns $y] correction 0.0 shared $shared]
+    target $target floor $floor earliest $earliest x [to_microns $x] y [to_microns $y] tried {} shared $shared]
+}
+
+# each round tries, for every pin not yet placed, the untried net predicted nearest its target, with the
+# pin's mean error so far; the last round takes the best net tried
+# the macro's buffer beside the net's driver, behind a delay cell where one is asked for; returns the
+# cells from the net on
+proc place_macro_buffer {pin net delay_master} {
+  global block macro_clock_buffer macro_index
+  lassign [iterm_location [driver_iterm $net]] x y
+  lassign [legal_site [to_microns $x] [to_microns $y]] site_x site_y
+  set cells {}
+  set masters [list $macro_clock_buffer]
+  if {$delay_master ne {}} {
+    set masters [list $delay_master $macro_clock_buffer]
+  }
+  set input $net
+  foreach master $masters {
+    set name macro_clock_buffer_[incr macro_index]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $cell setLocation [to_dbu $site_x] [to_dbu $site_y]
+    $cell setPlacementStatus PLACED
+    connect_held [$cell findITerm A] $input
+    set input [odb::dbNet_create $block ${name}_net]
+    $input setSigType CLOCK
+    [$cell findITerm X] connect $input
+    lappend cells $cell
+  }
+  [dict get $pin iterm] connect $input
+  return $cells
+}
+
+proc remove_macro_buffer {pin} {
+  [dict get $pin iterm] disconnect
+  foreach cell [lreverse [dict get $pin buffer]] {
+    set output [[$cell findITerm X] getNet]
+    set held [[$cell findITerm A] getNet]
+    if {[$held isDoNotTouch]} {
+      unset_dont_touch [$held getName]
+      odb::dbInst_destroy $cell
+      set_dont_touch [$held getName]
+    } else {
+      odb::dbInst_destroy $cell
+    }
+    odb::dbNet_destroy $output
+  }
 }
 
 set macro_index 0
-for {set round 0} {$round < 4} {incr round} {
+set last_round 9
+for {set round 0} {$round <= $last_round} {incr round} {
   set placed {}
   foreach pin $pins {
     if {[dict exists $pin buffer]} {
       lappend placed $pin
       continue
     }
+    # the pin's mean error so far, for each delay cell (or none) apart, else over all
+    set tried [dict get $pin tried]
+    set corrections [dict create]
+    set errors {}
+    dict for {name entry} $tried {
+      dict lappend corrections [lindex $entry 2] [lindex $entry 1]
+      lappend errors [lindex $entry 1]
+    }
     set best {}
     set best_cost Inf
-    foreach candidate $candidates {
+    foreach {candidate delay_master extra} [concat {*}[lmap candidate $candidates {
+      concat [list $candidate {} 0.0] {*}[lmap {master delay} $macro_clock_delay_cells {list $candidate $master $delay}]
+    }]] {
       lassign $candidate net net_arrival x y
-      if {[load_count $net] >= $cts_cluster_size} continue
+      set name "[$net getName] $delay_master"
       set distance [expr {abs($x - [dict get $pin x]) + abs($y - [dict get $pin y])}]
-      if {$distance > $macro_clock_reach} continue
-      set predicted [expr {$net_arrival + $macro_clock_delay + $macro_clock_wire_delay * $distance \
-        + [dict get $pin correction]}]
-      set cost [expr {abs($predicted - [dict get $pin target]) + 1e-4 * $distance}]
-      if {![dict exists $pin shared [$net getName]]} {
-        set cost [expr {$cost + $macro_clock_apart_cost}]
+      set base [expr {$net_arrival + $macro_clock_delay + $extra + $macro_clock_wire_delay * $distance}]
+      set correction 0.0
+      if {[dict exists $corrections $delay_master]} {
+        set seen [dict get $corrections $delay_master]
+        set correction [expr {[tcl::mathop::+ {*}$seen] / [llength $seen]}]
+      } elseif {$errors ne {}} {
+        set correction [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+      }
+      if {$round == $last_round || [dict exists $tried $name]} {
+        # the last round takes the net that came nearest, above the floor
+        if {$round < $last_round || ![dict exists $tried $name]} continue
+        set measured [lindex [dict get $tried $name] 0]
+        set cost [expr {abs($measured - [dict get $pin target]) + ($measured < [dict get $pin floor] ? 1.0 : 0.0)}]
+      } else {
+        if {[load_count $net] >= $cts_cluster_size || $distance > $macro_clock_reach} continue
+        # a net off the registers' path loses to one on it, and any net predicted outside the
+        # tolerance to every net inside it
+        set error [expr {abs($base + $correction - [dict get $pin target])}]
+        set cost [expr {$error + 1e-4 * $distance}]
+        if {![dict exists $pin shared [$net getName]]} {
+          set cost [expr {$cost + $macro_clock_apart_cost}]
+        }
+        if {$error > $macro_clock_tolerance} {
+          set cost [expr {$cost + 1.0}]
+        }
       }
       if {$cost < $best_cost} {
         set best_cost $cost
-        set best [list $net $net_arrival $x $y $predicted]
+        set best [list $net $delay_master $name $base]
       }
     }
     if {$best eq {}} {
       error "macro clock: no core tree net with a free load within $macro_clock_reach um of [dict get $pin name]"
     }
-    lassign $best net net_arrival x y predicted
-    set name macro_clock_buffer_[incr macro_index]
-    set buffer [odb::dbInst_create $block $macro_clock_master $name]
-    lassign [legal_site $x $y] site_x site_y
-    $buffer setLocation [to_dbu $site_x] [to_dbu $site_y]
-    $buffer setPlacementStatus PLACED
-    connect_held [$buffer findITerm A] $net
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm X] connect $output
-    [dict get $pin iterm] connect $output
-    dict set pin buffer $buffer
-    dict set pin net_arrival $net_arrival
-    dict set pin predicted $predicted
+    lassign $best net delay_master name base
+    dict set pin buffer [place_macro_buffer $pin $net $delay_master]
+    dict set pin choice $name
+    dict set pin variant $delay_master
+    dict set pin base $base
     lappend placed $pin
   }
   set pins $placed
@@ -301,33 +366,18 @@ for {set round 0} {$round < 4} {incr round} {
   foreach pin $pins {
     set measured [arrival [dict get $pin name]]
     dict set pin measured $measured
+    dict set pin tried [dict get $pin choice] [list $measured [expr {$measured - [dict get $pin base]}] \
+      [dict get $pin variant]]
     set error [expr {$measured - [dict get $pin target]}]
     set below [expr {$measured < [dict get $pin floor]}]
-    set missed [expr {abs($error) > $macro_clock_tolerance || $below}]
-    if {$missed && $round == 3} {
-      # the last round takes what lies within the plan's window and above the floor
+    if {$round == $last_round} {
       if {$below || abs($error) > $macro_clock_window} {
-        error [format "macro clock: %s at %.3f ns misses its target %.3f ns by over %.2f ns (not before %.3f ns)" \
-          [dict get $pin name] $measured [dict get $pin target] $macro_clock_window [dict get $pin floor]]
+        error [format "macro clock: %s at %.3f ns misses its target %.3f ns by over %.2f ns (not before %.3f ns); tried %s" \
+          [dict get $pin name] $measured [dict get $pin target] $macro_clock_window [dict get $pin floor] \
+          [join [lmap {name entry} [dict get $pin tried] {format "%s %.3f" $name [lindex $entry 0]}] {, }]]
       }
-      set missed 0
-    }
-    if {$missed} {
-      # the buffer and its wire gave another delay than predicted: try again with that difference
-      dict set pin correction [expr {[dict get $pin correction] + $measured - [dict get $pin predicted]}]
-      set buffer [dict get $pin buffer]
-      set output [[$buffer findITerm X] getNet]
-      [dict get $pin iterm] disconnect
-      set input [$buffer findITerm A]
-      set held [$input getNet]
-      if {[$held isDoNotTouch]} {
-        unset_dont_touch [$held getName]
-        odb::dbInst_destroy $buffer
-        set_dont_touch [$held getName]
-      } else {
-        odb::dbInst_destroy $buffer
-      }
-      odb::dbNet_destroy $output
+    } elseif {abs($error) > $macro_clock_tolerance || $below} {
+      remove_macro_buffer $pin
       dict unset pin buffer
       incr moved
     }
@@ -338,7 +388,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$moved} break
 }
 foreach pin $pins {
-  set source [[[[dict get $pin buffer] findITerm A] getNet] getName]
+  set source [[[[lindex [dict get $pin buffer] 0] findITerm A] getNet] getName]
   puts [format "macro clock: %-60s target %.3f ns, read registers from %.3f, measured %.3f, offset %.3f, from %s%s" \
     [dict get $pin name] [dict get $pin target] [dict get $pin earliest] [dict get $pin measured] \
     [expr {[dict get $pin earliest] - [dict get $pin measured]}] $source \

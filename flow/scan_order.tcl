@@ -278,3 +278,14 @@ if {$reordered == 0} {
 }
 puts [format "scan order: %d chains, latest capture after launch %.3f ns, band width %.3f ns, %d link buffers removed, %d added" \
   $reordered $longest_rise $scan_band_width $removed [expr {$buffers - $first_new_buffer}]]
+
+# The link buffers keep their size. In the functional mode the scan_out path is constant and the links
+# carry no hold check, so repair there sized a long link's buffer down to one too weak for the link in
+# scan shift (331 fF on an sg13g2_buf_1, development layout of run 33).
+set link_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match scan_buffer_* [$inst getName]]} {
+    lappend link_buffers [$inst getName]
+  }
+}
+set_dont_touch $link_buffers

@@ -125,18 +125,22 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.15
 # Macro clock pins come this far (ns, slow corner) ahead of the earliest register that reads them, and
-# at most the skew room before the latest core register, which keeps 0.1 ns of the skew limit for
-# extraction. A macro clock buffer is first taken to give the delay below, and its wire the delay a um;
-# pins within the tolerance of their target stay, the others move on with the delay that they showed.
+# at most the skew room before the latest core register, which keeps 0.2 ns of the skew limit for
+# extraction. A macro clock buffer is taken to give the delay below, and its wire the delay a um, with
+# the pin's mean error over the nets tried with the same delay cell; pins within the tolerance of their
+# target stay, the others try the next net, and the last of ten rounds takes the net that came nearest.
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_offset 0.3
-set macro_clock_skew_room 0.5
+set macro_clock_skew_room 0.4
 set macro_clock_reach 600
 set macro_clock_delay 0.15
 set macro_clock_wire_delay 0.0002
 set macro_clock_tolerance 0.06
-# after the last round a pin may miss its target by the plan's half window (0.2 to 0.4 ns early), and no more
+# the nearest may miss its target by the plan's half window (0.2 to 0.4 ns early), and no more
 set macro_clock_window 0.1
+# delay cells that may stand ahead of a macro clock buffer, with a first guess of their delay (ns), for
+# pins whose target falls between the arrivals of the tree's nets
+set macro_clock_delay_cells {sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.35}
 # a net off the read registers' clock path counts as this much (ns) further from the target, about the
 # derates on the clock paths that the macro and its registers do not share
 set macro_clock_apart_cost 0.1

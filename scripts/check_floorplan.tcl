@@ -534,7 +534,7 @@ proc clock_port {net} {
       return ""
     }
     switch -regexp [[$driver getMaster] getName] {
-      {^sg13g2_(buf|inv)_} { set net [[$driver findITerm A] getNet] }
+      {^sg13g2_(buf|inv|dlygate4sd[123])_} { set net [[$driver findITerm A] getNet] }
       {^sg13g2_s?lgcp_} { set net [[$driver findITerm CLK] getNet] }
       {^sg13g2_mux2_} { set net [[$driver findITerm A0] getNet] }
       default { return "" }
@@ -543,9 +543,10 @@ proc clock_port {net} {
   return ""
 }
 
-# the net behind a chain of buffers, the test-mode gate of a scan output and
-# the delay cell of a scan input
+# the net behind a chain of buffers, pairs of inverters and delay cells, the test-mode gate of a scan
+# output and the delay cell of a scan input, or NULL behind an odd number of inverters
 proc scan_source {net} {
+  set inverted 0
   for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -553,8 +554,11 @@ proc scan_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|and2|dlygate4sd[123])_} [[$driver getMaster] getName]]} {
-      return $net
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|and2|dlygate4sd[123])_} [[$driver getMaster] getName] -> kind]} {
+      return [expr {$inverted ? "NULL" : $net}]
+    }
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
     }
     set net [[$driver findITerm A] getNet]
   }
