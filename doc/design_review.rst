@@ -18,8 +18,12 @@ SR-1b, were reviewed before the layout work (SB-1 to SB-6), through a marker
 error in the first, a middle and the last frame of a set, a time-out across a
 boundary, two errors in one set, a break at a slot's last repeat, a slot that
 follows itself, ``avg_count`` written in mid-pass, and core reset and scan
-shift during skipped frames. This table keeps every finding with its fix and
-the test or run that covers it.
+shift during skipped frames. The hold-repair, chain-order and macro clock plan
+of release 2.3 was reviewed before the release layout (RV-1 to RV-8), through
+shift links relinked in the new order on the 2.2 layout, a spare flip-flop
+used as logic by a metal-only change, a macro clock pin at the skew floor and
+a macro input repaired to the new margin. This table keeps every finding with
+its fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +134,19 @@ the test or run that covers it.
        at the slow corner) exceeds a flip-flop's clock-to-output of about
        0.4 ns.
      - medium
-     - Macro clock pins are fed one tree level above their registers and
-       arrive 0.2 to 0.4 ns early, within the 0.6 ns skew limit. The read
-       registers sit at the pins with no logic in front.
-     - clock tree run with the clock report (macro offset)
+     - Macro clock pins arrive before their read registers, by 0.3 ns
+       where the 0.6 ns skew limit allows, and otherwise at 0.4 ns before the
+       latest core register. The read registers sit at the pins with no logic
+       in front. Up to release 2.2 the pins hung two levels above a read
+       register's leaf and came 0.028 ns early on average, some late, with
+       the worst read at +0.120 ns (run 30). From release 2.3 each pin is
+       placed on the tree by its measured arrival, on its registers' clock
+       path where it can be (Clock trees); the plan's 0.2 to 0.4 ns assumed a
+       register spread of 0.15 ns, and the built spread of 0.35 ns leaves
+       0.16 to 0.28 ns (Macro read).
+     - closed by run 34: every macro read meets setup at the slow corner with
+       +0.339 ns or more; the clock report (skew 0.524 ns with the SRAM
+       clock pins) and the tree stage's offsets
    * - DR-12
      - A tree from the core centre put the root, a branch point and half of
        the 16 taps on macros or in keep-outs, and a trunk from the south edge
@@ -651,3 +664,81 @@ the test or run that covers it.
        repeat is broken) and asks the host to write ``avg_count`` while the
        sequencer is stopped.
      - none: the bench fails a run on such a write rather than model it
+   * - RV-1
+     - With the chains ordered in bands of slow-corner arrival, shift links
+       still failed hold at the fast corner: on the 2.2 layout, reordered and
+       without link padding, 120 links failed, the worst by 0.092 ns
+       (``accumulate_read_q[0]`` of lane 1 to ``input_index_q[5]`` of lane 0,
+       0.117 ns later at the slow corner but 0.33 ns later at the fast one,
+       with a delay cell and a feeder on the two paths). The derates on the
+       unshared clock paths were left out of the plan's sum.
+     - high
+     - Bands of early arrival at the fast corner, 0.05 ns wide, compared only
+       inside one clock source (a trunk tap, a gate on a feeder, a lane or
+       pclk multiplexer), since the estimates of paths to different sources
+       were up to 0.13 ns off the extraction. The ECO stage's shift rounds
+       mend what is left.
+     - ``make hold_cells`` on each routed design (29 cells on scan data pins
+       in the development layout, against 4,293 in 2.2); sign-off hold in
+       scan shift at the fast corner (runs 33 and 34)
+   * - RV-2
+     - A metal-only change may use a spare scan flip-flop's scan multiplexer
+       as logic (Spare cells), which makes its scan data pin a functional
+       input; the cut of hold into every scan data pin hid that path, and the
+       metal-only stage times with the functional constraints alone.
+     - high
+     - Spare flip-flops keep the hold check into their scan data pins.
+     - sign-off exceptions and sdc items (the cut matches the 19,684 scan
+       flip-flops of the chains, not the 105 spares)
+   * - RV-3
+     - The floorplan check, which proves that every scan enable is on the
+       ``scan_en`` tree, read the design after detailed placement, before the
+       tree, repair, routing and the reordered chains; its chain walk also
+       stopped at hold delay cells.
+     - medium
+     - ``make check_scan`` holds the routed design to the scan items,
+       following delay cells through the chains; ``make
+       check_scan_enable_bad`` ties one scan enable high on a copy and sees
+       the item fail. Both run in ``make signoff`` and CI.
+     - runs 33 and 34
+   * - RV-4
+     - A macro clock pin accepted within 0.06 ns of a target at the skew
+       floor (latest register less 0.55 ns) could reach 0.61 ns of skew, and
+       the last round accepted any miss.
+     - medium
+     - Floor at 0.5 ns before the latest core register, a pin below it is
+       never accepted, and after the last round a pin more than 0.1 ns off
+       its target or below the floor stops the tree stage.
+     - clock report (core_clk skew with the SRAM clock pins, runs 33 and 34)
+   * - RV-5
+     - Without the extra 0.1 ns of hold uncertainty on the SRAM clock pins,
+       a macro input repaired to 0.05 ns could lose up to 0.11 ns to the
+       routes, as release 2.2 recorded, and fail hold.
+     - medium
+     - None in the flow: the ECO stage mends every end under 0.03 ns on the
+       extracted wires in both modes. Sign-off read +0.059 ns into the macro
+       inputs at the fast corner on a development layout (run 33).
+     - sign-off hold at the fast corner in both modes (run 34)
+   * - RV-6
+     - The 0.05 ns margin rests on placement estimates against extraction,
+       while the global-route stage sets the state before the ECO, where
+       release 2.2 lost up to 0.10 ns.
+     - medium
+     - Kept at 0.05 ns: on the development layouts the worst functional hold
+       on the extracted wires before the ECO was +0.039 to +0.044 ns after
+       the global-route repair to 0.05 ns, and the ECO stage mends the rest.
+     - the ECO report's figures before the ECO (runs 33 and 34)
+   * - RV-7
+     - The chain tail rule looked for a port on the flip-flop's own output
+       net, which repair always buffers, so it could never exclude a
+       flip-flop that drives a port.
+     - low
+     - The rule follows the output through buffers to a port.
+     - none beyond the tree stage's own rule
+   * - RV-8
+     - The cut adds about 19,700 excepted endpoints to sign-off's figures
+       (855 in 2.2), which the record check compares.
+     - low
+     - The 2.3 configuration has a name of its own, and its first sign-off
+       run is the baseline.
+     - sign-off record item (run 34)

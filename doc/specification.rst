@@ -691,6 +691,127 @@ constrained as given under Clock-domain crossings.
 ``test_mode`` and ``scan_en`` are constant within a mode and are set by case
 analysis in each mode's constraints.
 
+Core clock ceiling
+~~~~~~~~~~~~~~~~~~
+
+The two-port memories (the averaging buffers and the result memory) set the
+highest core clock of the block. A read starts at the macro's ``A_CLK``, and
+the data leaves ``A_DOUT`` 6.6 ns later at the slow corner. The macro has no
+output register, and the read register already stands beside the pins, so
+nothing can be taken out of the path. The read takes one core cycle.
+
+.. list-table:: Macro read at the slow corner with equal clocks at the macro and its read register
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - clock-to-output, ``A_CLK`` to ``A_DOUT`` rising, at 0.067 ns clock
+       slew and 14.5 fF (Liberty)
+     - 6.612
+   * - 5% derate on it
+     - 0.330
+   * - wire from the pin to the read register (run 30)
+     - 0.001
+   * - setup of the read register, ``sg13g2_sdfrbpq_1`` at 0.061 ns data
+       slew and 0.044 ns clock slew (Liberty)
+     - 0.328
+   * - setup uncertainty
+     - 0.25
+   * - minimum period
+     - 7.521
+
+The slews and the load are those of run 30's read from lane 1's ping buffer
+into ``read_data[31]``, the longest of the five worst reads and the one behind
+an ``sg13g2_sdfrbpq_1``. A falling output is shorter (6.49 ns from the
+macro and 0.35 ns of setup), so the rising one sets the period.
+
+A macro clock that arrives earlier than its read register's clock shortens
+the period by the same amount. The skew limit bounds this offset, since the
+macro clock pins count among the core tree's sinks. The offset and the
+register spread together must stay within 0.6 ns. With the plan's register
+spread of 0.15 ns an offset of up to 0.45 ns fits. With the spread of run 30
+(0.306 ns), a macro clock may come at most 0.29 ns before the earliest
+register.
+
+.. list-table:: Ceiling by the macro clock's offset against its read register
+   :header-rows: 1
+
+   * - Offset
+     - Minimum period (ns)
+     - Frequency (MHz)
+   * - none
+     - 7.521
+     - 133.0
+   * - 0.2 ns early, the least of the plan
+     - 7.321
+     - 136.6
+   * - 0.4 ns early, the most of the plan
+     - 7.121
+     - 140.4
+   * - 0.6 ns early, the whole skew limit
+     - 6.921
+     - 144.5
+   * - 0.171 ns late, release 2.2 (run 30)
+     - 7.692
+     - 130.0
+
+The offsets in the table are those that sign-off sees, after the 5% derates on
+the clock paths that the macro and its register do not share, and after the
+credit for the path that they share. Paths that part one or two levels above
+the pins lose under 0.03 ns of offset to the derates. Paths that part at the
+trunk root lose about 0.15 ns, so a plan offset of 0.2 to 0.4 ns would give
+only 133.9 to 137.6 MHz there.
+
+In release 2.2 the macro clock pins arrive 0.028 ns before the registers'
+mean on average (run 30, clock report). The worst read is of the second kind:
+the clock of lane 1's ping buffer comes from trunk branch 1 and tap 1_1, and
+that of its read register from branch 2 and tap 2_1. Without derates, the
+macro clock arrives 0.023 ns after the register's. With derates it is
+0.278 ns later, and 0.171 ns later after the credit of 0.107 ns for the trunk
+that they share. Sign-off's path holds a clock-to-output of 6.942 ns, and the
+read meets setup at 128 MHz with +0.121 ns (run 30). ``read_data[18]`` of the
+same macro, behind an ``sg13g2_sdfrbpq_2``, has +0.120 ns, the worst setup
+slack of the block. The ceiling of release 2.2 is therefore 130.0 MHz, 1.6%
+above the core clock. The worst path that is not a macro read, in filter lane
+0's multiplier, has +0.376 ns (134.5 MHz).
+
+In release 2.3 the macro clock pins are placed by their measured arrival
+(Clock trees) and share their read registers' clock path where they can. The
+worst read, of lane 3's pong buffer, meets setup with +0.339 ns at the slow
+corner, so the reads would allow a period of 7.474 ns (133.8 MHz), and the
+block's worst path, +0.336 ns into the bridge's core reset synchronizer,
+7.477 ns (133.7 MHz) (run 34). The skew limit holds the macro clocks to 0.16
+to 0.28 ns before their read registers there, short of the table's 0.4 ns.
+
+These figures come from the kit's slow Liberty views (the two-port macro and
+the standard cells at 1.08 V and 125 C) and from run 30's sign-off at the slow
+corner in functional mode: its setup report, which holds the five worst macro
+reads, and its table of endpoint slacks for the other paths. No layout was
+built for them.
+
+A faster grade needs one of the following:
+
+- A faster macro. The kit's two-port 256x32 macro has a clock-to-output of
+  5.32 ns at the same slew and load, which gives 6.16 ns (162 MHz) with equal
+  clocks. Two of them per 512-word buffer add about 0.04 mm2 per buffer and
+  nine more macros that block Metal1 to Metal4. A macro with an output
+  register would leave only that register's clock-to-output in the path, at
+  one more cycle of read latency.
+- A read in two cycles. The read register cannot move closer to the pins, and
+  a stage after it does not shorten the path into it. A two-cycle read needs
+  the macro's output held for two cycles, so each buffer is read every other
+  cycle and has to be split into two banks that alternate to keep one read per
+  cycle.
+- A later read register clock. Delaying the read registers' clock by a
+  buffer stage acts as an early macro clock, up to the skew limit. Their
+  outputs then launch later into the accumulate logic, which must have the
+  same amount of slack, and the macro clock and its read register have to
+  share the tree down to their last levels, or the derates take the gain.
+
+Each of these paths is also held to the plan's register-to-register budget,
+and the core-clock port budgets give the neighbors a fixed share in ns, so
+the block's share shrinks with the period.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -1003,6 +1124,26 @@ crosses from one clock tree to another, so no lock-up latches are needed.
      - pclk
      - about 90
 
+After the clock tree is built, and before any timing repair, the tree stage
+takes each chain again. A chain keeps its flip-flops, so the chain counts and
+lengths stay as stitched, but it takes them by clock source (the tap of the
+core trunk, or the delay cell ahead of a gate on a feeder, or the clock
+multiplexer of a lane or pclk tree): the sources in order of their mean early
+arrival at the fast corner, latest first, the nearest of those within 0.05 ns
+of the latest next, and inside a source in bands of 0.05 ns of arrival, latest
+first, each in a serpentine walk. A shift link launches at one flip-flop's
+clock and captures at the next, and its hold slack at the fast corner is the
+clock-to-output (0.14 ns) less the scan data hold time (about -0.1 ns), the
+0.05 ns of uncertainty and the derates on the clock paths that the two do not
+share, less how much later the capture clock comes. Inside a source the
+capture clock comes at most a band later, and from one source to the next it
+comes earlier on average. Arrivals are compared only inside a source, because
+the estimates of the trunk's paths to different sources were up to 0.13 ns off
+the extraction at the fast corner (run 33), more than a band. The tail stays a
+flip-flop that may drive ``scan_out``: no synchronizer's first stage, and no
+flip-flop whose output reaches a port through buffers. Links longer than
+100 um start at a buffer beside the flip-flop, as in the stitch.
+
 The longest chain sets the shift: 1,300 cycles at 40 ns is 52 us per load at
 most. No chain ends on a synchronizer's first stage. The memories' outputs are
 not scanned, and their read registers are. The clock gates take ``scan_en`` as
@@ -1014,7 +1155,24 @@ are held at 0 after their output registers, so shifting never fires a pulser or
 offers a word to the DMA neighbor, and ``res_ready`` is forced to 0 inside the
 block. Each ``scan_out`` passes through a gate with ``test_mode``, so it is 0 in
 functional operation as the interface requires. The scan shift simulation
-shifts random data through every chain and compares what comes out.
+shifts random data through every chain of the routed netlist and compares
+what comes out.
+
+No flip-flop reads its scan data pin while ``scan_en`` is low, and the
+functional constraints hold ``scan_en`` at 0, so they cut the hold check into
+the scan data pin of every flip-flop but the spares. The library's hold check
+on that pin has no condition on the scan enable, and without the cut the
+functional mode padded links whose data the flip-flop ignores (4,293 of the
+5,921 hold-repair cells of release 2.2 ended on scan data pins, run 32). The
+scan shift mode keeps the check and meets it. The premise is that every scan
+enable is on the ``scan_en`` tree, through buffers and pairs of inverters
+alone, which the floorplan check's item ``scan_enable`` proves on the routed
+design (``make check_scan``; ``make check_scan_enable_bad`` ties one scan
+enable high on a copy and sees the item fail). The project's equivalence check
+also proves the routed netlist, with ``scan_en`` held at 0, equal to the RTL,
+which has no scan path, so no scan data pin reaches the state in this mode. Spare flip-flops keep the
+check, because a metal-only change may use a spare's scan multiplexer as
+logic, with its scan data pin as a functional input.
 
 Floorplan
 ---------
@@ -1325,16 +1483,36 @@ pins included. With the slot tags (run 16) the registers see 2.47 ns at most
 and 0.29 ns of skew. With the gates of release 2.0, 52 feeders serve the slow
 gates, and the registers see 2.72 ns at most and 0.28 ns of skew (run 24).
 
-Macro clock pins join the tree one level above the leaves that clock the
-registers talking to that macro: each hangs, behind a buffer of its own, on
-the net two levels above those registers' leaf net, so that it comes one
-buffer stage before them. This gives the
-macro read its margin and cuts the hold padding on the macro inputs (finding
-DR-11). The plan's target is 0.2 to 0.4 ns early; run 12 gives 0.07 ns on
-average and run 16 0.08 ns, and the macro reads meet setup all the same. The skew target is a
-register spread of 0.15 ns plus a macro offset of at most 0.30 ns, 0.45 ns in
-all, which leaves 0.15 ns to the limit. The clock report gives the offset of
-every macro clock pin.
+Macro clock pins are taken off core_clk while the trees are built. Once the
+trunk, its feeders and the tap trees are built and balanced, each pin hangs,
+behind an ``sg13g2_buf_8`` of its own beside the chosen net's driver, on the
+ungated core tree net whose arrival brings it 0.3 ns ahead of the earliest
+register that takes the macro's read data (through up to eight levels of
+logic from its outputs), the middle of the plan's 0.2 to 0.4 ns (finding
+DR-11), where the skew limit allows it. A net on those registers' own clock path is preferred, counted as if
+it were 0.1 ns nearer the target, because the clock paths of the macro and
+its registers then part only there and the derates weigh on the rest alone: in
+release 2.2 the worst read's macro and register parted at the trunk root, and
+the derates took 0.15 ns of the read (run 30). Only nets within 600 um of the
+pin and below the fanout limit of 8 are taken, and no pin may come more than
+0.4 ns before the latest core register, which keeps the skew with the macro
+clock pins within the limit of 0.6 ns with 0.2 ns for extraction: on a
+development layout with a floor of 0.5 ns, extraction moved the latest
+register 0.2 ns later and the macro pins 0.08 ns, for 0.602 ns of skew
+(run 33). The pin's
+arrival is measured on estimated wires, and a pin more than 0.06 ns off its
+target tries the next net, predicted with its mean error so far, for up to
+nine rounds; the tenth takes the net that came nearest, and a pin that is then
+more than 0.1 ns off, or before the floor, stops the stage. Where the target
+falls between the arrivals of the tree's nets, a delay cell
+(``sg13g2_dlygate4sd1_1`` or ``sd2_1``) may stand ahead of the buffer. Both clock pins of a two-port macro take the target of the read
+port's registers. In release 2.2 the pins hung two levels above the leaf of a
+read register and came 0.028 ns early on average, some of them late.
+
+The feeders that bring the trunk to the slow gates use ``sg13g2_buf_8`` in
+place of the trunk's ``sg13g2_buf_16``, since each drives a cluster of at most
+8 gates and their 200 or so buffers switch in every cycle (4.6 mW with
+``sg13g2_buf_16``, run 22).
 
 Lane and pclk trees
 ~~~~~~~~~~~~~~~~~~~
@@ -1404,12 +1582,42 @@ Macro read
    * - slack with equal clocks
      - 0.26
 
-The uncommon clock path between a macro and its read register is one or two
-levels, so its derate is below 0.03 ns. A macro clock 0.26 ns later than its
-register fails the read, which is why the macro clocks arrive 0.2 to 0.4 ns
-early, giving 0.46 to 0.66 ns of slack. The same offset helps the macro input
-hold (0.3 to 1.0 ns at the slow corner): with a clock-to-output of about
-0.33 ns the worst pins need at most 0.4 ns of padding instead of 0.7 ns.
+A macro clock 0.26 ns later than its register fails the read, which is why
+the plan had the macro clocks arrive 0.2 to 0.4 ns early, for 0.46 to 0.66 ns
+of slack where the macro and its register share their clock path down to the
+net that the macro hangs from, as the tree stage prefers. The plan took a
+register spread of 0.15 ns. The built tree spreads its registers by 0.3 to
+0.35 ns at the slow corner, so the skew limit of 0.6 ns, SRAM clock pins
+included, leaves a macro clock at most about 0.25 ns before the earliest
+register once extraction is allowed for, and the tree stage holds every pin
+to 0.4 ns before the latest register. In release 2.3 every target lies on
+that floor, and the pins come 0.16 to 0.28 ns before their earliest read
+registers on estimated wires (run 34). The reads meet setup with +0.339 ns
+at the least, above the +0.3 ns that the read needs to leave room for the
+macro's figures, since most pins now share their registers' clock path. Where they part higher up,
+the derates on the parted paths take up to 0.15 ns of it. The same offset
+helps the macro input hold (0.3 to 1.0 ns at the slow corner): with a
+clock-to-output of about 0.33 ns the worst pins need at most 0.4 ns of padding
+instead of 0.7 ns. The offset is already part of the slack that the hold
+repair sees, so the flow no longer adds hold uncertainty on the macro clock
+pins (0.1 ns more in release 2.2); the repair's margins below cover the
+routing, and sign-off's hold into the macro inputs is the check.
+
+Hold repair
+~~~~~~~~~~~
+
+The flow repairs hold at the fast corner to a margin above the target of 0:
+after the clock tree, on wires estimated from the placement, and after global
+routing, on the global routes. On the routed 2.2 layout the placement
+estimates of hold slack at the fast corner were higher than extraction by
+0.05 ns or less for 99% of the ends within 0.4 ns of failing, and by up to
+0.11 ns for 99.9% (run 33); after global routing the worst end lost 0.10 ns
+to extraction (run 30). Both stages therefore repair to 0.05 ns, which covers
+the 99th percentile, and the ECO stage, on the extracted wires, mends every
+end under 0.03 ns in both modes. Release 2.2 repaired to 0.1 ns in both
+stages. The hold-repair cells are counted and classified on every routed
+design by ``make hold_cells`` (by the pin that ends each chain, by unit and by
+the mode whose hold fails without it).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -329,6 +329,36 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 3.87
      - 94,626
+   * - 32
+     - run 30's layout (commit 8e35cc7)
+     - hold-repair cells classified (make hold_cells): 5,921, 4,293 on scan data pins
+     - +0.09
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 3.87
+     - 94,626
+   * - 33
+     - development layouts a to g of the 2.3 flow (e and later with the two new clock gates)
+     - GDS; hold cells from 2,131 (a) to 1,035 (e); setup +0.385 ns (a) and +0.336 ns (g) in sign-off's timing items
+     - +0.21
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 3.87
+     - 93,922
+   * - 34
+     - release 2.3 (commit a35ee19), hold cells, early macro clocks, two clock gates
+     - make signoff from a clean clone: layout, own checks and the whole sign-off passed, 85.3 mW
+     - +0.21
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 3.87
+     - 93,922
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
@@ -340,8 +370,9 @@ Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 19_make_signoff_1_1.rst, 20_release_1_1.rst, 21_power_analysis_1_1.rst,
 22_power_trials.rst, 23_grid_feed_points.rst, 24_make_signoff_2_0.rst, 25_release_2_0.rst,
 26_make_signoff_2_1.rst, 27_metal_eco_drill.rst, 28_release_2_1.rst,
-29_metal_eco_set_boundary.rst, 30_make_signoff_2_2.rst and
-31_release_2_2.rst.
+29_metal_eco_set_boundary.rst, 30_make_signoff_2_2.rst,
+31_release_2_2.rst, 32_hold_cells_2_2.rst, 33_hold_and_macro_clocks_2_3.rst,
+34_make_signoff_2_3.rst and 35_release_2_3.rst.
 
 The WNS, TNS and hold of runs 03 to 28 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted
@@ -350,7 +381,7 @@ RC script), and its figures were optimistic: run 10's setup slack was -0.20 ns
 at sign-off against the flow's +0.17 ns. From run 12 on the flow keeps the
 technology LEF's cut resistances, as sign-off does. Sign-off's figures are in
 the records; run 16's (``abraxas_acq``), run 19's (``abraxas_acq-1.1``) and
-run 24's (``abraxas_acq-2.0``), run 26's (``abraxas_acq-2.1``) and run 30's
-(``abraxas_acq-2.2``) are kept in signoff.csv, written by the sign-off command's ``--record``. The
+run 24's (``abraxas_acq-2.0``), run 26's (``abraxas_acq-2.1``), run 30's
+(``abraxas_acq-2.2``) and run 34's (``abraxas_acq-2.3``) are kept in signoff.csv, written by the sign-off command's ``--record``. The
 cells of runs 18 to 20 are the synthesized count of the patched sources; the
 layout keeps the released netlist with 68 cones replaced.

@@ -79,3 +79,19 @@ abraxas_acq-2.2,setup_slack_ns,0.120195
 abraxas_acq-2.2,synth_cells,94626
 abraxas_acq-2.2,timed_endpoints,83605
 abraxas_acq-2.2,wire_length_um,7.41654e+06
+abraxas_acq-2.3,bench_frame_cycles,512
+abraxas_acq-2.3,bench_frame_period_cycles,831
+abraxas_acq-2.3,cell_area_um2,2.30072e+06
+abraxas_acq-2.3,core_area_um2,6.35968e+06
+abraxas_acq-2.3,die_area_um2,6.62887e+06
+abraxas_acq-2.3,die_aspect,1.50074
+abraxas_acq-2.3,excepted_endpoints,20519
+abraxas_acq-2.3,exceptions,22
+abraxas_acq-2.3,hold_slack_ns,0.035286
+abraxas_acq-2.3,max_delays_ns,5
+abraxas_acq-2.3,period_ns,7.8125
+abraxas_acq-2.3,power_mw,85.2847
+abraxas_acq-2.3,setup_slack_ns,0.33576
+abraxas_acq-2.3,synth_cells,93922
+abraxas_acq-2.3,timed_endpoints,83609
+abraxas_acq-2.3,wire_length_um,7.60595e+06
