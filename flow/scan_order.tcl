@@ -147,7 +147,15 @@ proc clock_source {inst} {
 # the trunk's paths to different sources were up to 0.13 ns off the extraction at the fast corner
 # (development layout of release 2.3), more than a band. The early arrival serves, since the derates
 # scale it alike.
+set chain_domain [dict create]
+dict for {domain chain_range} $scan_domain_chains {
+  lassign $chain_range first last
+  for {set chain $first} {$chain <= ($last eq "" ? $first : $last)} {incr chain} {
+    dict set chain_domain $chain $domain
+  }
+}
 set reordered 0
+set chain_report {}
 set removed 0
 set longest_rise 0
 for {set chain 0} {[$block findInst scan_in_delay_$chain] ne "NULL"} {incr chain} {
@@ -270,12 +278,22 @@ for {set chain 0} {[$block findInst scan_in_delay_$chain] ne "NULL"} {incr chain
     }
   }
   incr reordered
+  lappend chain_report $chain [dict get $chain_domain $chain] [llength $order] \
+    [[lindex $order 0] getName] [$tail getName]
   puts [format "scan order: chain %2d, %5d flops from %d clock sources in %d bands, latest capture after launch %.3f ns before, %.3f after" \
     $chain [llength $order] [dict size $sources] $band_count $before $after]
 }
 if {$reordered == 0} {
   error "scan order: no chain found"
 }
+
+# chain report, as the stitch wrote it, with the new first and last flops
+set report [open $results_dir/scan_chains.txt w]
+puts $report [format "%-5s %-9s %6s  %s  %s" chain domain length first last]
+foreach {chain domain length first last} $chain_report {
+  puts $report [format "%-5d %-9s %6d  %s  %s" $chain $domain $length $first $last]
+}
+close $report
 puts [format "scan order: %d chains, latest capture after launch %.3f ns, band width %.3f ns, %d link buffers removed, %d added" \
   $reordered $longest_rise $scan_band_width $removed [expr {$buffers - $first_new_buffer}]]
 
