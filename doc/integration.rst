@@ -2,8 +2,9 @@ Abraxas-ACQ integration notes
 =============================
 
 Abraxas-ACQ is delivered as one flat hard block, ``abraxas_acq``, in IHP
-SG13G2. These notes describe release 2.2, the function of release 2.1 with
-averaging sets that begin at set boundaries, on a new layout (runs 29 to 31).
+SG13G2. These notes describe release 2.3, the function of release 2.2 on a new
+layout with fewer hold-repair cells, early SRAM clocks and two more clock
+gates (runs 32 to 35).
 Release history lists the earlier releases and how each is rebuilt. Where a
 figure differs between the releases, the older one is given in the section on
 the change. The die is 3,154.08 x 2,101.68 um, a rectangle 1.5
@@ -25,6 +26,12 @@ Release history
      - Content
      - Commit
      - Runs
+   * - 2.3
+     - the function of 2.2 with two more clock gates, on a new layout with
+       1,088 hold-repair cells (2.2: 5,921) and the SRAM clocks ahead of
+       their read registers
+     - ``a35ee19``
+     - 32 to 35
    * - 2.2
      - the function of 2.1 with averaging sets that begin at set boundaries
        and ``ID`` version 3, on a new layout with spare cells
@@ -51,9 +58,18 @@ Release history
 
 A release is rebuilt in a clean clone of its commit with an empty build
 folder by ``make THREADS=8 signoff``, which runs sign-off with that commit's
-own configuration (``signoff/abraxas_acq_2_2.toml`` for 2.2). Runs repeat
+own configuration (``signoff/abraxas_acq_2_3.toml`` for 2.3). Runs repeat
 exactly at a fixed thread count, and the release figures are from
 ``THREADS=8``.
+
+For release 2.3, in a clean clone of ``a35ee19`` with an empty build folder
+under ``/var/cache`` and an empty home, ``make THREADS=8 signoff`` rebuilt the
+layout, ran every own check and ``signoff run --record`` with
+``signoff/abraxas_acq_2_3.toml``, and ended with SIGNOFF PASS (29 passed; not
+applicable: frozen, rebuilt, levels, faults, record) in 39 minutes (run 34).
+The commits after ``a35ee19`` change documents, records and pictures only.
+Release 2.2 is rebuilt in a clean clone of ``8e35cc7`` or ``1e09c55`` with
+``signoff/abraxas_acq_2_2.toml`` of that commit.
 
 For release 2.2, in a clean clone of ``8e35cc7`` with an empty build folder
 under ``/var/cache``, ``make THREADS=8 signoff`` rebuilt the layout, ran every
@@ -96,6 +112,95 @@ with its 1.1 parts at ``tb/`` and the clone's ``tb/`` is older. Run 21 ended
 with SIGNOFF FAIL on that item alone, every other check passing with run 19's
 figures, and ``signoff lock`` in a clone of ``3acadd8`` fails on the same
 file.
+
+Changes from release 2.2 to 2.3
+-------------------------------
+
+Release 2.3 keeps the function of 2.2, its ports, pins, clocks, port budgets,
+the outline, the locked limits and the ``ID`` register (version 3). The
+bench and the model are those of 2.2 and are held by the lock. It is a new
+layout from a changed flow, with two more clock gates in the RTL, so the chip
+reads every view again and needs a full mask set.
+
+- Two clock gates save power without a change at the ports: ``u_sum_gate``
+  holds the sequencer's end-time sums between firings, and ``u_merge_gate``
+  the record's merge buffer between groups, for which the record unit now
+  takes ``scan_en`` (specification, Clock gates; design review CG-5 and
+  CG-6).
+- The functional constraints cut hold into the scan data pins of every
+  flip-flop but the spares, since no flip-flop reads that pin while
+  ``scan_en`` is low. An integrator who times the block flat with its own
+  constraints should do the same, or time the block's scan links in the
+  functional mode too, which they meet at the fast corner but with padding
+  that the block no longer carries. The scan shift mode times them.
+- The scan chains are ordered after the clock tree, by clock source and
+  arrival, so that a shift link captures no later than the flip-flop before
+  it launches, to within 0.05 ns. The chain counts and lengths are
+  unchanged, and the chain report names the new first and last flip-flops.
+- Each SRAM clock pin arrives 0.2 to 0.4 ns ahead of the registers that read
+  it. The core tree's skew with the SRAM clock pins rose from 0.31 to
+  0.52 ns at the slow corner (limit 0.6), while the registers' own spread is
+  0.35 ns; the insertion delay is 2.75 ns at most (2.2: 2.79).
+- The flow repairs hold to 0.05 ns after the tree and after global routing
+  (0.1 ns in 2.2), without extra hold uncertainty on the SRAM clock pins.
+- The feeders from the core trunk to the slow clock gates use
+  ``sg13g2_buf_8``.
+
+The timing models moved with the new trees; the SRAM clocks' new place shows
+in the core clock's minimum period. The figures are the largest of each arc's
+table over the ports of the group, read from the slow-corner models of the
+2.2 and 2.3 layouts (``make views``, runs 31 and 35) by the same script, so
+the 2.2 column can differ from the table under the change from 2.1 by a few
+picoseconds:
+
+.. list-table:: Timing model figures, slow corner (ns)
+   :header-rows: 1
+
+   * - Ports and arc
+     - 2.2
+     - 2.3
+   * - ``core_clk`` clock tree path, latest
+     - 3.057
+     - 3.015
+   * - ``core_clk`` minimum period
+     - 7.727
+     - 7.598
+   * - ``tx_fire``, ``tx_delay``, clock to output
+     - 5.173, 5.152
+     - 4.989, 4.947
+   * - ``tx_mux_sel``, ``tx_mux_en``, clock to output
+     - 5.921, 6.097
+     - 5.810, 5.574
+   * - ``res_data``, ``res_valid``, ``res_last``, clock to output
+     - 5.132, 5.173, 5.026
+     - 4.705, 5.114, 4.646
+   * - ``tx_trigger`` setup, hold
+     - -0.650, 2.212
+     - -0.627, 2.068
+   * - ``res_ready`` setup, hold
+     - 0.458, 2.118
+     - 0.710, 2.185
+   * - ``lane_data0`` .. ``lane_data3`` setup, hold
+     - 2.367, 1.399
+     - 2.011, 1.403
+   * - ``prdata`` clock to output
+     - 3.329
+     - 3.306
+
+Every layer below TopVia1 differs from the 2.2 GDS (``make mask_list``,
+run 35): Activ, GatPoly, Cont, pSD and NWell, Metal1 to Metal5 and Via1 to
+Via4. TopVia1, TopMetal1 and the outline are the same.
+
+The workload draws 85.3 mW at the typical corner (2.2: 93.7), of which the
+sum gate saves 2.8 mW, the merge-buffer gate 1.1 mW and the smaller feeders
+1.9 mW (run 34, Power by change). Setup slack at the slow corner is +0.336 ns
+(2.2: +0.120), and every SRAM read meets setup with +0.339 ns or more; hold
+slack is +0.035 ns at the fast corner. The block holds 1,088 hold-repair cells
+where 2.2 held 5,921, and 782 scan link buffers where it held 207 (run 34,
+Hold-repair cells). The scan chains hold the same 19,684 flip-flops in chains
+of 1,084 and 1,085 (core), 832 (lanes) and 91 (pclk). The 2.3 layout holds
+2,033 spare cells in 107 groups, none used, and every register lies within
+287 um (x plus y) of a spare flip-flop.
 
 Changes from release 2.1 to 2.2
 -------------------------------
@@ -709,13 +814,20 @@ the block holds ``tx_fire``, ``tx_mux_en``, ``res_valid`` and ``irq`` at 0 and
 ignores ``res_ready``, so shifting never fires a pulser or offers a word to the
 DMA neighbor. ``scan_out`` is 0 in functional operation.
 
-There are 20 chains of 19,675 flip-flops in all: ``scan_in[0]`` to
+There are 20 chains of 19,684 flip-flops in all: ``scan_in[0]`` to
 ``scan_in[14]`` and the matching outputs hold the core domain in chains of
-1,083 or 1,084, chains 15 to 18 hold lanes 0 to 3 with 832 each, and chain 19
+1,084 or 1,085, chains 15 to 18 hold lanes 0 to 3 with 832 each, and chain 19
 the pclk domain with 91. At the 25 MHz shift rate one load of the longest chain
-takes 1,084 cycles, 43.4 us. The scan stitching report of the delivered layout
-lists every chain with its order, and ``make scan_sim`` shifts every chain of
-the routed netlist.
+takes 1,085 cycles, 43.4 us. The chains are ordered after the clock tree. The
+chain report of the layout (``scan_chains.txt``) gives each chain's domain,
+length and first and last flip-flop in that order, the routed netlist gives
+the links, and ``make scan_sim`` shifts every chain of the routed netlist.
+
+The block's functional constraints cut hold into the scan data pin of every
+flip-flop but the spares, since ``scan_en`` is 0 in operation. A chip that
+times the block flat in the functional mode needs the same cut, or it will
+see the scan links fail hold by up to about 0.1 ns at the fast corner; the
+scan shift mode times them and meets them.
 
 Power
 -----
@@ -963,15 +1075,35 @@ firings.
 Open items
 ----------
 
-These items of release 2.2 are open:
+These items of release 2.3 are open:
 
-- Release 2.2 is not a metal-only change. The spare cells near the deskew
-  could not carry it (run 29), so the chip needs a full mask set.
-- ``make check_models`` misses on 1 of its 40 comparisons on the 2.2 layout
-  (2.1: 2), ``lane_data0`` setup at the fast corner with the input driven by
-  ``sg13g2_buf_4``, by 1.2 ps on a figure whose 2% allows 0.6 ps. The model
-  holds a port's net as one capacitor and its wire's delay as for a step, and
-  no option of the model writer changes either (runs 17, 25, 28 and 31).
+- Release 2.3, like 2.2, is a new layout, so the chip needs a full mask set.
+- The SRAM clocks come 0.16 to 0.28 ns before their read registers, on the
+  tree stage's estimates, short of the plan's 0.2 to 0.4 ns for some: the
+  skew limit of 0.6 ns, with the registers' own spread of 0.35 ns, holds them
+  there (specification, Macro read). The reads meet setup with +0.339 ns.
+- 506 hold-repair cells stay on the SRAM inputs, 301 of them needed in both
+  modes: the two-port macro's input hold time (about 0.3 ns at the fast
+  corner) exceeds what a flip-flop's clock-to-output and the early macro clock
+  give (run 34). 510 cells on data pins are what the margins of 0.05 ns put
+  in where zero slack would not need them.
+- The chain order by clock source lengthens the chains: 782 scan link
+  buffers against 207 in 2.2.
+- Sign-off leaves the cut of hold into the scan data pins (and the three cuts
+  of the shift mode) for the project to prove. The specification (Test mode
+  and scan) gives the proof: the floorplan check's ``scan_enable`` item on the
+  routed design and the equivalence check with ``scan_en`` at 0. The
+  metal-only stage does not run that check on its patched layout; spare
+  flip-flops keep their hold check for that reason.
+- ``CORE_TRUNK=0`` no longer builds: the macro clock placement uses the
+  trunk's site finder.
+- ``make check_models`` misses on 3 of its 40 comparisons on the 2.3 layout
+  (2.2: 1, 2.1: 2), all at the fast corner with the inputs driven by
+  ``sg13g2_buf_4``: ``lane_data0`` and ``lane_data3`` setup by 1.3 ps, 0.5
+  and 0.1 ps beyond what 2% allows, and ``res_ready`` setup by 0.4 ps on a
+  figure of -0.018 ns. The model holds a port's net as one capacitor and its
+  wire's delay as for a step, and no option of the model writer changes
+  either (runs 17, 25, 28, 31 and 35).
 - Four mutants survive (specification, Mutants that no run catches): bit 14 of
   the not-ready count, the skipped-frame saturation, and two registers without
   reset whose difference no port can show (``break_event_q`` and the filter
@@ -984,11 +1116,8 @@ These items of release 2.2 are open:
   sets ``seq_run`` is on its way. The outcome of review finding SB-6 (a set
   ending past a slot's last repeat) is not reached. One part catches its
   mutant only while the frame start stays within a cycle of where it is now.
-- The bench takes 51 s in Verilator, over the 40 s after which sign-off notes
-  that gate-level simulation and mutants run slower.
-- The macro clocks arrive 0.028 ns before their registers on average (run
-  30), short of the plan's 0.2 to 0.4 ns. The macro reads meet setup all the
-  same.
+- The bench takes 68 s in Verilator (2.2: 51 s), over the 40 s after which
+  sign-off notes that gate-level simulation and mutants run slower.
 - The density rules were not run and no metal fill is drawn, because the chip
   fills over the block (Fill, density and models). The chip's own drop along
   its straps is an estimate, and the IR drop was measured at the typical and
@@ -1003,8 +1132,5 @@ These items of release 2.2 are open:
 - The densest filter-lane tile keeps one spare group, since its cells grew
   after global placement, where the groups are counted (specification, Spare
   cells, Placement; design review SP-7).
-- Not tried for power: a gate for the sequencer's end-time sums (about
-  2.6 mW) and for the record's merge buffer (about 1 mW), and smaller feeder
-  repeaters (about 2 mW) (run 22).
 - The locked limits plan 220,000 cells where the requirements plan 110,000,
   and ``signoff/pending`` lists it.

@@ -1142,7 +1142,11 @@ the estimates of the trunk's paths to different sources were up to 0.13 ns off
 the extraction at the fast corner (run 33), more than a band. The tail stays a
 flip-flop that may drive ``scan_out``: no synchronizer's first stage, and no
 flip-flop whose output reaches a port through buffers. Links longer than
-100 um start at a buffer beside the flip-flop, as in the stitch.
+100 um start at a buffer beside the flip-flop, as in the stitch, and these
+buffers keep their size: in the functional mode the scan_out path is
+constant and the links carry no hold check, so repair there had sized one
+down until it could not drive its link in scan shift (run 33). The order by
+source lengthens the chains, to 782 link buffers against 207 (run 34).
 
 The longest chain sets the shift: 1,300 cycles at 40 ns is 52 us per load at
 most. No chain ends on a synchronizer's first stage. The memories' outputs are
@@ -1387,6 +1391,11 @@ on any of the following:
 - a routing layer above Metal5;
 - a planned clock buffer site on a macro or in a keep-out;
 - a scan chain that crosses trees or ends on a synchronizer's first stage.
+
+``make check_scan`` holds the routed design to the scan items alone (every
+flip-flop a scan flip-flop, every scan enable on the ``scan_en`` tree, every
+chain whole from ``scan_in`` to ``scan_out`` within its tree and length), since
+the chains are ordered and padded after the placed design is checked.
 
 Clock trees
 -----------
