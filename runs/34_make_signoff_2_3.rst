@@ -63,7 +63,7 @@ design, seen failing on a tied enable, and the equivalence check with
        3.52)
    * - static IR drop, VDD and VSS
      - 0.073%, 0.064%
-     - 0.06%, 0.07% (0.72 and 0.82 mV)
+     - 0.060%, 0.068% (0.72 and 0.82 mV)
    * - excepted endpoints
      - 855
      - 20,519

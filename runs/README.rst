@@ -359,6 +359,16 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 3.87
      - 93,922
+   * - 35
+     - run 34's layout (commit a35ee19)
+     - release bars of release 2.3, power and IR at the fast corner, CI from a clean clone, hand-off views, mask list, extra DRC rules
+     - +0.21
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 3.87
+     - 93,922
 
 Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 03_first_route.rst, 04_own_checks.rst (each own check seen to fail),
