@@ -129,16 +129,18 @@ reads every view again and needs a full mask set.
   CG-6).
 - The functional constraints cut hold into the scan data pins of every
   flip-flop but the spares, since no flip-flop reads that pin while
-  ``scan_en`` is low. An integrator who times the block flat with its own
-  constraints should do the same, or time the block's scan links in the
-  functional mode too, which they meet at the fast corner but with padding
-  that the block no longer carries. The scan shift mode times them.
+  ``scan_en`` is low. A chip that times the block flat in the functional
+  mode needs the same cut, because the block's scan links are no longer
+  padded for functional hold (Test mode and scan). The scan shift mode times
+  them.
 - The scan chains are ordered after the clock tree, by clock source and
   arrival, so that a shift link captures no later than the flip-flop before
   it launches, to within 0.05 ns. The chain counts and lengths are
   unchanged, and the chain report names the new first and last flip-flops.
-- Each SRAM clock pin arrives 0.2 to 0.4 ns ahead of the registers that read
-  it. The core tree's skew with the SRAM clock pins rose from 0.31 to
+- Each SRAM clock pin arrives 0.16 to 0.28 ns ahead of the registers that
+  read it, on the tree stage's estimates: the plan's 0.3 ns where the skew
+  limit allows it, and 0.4 ns before the latest core register where it does
+  not, which held every pin of this layout. The core tree's skew with the SRAM clock pins rose from 0.31 to
   0.52 ns at the slow corner (limit 0.6), while the registers' own spread is
   0.35 ns; the insertion delay is 2.75 ns at most (2.2: 2.79).
 - The flow repairs hold to 0.05 ns after the tree and after global routing
