@@ -1079,6 +1079,10 @@ Open items
 
 These items of release 2.3 are open:
 
+- The kit's extra DRC rules have not run to their end on the 2.3 GDS: a
+  first start was stopped by the kernel for memory beside the sign-off runs,
+  and a second had not ended after three hours (run 35). Sign-off's DRC with
+  the main rules passed (run 34), and on 2.2 the extra rules found nothing.
 - Release 2.3, like 2.2, is a new layout, so the chip needs a full mask set.
 - The SRAM clocks come 0.16 to 0.28 ns before their read registers, on the
   tree stage's estimates, short of the plan's 0.2 to 0.4 ns for some: the

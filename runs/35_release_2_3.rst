@@ -73,8 +73,11 @@ Extra DRC rules
 ``signoff run signoff/abraxas_acq_2_3.extra_drc.toml --only drc`` on layout
 g's GDS: a first start beside run 34 and the release was stopped by the kernel
 for memory after 2,786 s (it had been set to be the one to go first), with
-the main rules passed. A second start is running at the time of this record;
-until it ends, the kit's extra rules are not checked on the 2.3 GDS.
+the main rules passed. A second start, at 04:43 beside the end of the
+release, CI and the mask list, had run its main rules and was still in the
+extra rules (one core, 159 minutes of processor time) three hours later, when
+this record was written. The kit's extra rules are therefore not checked on
+the 2.3 GDS; on 2.2 they took 7,938 s alone (run 31).
 
 Mask list
 ---------

@@ -64,6 +64,7 @@ have not yet run to their end on the 2.3 GDS (run 35).
 
 Open, each given in full in the integration notes (Open items):
 
+- The kit's extra DRC rules have not run to their end on the 2.3 GDS (run 35).
 - 2.3 is a new layout and needs a full mask set.
 - The SRAM clocks come 0.16 to 0.28 ns before their read registers, held
   there by the skew limit, where the plan asked 0.2 to 0.4 ns.
