@@ -17,9 +17,10 @@ check and ``signoff run signoff/abraxas_acq_2_3.toml --record``, and ended::
     real    38m43.123s
 
 The routed DEF (``4e4f363b1e35...``) equals that of the development layout g of
-run 33, built from the same flow files beforehand, on which the kit's extra DRC
-rules run (run 35). The record item compares nothing on a configuration's first
-run; its 16 figures are the baseline of 2.3 (design review RV-8).
+run 33, built from the same flow files beforehand. The kit's extra DRC rules
+passed on this run's GDS (run 35). The record item compares nothing on a
+configuration's first run; its 16 figures are the baseline of 2.3 (design
+review RV-8).
 
 Sign-off
 --------

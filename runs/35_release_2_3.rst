@@ -70,14 +70,23 @@ main's sources, as it must.
 Extra DRC rules
 ---------------
 
-``signoff run signoff/abraxas_acq_2_3.extra_drc.toml --only drc`` on layout
-g's GDS: a first start beside run 34 and the release was stopped by the kernel
-for memory after 2,786 s (it had been set to be the one to go first), with
-the main rules passed. A second start, at 04:43 beside the end of the
-release, CI and the mask list, had run its main rules and was still in the
-extra rules (one core, 159 minutes of processor time) three hours later, when
-this record was written. The kit's extra rules are therefore not checked on
-the 2.3 GDS; on 2.2 they took 7,938 s alone (run 31).
+``signoff run signoff/abraxas_acq_2_3.extra_drc.toml --only drc -j 8`` on run
+34's GDS (``1dfdca12edc7...``, the file that run 34 signed off, in its clean
+clone), run alone on the machine, passed with no marker::
+
+    PASS  drc          3 of 3 items passed, 9964 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    real    166m10.136s
+
+The deck item ran 862 rules. Sign-off split the extra rules into six parts
+beside the main, well and back-end tables; the longest part took 9,441 s on
+one core, and the machine used about 21 GB at most. Two earlier starts did not
+end: the first, beside run 34 and the release, was stopped by the kernel for
+memory after 2,786 s (it had been set to be the one to go first); the second,
+at 04:43 beside the end of the release, CI and the mask list, was still in the
+extra rules three hours later and ended with that session. On 2.2 the same
+rules took 7,938 s alone (run 31).
 
 Mask list
 ---------

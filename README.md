@@ -59,12 +59,11 @@ with every read at +0.339 ns or more (design review DR-11); two clock gates
 and smaller trunk feeders, which cut the workload power from 93.7 to 85.3 mW;
 the new timing plan reviewed before the layout (RV-1 to RV-8); sign-off, every
 own check and the release bars on the new layout; the IR drop at the corner
-of highest power; the hand-off views read alone. The kit's extra DRC rules
-have not yet run to their end on the 2.3 GDS (run 35).
+of highest power; the hand-off views read alone; the kit's extra DRC rules,
+which found no marker on the 2.3 GDS (run 35).
 
 Open, each given in full in the integration notes (Open items):
 
-- The kit's extra DRC rules have not run to their end on the 2.3 GDS (run 35).
 - 2.3 is a new layout and needs a full mask set.
 - The SRAM clocks come 0.16 to 0.28 ns before their read registers, held
   there by the skew limit, where the plan asked 0.2 to 0.4 ns.
