@@ -73,10 +73,10 @@ $(FLOW_DIR)/spares.odb: $(FLOW_DIR)/place.odb FORCE
 	$(call step,spares,flow/spares.tcl flow/settings.tcl $(FLOW_DIR)/place.odb.sum,$(call run_stage,spares))
 
 $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/spares.odb FORCE
-	$(call step,detail_place,flow/detail_place.tcl flow/rc.tcl flow/scan_stitch.tcl flow/scan_link.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/spares.odb.sum,$(call run_stage,detail_place))
+	$(call step,detail_place,flow/detail_place.tcl flow/rc.tcl flow/scan_stitch.tcl flow/scan_walk.tcl flow/scan_link.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/spares.odb.sum,$(call run_stage,detail_place))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/detail_place.odb FORCE
-	$(call step,cts,flow/cts.tcl flow/rc.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/scan_link.tcl flow/macros.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_place.odb.sum,$(call run_stage,cts),CORE_TRUNK=$(CORE_TRUNK))
+	$(call step,cts,flow/cts.tcl flow/rc.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/scan_walk.tcl flow/scan_link.tcl flow/macros.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/detail_place.odb.sum,$(call run_stage,cts),CORE_TRUNK=$(CORE_TRUNK))
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb FORCE
 	$(call step,global_route,flow/global_route.tcl flow/rc.tcl flow/ports.tcl flow/settings.tcl $(SDC) $(FLOW_DIR)/cts.odb.sum,$(call run_stage,global_route))

@@ -334,28 +334,6 @@ while {$pending ne {}} {
 puts "clock trunk: [llength $trunk_buffers] buffers, [llength $tap_nets] taps,\
   trees on [llength $trunk_clock_nets] nets"
 
-# registers clocked from a net, through buffers, gates and their trees, short of the clock
-# multiplexers, whose registers belong to the lane clocks in the functional mode
-proc tap_register_pins {net} {
-  set pins {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    set inst [$load getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match *clock_mux* [$inst getName]]} continue
-    if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
-      lappend pins [$inst getName]/[[$load getMTerm] getName]
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pins {*}[tap_register_pins [$output getNet]]
-      }
-    }
-  }
-  return $pins
-}
-
 # earliest, mean and latest late arrival over pins
 proc arrival_range {pins} {
   set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]

@@ -2,17 +2,8 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/macros.tcl
 set_thread_count $::env(THREADS)
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $slow_lib_files {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_lib_files {
-  read_liberty -corner fast $lib
-}
+read_cell_abstracts
+read_corner_libraries {slow fast}
 read_db $results_dir/detail_place.odb
 set_opt_config {*}$optimization_settings
 read_sdc $::env(SDC)
@@ -62,6 +53,28 @@ proc iterm_location {iterm} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   list $x $y
+}
+
+# registers clocked from a net, through buffers, gates and their trees, short of the clock
+# multiplexers, whose registers belong to the lane clocks in the functional mode
+proc tap_register_pins {net} {
+  set pins {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *clock_mux* [$inst getName]]} continue
+    if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+      lappend pins [$inst getName]/[[$load getMTerm] getName]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pins {*}[tap_register_pins [$output getNet]]
+      }
+    }
+  }
+  return $pins
 }
 
 # trees
@@ -130,27 +143,8 @@ while {$pending ne {}} {
   }
 }
 # every core register, behind gates too, for the latest arrival
-proc clock_sinks {net} {
-  set pins {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    set inst [$load getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match *clock_mux* [$inst getName]]} continue
-    if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
-      lappend pins [$inst getName]/[[$load getMTerm] getName]
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pins {*}[clock_sinks [$output getNet]]
-      }
-    }
-  }
-  return $pins
-}
 set latest_register 0
-foreach pin [clock_sinks [[$block findBTerm core_clk] getNet]] {
+foreach pin [tap_register_pins [[$block findBTerm core_clk] getNet]] {
   if {[string match ${spare_prefix}* $pin]} continue
   set latest_register [expr {max($latest_register, [arrival $pin])}]
 }

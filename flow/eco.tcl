@@ -1,10 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $::env(THREADS)
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
+read_cell_abstracts
 # An older database keeps the platform's cut resistances in its technology, which rc.tcl would keep
 # too, so the technology LEF's are taken before the database is read.
 set lef_cut_resistance [dict create]
@@ -13,13 +10,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
     dict set lef_cut_resistance [$layer getName] [$layer getResistance]
   }
 }
-define_corners slow fast
-foreach lib $slow_lib_files {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_lib_files {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries {slow fast}
 # a routed database of another stage, such as a functional patch, may be given instead
 set input_db $results_dir/detail_route.odb
 if {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne ""} {

@@ -1,23 +1,14 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $::env(THREADS)
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
+read_cell_abstracts
 set lef_cut_resistance [dict create]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "CUT"} {
     dict set lef_cut_resistance [$layer getName] [$layer getResistance]
   }
 }
-define_corners slow fast
-foreach lib $slow_lib_files {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_lib_files {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries {slow fast}
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 set sdc_file $::env(SDC)

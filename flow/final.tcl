@@ -1,17 +1,8 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $::env(THREADS)
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $slow_lib_files {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_lib_files {
-  read_liberty -corner fast $lib
-}
+read_cell_abstracts
+read_corner_libraries {slow fast}
 read_db $results_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

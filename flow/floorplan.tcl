@@ -2,13 +2,8 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/macros.tcl
 set_thread_count $::env(THREADS)
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-foreach lib $slow_lib_files {
-  read_liberty $lib
-}
+read_cell_abstracts
+read_slow_libraries
 read_verilog $::env(NETLIST)
 link_design $design
 

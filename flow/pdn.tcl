@@ -2,10 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/macros.tcl
 set_thread_count $::env(THREADS)
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
+read_cell_abstracts
 read_db $results_dir/floorplan.odb
 
 # supply connections

@@ -85,29 +85,7 @@ proc tail_allowed {inst} {
   return 1
 }
 
-# serpentine walk over flops given as {inst x y}, as in the stitch
-proc serpentine {flops} {
-  global row_pitch
-  if {[llength $flops] < 2} {
-    return [lmap flop $flops {lindex $flop 0}]
-  }
-  set xs [lmap flop $flops {lindex $flop 1}]
-  set ys [lmap flop $flops {lindex $flop 2}]
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x0)}]
-  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y0)}]
-  set rows [expr {max(1, round(sqrt(3.0 * $width * $height / [llength $flops]) / $row_pitch))}]
-  set strip [expr {$rows * $row_pitch}]
-  set keyed {}
-  foreach flop $flops {
-    lassign $flop inst x y
-    set index [expr {($y - $y0) / $strip}]
-    lappend keyed [list $index [expr {$index % 2 ? -$x : $x}] $inst]
-  }
-  set order [lsort -integer -index 1 $keyed]
-  lmap item [lsort -integer -index 0 $order] {lindex $item 2}
-}
+source [file dirname [info script]]/scan_walk.tcl
 set row_pitch [expr {round($row_height * $dbu)}]
 
 # the clock source of a flop: the first trunk cell above it (a tap, or the delay cell ahead of a gate
@@ -226,7 +204,7 @@ for {set chain 0} {[$block findInst scan_in_delay_$chain] ne "NULL"} {incr chain
         [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     foreach band [lsort -integer [dict keys $bands]] {
-      lappend order {*}[serpentine [dict get $bands $band]]
+      lappend order {*}[serpentine [dict get $bands $band] $row_pitch]
     }
     incr band_count [dict size $bands]
   }

@@ -62,28 +62,12 @@ foreach domain [dict keys $domain_flops] {
   }
 }
 
-# serpentine walk
-# strips of whole rows are walked east and west in turn, with the strip height that balances the
-# walk back and forth across the domain against the zigzag inside a strip
+# serpentine walk of each domain
+source [file dirname [info script]]/scan_walk.tcl
 set row_pitch [expr {round($row_height * [$block getDbUnitsPerMicron])}]
 set walks [dict create]
 dict for {domain flops} $domain_flops {
-  set xs [lmap flop $flops {lindex $flop 1}]
-  set ys [lmap flop $flops {lindex $flop 2}]
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - $x0}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - $y0}]
-  set rows [expr {max(1, round(sqrt(3.0 * $width * $height / [llength $flops]) / $row_pitch))}]
-  set strip [expr {$rows * $row_pitch}]
-  set keyed {}
-  foreach flop $flops {
-    lassign $flop inst x y
-    set index [expr {($y - $y0) / $strip}]
-    lappend keyed [list $index [expr {$index % 2 ? -$x : $x}] $inst]
-  }
-  set order [lsort -integer -index 1 $keyed]
-  dict set walks $domain [lmap item [lsort -integer -index 0 $order] {lindex $item 2}]
+  dict set walks $domain [serpentine $flops $row_pitch]
 }
 
 # chains of each domain, in balanced lengths

@@ -1,13 +1,8 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $::env(THREADS)
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-foreach lib $slow_lib_files {
-  read_liberty $lib
-}
+read_cell_abstracts
+read_slow_libraries
 read_db $results_dir/pdn.odb
 
 set block [ord::get_db_block]

@@ -198,3 +198,25 @@ set route_time_limit 1500
 # final
 # decap cells break Metal1 spacing (M1.b) beside some cells, so the rows take fill cells alone
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# reading the libraries: the technology and cell abstracts, the slow Liberty views alone (the
+# stages before the clock tree time one corner), or the Liberty views of the named corners
+proc read_cell_abstracts {} {
+  read_lef $::tech_lef
+  foreach lef $::lef_files {
+    read_lef $lef
+  }
+}
+proc read_slow_libraries {} {
+  foreach lib $::slow_lib_files {
+    read_liberty $lib
+  }
+}
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_lib_files] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}

@@ -5,10 +5,7 @@ set view $::env(VIEW)
 set views_dir $::env(VIEWS_DIR)
 set work_dir $::env(VIEWS_WORK)
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
+read_cell_abstracts
 
 # A timing model is written with its own corner alone. With both corners loaded, the model
 # takes the slow clock-to-output into the fast view too, which hides hold misses at the chip.
@@ -18,12 +15,7 @@ if {$view eq "model"} {
   set corners {slow fast}
 }
 if {$view ne "abstract"} {
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach lib [set ${corner}_lib_files] {
-      read_liberty -corner $corner $lib
-    }
-  }
+  read_corner_libraries $corners
 }
 read_db $results_dir/final.odb
 set physical_types {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}

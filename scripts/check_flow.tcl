@@ -1,17 +1,8 @@
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $slow_lib_files {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_lib_files {
-  read_liberty -corner fast $lib
-}
+read_cell_abstracts
+read_corner_libraries {slow fast}
 set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results_dir/final.odb"}]
 read_db $check_db
 set block [ord::get_db_block]

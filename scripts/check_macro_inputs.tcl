@@ -1,12 +1,7 @@
 source flow/settings.tcl
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-foreach lib $slow_lib_files {
-  read_liberty $lib
-}
+read_cell_abstracts
+read_slow_libraries
 read_verilog $::env(CHECK_NETLIST)
 link_design $design
 

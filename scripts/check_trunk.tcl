@@ -1,10 +1,7 @@
 source flow/settings.tcl
 source flow/macros.tcl
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
+read_cell_abstracts
 read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]

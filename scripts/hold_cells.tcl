@@ -262,17 +262,8 @@ foreach {what path} [list database $input parasitics $spef constraints $sdc] {
   }
 }
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $slow_lib_files {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_lib_files {
-  read_liberty -corner fast $lib
-}
+read_cell_abstracts
+read_corner_libraries {slow fast}
 if {[file extension $input] eq ".v"} {
   read_verilog $input
   link_design [expr {[info exists ::env(HOLD_TOP)] ? $::env(HOLD_TOP) : $design}]

@@ -1,9 +1,6 @@
 source flow/settings.tcl
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
+read_cell_abstracts
 read_def $::env(DEF)
 
 # cells, macros and pins over the die alone, with the supply straps hidden

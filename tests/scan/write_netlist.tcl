@@ -1,9 +1,6 @@
 source flow/settings.tcl
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
+read_cell_abstracts
 read_db $::env(SCAN_DB)
 write_verilog $::env(SCAN_NETLIST)
 

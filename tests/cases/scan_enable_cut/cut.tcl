@@ -1,9 +1,6 @@
 # one flop's scan enable taken off the scan_en tree and tied high, on a copy of the routed design
 source flow/settings.tcl
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
+read_cell_abstracts
 read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
