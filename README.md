@@ -22,7 +22,8 @@ east edge and the gain memory in the south-east.
 ## Targets and results
 
 Every figure is from the release 2.3 layout, built in a clean clone of commit
-`a35ee19` (run 34) and checked for release on the same layout (run 35).
+`a35ee19` (run 34) and checked for release on the same layout (run 35);
+main rebuilds the same DEF after the scripts' clean-up (run 36).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
