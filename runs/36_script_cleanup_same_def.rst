@@ -37,3 +37,12 @@ no mismatch), the scan items and their bad case, the hand-off views with
 ``make layout_picture`` ran too. ``make signoff`` was not run on this commit;
 its layout and checks are those above, and the sign-off it would run reads
 the same DEF as run 34.
+
+Continuous integration from a clean clone
+-----------------------------------------
+
+``bash .ci/run`` in a clean clone of commit ``37e1242`` (this record's first
+commit, with ``444c285`` below it), with an empty home and an empty build
+folder under ``/var/cache``, passed 25 of 25 steps in 24.9 minutes. Its flow
+step built the layout from synthesis on in 297 s and gave run 34's DEF byte
+for byte (``4e4f363b1e35...``).
