@@ -34,9 +34,7 @@ and Gray pointer reports, the hold-cell table (1,088 cells, as in run 34) and
 its bad case, the scan shift simulation on the routed netlist (20 chains,
 no mismatch), the scan items and their bad case, the hand-off views with
 ``check_views`` (PASS), the drill's metal-only stage and the early sign-off.
-``make layout_picture`` ran too. ``make signoff`` was not run on this commit;
-its layout and checks are those above, and the sign-off it would run reads
-the same DEF as run 34.
+``make layout_picture`` ran too.
 
 Continuous integration from a clean clone
 -----------------------------------------
@@ -46,3 +44,19 @@ commit, with ``444c285`` below it), with an empty home and an empty build
 folder under ``/var/cache``, passed 25 of 25 steps in 24.9 minutes. Its flow
 step built the layout from synthesis on in 297 s and gave run 34's DEF byte
 for byte (``4e4f363b1e35...``).
+
+Sign-off
+--------
+
+In the same clone, brought to commit ``0c61189`` (records only after
+``37e1242``), with an empty home, ``make THREADS=8 signoff`` found the layout
+up to date, ran every own check and the sign-off, and ended::
+
+    figures: ... power_mw=85.285 period_ns=7.8125 setup_slack_ns=0.33576 hold_slack_ns=0.035286 ...
+    SIGNOFF PASS abraxas_acq-2.3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    current_density: PASS, 0 of 1692965 segments over their limit, worst ratio 0.3078 on Metal1
+    make signoff: own checks and sign-off passed
+
+    real    41m34.870s
+
+Every figure equals run 34's.

@@ -371,7 +371,7 @@ specification's uncertainty; area is the design area that the flow reports
      - 93,922
    * - 36
      - release 2.3 with the scripts' shared code gathered (commit 444c285)
-     - GDS with run 34's DEF, CI 25 of 25, also from a clean clone
+     - GDS with run 34's DEF, CI 25 of 25 from a clean clone, make signoff passed
      - +0.21
      - 0
      - +0.03

@@ -23,7 +23,8 @@ east edge and the gain memory in the south-east.
 
 Every figure is from the release 2.3 layout, built in a clean clone of commit
 `a35ee19` (run 34) and checked for release on the same layout (run 35);
-main rebuilds the same DEF after the scripts' clean-up (run 36).
+main rebuilds the same DEF after the scripts' clean-up, and signs off on it
+(run 36, commit `0c61189`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
