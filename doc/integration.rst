@@ -73,7 +73,7 @@ check_views`` read each mode at each corner alone, and the kit's extra DRC
 rules passed on the 2.3 GDS with no marker in 9,964 s (run 35).
 The commits after ``a35ee19`` change documents, records and pictures, and
 gather code that several flow and check scripts repeated (``444c285``), after
-which the layout rebuilds to the same DEF (run 36).
+which the layout rebuilds to the same DEF and signs off again (run 36).
 Release 2.2 is rebuilt in a clean clone of ``8e35cc7`` or ``1e09c55`` with
 ``signoff/abraxas_acq_2_2.toml`` of that commit.
 
