@@ -1141,5 +1141,3 @@ These items of release 2.3 are open:
 - The densest filter-lane tile keeps one spare group, since its cells grew
   after global placement, where the groups are counted (specification, Spare
   cells, Placement; design review SP-7).
-- The locked limits plan 220,000 cells where the requirements plan 110,000,
-  and ``signoff/pending`` lists it.

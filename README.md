@@ -76,7 +76,7 @@ Open, each given in full in the integration notes (Open items):
 - Four mutants survive, and the bench does not model some `avg_count` writes.
 - Density rules and metal fill are left to the chip.
 - The metal-only ECO stage cannot yet stitch scan, repair hold or build a
-  synchronizer, and `signoff/pending` lists the locked cell count.
+  synchronizer.
 
 ## Building
 
