@@ -1168,7 +1168,10 @@ the scan data pin of every flip-flop but the spares. The library's hold check
 on that pin has no condition on the scan enable, and without the cut the
 functional mode padded links whose data the flip-flop ignores (4,293 of the
 5,921 hold-repair cells of release 2.2 ended on scan data pins, run 32). The
-scan shift mode keeps the check and meets it. The premise is that every scan
+scan shift mode keeps the check and meets it. The flow check in CI times both
+modes at both corners and fails on negative slack in either, and
+``make check_flow_shift_bad`` takes the hold cells of one scan link out of a
+copy of the routed design and sees that check fail on shift hold alone. The premise is that every scan
 enable is on the ``scan_en`` tree, through buffers and pairs of inverters
 alone, which the floorplan check's item ``scan_enable`` proves on the routed
 design (``make check_scan``; ``make check_scan_enable_bad`` ties one scan

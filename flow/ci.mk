@@ -1,11 +1,33 @@
 include tools/equivalence.mk
 
-.PHONY: check_flow equivalence
+.PHONY: check_flow check_flow_shift_bad equivalence
 
 # the routed design against its constraints, supplies, routes, router violations and slack,
 # with the misses that signoff/pending lists reported but not failed
 check_flow: $(FLOW_DIR)/final.odb
 	$(FLOW_ENV) $(PNR) -exit scripts/check_flow.tcl 2>&1 | tee $(FLOW_DIR)/check_flow.log
+
+# The scan links are held only by the shift mode's hold checks, so check_flow must fail on a copy of the
+# routed design with one link's hold-repair cells taken out, on shift hold alone.
+SHIFT_HOLD_CASE = tests/cases/shift_hold_cut
+SHIFT_HOLD_DIR = $(CHECK_DIR)/shift_hold_cut
+
+check_flow_shift_bad: $(FLOW_DIR)/final.odb
+	@mkdir -p $(SHIFT_HOLD_DIR)
+	$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final.spef CASE_DB=$(SHIFT_HOLD_DIR)/cut.odb \
+	  $(PNR) -exit $(SHIFT_HOLD_CASE)/cut.tcl > $(SHIFT_HOLD_DIR)/cut.log 2>&1 \
+	  || { tail -n 5 $(SHIFT_HOLD_DIR)/cut.log; exit 1; }
+	@grep '^shift hold case:' $(SHIFT_HOLD_DIR)/cut.log
+	@status=0; $(FLOW_ENV) CHECK_DB=$(SHIFT_HOLD_DIR)/cut.odb CHECK_SPEF=$(FLOW_DIR)/final.spef \
+	  $(PNR) -exit scripts/check_flow.tcl > $(SHIFT_HOLD_DIR)/check_flow.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(SHIFT_HOLD_DIR)/check_flow.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL flow_slack_shift: hold slack in shift at the fast corner' $(SHIFT_HOLD_DIR)/check_flow.log \
+	  && ! grep '^FAIL' $(SHIFT_HOLD_DIR)/check_flow.log | grep -qv '^FAIL flow_slack_shift: hold'; then \
+	  echo "check_flow_shift_bad: PASS, check_flow failed on shift hold alone"; \
+	else \
+	  echo "check_flow_shift_bad: FAIL, exit status $$status, where failed shift hold and nothing else is expected"; \
+	  exit 1; \
+	fi
 
 # the last netlist of the flow against the RTL
 EQ_DIR ?= $(FLOW_DIR)/equivalence

@@ -2,7 +2,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN)_2_3.toml
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS = check_flow equivalence clock_report gray_report check_floorplan check_scan check_trunk scan_sim fourstate \
   unit_tests check_macro_inputs check_tm2 check_power_sources check_current_density_bad hold_cells hold_cells_bad \
-  check_scan_enable_bad
+  check_scan_enable_bad check_flow_shift_bad
 
 .PHONY: signoff own_checks layout_picture spare_picture
 

@@ -43,36 +43,41 @@ proc problems {key items summary} {
   }
 }
 
-# constraints
+# constraints of one mode
 # Unmatched objects in the SDC are only warnings of the timer, so its messages are kept and searched.
-set ::clock_tree_built 1
-utl::teeStringBegin
-set sdc_error [catch {read_sdc $::env(SDC)} sdc_message]
-set sdc_log [utl::teeStringEnd]
-if {$sdc_error} {
-  problem flow_constraints "$::env(SDC) stops: $sdc_message"
-}
-set unmatched {}
-foreach line [split $sdc_log \n] {
-  if {[regexp -nocase {not found|matches no|no valid|no objects|is empty|does nothing} $line]} {
-    lappend unmatched [string trim $line]
+proc read_mode_constraints {sdc} {
+  utl::teeStringBegin
+  set sdc_error [catch {read_sdc $sdc} sdc_message]
+  set sdc_log [utl::teeStringEnd]
+  if {$sdc_error} {
+    problem flow_constraints "$sdc stops: $sdc_message"
+  }
+  set unmatched {}
+  foreach line [split $sdc_log \n] {
+    if {[regexp -nocase {not found|matches no|no valid|no objects|is empty|does nothing} $line]} {
+      lappend unmatched [string trim $line]
+    }
+  }
+  problems flow_constraints $unmatched "[llength $unmatched] unmatched in all"
+  if {!$sdc_error && [llength $unmatched] == 0} {
+    puts "PASS flow_constraints: every object of $sdc matched"
   }
 }
-problems flow_constraints $unmatched "[llength $unmatched] unmatched in all"
-if {!$sdc_error && [llength $unmatched] == 0} {
-  puts "PASS flow_constraints: every object of $::env(SDC) matched"
-}
+
+set ::clock_tree_built 1
+read_mode_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
 
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$results_dir/final.spef"}]
-if {[file exists $spef]} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-} else {
+if {![file exists $spef]} {
   puts "no $spef: the wires are extracted here"
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  set spef [file join [pwd] $results_dir/check_flow.spef]
+  write_spef $spef
 }
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 # again with the wires, since the port budgets refer to the register nearest the tree's mean arrival
 # when the constraints are read
 read_sdc $::env(SDC)
@@ -253,19 +258,37 @@ if {![file exists $eco_log]} {
   }
 }
 
-# slack
-foreach corner {slow fast} {
-  set setup [worst_slack -max -corner $corner]
-  set hold [worst_slack -min -corner $corner]
-  foreach {kind slack} [list setup $setup hold $hold] {
-    set figure "$kind slack at the $corner corner [format %.3f $slack] ns"
-    if {$slack < 0} {
-      problem flow_slack "$figure, tns [format %.3f [total_negative_slack [expr {$kind eq "setup" ? "-max" : "-min"}] -corner $corner]] ns"
-    } else {
-      puts "PASS flow_slack: $figure"
+# slack in each mode
+proc judge_slack {mode} {
+  foreach corner {slow fast} {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    foreach {kind slack} [list setup $setup hold $hold] {
+      set figure "$kind slack in $mode at the $corner corner [format %.3f $slack] ns"
+      if {$slack < 0} {
+        set tns [total_negative_slack [expr {$kind eq "setup" ? "-max" : "-min"}] -corner $corner]
+        problem flow_slack_$mode "$figure, tns [format %.3f $tns] ns"
+        report_checks -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -corner $corner -group_path_count 3 \
+          -format end
+      } else {
+        puts "PASS flow_slack_$mode: $figure"
+      }
     }
   }
 }
+
+judge_slack func
+
+# Scan shift is timed in a mode of its own. The functional constraints cut hold into the scan data pins,
+# so only this mode holds the scan links.
+set_mode shift
+read_mode_constraints $shift_sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+judge_slack shift
 
 puts "check_flow: $failures failed, $listed listed"
 if {$failures > 0} {
