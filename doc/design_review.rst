@@ -706,9 +706,11 @@ its fix and the test or run that covers it.
        floor (latest register less 0.55 ns) could reach 0.61 ns of skew, and
        the last round accepted any miss.
      - medium
-     - Floor at 0.5 ns before the latest core register, a pin below it is
-       never accepted, and after the last round a pin more than 0.1 ns off
-       its target or below the floor stops the tree stage.
+     - Floor at 0.4 ns before the latest core register (a floor of 0.5 ns
+       gave 0.602 ns of skew after extraction on a development layout, run
+       33), a pin below it is never accepted, and after the last round a pin
+       more than 0.1 ns off its target or below the floor stops the tree
+       stage.
      - clock report (core_clk skew with the SRAM clock pins, runs 33 and 34)
    * - RV-5
      - Without the extra 0.1 ns of hold uncertainty on the SRAM clock pins,

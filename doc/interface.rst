@@ -306,12 +306,23 @@ Release 1.0 armed the rule only once the lane had held fewer than 16 words
 after a lane reset, so a lane left unread through the rebase could lose words
 without an overflow.
 
-With the core at 128 MHz and more than about six words of skew, a lost marker
-also overflows the leading lane while the held markers wait for the timeout.
-With the core at 80 MHz the 64-cycle wait lasts 32 lane cycles, so a lost
-marker always overflows the leading lane. The outcome is the same, since the
-frame is lost either way, but ``overflows`` and ``restarts`` count the
-overflow too.
+While ``acq_run`` is 0 and no frame is in progress, lane errors and lane
+resets count nothing and set no ``STATUS`` bit.
+
+Held marker words wait for the 64-cycle timeout while the other lanes keep
+receiving, and a kept stray marker waits for it on its own lane while that
+lane keeps receiving, so a lane that leads the others can overflow meanwhile.
+With the core at 128 MHz, a lost marker overflows the leading lane from a lead
+of 10 words with one idle word between frames, and from 16 words with nine
+(run 38). A stray marker overflows its own lane when that lane leads the
+latest lane by 10 words or more, and by 9 in some lane phases, never when it
+is the latest. For a stray marker at word 100 of a frame with ``avg_count`` 1,
+``marker_errors`` then counts one, ``overflows`` one and ``restarts`` two or
+three, where a smaller lead gives the counts of the Averaging example. With
+the core at 80 MHz the 64-cycle wait lasts 32 lane cycles, so a lost marker
+always overflows the leading lane and a stray marker the lane that carries it.
+The outcome is the same, since the frame is lost either way, but ``overflows`` and
+``restarts`` count the overflow too.
 
 Each of these is a restart. A frame that had started before a restart
 abandoned it has still seen its firings, which no later frame sees again. The
@@ -417,8 +428,9 @@ that boundary. For example, slot 5 at a repeat count of 64 with ``avg_count``
 discards the set of repeats 0 and 1. The frames of repeats 2 and 3 are
 skipped (``skipped_frames`` counts 2 and ``broken_sets`` nothing;
 ``marker_errors`` counts one, and ``restarts`` two, since the kept marker
-word then times out, see Lane errors), and the sets of repeats 4 to 7 and on
-to 60 to 63 are averaged, so the error costs one set of four frames. Release
+word then times out, with the core at 128 MHz and the marker's lane at most
+8 words ahead of the latest lane, see Lane errors), and the sets of repeats 4
+to 7 and on to 60 to 63 are averaged, so the error costs one set of four frames. Release
 2.1 and earlier began a set only at a slot's first firing, so the same error
 lost repeats 2 to 63 (62 frames skipped, 16 sets lost). The ``ID`` register's
 version field tells the two rules apart (3 for the boundaries given here).
@@ -552,9 +564,10 @@ Result records
 
 Each compressed set gives one record on the result stream. The link moves a
 word when ``res_valid`` and ``res_ready`` are both 1 at a rising edge of
-core_clk. While ``res_valid`` is 1 and ``res_ready`` is 0, ``res_data`` and
-``res_last`` hold. ``res_valid`` may rise whenever a word is available and
-does not wait for ``res_ready``.
+core_clk. While ``res_valid`` is 1 and ``res_ready`` is 0, ``res_valid``,
+``res_data`` and ``res_last`` hold. Only ``core_rst_n`` and test mode take
+``res_valid`` to 0 before its word is taken. ``res_valid`` may rise whenever a
+word is available and does not wait for ``res_ready``.
 
 A record is a header of 4 words, then 1024 / D A-scan words, then 32 gate
 words, so its length is 36 + 1024 / D words (1060, 548, 292 or 164).
@@ -650,7 +663,9 @@ e\ :sub:`p` = (a + ((p - a) mod 16)) mod 128 of that aperture, so
 ``tx_mux_sel`` bits [3p+2:3p] are e\ :sub:`p` / 16 rounded down.
 
 Setting ``seq_run`` starts the sequencer at ``start_slot``. Each slot is fired
-r times, then the next slot follows. The r firings of a slot in one pass are
+r times, then the next slot follows, slot 0 after slot 511, so with
+``start_slot`` above ``end_slot`` a pass runs from ``start_slot`` through 511
+and on from 0 to ``end_slot``. The r firings of a slot in one pass are
 numbered 0 to r - 1, which is their repeat number. Every pass begins at 0,
 also on a return to ``start_slot`` and when ``seq_run`` is set. After ``end_slot`` the sequencer starts
 again at ``start_slot`` when ``seq_loop`` is 1, or stops and clears
@@ -672,8 +687,12 @@ edge t - 1. A trigger at edge t while ``tx_armed`` is 1 gives ``tx_fire`` equal
 to the enables from edge t + 2 to edge t + 3 and 0 otherwise. ``tx_armed``
 falls at edge t + 2. The hold-off counters are loaded at edge t + 2. After the
 firing, ``tx_mux_sel``, ``tx_mux_en`` and ``tx_delay`` hold, and no slot is
-armed, until ``rx_window`` cycles after edge t + 2. A trigger while
-``tx_armed`` is 0 is dropped and counted in ``missed_triggers``. Edge t + 2 is
+armed, until ``rx_window`` cycles after edge t + 2. Outside test mode they
+change only when a slot is armed and at ``core_rst_n``, so they also hold
+after the receive window and after ``seq_run`` is cleared. A trigger while
+``tx_armed`` is 0 is dropped and counted in ``missed_triggers``. ``tx_armed``
+at edge t is its value after that edge, so a trigger at the edge at which it
+rises fires, and one at edge t + 2 of a firing is dropped. Edge t + 2 is
 the time of the firing (Frames and firings). When ``seq_run`` is cleared while
 a slot is armed and no trigger comes, ``tx_armed`` also falls, without a
 firing.
@@ -696,7 +715,7 @@ The address space is 16 KB.
      - control and status registers
    * - 0x0100 .. 0x013F
      - 64 B
-     - filter coefficients ``COEF0`` .. ``COEF15``
+     - filter coefficients ``COEF0`` .. ``COEF{M-1}`` (Filter)
    * - 0x0800 .. 0x0FFF
      - 2 KB
      - gain memory, word 32 ch + k is segment k of global channel ch, with
@@ -851,6 +870,11 @@ Any other address, and a coefficient beyond M - 1, is refused with
      - RO
      - [31:16] 0xACA5, [15:8] ``TAPS``, [7:0] 3 (version)
      - constant
+   * - 0x100 + 4k
+     - ``COEFk``, k = 0 to M - 1
+     - RW
+     - [15:0] c\ :sub:`k` in 1.15 fixed point (Filter)
+     - 0
 
 The counters ``SET_COUNT`` to ``MARKER_ERRORS``, ``RECORDS``,
 ``SKIPPED_FRAMES`` and ``BROKEN_SETS`` clear when ``acq_run`` changes from 0
@@ -901,8 +925,11 @@ and for the set boundaries at the next boundary (Averaging). Decimation,
 the next compression. ``start_slot``, ``end_slot`` and ``seq_loop`` are taken
 when ``seq_run`` is set and each time the sequencer returns to ``start_slot``.
 ``rx_window``, ``rep_holdoff``, ``xt_holdoff`` and ``xt_distance`` are read at
-each firing. Counts are compared with greater-or-equal, so a limit written
-below the current count ends that count at once.
+each firing. A slot's repeat count is taken each time the slot is armed, and
+the firings of its pass are compared with it at the end of each receive
+window. A repeat count written below the firings already made therefore ends
+the pass after the first firing armed with it, unless the count taken for the
+firing in progress already ends the pass there.
 
 Access outcomes
 ~~~~~~~~~~~~~~~

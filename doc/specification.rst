@@ -214,8 +214,9 @@ When ``acq_run`` falls, a frame in progress completes and no new frame starts.
 When that frame is the last of its set, the set completes as usual. Any other set in progress
 is discarded when the frame ends, because the frame count clears once no frame
 is in progress. ``acq_active`` is 1 while ``acq_run`` is 1, a
-frame is in progress, or a step was issued in the last 32 cycles, so that it
-covers the filter pipelines draining. While not running, the deskew pops and
+frame is in progress, a step was issued in the last 32 cycles, or the
+compression unit holds a set, so that it covers the filter pipelines draining
+and a record that waits for room in the result memory. While not running, the deskew pops and
 discards every head word so that the lanes never overflow, and counts nothing.
 
 Slot tags
