@@ -71,9 +71,11 @@ On the same layout ``signoff run --release`` gave SIGNOFF PASS (30 passed),
 the power and IR drop were measured at the fast corner, ``make views
 check_views`` read each mode at each corner alone, and the kit's extra DRC
 rules passed on the 2.3 GDS with no marker in 9,964 s (run 35).
-The commits after ``a35ee19`` change documents, records and pictures, and
-gather code that several flow and check scripts repeated (``444c285``), after
-which the layout rebuilds to the same DEF and signs off again (run 36).
+The commits after ``a35ee19`` change documents, records and pictures, gather
+code that several flow and check scripts repeated (``444c285``), make CI time
+the scan shift mode as well and take the limits as now locked, with 110,000
+planned cells (``ca35896``, ``87558b1``). The layout rebuilds to the same DEF
+and signs off again after each (runs 36 and 37).
 Release 2.2 is rebuilt in a clean clone of ``8e35cc7`` or ``1e09c55`` with
 ``signoff/abraxas_acq_2_2.toml`` of that commit.
 

@@ -379,6 +379,16 @@ specification's uncertainty; area is the design area that the flow reports
      - 0
      - 3.87
      - 93,922
+   * - 37
+     - release 2.3, CI timing both modes, limits planning 110,000 cells (commit 87558b1)
+     - GDS with run 34's DEF, CI 26 of 26 from a clean clone, make signoff passed
+     - +0.21
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 3.87
+     - 93,922
    * - 38
      - release 2.3 RTL, probe benches in the simulator
      - ten statements of the documents read in the RTL, nine also simulated
@@ -403,7 +413,8 @@ Records: 01_trial_synthesis.rst (the filter length), 02_first_placement.rst,
 29_metal_eco_set_boundary.rst, 30_make_signoff_2_2.rst,
 31_release_2_2.rst, 32_hold_cells_2_2.rst, 33_hold_and_macro_clocks_2_3.rst,
 34_make_signoff_2_3.rst, 35_release_2_3.rst,
-36_script_cleanup_same_def.rst and 38_interface_probes.rst.
+36_script_cleanup_same_def.rst, 37_ci_shift_slack.rst and
+38_interface_probes.rst.
 
 The WNS, TNS and hold of runs 03 to 28 are the flow's own figures after
 routing (after the ECO stage from run 13 on). Up to run 11 the flow counted

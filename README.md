@@ -23,8 +23,8 @@ east edge and the gain memory in the south-east.
 
 Every figure is from the release 2.3 layout, built in a clean clone of commit
 `a35ee19` (run 34) and checked for release on the same layout (run 35);
-main rebuilds the same DEF after the scripts' clean-up, and signs off on it
-(run 36, commit `0c61189`).
+main rebuilds the same DEF, and signs off on it with the limits as now locked
+(run 37, commit `87558b1`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -115,7 +115,9 @@ It then runs the same rounds in the scan shift mode.
     bash .ci/run
 
 It runs the sign-off command's function checks, builds the layout at full
-size to the merged GDS, and runs every own check, report and view on it, the
+size to the merged GDS, and runs every own check, report and view on it (the
+flow check fails on negative slack in the functional or the scan shift mode),
+the
 equivalence with the RTL, the metal-only ECO drill and the early sign-off. It
 ends with a line `ci: N passed, N failed`. The current density check on the
 real supply currents needs the full sign-off, so it runs in `make signoff`
