@@ -313,15 +313,16 @@ Held marker words wait for the 64-cycle timeout while the other lanes keep
 receiving, and a kept stray marker waits for it on its own lane while that
 lane keeps receiving, so a lane that leads the others can overflow meanwhile.
 With the core at 128 MHz, a lost marker overflows the leading lane from a lead
-of 10 words with one idle word between frames, and from 16 words with nine
-(run 38). A stray marker overflows its own lane when that lane leads the
-latest lane by 10 words or more, and by 9 in some lane phases, never when it
-is the latest. For a stray marker at word 100 of a frame with ``avg_count`` 1,
-``marker_errors`` then counts one, ``overflows`` one and ``restarts`` two or
-three, where a smaller lead gives the counts of the Averaging example. With
-the core at 80 MHz the 64-cycle wait lasts 32 lane cycles, so a lost marker
-always overflows the leading lane and a stray marker the lane that carries it.
-The outcome is the same, since the frame is lost either way, but ``overflows`` and
+of 11 words with one idle word between frames (10 in some phases of the lane
+clocks to the core clock), and from 16 words with nine (run 38). A stray
+marker overflows its own lane when that lane leads the latest lane by 10 words
+or more, and by 9 in some lane phases, never when it is the latest. For a
+stray marker at word 100 of a frame with ``avg_count`` 1, ``marker_errors``
+then counts one, ``overflows`` one and ``restarts`` two or three, where a
+smaller lead gives the counts of the Averaging example. With the core at
+80 MHz the 64-cycle wait lasts 32 lane cycles, so a lost marker always
+overflows the leading lane and a stray marker the lane that carries it. The
+outcome is the same, since the frame is lost either way, but ``overflows`` and
 ``restarts`` count the overflow too.
 
 Each of these is a restart. A frame that had started before a restart

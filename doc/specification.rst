@@ -2166,6 +2166,14 @@ check allows without a note, except ``slot_mixing``, whose time is from the
 47.5 s, 9.3 s of it ``slot_mixing``, so the check notes that gate-level
 simulation and mutants run slower.
 
+Among the unit tests (``make unit_tests``, in CI), ``marker_overflow_tb``
+drives the whole block at 128 MHz and checks the lane error counts of the
+interface (Lane errors): a stray marker on the leading lane at a lead of 8
+and 10 words and on a latest lane, a lost marker at leads of 9 and 11 words
+with one idle word between frames and of 15 and 16 with nine, and lane
+events while ``acq_run`` is 0. It fails on a copy of the RTL whose marker
+timeout is 128 cycles, and on one that counts lane events while not running.
+
 Slot mixing
 ~~~~~~~~~~~
 

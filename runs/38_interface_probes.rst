@@ -8,7 +8,8 @@ were also run in the simulator on short probe benches: one that drives the
 whole block through its ports and one that drives the sequencer alone, with
 the kit's memory models and behavioural models of the clock gate and clock
 multiplexer cells. The probes were written for this run in a build folder and
-are not kept in the repository, and no RTL or test changed.
+are not kept in the repository. No RTL changed, and the lane error counts
+became a unit test (below).
 
 Findings
 --------
@@ -82,6 +83,31 @@ A lost marker on lane 2, with lane 1 ahead by L words, overflowed lane 1 from
 L = 10 with one idle word between frames, from 12 with three, from 16 with
 nine, and not up to 16 with 44. The interface had given more than about six
 words for this case.
+
+The probe's core clock ran at 7.812 ns (its half period rounded to 1 ps), so
+the phase of the lane clocks to the core clock drifted over a run. A bench
+with the exact period (below) swept the five phases of that pattern, which
+repeats every 125 ns, the frame of the error and eight offsets of the lane
+clocks: with one idle word, L = 9 never overflowed, L = 10 overflowed in three
+of the five phases at every offset, and L = 11 always; with nine idle words,
+L = 15 never and L = 16 always; a stray marker overflowed at L = 9 and 10 and
+never at L = 8. The interface gives 11 words, and 10 in some phases.
+
+Test
+----
+
+``tests/unit/marker_overflow_tb.sv``, written from the interface and run
+among the unit tests, keeps the figures that hold in every phase: a stray
+marker at leads of 8 words (OVERFLOWS 0, RESTARTS 2, MARKER_ERRORS 1) and 10
+(1, 2 or 3, 1) and on a latest lane (0, 2, 1), a lost marker at leads of 9
+and 11 with one idle word and 15 and 16 with nine (0 or 1 overflow, one
+restart more with it), SET_COUNT 4 of 5 frames in each, and lane events
+while ``acq_run`` is 0 (never set, and cleared after a run with the sticky
+bits cleared): STATUS bits 8 to 10 stay 0 and the counters hold. It passed 41
+of 41 checks in the simulator (0.7 s) and in Verilator. On a copy of the RTL
+whose marker timeout is 128 cycles it failed 9 checks (OVERFLOWS 1 at lead 8
+and on the latest lane, 3 for the lost markers), and on a copy that counts
+lane events while not running it failed 4 (STATUS bits 8 to 10 read 4).
 
 Documents
 ---------

@@ -391,7 +391,7 @@ specification's uncertainty; area is the design area that the flow reports
      - 93,922
    * - 38
      - release 2.3 RTL, probe benches in the simulator
-     - ten statements of the documents read in the RTL, nine also simulated
+     - ten statements of the documents read in the RTL, nine also simulated; the lane error counts became a unit test
      - 
      - 
      - 
