@@ -5,6 +5,9 @@ UNIT_MODELS = -DFUNCTIONAL \
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tests/scan/sg13g2_slgcp_1.sv
 UNIT_SEED ?= 1
+# the kit's cell models for the clock multiplexers of the whole block; the clock gate's model above comes first
+UNIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 .PHONY: unit_tests
 
@@ -18,6 +21,8 @@ unit_tests:
 	  --seed $(UNIT_SEED)
 	$(SIM) sim $(UNIT_MODELS) rtl/clock_gate.sv rtl/compress_slice.sv rtl/record.sv rtl/sram_tp512x32.sv tests/unit/record_tb.sv \
 	  --top record_tb --seed $(UNIT_SEED)
+	$(SIM) sim $(UNIT_MODELS) $(UNIT_CELLS) $(RTL_FILES) tests/unit/marker_overflow_tb.sv --top marker_overflow_tb \
+	  --seed $(UNIT_SEED)
 
 # refused access irq drill, on the patched copy and on the released bridge
 DRILL_SRC ?= build/drill/src
