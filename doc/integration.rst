@@ -74,8 +74,9 @@ rules passed on the 2.3 GDS with no marker in 9,964 s (run 35).
 The commits after ``a35ee19`` change documents, records and pictures, gather
 code that several flow and check scripts repeated (``444c285``), make CI time
 the scan shift mode as well and take the limits as now locked, with 110,000
-planned cells (``ca35896``, ``87558b1``). The layout rebuilds to the same DEF
-and signs off again after each (runs 36 and 37).
+planned cells (``ca35896``, ``87558b1``), and add a unit test of the lane
+error counts (``fd2fc9a``). The layout rebuilds to the same DEF and signs off
+again after each (runs 36 and 37).
 Release 2.2 is rebuilt in a clean clone of ``8e35cc7`` or ``1e09c55`` with
 ``signoff/abraxas_acq_2_2.toml`` of that commit.
 

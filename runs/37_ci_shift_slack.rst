@@ -113,3 +113,13 @@ sign-off with the copied limits, and ended::
 The figures equal run 34's. The own checks' log holds the two expected FAIL
 lines of the bad cases (the current density case and the copy without
 ``hold28661``), each followed by its case's PASS.
+
+Again with the marker unit test
+-------------------------------
+
+After the unit test of the lane error counts was added (run 38), a clean
+clone of ``fd2fc9a`` with an empty home and build folder ran ``bash .ci/run``
+and then ``make THREADS=8 signoff``: CI passed 26 of 26 steps (24 minutes of
+steps, ``marker_overflow_tb: PASS, 41 checks`` among the unit tests, run 34's
+DEF again), and sign-off ended with SIGNOFF PASS abraxas_acq-2.3 (29 passed),
+every own check passing and the same figures, 61.7 minutes for both.

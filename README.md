@@ -24,7 +24,7 @@ east edge and the gain memory in the south-east.
 Every figure is from the release 2.3 layout, built in a clean clone of commit
 `a35ee19` (run 34) and checked for release on the same layout (run 35);
 main rebuilds the same DEF, and signs off on it with the limits as now locked
-(run 37, commit `87558b1`).
+(run 37, commit `fd2fc9a`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
